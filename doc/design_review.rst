@@ -1,0 +1,166 @@
+Mudbanker-SAR design review
+===========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. The review worked concrete cases through it (area and pin counts
+against the floorplan, timing budgets across the clock boundary and the
+corners, clock and power plans, and the design's own hazards) and kept only
+faults that could be shown with a failing case. The plan was then fixed. One
+more fault (DR-18) was found while the plan was turned into this
+specification, and it is reviewed the same way.
+
+Testbench runs are named by their plusarg (``+test=workload`` is
+``workload``). Layout runs are recorded under ``runs/``.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - A cell for path 37 writes its side byte at store address 421 on port A
+       in the cycle in which the generator reads address 421 on port B. The
+       macro has no conflict handling, so the justification, J1 and AIS bits
+       read back undefined, and the kit's model hides this by returning the
+       old word.
+     - A side-word read that meets a write to the same word waits one cycle.
+       The cell port announces its side writes a cycle ahead, and each store
+       wrapper asserts that a read and a write never meet.
+     - ``collision``, with the wrapper assertion live in every run
+   * - DR-02
+     - The generator wrote its state back at cycle 3, before the side bytes
+       were captured. In cell 16 the read offset must advance 17 or 18
+       positions, so every path slipped one byte a frame.
+     - The generator pipeline has six stages and writes back at cycle 5.
+     - ``justify`` and ``workload``, checked byte for byte at the egress
+       receiver
+   * - DR-03
+     - At read offset 15 with an ingress positive justification in cell 16,
+       one output block needs byte 15 of cell 15, the 14 data bytes of cell 16
+       and byte 0 of cell 17. Two cells lose the last byte.
+     - Each lane takes a 24-byte window, underflow is judged against 18
+       stored positions, and each store SRAM is still read at most twice.
+     - ``offset15``
+   * - DR-04
+     - A 49-state block pointer has no Gray code. The wrap from 48 to 0 flips
+       two bits, so a sample could decode 63 or 15, and a reset or a moved
+       frame marker cleared several bits at once.
+     - Gray counts of completed blocks modulo 4 that only step by one, with
+       the block number in header registers. Each reset is synchronized into
+       the other domain and holds its counts.
+     - frame wrap in every run, ``resets``, ``j0move``
+   * - DR-05
+     - With ``fo_ready`` low for more than about 100 cycles in a block
+       period, the writer enters the slot still being read, and cells leave
+       with mixed data and valid tags.
+     - The reader drops the rest of a block when the writer is two blocks
+       ahead and counts it. The interface document states the longest stall
+       that loses nothing (90 cycles per block period).
+     - ``stall_under`` (80 cycles), ``stall_over`` (130 cycles)
+   * - DR-06
+     - After ``fab_rst_n`` alone, path 7's write count is 0 while its read
+       slot in ``u_pg_state`` is still 3, so the next cell overwrites an unread
+       slot. Power-up and scan shift leave random pointers (241 of 1024 codes
+       lie above 782).
+     - After each fabric reset, defaults are written into both state SRAMs
+       and the side words, with ``fi_ready``, ``fo_valid`` and AHB window
+       accesses held off until done. SRAM enables are off while ``scan_en``
+       is 1.
+     - ``resets``, and the four-state simulation from reset
+   * - DR-07
+     - An AHB write to path 5 between the generator's read at cycle t and its
+       write-back was overwritten from the old word.
+     - Every writer masks its write to the fields it owns, and an AHB write to
+       a path inside a pipeline waits until that path is written back.
+     - ``ahb_inflight``
+   * - DR-08
+     - ``fi_tag[22:16]`` is 7 bits, and a cell for path 96, slot 0 landed at
+       address 384, the side word of path 0.
+     - Cells for paths 96 and above are accepted, discarded and counted.
+     - ``paths96`` (paths 96 and 127)
+   * - DR-09
+     - With ``u_pg_state`` at the west end of the store channel, only about
+       540 Metal5 tracks were left for 128 bits a lane plus control, 111% at
+       four lanes.
+     - ``u_pg_state`` moved against the west edge, the lanes merged into one
+       128-bit bus inside the channel, and the opening sized for four lanes at
+       60% of its tracks.
+     - global route of the first placed design, with the congestion of the
+       channel exit in its run record
+   * - DR-10
+     - Forcing all-ones on the aligner-to-transposer bus took one OR a bit,
+       256 gates and 38 fanout buffers at two lanes, against 300 cells.
+     - The base design already forces bytes through a 16-bit byte mask and
+       forces H1 and H2 for path AIS. The ECO ORs its flag into that one
+       condition, about 90 gates and five flops.
+     - the ECO's own sign-off run, with the cells added and moved counted
+   * - DR-18
+     - Header words in the row buffers need a port cycle on the line side. A
+       row has 87 payload columns with a write (or read) in every cycle, and
+       row 3 has H1 and H2 in two of its three overhead columns and H3 in the
+       third, so a header written at the end of a block has no cycle.
+     - The block numbers travel in 6-bit header registers in the line domain,
+       held for two block periods and read only after a synchronized Gray
+       step (a qualified crossing).
+     - frame wrap in every run, ``resets``, ``j0move``, and the crossings
+       check of sign-off
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-11
+     - At slow, SRAM data and mask hold is 1.03 ns, so even with a 0.5 ns
+       early clock about 600 pins need a delay cell.
+     - About 600 delay cells are budgeted outside the halos, and the plan
+       states the clock tap at the fast corner.
+     - hold at the fast corner in the sign-off run
+   * - DR-12
+     - ``sg13g2_slgcp_1`` is marked don't-use in the kit's Liberty and in the
+       platform.
+     - It appears only inside ``clock_gate``, and the flow lifts the mark for
+       it alone.
+     - synthesis log and the netlist's cell list
+   * - DR-13
+     - 1024 scan flops of the ingress transposer need about 0.07 mm2 against
+       0.055 mm2 between the halos at the channel's end.
+     - The transposer fills the corridor at x 726 to 900 and the area under
+       ``u_pi_state``.
+     - placement of the first placed design
+   * - DR-14
+     - ``ahb_hreadyout`` in the first data-phase cycle depends on the address
+       phase, so AHB-Lite cannot have every input registered.
+     - Inputs reach a register through at most the AHB address decode.
+     - ``ahb_inflight``, and the port budgets in the timing check
+   * - DR-15
+     - Scan stitched by location crosses domains many times, since line and
+       fabric flops mix along the row buffer channels.
+     - Chains are stitched by location within one domain, with one lockup
+       latch where the line chain continues into fabric flops.
+     - the layout check of chains and the scan shift simulation
+   * - DR-16
+     - H1 and H2 written path by path overran the output buffer's write port
+       (192 block words plus 192 masked writes in 296 cycles), and H3 was
+       given to the wrong unit.
+     - The generator collects each group's H1 and H2 into 24 whole words a
+       frame, and H3 reaches the buffer with path block 16.
+     - ``workload`` and ``justify``, at the egress receiver
+   * - DR-17
+     - The row buffer macros end at x 725.5, narrow gaps between macros needed
+       placement blockages, the capture register could not sit inside a halo,
+       and the plan opened with an outline of itself.
+     - Fixed in the plan.
+     - the layout check of the floorplan

@@ -1,0 +1,705 @@
+Mudbanker-SAR plan
+==================
+
+Mudbanker-SAR cuts the 96 STS-1 paths of two STS-48 Telecom Bus ports into
+16-byte cells for the switch fabric, and rebuilds two STS-48 ports from the
+cells that come back. The chip carries eight of them. The block is hardened
+flat as ``mudbanker_sar`` in IHP SG13G2, with a 120 MHz fabric clock, a
+77.76 MHz line clock and ten SRAM macros. This plan is the specification. The
+ports, registers and state words are in the interface document; the review of
+this plan is in the design review document.
+
+Frames, columns and blocks
+--------------------------
+
+Each port carries an STS-48 frame every 125 us: 9 rows of 90 columns, a column
+being one byte of each of the 48 slots, or 12 words. Columns 0 to 2 of a row
+are transport overhead. We number paths in the interleave order, path
+``p = 48 * port + slot``.
+
+A path has 783 payload bytes per frame. We also count the H3 byte of row 3
+(rows count from 0) as a position, so a path has exactly 784 = 49 x 16
+positions per frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Where
+   * - 0 to 260
+     - rows 0 to 2, columns 3 to 89
+   * - 261
+     - H3, row 3, column 2
+   * - 262 to 348
+     - row 3, columns 3 to 89. Position 262 is the positive stuff byte
+   * - 349 to 783
+     - rows 4 to 8, columns 3 to 89
+
+Pointer offset ``k`` is position ``262 + k`` for ``k <= 521`` and position
+``k - 522`` of the next frame for ``k >= 522``. The 783 offsets starting at
+position 262 of frame ``n`` form window ``n``. The pointer sent in frame ``n``
+gives the offset of J1 in window ``n``.
+
+A *column* here is one position of all 96 paths. A *path block* is 16
+consecutive positions of one path, which is one cell, so cell ``k`` holds
+positions ``16k`` to ``16k+15``. A *group* is the 8 paths that share one
+64-bit word of the two ports (group ``g`` holds paths ``4g`` to ``4g+3`` and
+``48+4g`` to ``48+4g+3``). A *group block* is 16 columns of one group and
+gives 8 cells. A *block* is 16 columns of all 96 paths, and a frame has 49.
+
+Cell 16 holds positions 256 to 271, so H3 is its byte 5 and the stuff byte its
+byte 6. Its justification code says which of them carry data. Block 16 also
+spans the H1 and H2 columns of row 3.
+
+A block period is the time of one block at line rate. A block whose 16
+columns are all payload takes 192 line cycles, or 2469 ns, which is 296.3
+fabric cycles. A block that spans three overhead columns takes 228 line cycles,
+or 352 fabric cycles. The 192 fabric beats of a block (96 cells) therefore take
+at most 192 / 296 = 64.8% of the fabric cycles, and 62.7% averaged over a
+frame.
+
+Data flow
+---------
+
+Ingress runs from the west edge to the east edge. ``ing_line_writer`` writes
+each frame's payload columns into the ingress row buffer, block by block, in
+two slots. ``ing_transposer`` reads a finished block group by group, turns each
+group block into eight cells, and hands them with their tags to
+``ing_cell_port``, which drives ``fo_``. ``ptr_interpreter`` keeps each path's
+pointer state, decides on the frame's H1 and H2 in block 16, and gives every
+cell its tag.
+
+Egress runs from the east edge back to the west. ``egr_cell_port`` writes each
+cell from ``fi_`` into its path's elastic store. For every output block,
+``ptr_generator`` visits the 96 paths in group order, reads each path's state
+and up to three stored cells, and the ``aligner_lane`` that takes the path
+drops the ingress voids and sets the bytes into output position. The lanes'
+outputs merge into one 128-bit bus into ``egr_transposer``, which turns eight
+path blocks into 16 column words and writes them into the output row buffer.
+``egr_line_reader`` reads that buffer at line rate and drives ``tbo_``.
+
+The two sides meet only at the fabric ports, so the testbench loops ``fo_``
+into ``fi_`` with the tags remapped.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A / port B
+     - Contents
+   * - ``u_rbi0``, ``u_rbi1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - line write / fabric read
+     - ingress row buffer, port 0 in ``u_rbi0`` and port 1 in ``u_rbi1``
+   * - ``u_es0`` to ``u_es3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - fabric write / fabric read
+     - elastic stores, bytes ``4i`` to ``4i+3`` of each cell in ``u_es<i>``
+   * - ``u_rbo0``, ``u_rbo1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - fabric write / line read
+     - output row buffer, port 0 in ``u_rbo0`` and port 1 in ``u_rbo1``
+   * - ``u_pi_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - fabric
+     - interpreter state and connection tag, one word per path
+   * - ``u_pg_state``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - fabric
+     - generator state, one word per path
+
+Every macro sits behind a wrapper (``sram_2p_512x32``, ``sram_1p_256x64``,
+``sram_1p_256x32``), which ties ``*_DLY`` high and every BIST input low, holds
+the enables off while ``scan_en`` is 1, and captures the read data in a
+register with no logic in front of it. Read data is therefore seen two cycles
+after the read request (cycle 0 request, cycle 1 macro access, cycle 2 data in
+the capture register). The two-port macros give data 6.7 ns after the clock at
+the slow corner, so the capture register is the whole of that cycle.
+
+Row buffers
+~~~~~~~~~~~
+
+The ingress and output row buffers have one layout. Both macros of a pair
+share every address, so a word of the pair is one 64-bit column word of a
+group, port 0 in the first macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``192 * slot + 12 * column + group``
+     - column word of a block slot (slot 0 or 1, column 0 to 15 within the
+       block, group 0 to 11)
+   * - ``384 + group``
+     - H1 bytes of row 3 of the group's paths
+   * - ``396 + group``
+     - H2 bytes of row 3
+   * - 408 to 511
+     - unused
+
+Blocks use the slots alternately by their sequence count since reset, not by
+block number (a frame has an odd number of blocks). The block number of each
+slot travels in a header register, next to the buffer (see Crossings).
+
+Elastic stores
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``4 * path + slot``
+     - cell slot 0 to 3 of the path, bytes ``4i`` to ``4i+3`` in ``u_es<i>``
+   * - ``384 + path``
+     - side word: byte ``j`` (bits ``8j+7`` to ``8j``) is the side byte of
+       cell slot ``j``, kept in all four SRAMs
+   * - 480 to 511
+     - unused
+
+A side byte holds the cell's justification code (bits 7:6), J1 flag (5), J1
+byte (4:1) and AIS flag (0). A cell is written in two cycles. The first beat
+goes into ``u_es0`` and ``u_es1`` while ``u_es2`` and ``u_es3`` take the side
+byte under its byte mask, and the second beat the other way round. A path's
+write count (modulo 16) steps after the second beat.
+
+A path block needs stored positions ``o`` to ``o + 17`` at most, from read
+offset ``o`` in cell slot ``s``: up to 16 data bytes and the two voids of an
+ingress cell 16. These lie in cell ``s``, cell ``s+1`` and, only for
+``o = 15``, byte 0 of cell ``s+2``. Each store SRAM holds one word of each
+cell, so a path block needs at most two reads of each SRAM, and the two read
+cycles have at least one idle SRAM, which reads the side word. That is 192
+read cycles per block period, 64.8% of the read port.
+
+Side-word collisions
+~~~~~~~~~~~~~~~~~~~~
+
+The macro gives no defined data when port B reads the word that port A writes
+in the same cycle. The cell port announces its side-byte writes one cycle
+ahead. When the generator's side-word read would meet one, it waits one cycle
+and counts the wait in ``SIDE_WAIT_COUNT``. The wrapper of each store SRAM
+asserts that a read and a write never meet on one address.
+
+Crossings
+---------
+
+The clocks are asynchronous. They meet only in the two row buffers, through
+2-bit Gray counts that step by one, through header registers held for a whole
+block period, and through the reset synchronizers. A frame position never
+crosses as a count.
+
+Ingress. ``ing_line_writer`` sets the header register of a slot to the block
+number when it starts writing the block there, and steps its Gray count of
+completed blocks after the last word of the block is written. The header stays
+unchanged for two block periods. ``ing_transposer`` synchronizes the count, and
+reads the header only after it has seen the count step, so the header is then
+stable (a qualified crossing). While the reader is one block behind, it reads
+that block. When it finds the writer two blocks ahead, the writer has begun to
+overwrite the slot, so the reader drops the group block it is reading and the
+rest of the block, counts the dropped cells, and goes on with the next block.
+Only the first words of column 0 can have been overwritten by then (the count
+takes at most 4 fabric cycles to cross, the writer takes 1.5 fabric cycles a
+word), and every group block finished earlier read its column 0 at least 16
+cycles before.
+
+Egress. ``egr_line_reader`` counts the blocks it has started, in Gray code, and
+holds in its header register the number of the block that it will start next.
+``ptr_generator`` counts the blocks completed into the buffer. It produces the
+next block only when its count equals the reader's (the reader is then reading
+the previous block, and the slot is free), using the header's block number,
+and ``egr_transposer`` steps the count when the block's last word is written.
+When the reader starts a block that is not complete, it sends all-ones for it.
+A generator that finds itself behind steps its count without writing until it
+is level with the reader. Neither count is ever more than two steps from the
+other, so the 2-bit Gray counts cannot alias.
+
+Headers are 6-bit registers in the line domain, two for the ingress slots and
+one for the egress reader. They are held data, read only after a synchronized
+count step. The architecture first placed them in the row buffers, but the
+line side has no free write or read cycle for them: a row has 87 payload
+columns with a port access in every cycle, and row 3 has none at all.
+
+Fabric stall limit
+~~~~~~~~~~~~~~~~~~
+
+A block completes at time ``T`` and its slot is overwritten from about
+``T + P``, with ``P`` the block period, at least 296 fabric cycles. The reader
+needs about 4 cycles to see the count, 192 read cycles and a few cycles of
+pipeline, and it drains 192 beats at one a cycle through a double buffer, so
+it finishes by ``T + 200`` when ``fo_ready`` stays high. The fabric can
+therefore hold ``fo_ready`` low for 90 cycles in each block period without
+loss, with a few cycles to spare. The bench stalls for 80 and 130 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``fab_clk``
+     - 8.333 ns (120 MHz)
+     - 250 / 50 ps
+     - every unit but the two line units, and AHB
+   * - ``line_clk``
+     - 12.86 ns (77.76 MHz)
+     - 390 / 50 ps
+     - ``ing_line_writer``, ``egr_line_reader``, the line ports of the row
+       buffers
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a ``reset_sync`` on its own clock. Each reset also goes through a
+``reset_sync`` on the other clock, and the synchronized copy holds the other
+side's block counts at zero and its ports idle until both sides are out of
+reset. In test mode the synchronizers pass the reset ports straight through.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``fab_rst_n``
+     - every fabric register is reset. The interpreter and generator write the
+       default state of paths 0 to 255 into their SRAMs, and the egress cell
+       port clears the side words and write counts (256 cycles, 2.1 us).
+       ``fo_valid`` and ``fi_ready`` stay low and AHB window accesses wait
+       until that is done. The line side holds its counts at zero: the writer
+       waits for the next ``tbi_j0``, and the egress ports send all-ones with
+       ``tbo_j0`` still timed from ``tbo_fp``
+   * - ``line_rst_n``
+     - every line register is reset, so both egress ports send zero until the
+       frame count restarts, and the writer waits for ``tbi_j0``. The fabric
+       side holds its block counts at zero, ``fi_ready`` goes low, and no new
+       block is read or produced. Path state and stores are kept, so traffic
+       resumes where it stood once the line side is back
+
+After a fabric reset, the ingress reader waits for a block with number 0 before
+it sends cells. The first access after either reset ends is served normally: a
+register access at once, a window access after initialization.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and both clock ports run at 25 MHz under the same clock names. There are
+eight scan chains stitched by location, each within one clock domain, except
+that the chain holding the line flops continues into fabric flops through one
+lockup latch (``sg13g2_dllrq_1``). Chains stay within 10% of each other in
+length. Clock gates are ``sg13g2_slgcp_1`` inside ``clock_gate``, with their
+test enable on ``scan_en``. The kit marks that cell don't-use, so it appears
+only there and the flow lifts the mark for it alone.
+
+Units
+-----
+
+ing_line_writer
+~~~~~~~~~~~~~~~
+
+The writer registers both ingress ports, counts word, column and row from
+``tbi_j0``, and writes each payload word into the slot of the current block.
+It also writes the H1 and H2 columns of row 3. It steps the Gray count when a
+block's last column is written, and sets the header of the next slot when the
+next block begins. It starts at the first ``tbi_j0`` after reset or hold. A
+``tbi_j0`` elsewhere in the frame restarts the count at block 0 in the same
+slot, without stepping, so the unfinished block is dropped.
+
+ing_transposer
+~~~~~~~~~~~~~~
+
+The transposer reads a completed block one group block at a time: in block 16
+first the group's H1 and H2 words, then columns 0 to 15 of the group. Each
+64-bit column word gives one byte of each of the group's eight paths. A double
+buffer of two group blocks (2 x 128 bytes) lets one group block drain as cells
+while the next is read, so reads and beats both run at one a cycle. It tells the
+interpreter when a group block starts (block number, group, and in block 16 the
+H1 and H2 words), pairs each cell with the next tag from the interpreter, and
+passes cells to ``ing_cell_port`` as beats. It applies the drop rule of the
+Crossings section, and throws away the tags of a dropped group.
+
+ptr_interpreter
+~~~~~~~~~~~~~~~
+
+For every cell the interpreter reads the path's word of ``u_pi_state`` and
+makes the tag. In block 16 it also decides the frame's pointer and writes the
+word back. The pipeline reads the state (cycle 0), captures it (1), decides
+(2) and writes back (3), so read to write-back is three cycles against the
+architecture's limit of four. The decision (pointer compare, vote of the I and
+D bits, plus or minus one with wrap at 782, and the counters) is one cycle.
+All 96 paths are decided while the group blocks of block 16 are read, so every
+path settles within that block period. A path is never in the pipeline twice,
+because each path is visited once per block. The rules are in Pointer
+interpretation below.
+
+ing_cell_port
+~~~~~~~~~~~~~
+
+A two-entry skid buffer in front of ``fo_``, with every output driven from a
+register.
+
+egr_cell_port
+~~~~~~~~~~~~~
+
+The cell port takes ``fi_`` beats into a register, writes them into the store
+of path ``fi_tag[22:16]`` at slot ``write_count mod 4`` with the side byte from
+the tag, and steps the path's write count after the second beat. The 96 write
+counts are flops, read by the generator. A cell for path 96 or above is taken
+and discarded, and counted. After a fabric reset it clears the side words and
+write counts before raising ``fi_ready``.
+
+ptr_generator
+~~~~~~~~~~~~~
+
+The generator produces one output block at a time, visiting the paths in group
+order and path order within the group, one path every two cycles. For each
+path it reads the state (cycle 0), captures it (1), reads the stores (2 and 3),
+captures the window and side bytes (3 and 4), has a lane align the path block
+and computes the new read position (4), and writes the state back (5). It
+writes back only after it has the side bytes, because the read offset in cell
+16 advances by 17 or 18 positions. The rules are in Pointer generation below.
+
+aligner_lane
+~~~~~~~~~~~~
+
+A lane takes a 24-byte window of stored bytes (six words, from the word that
+holds the read offset), the offset within the first word, and the void and J1
+flags of each window byte. It drops the voids, takes the first ``n`` data bytes
+and places them in the output positions that are not egress voids, in order.
+It reports how many stored positions it used and the output byte that holds J1,
+if any. The voids of a window lie together (bytes 5 and 6 of one ingress cell
+16), and the egress voids are output bytes 5 and 6 of block 16, so each step is
+a short shift. ``ALIGN_LANES`` lanes take the paths in turn and their outputs
+merge into one 128-bit bus. A lane aligns one path block per cycle and a path
+block is due every 3.09 cycles at worst, so rate holds at any count.
+
+egr_transposer
+~~~~~~~~~~~~~~
+
+The transposer collects the eight path blocks of a group, forces the masked
+bytes to ``0xFF``, and writes the 16 column words of the group block into the
+output row buffer, with a double buffer so that collection and writing
+overlap. In block 16 it also writes the group's H1 and H2 words. It steps the
+completed-block count after the block's last word.
+
+egr_line_reader
+~~~~~~~~~~~~~~~
+
+The reader counts the egress frame from ``tbo_fp`` (``tbo_j0`` 4 cycles after
+it), reads column words and the H1 and H2 words ahead of their place in the
+frame, and drives both egress ports from registers. It starts each block by
+checking the completed-block count, sends all-ones for a block that is not
+complete, steps its own count and sets the header to the next block number.
+Overhead bytes other than H1 and H2 are zero.
+
+ahb_regs
+~~~~~~~~
+
+The AHB-Lite slave. It decodes in the address phase and answers from
+registers, so a register access has no wait state and the read data leaves a
+register. A window access becomes a request to the interpreter or the
+generator, which serve it in a cycle that their pipeline leaves free, and
+``ahb_hreadyout`` stays low until the answer. A write is held while its path is
+between read and write-back in the pipeline. The write mask covers the bytes
+that ``ahb_hsize`` and the address select.
+
+Pointer interpretation
+----------------------
+
+Once a frame, in block 16, the interpreter classifies the received H1 and H2
+of each path. Let ``N`` be H1 bits 7:4, ``V`` the 10-bit value (H1 bits 1:0
+and H2), ``P`` the active pointer, and ``i_inv`` and ``d_inv`` the number of I
+bits (value bits 9, 7, 5, 3, 1) and D bits (8, 6, 4, 2, 0) in which ``V`` and
+``P`` differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+   * - ``ais_ind``
+     - H1 and H2 are both 0xFF
+   * - ``ndf_en``
+     - ``N`` agrees with 1001 in at least 3 bits
+   * - ``ndf_norm``
+     - ``N`` agrees with 0110 in at least 3 bits
+   * - ``valid``
+     - ``V <= 782``
+   * - ``norm_point``
+     - ``ndf_norm``, ``valid`` and ``V = P``
+   * - ``inc_ind``
+     - ``ndf_norm``, ``i_inv >= 3`` and ``d_inv <= 2``
+   * - ``dec_ind``
+     - ``ndf_norm``, ``d_inv >= 3`` and ``i_inv <= 2``
+   * - ``new_point``
+     - ``ndf_norm``, ``valid``, ``V != P``, and neither ``inc_ind`` nor
+       ``dec_ind``
+   * - ``ndf_point``
+     - ``ndf_en`` and ``valid``
+
+The classes are taken in the order of the table below, and the first that
+applies decides. "Clear" sets ``cand_cnt``, ``inv_cnt``, ``ndf_cnt`` and
+``ais_cnt`` to zero. ``cand`` tracking means: if ``V = cand`` and
+``cand_cnt > 0``, ``cand_cnt`` steps, else ``cand = V`` and ``cand_cnt = 1``.
+Every count saturates at its limit.
+
+.. list-table:: State NORM
+   :header-rows: 1
+
+   * - Class
+     - Action
+   * - ``ais_ind``
+     - ``ais_cnt`` steps, the others clear. At 3 the state becomes AIS
+   * - ``norm_point``
+     - clear, ``age`` steps (to 3 at most)
+   * - ``inc_ind`` with ``age = 3``
+     - positive justification: ``P = P + 1`` (782 wraps to 0), ``age = 0``,
+       clear
+   * - ``dec_ind`` with ``age = 3``
+     - negative justification: ``P = P - 1`` (0 wraps to 782), ``age = 0``,
+       clear
+   * - ``ndf_point``
+     - ``P = V``, ``age = 0``, ``ndf_cnt`` steps and the others clear. At 8 the
+       state becomes LOP
+   * - ``new_point``
+     - ``cand`` tracking. When ``cand_cnt`` reaches 3, ``P = V``, ``age = 0``,
+       clear. Otherwise ``inv_cnt`` steps, ``ndf_cnt`` and ``ais_cnt`` clear,
+       and at 8 the state becomes LOP
+   * - anything else (including ``inc_ind`` or ``dec_ind`` with ``age < 3``)
+     - ``inv_cnt`` steps, ``cand_cnt``, ``ndf_cnt`` and ``ais_cnt`` clear. At 8
+       the state becomes LOP
+
+.. list-table:: States AIS and LOP
+   :header-rows: 1
+
+   * - Class
+     - Action
+   * - ``ais_ind``
+     - in AIS: stay, clear. In LOP: ``ais_cnt`` steps, ``cand_cnt`` and
+       ``inv_cnt`` clear, and at 3 the state becomes AIS
+   * - ``ndf_point``
+     - in AIS: state NORM, ``P = V``, ``age = 0``, clear. In LOP: as
+       ``new_point``
+   * - ``valid`` with ``ndf_norm`` (any value)
+     - ``cand`` tracking, ``inv_cnt`` and ``ais_cnt`` clear. When ``cand_cnt``
+       reaches 3, state NORM, ``P = V``, ``age = 0``, clear
+   * - anything else
+     - in AIS: ``inv_cnt`` steps, ``cand_cnt`` clears, and at 8 the state
+       becomes LOP. In LOP: ``cand_cnt`` clears
+
+Whenever the state becomes LOP or AIS from another state, the counts clear.
+After a fabric reset every path is in LOP with every field zero and
+``c16_just = 1``.
+
+Tags
+~~~~
+
+The tag of cell ``k`` of path ``p`` is built from ``PI_STATE[p]``:
+``conn_tag``, cell number ``k``, and:
+
+* AIS bit: the state is not NORM (for cell 16 and later, the state after this
+  frame's decision).
+* Justification: 0 for every cell but 16. For cell 16, 2 after a positive and
+  3 after a negative justification in this frame, else 1.
+* J1, for a path in NORM. Cells 0 to 15 use the pointer as it stood before
+  this frame's decision (window ``n-1``): J1 is at position ``P - 522`` when
+  ``P >= 522``. Cells 17 to 48 use the pointer after it (window ``n``): J1 is
+  at position ``262 + P`` when ``P <= 521``. Cell 16 is decided with the
+  frame: J1 is at byte ``6 + P_new`` when ``P_new <= 9`` (but not after a
+  positive justification to 0, whose stuff byte is void), else at byte 5 (H3)
+  after a negative justification from 0, else at byte ``P_old - 778`` when
+  the path was in NORM before with ``P_old >= 778``. The first that applies
+  is taken, so after a new pointer a cell can name only the newer J1.
+
+``c16_just``, ``c16_j1`` and ``c16_j1_byte`` keep the cell 16 result in the
+state word.
+
+Examples: a path at pointer 0 has J1 in cell 16, byte 6. At pointer 522 it is
+in cell 0, byte 0, of the next frame. At pointer 782 it is in cell 16, byte 4,
+of the next frame. A positive justification from 782 gives pointer 0, and that
+frame's window has no J1, because its first position is the void stuff byte.
+
+Pointer generation
+------------------
+
+For each output block ``k`` and each path, the generator works from
+``PG_STATE[p]`` and the path's write count ``wc``. The fill is
+``f = 16 * ((wc - rd_count) mod 16) - rd_offset`` stored positions.
+
+.. list-table:: Per visit, in this order
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - ``(wc - rd_count) mod 16 > 4``
+     - overflow: count it, ``rd_count = wc - 2``, ``rd_offset = 0``,
+       ``aligned = 0``, then go on as below
+   * - not ``run``
+     - if ``(wc - rd_count) mod 16 >= 2``, ``run = 1`` and the path is read
+       in this visit. Otherwise the path block is path AIS and nothing is read
+   * - ``run`` and ``f < 18``
+     - underflow: count it. The path block repeats the last stored cell (slot
+       ``rd_count - 1``, bytes in order into the non-void output positions),
+       and the read position stays
+   * - otherwise
+     - read the window at ``rd_count``, ``rd_offset``, take the data bytes
+       that the output block needs, and advance ``rd_count`` and
+       ``rd_offset`` by the stored positions used
+
+An output block needs 16 data bytes, except block 16: 15 normally (H3 void),
+14 after a positive justification (H3 and stuff void) and 16 after a negative
+one.
+
+In block 16 the generator also makes the path's pointer word, with these rules
+in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - H1 and H2, and what follows
+   * - path AIS (``force_ais``, ``ais``, not ``run``, or not ``aligned``)
+     - 0xFF 0xFF. No justification
+   * - ``ndf``
+     - ``1001 00`` and ``ptr``. ``ndf = 0``, ``age = 0``
+   * - ``age = 3`` and ``f < 20``
+     - positive justification: ``0110 00`` and ``ptr`` with the I bits
+       inverted, then ``ptr = ptr + 1`` (782 wraps to 0), ``age = 0``
+   * - ``age = 3`` and ``f > 52``
+     - negative justification: ``0110 00`` and ``ptr`` with the D bits
+       inverted, then ``ptr = ptr - 1`` (0 wraps to 782), ``age = 0``
+   * - otherwise
+     - ``0110 00`` and ``ptr``, ``age`` steps to 3 at most
+
+The thresholds keep the fill between 20 and 52 stored positions. A path starts
+with 32, and the fill seen at a visit can read 16 high when a cell lands just
+before it, so the band is two cells wide.
+
+J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
+position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
+``q >= 262`` and ``q + 522`` (window ``n-1``) for ``q <= 260``. If the path is
+not ``aligned`` or the offset differs from the pointer of that window,
+``ptr`` takes the offset, and ``aligned`` and ``ndf`` are set. J1 at H3 (only
+in a negatively justified block 16, and only from pointer 0) matches and
+changes nothing. The AIS bit of the first cell read sets ``ais``, and a change
+of ``ais`` to 1 clears ``aligned``, so that the path sends NDF when it comes
+back.
+
+Path AIS sets every bit of the byte mask and forces H1 and H2 to 0xFF. The
+byte mask also fills the egress voids.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - fabric beats per block period, worst case
+     - 192 of 296 (64.8%)
+   * - fabric beats averaged over a frame
+     - 9408 of 15000 (62.7%)
+   * - ingress row buffer reads per block period
+     - 192, or 216 in block 16 (which lasts 333 cycles)
+   * - store read cycles per block period
+     - 192 of 296
+   * - output row buffer writes per block period
+     - 192, or 216 in block 16
+   * - state SRAM accesses per block period
+     - interpreter 96 reads, and 96 writes in block 16. Generator 96 reads and
+       96 writes
+   * - interpreter read to write-back
+     - 3 cycles (limit 4)
+   * - fabric stall without loss
+     - 90 cycles per block period
+   * - macro area
+     - 8 x 150,650 + 93,180 + 49,488 = 1,347,870 um2
+   * - outline at 48% and 1.5:1
+     - from the synthesized cell area, see the runs
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle sized for 48% starting utilization, fixed at RTL
+freeze. Ingress runs west to east in the north half, egress east to west in the
+south half. The row buffers sit at the west edge next to the Telecom Bus pins,
+the state SRAMs next to their pipelines, and the stores in the middle of the
+south half with their channel opening east towards the fabric pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place (first plan, x and y from the south-west, um)
+     - Orientation
+   * - ``u_rbi0`` over ``u_rbi1``
+     - x 40 to 725.5, y 1415 to 1635 and 1035 to 1255, facing a 160 um
+       channel
+     - R0 over MX
+   * - ``u_pi_state``
+     - x 900 to 1685, top edge 1635
+     - R0, pins down
+   * - ``u_es0``, ``u_es1`` over ``u_es2``, ``u_es3``
+     - x 900 to 2285, y 820 to 1040 and 430 to 650, facing a 170 um channel
+     - R0 over MX
+   * - ``u_pg_state``
+     - x 40 to 457, y 660 to 779, against the west edge
+     - MX, pins up
+   * - ``u_rbo0`` over ``u_rbo1``
+     - x 40 to 725.5, y 420 to 640 and 40 to 260, facing a 160 um channel
+     - R0 over MX
+   * - monitor keep-out
+     - x 895 to 1615, y from the core's south edge to 370 (6% of the die)
+     - no cells or macros, only Metal5 crosses
+
+The line writer sits at the west end of the ingress row buffer channel.
+``ing_transposer`` fills the corridor at x 726 to 900 and the area under
+``u_pi_state``, with the interpreter, and ``ing_cell_port`` sits at the east
+edge. Egress cells enter at the east end of the store channel, the lanes run
+along it, and ``egr_transposer`` and the generator fill the opening at x 457 to
+900, y 640 to 1035, which also carries the 128-bit aligned bus west. That
+opening is sized for four lanes at no more than 60% of its tracks, and it is
+where the ECO lands, so placement density there is held below 50% and its clock
+leaves keep spare fanout. The line reader sits at the west end of the output
+row buffer channel. Macros keep a 40 um halo where their pins face logic, and
+gaps narrower than a halo get placement blockages.
+
+Every SRAM clock pin is taken from the tree about 0.5 ns ahead of the register
+leaves at the slow corner (about 0.2 ns at fast). The read data gain that
+time, and the data, mask and address hold (1.0 ns at slow) shrinks. About 600
+delay cells on SRAM inputs are budgeted, placed outside the halos. Clock leaves
+carry at most 6 sinks against the fanout limit of 8, so flops added later can
+join an existing leaf.
+
+Power and routing
+-----------------
+
+Signals route on Metal1 to Metal5, so a net crosses a macro only east to west,
+on Metal5. The grid uses Metal1 rails, horizontal Metal5 straps (which also
+cross every SRAM's upright Metal4 supply pins) and vertical TopMetal1 straps,
+which are the block's supply pins. TopMetal1 stops at the keep-out. TopMetal2
+belongs to the chip. We take the chip's TopMetal2 straps as every 200 um, and
+give sign-off their crossings with our TopMetal1 as the feed points. Static IR
+drop is at most 2% per rail at the workload's power.
+
+ECO provisions
+--------------
+
+The planned change forces path AIS after an underflow until the store refills
+to its centre, and sets a sticky status bit. The base design keeps for it:
+
+* the spare generator state bit (``PG_STATE`` bit 30), which the generator
+  writes back unchanged,
+* the reserved ``STATUS`` bit 12, which reads zero,
+* the path AIS condition in the generator, which drives both the byte mask and
+  the H1 and H2 force, so the change is an OR into one term,
+* low placement density and spare clock-leaf fanout around the
+  aligner-to-transposer write path, and scan chains stitched by location so a
+  new flop joins the nearest chain.
+
+The change is about 90 gates and five flops, within the 300 cells that may be
+added or moved with macros, pins, clock tree and grid frozen.
