@@ -173,8 +173,12 @@ offset ``o`` in cell slot ``s``: up to 16 data bytes and the two voids of an
 ingress cell 16. These lie in cell ``s``, cell ``s+1`` and, only for
 ``o = 15``, byte 0 of cell ``s+2``. Each store SRAM holds one word of each
 cell, so a path block needs at most two reads of each SRAM, and the two read
-cycles have at least one idle SRAM, which reads the side word. That is 192
-read cycles per block period, 64.8% of the read port.
+cycles have at least one idle SRAM slot. The side word is read in the first
+cycle, from the SRAM that holds the word two words past the read offset, which
+never needs two data words, and that SRAM's data read moves to the second
+cycle. The side bytes are then captured a cycle earlier, in time for the new
+read position. That is 192 read cycles per block period, 64.8% of the read
+port.
 
 Side-word collisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -182,8 +186,11 @@ Side-word collisions
 The macro gives no defined data when port B reads the word that port A writes
 in the same cycle. The cell port announces its side-byte writes one cycle
 ahead. When the generator's side-word read would meet one, it waits one cycle
-and counts the wait in ``SIDE_WAIT_COUNT``. The wrapper of each store SRAM
-asserts that a read and a write never meet on one address.
+and counts the wait in ``SIDE_WAIT_COUNT``. A data word can meet a write only
+when a cell lands in a full store (an overflow). The generator works out the
+slot being written from the write count and waits one cycle for that too,
+without counting it. The wrapper of each store SRAM asserts that a read and a
+write never meet on one address.
 
 Crossings
 ---------
@@ -347,7 +354,10 @@ egr_cell_port
 The cell port takes ``fi_`` beats into a register, writes them into the store
 of path ``fi_tag[22:16]`` at slot ``write_count mod 4`` with the side byte from
 the tag, and steps the path's write count after the second beat. The 96 write
-counts are flops, read by the generator. A cell for path 96 or above is taken
+counts are flops, read by the generator. A count steps in the cycle in which
+the second beat is announced, one cycle before that beat is written, so the
+count that the generator reads in a cycle is the slot that a write in that
+cycle uses. A cell for path 96 or above is taken
 and discarded, and counted. After a fabric reset it clears the side words and
 write counts before raising ``fi_ready``.
 
@@ -360,7 +370,11 @@ path it reads the state (cycle 0), captures it (1), reads the stores (2 and 3),
 captures the window and side bytes (3 and 4), has a lane align the path block
 and computes the new read position (4), and writes the state back (5). It
 writes back only after it has the side bytes, because the read offset in cell
-16 advances by 17 or 18 positions. The rules are in Pointer generation below.
+16 advances by 17 or 18 positions. The next path's state is read when the
+current one enters the store-read stage, so reads and write-backs never share
+a cycle of the state SRAM. AHB accesses to ``u_pg_state`` are served while no
+block is in production, which leaves about 90 cycles of every block period.
+The rules are in Pointer generation below.
 
 aligner_lane
 ~~~~~~~~~~~~
@@ -586,7 +600,9 @@ not ``aligned`` or the offset differs from the pointer of that window,
 in a negatively justified block 16, and only from pointer 0) matches and
 changes nothing. The AIS bit of the first cell read sets ``ais``, and a change
 of ``ais`` to 1 clears ``aligned``, so that the path sends NDF when it comes
-back.
+back. Path AIS is judged with ``aligned`` as it stood before the visit, so the
+block in which J1 is first found still goes out as path AIS. An underflowed
+visit leaves ``ais`` and J1 tracking alone.
 
 Path AIS sets every bit of the byte mask and forces H1 and H2 to 0xFF. The
 byte mask also fills the egress voids.
