@@ -61,7 +61,7 @@ Serious findings
        with mixed data and valid tags.
      - The reader drops the rest of a block when the writer is two blocks
        ahead and counts it. The interface document states the longest stall
-       that loses nothing (90 cycles per block period).
+       that loses nothing (80 cycles per block period).
      - ``stall_under`` (80 cycles), ``stall_over`` (130 cycles)
    * - DR-06
      - After ``fab_rst_n`` alone, path 7's write count is 0 while its read

@@ -225,7 +225,7 @@ order ``4g``, ``4g+1``, ``4g+2``, ``4g+3``, ``48+4g``, ``48+4g+1``,
 the two beats of a cell, and a beat that is offered stays on the port until it
 is taken.
 
-The fabric may hold ``fo_ready`` low for up to 90 cycles in every block period
+The fabric may hold ``fo_ready`` low for up to 80 cycles in every block period
 of 296 fabric cycles without loss. When it holds it longer, the block drops
 the cells of the remaining groups of the block being read, whole cells only,
 and adds them to ``ING_DROP_COUNT``. A cell is never sent with mixed data.

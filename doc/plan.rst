@@ -235,12 +235,15 @@ Fabric stall limit
 ~~~~~~~~~~~~~~~~~~
 
 A block completes at time ``T`` and its slot is overwritten from about
-``T + P``, with ``P`` the block period, at least 296 fabric cycles. The reader
-needs about 4 cycles to see the count, 192 read cycles and a few cycles of
-pipeline, and it drains 192 beats at one a cycle through a double buffer, so
-it finishes by ``T + 200`` when ``fo_ready`` stays high. The fabric can
-therefore hold ``fo_ready`` low for 90 cycles in each block period without
-loss, with a few cycles to spare. The bench stalls for 80 and 130 cycles.
+``T + P``, where ``P`` is the time the writer takes for the next block, at
+least 296 fabric cycles. The reader needs about 4 cycles to see the count, 192
+read cycles and a few cycles of pipeline, and it drains 192 beats at one a
+cycle through a double buffer, so it finishes by ``T + 200`` when
+``fo_ready`` stays high. Block 16 binds: its 216 reads (the 24 H1 and H2 words
+as well) must fit while the writer fills block 17, which can take 296 cycles.
+That leaves 80 cycles. The fabric can therefore hold ``fo_ready`` low for 80
+cycles in each block period without loss. Outside block 16 a single stall of
+about 100 cycles is absorbed. The bench stalls for 80 and 130 cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -620,7 +623,7 @@ Sizes and margins
    * - fabric beats averaged over a frame
      - 9408 of 15000 (62.7%)
    * - ingress row buffer reads per block period
-     - 192, or 216 in block 16 (which lasts 333 cycles)
+     - 192, or 216 for block 16 (read while block 17, 296 cycles, is written)
    * - store read cycles per block period
      - 192 of 296
    * - output row buffer writes per block period
@@ -631,7 +634,7 @@ Sizes and margins
    * - interpreter read to write-back
      - 3 cycles (limit 4)
    * - fabric stall without loss
-     - 90 cycles per block period
+     - 80 cycles per block period
    * - macro area
      - 8 x 150,650 + 93,180 + 49,488 = 1,347,870 um2
    * - outline at 48% and 1.5:1

@@ -105,7 +105,6 @@ module ing_transposer (
   logic       block16;
   logic [3:0] group;
   logic       reading;
-  logic       read_bank;
   logic       read_h2;
   logic [3:0] read_column;
   logic [8:0] read_address;
@@ -116,10 +115,11 @@ module ing_transposer (
   logic       issue;
   logic       commit;
   logic       drop;
+  logic       start_delayed;
 
   assign header      = consumed[0] ? hdr_block1 : hdr_block0;
   assign send        = locked | (init_done & (header == 6'd0));
-  assign column_free = read_column[3] ? high_free[read_bank] : low_free[read_bank];
+  assign column_free = read_column[3] ? high_free[write_bank] : low_free[write_bank];
   assign drop        = block_active & (overrun | hold);
   assign start       = block_active & ~drop & ~reading & (group != 4'd12) & ~group_busy & low_free[write_bank];
   assign issue       = reading & ~drop & (read_h2 | column_free);
@@ -145,12 +145,11 @@ module ing_transposer (
           drop_add     <= {4'd12 - group, 3'b000};
           consumed     <= consumed + 2'd1;
           block_active <= 1'b0;
+        end else if (group == 4'd12) begin
+          consumed     <= consumed + 2'd1;
+          block_active <= 1'b0;
         end else if (commit) begin
           group <= group + 4'd1;
-          if (group == 4'd11) begin
-            consumed     <= consumed + 2'd1;
-            block_active <= 1'b0;
-          end
         end
       end else if (available != 2'd0) begin
         // A block found already overrun is not sampled: its header may be changing
@@ -172,31 +171,30 @@ module ing_transposer (
     end
   end
 
+  // Block, group and bank hold still from a group's start to its commit
+  assign group_block = block_number;
+  assign group_index = group;
+  assign group_bank  = write_bank;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading      <= 1'b0;
-      read_bank    <= 1'b0;
-      read_h2      <= 1'b0;
-      read_column  <= 4'd0;
-      read_address <= 9'd0;
-      write_bank   <= 1'b0;
-      group_start  <= 1'b0;
-      group_abort  <= 1'b0;
-      group_block  <= 6'd0;
-      group_index  <= 4'd0;
-      group_bank   <= 1'b0;
+      reading       <= 1'b0;
+      read_h2       <= 1'b0;
+      read_column   <= 4'd0;
+      read_address  <= 9'd0;
+      write_bank    <= 1'b0;
+      start_delayed <= 1'b0;
+      group_start   <= 1'b0;
+      group_abort   <= 1'b0;
     end else begin
-      group_start <= start;
-      group_abort <= drop & reading;
+      start_delayed <= start;
+      group_start   <= start_delayed & ~drop;
+      group_abort   <= drop & reading;
       if (drop) begin
         reading <= 1'b0;
       end else if (start) begin
-        reading     <= 1'b1;
-        read_bank   <= write_bank;
-        read_h2     <= block16;
-        group_block <= block_number;
-        group_index <= group;
-        group_bank  <= write_bank;
+        reading <= 1'b1;
+        read_h2 <= block16;
         if (block16) begin
           read_column  <= 4'd0;
           read_address <= 9'd396 + {5'd0, group};
@@ -263,7 +261,7 @@ module ing_transposer (
         rb_rd_addr    <= read_address;
         stage0_kind   <= read_h2 ? KIND_H2 : KIND_COLUMN;
         stage0_column <= read_column;
-        stage0_bank   <= read_bank;
+        stage0_bank   <= write_bank;
       end
 
       stage1_valid  <= stage0_valid;

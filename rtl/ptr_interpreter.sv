@@ -97,31 +97,26 @@ module ptr_interpreter (
   assign group_busy = seq_active;
   assign seq_path   = {1'b0, seq_group, seq_cell[1:0]} + (seq_cell[2] ? 7'd48 : 7'd0);
 
-  // Pipeline stages: 0 read at the port, 1 macro access, 2 decide
+  // Pipeline stages: 0 read at the port, 1 macro access, 2 decide. A live
+  // entry always belongs to the running sequence, so it takes the block and
+  // bank from there.
 
   logic       stage0_valid;
-  logic       stage0_live;
   logic       stage0_write;
   logic [2:0] stage0_cell;
   logic [6:0] stage0_path;
-  logic [5:0] stage0_block;
-  logic       stage0_bank;
 
   logic       stage1_valid;
   logic       stage1_live;
   logic       stage1_write;
   logic [2:0] stage1_cell;
   logic [6:0] stage1_path;
-  logic [5:0] stage1_block;
-  logic       stage1_bank;
 
   logic       stage2_valid;
   logic       stage2_live;
   logic       stage2_write;
   logic [2:0] stage2_cell;
   logic [6:0] stage2_path;
-  logic [5:0] stage2_block;
-  logic       stage2_bank;
 
   // Port arbitration
 
@@ -149,9 +144,6 @@ module ptr_interpreter (
 
   logic [7:0]  h1;
   logic [7:0]  h2;
-
-  assign h1   = head_h1[63 - 8 * stage2_cell -: 8];
-  assign h2   = head_h2[63 - 8 * stage2_cell -: 8];
 
   logic [9:0] ptr;
   logic [1:0] state;
@@ -393,13 +385,13 @@ module ptr_interpreter (
   logic       j1_here;
 
   assign j1_position = (ptr >= 10'd522) ? ptr - 10'd522 : ptr + 10'd262;
-  assign j1_here     = (state == NORM) & (j1_position[9:4] == stage2_block);
+  assign j1_here     = (state == NORM) & (j1_position[9:4] == seq_block);
 
   logic       stage2_block16;
   logic [7:0] decided_info;
   logic [7:0] plain_info;
 
-  assign stage2_block16 = stage2_block == 6'd16;
+  assign stage2_block16 = seq_block == 6'd16;
   assign decided_info   = {next_just, c16_j1, c16_j1_byte, next_state != NORM};
   assign plain_info     = {2'b00, j1_here, j1_here ? j1_position[3:0] : 4'd0, state != NORM};
 
@@ -422,7 +414,8 @@ module ptr_interpreter (
       if (group_abort) begin
         seq_active <= 1'b0;
       end
-      if (group_start) begin
+      // A start that meets an abort belongs to the dropped group
+      if (group_start && !group_abort) begin
         seq_active <= 1'b1;
         seq_cell   <= 3'd0;
         seq_group  <= group_index;
@@ -435,50 +428,40 @@ module ptr_interpreter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0_valid <= 1'b0;
-      stage0_live  <= 1'b0;
       stage0_write <= 1'b0;
       stage0_cell  <= 3'd0;
       stage0_path  <= 7'd0;
-      stage0_block <= 6'd0;
-      stage0_bank  <= 1'b0;
       stage1_valid <= 1'b0;
       stage1_live  <= 1'b0;
       stage1_write <= 1'b0;
       stage1_cell  <= 3'd0;
       stage1_path  <= 7'd0;
-      stage1_block <= 6'd0;
-      stage1_bank  <= 1'b0;
+      h1           <= 8'd0;
+      h2           <= 8'd0;
       stage2_valid <= 1'b0;
       stage2_live  <= 1'b0;
       stage2_write <= 1'b0;
       stage2_cell  <= 3'd0;
       stage2_path  <= 7'd0;
-      stage2_block <= 6'd0;
-      stage2_bank  <= 1'b0;
     end else begin
       stage0_valid <= read_due;
-      stage0_live  <= read_due;
       stage0_write <= seq_block == 6'd16;
       stage0_cell  <= seq_cell;
       stage0_path  <= seq_path;
-      stage0_block <= seq_block;
-      stage0_bank  <= seq_bank;
 
       stage1_valid <= stage0_valid;
-      stage1_live  <= stage0_live & ~group_abort;
+      stage1_live  <= stage0_valid & ~group_abort;
       stage1_write <= stage0_write;
       stage1_cell  <= stage0_cell;
       stage1_path  <= stage0_path;
-      stage1_block <= stage0_block;
-      stage1_bank  <= stage0_bank;
 
+      h1           <= head_h1[63 - 8 * stage1_cell -: 8];
+      h2           <= head_h2[63 - 8 * stage1_cell -: 8];
       stage2_valid <= stage1_valid;
       stage2_live  <= stage1_live & ~group_abort;
       stage2_write <= stage1_write;
       stage2_cell  <= stage1_cell;
       stage2_path  <= stage1_path;
-      stage2_block <= stage1_block;
-      stage2_bank  <= stage1_bank;
     end
   end
 
@@ -494,7 +477,7 @@ module ptr_interpreter (
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      tag_bank <= stage2_bank;
+      tag_bank <= seq_bank;
       tag_cell <= stage2_cell;
       tag_conn <= pi_rdata[63:48];
       tag_info <= stage2_block16 ? decided_info : plain_info;
