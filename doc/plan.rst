@@ -552,10 +552,10 @@ For each output block ``k`` and each path, the generator works from
    * - Condition
      - Action
    * - ``(wc - rd_count) mod 16 > 4``
-     - overflow: count it, ``rd_count = wc - 2``, ``rd_offset = 0``,
+     - overflow: count it, ``rd_count = wc - 3``, ``rd_offset = 0``,
        ``aligned = 0``, then go on as below
    * - not ``run``
-     - if ``(wc - rd_count) mod 16 >= 2``, ``run = 1`` and the path is read
+     - if ``(wc - rd_count) mod 16 >= 3``, ``run = 1`` and the path is read
        in this visit. Otherwise the path block is path AIS and nothing is read
    * - ``run`` and ``f < 18``
      - underflow: count it. The path block repeats the last stored cell (slot
@@ -591,9 +591,14 @@ in order:
    * - otherwise
      - ``0110 00`` and ``ptr``, ``age`` steps to 3 at most
 
-The thresholds keep the fill between 20 and 52 stored positions. A path starts
-with 32, and the fill seen at a visit can read 16 high when a cell lands just
-before it, so the band is two cells wide.
+The thresholds keep the fill between 20 and 52 stored positions. The fill seen
+at a visit can read 16 high or low from one visit to the next when a path's
+cells land within a few cycles of its visit, because the clock crossing moves
+each block by a cycle or two. A path therefore starts (and recentres after an
+overflow) with three cells, 48 positions: a low reading of 32 is still well
+above the 18 that a path block may need. A start at two cells underflowed on
+such paths in the workload run and shifted J1 by a cell. The band is two cells
+wide for the same reason, and a reading of 64 still holds no fifth cell.
 
 J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
 position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for

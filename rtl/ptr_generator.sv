@@ -478,10 +478,10 @@ module ptr_generator #(
 
   assign stored_cells = fetch_write_count - state_count;
   assign overflow     = stored_cells > 4'd4;
-  assign read_count   = overflow ? fetch_write_count - 4'd2 : state_count;
+  assign read_count   = overflow ? fetch_write_count - 4'd3 : state_count;
   assign read_offset  = overflow ? 4'd0 : state_offset;
-  assign cells        = overflow ? 3'd2 : stored_cells[2:0];
-  assign run_next     = state_run || (cells >= 3'd2);
+  assign cells        = overflow ? 3'd3 : stored_cells[2:0];
+  assign run_next     = state_run || (cells >= 3'd3);
 
   // Fewer than 18 stored positions
   assign underflow = run_next && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
