@@ -180,6 +180,18 @@ Both egress ports hold all-ones payload while either domain is in reset or the
 fabric side is initializing, and ``tbo_j0`` keeps its timing from ``tbo_fp``
 while the line domain is out of reset.
 
+Reset release
+-------------
+
+Each reset input is synchronized to its clock, so the logic behind it leaves
+reset on the second rising edge of the clock after the input rises. The third
+rising edge is the first at which the ports of that domain sample an input and
+the first cycle in which they accept a transfer (for example, ``tbi_j0`` must
+be high at the third ``line_clk`` edge after ``line_rst_n`` rises to be taken,
+and the first AHB address phase is taken at the third ``fab_clk`` edge after
+``fab_rst_n`` rises). Register accesses are then served at once. Window
+accesses wait until the state SRAMs are initialized.
+
 Cell ports
 ----------
 
