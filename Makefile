@@ -1,0 +1,119 @@
+# mudbanker_sar
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+include tools/tools.mk
+include flow/kit.mk
+include flow/settings/synth.mk
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+REPORTS := $(FLOW)/reports
+SIGNOFF_CONFIG := signoff/mudbanker_sar.toml
+
+# Sources: the list in design.json, else every file in rtl/
+RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files") or []))'),$(wildcard rtl/*.sv))
+
+.PHONY: help
+help:
+	@echo "flow:   make synth | floorplan | global-place | place"
+	@echo "checks: make early | check-layout | check-layout-selftest | equiv | flow-ci | ci"
+	@echo "        make clean-flow"
+
+# ---------------------------------------------------------------------------
+# Layout flow. Each stage starts from the checkpoint before it and runs again
+# only when the content of its inputs changes (flow/stamp.sh).
+
+$(FLOW) $(LOGS) $(REPORTS):
+	@mkdir -p $@
+
+$(FLOW)/1_synth.stamp: FORCE | $(FLOW)
+	@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) constraints/crossings.sdc flow/settings/synth.mk flow/kit.mk $(KIT_FILES) \
+	  -- "$(SYNTH_PARAMETERS)" "$(SYNTHESIS_VERSION)"
+
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp | $(LOGS) $(REPORTS)
+	@echo "synthesis, $(SYNTH_PARAMETERS)"
+	@rm -rf $(FLOW)/1_synth_stages && mkdir -p $(FLOW)/1_synth_stages
+	@SYNTH_RTL="$(RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW)/1_synth_stages SYNTH_REPORTS=$(REPORTS) \
+	  $(SYNTHESIS) >$(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h "cells" $(REPORTS)/synth_results.txt | head -3
+
+# stage name, script, settings, checkpoint it starts from
+define layout_stage
+$(FLOW)/$(1).stamp: $(FLOW)/$(4) FORCE | $(FLOW)
+	@flow/stamp.sh $$@ $(FLOW)/$(4) flow/common.tcl flow/$(2).tcl $(3) constraints flow/kit.mk $(KIT_FILES) tools/tools.mk \
+	  -- "$(ROUTER_VERSION)"
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).stamp | $(LOGS) $(REPORTS)
+	@echo "$(2)"
+	@$(ROUTER) flow/$(2).tcl >$(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@$(ROUTER_LOG_CHECK) $(LOGS)/$(1).log
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,flow/settings/floorplan.tcl,1_synth.v))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,flow/settings/scan.tcl,2_floorplan.odb))
+$(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
+$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl,4_pdn.odb))
+$(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
+$(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
+
+.PHONY: synth floorplan global-place place
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/4_pdn.odb
+global-place: $(FLOW)/6_scan_stitch.odb
+place: $(FLOW)/7_detail_place.odb
+
+# ---------------------------------------------------------------------------
+# Checks on the flow's results
+
+LAYOUT_STAGE ?= 7_detail_place
+
+.PHONY: early check-layout check-layout-selftest equiv
+
+# Constraints and taps of the placed design, by sign-off
+early: $(FLOW)/$(LAYOUT_STAGE).odb
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/$(LAYOUT_STAGE).def
+
+# Floorplan and scan targets of the placed design
+check-layout: $(FLOW)/$(LAYOUT_STAGE).odb
+	@CHECK_DEF=$(FLOW)/$(LAYOUT_STAGE).def $(ROUTER) scripts/check_layout.tcl >$(LOGS)/check_layout.log 2>&1; \
+	  status=$$?; grep -E "^LAYOUT" $(LOGS)/check_layout.log; exit $$status
+
+# The check must reject a layout with a flipped macro
+check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
+	@CHECK_DEF=$(FLOW)/$(LAYOUT_STAGE).def CHECK_FLIP_MACRO=u_rbi0.u_mem CHECK_FLIPPED_DEF=$(FLOW)/check_layout_flipped.def \
+	  $(ROUTER) scripts/check_layout_flip.tcl >$(LOGS)/check_layout_flip.log 2>&1
+	@if CHECK_DEF=$(FLOW)/check_layout_flipped.def $(ROUTER) scripts/check_layout.tcl >$(LOGS)/check_layout_selftest.log 2>&1; then \
+	  echo "check-layout passed a flipped macro"; exit 1; fi
+	@grep "LAYOUT FAIL" $(LOGS)/check_layout_selftest.log
+
+# The last netlist of the flow against the RTL, scan held off
+EQUIV_STAGE ?= 6_scan_stitch
+
+equiv: $(FLOW)/$(EQUIV_STAGE).odb
+	@EQUIV_RTL="$(RTL_FILES)" EQUIV_NETLIST=$(FLOW)/$(EQUIV_STAGE).v EQUIV_STAGES=$(FLOW)/1_synth_stages \
+	  EQUIV_DIR=$(FLOW)/equiv EQUIV_WALL_S=$(EQUIVALENCE_WALL_S) $(EQUIVALENCE)
+
+# ---------------------------------------------------------------------------
+# CI: sign-off's checks of the sources, then the flow through global
+# placement and scan stitch with its checks
+
+.PHONY: ci flow-ci
+ci:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) flow-ci
+
+flow-ci:
+	$(MAKE) global-place
+	$(MAKE) check-layout LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
+
+# ---------------------------------------------------------------------------
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,72 @@
+include = "signoff/mudbanker_sar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/7_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where scan chain 0 passes from the line flops to fabric flops"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY (Mudbanker-SAR interface, section AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["fi_tag[31]", "fi_tag[30]", "fi_tag[29]", "fi_tag[28]", "fi_tag[27]", "fi_tag[26]", "fi_tag[25]", "fi_tag[24]", "fi_tag[23]", "fi_tag[15]", "fi_tag[14]", "fi_tag[13]", "fi_tag[12]", "fi_tag[11]", "fi_tag[10]", "fi_tag[1]", "fi_tag[0]"]
+reason = "egress reads only tag bits 22:16 and 9:2 and ignores the rest (Mudbanker-SAR interface, section Egress cells)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on NONSEQ and SEQ alike, which bit 1 alone tells from IDLE and BUSY"
+
+# Test mode takes the resets straight from their ports, past the synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "line_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass reset_sync and the tester holds them steady while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "line_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_line_writer.wr_gray", "u_egr_transposer.fab_gray", "u_egr_line_reader.rd_gray"]
+reason = "Gray counts of completed blocks, modulo 4, stepping one bit at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ing_line_writer.hdr_block0", "u_ing_line_writer.hdr_block1", "u_egr_line_reader.hdr_need"]
+reason = "block headers, held for a block period and read only after the synchronized count has stepped"
