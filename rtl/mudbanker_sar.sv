@@ -1,6 +1,6 @@
 // STS-1 segmentation and reassembly engine for two STS-48 Telecom Bus ports
 module mudbanker_sar #(
-  parameter int ALIGN_LANES = 2
+  parameter int ALIGN_LANES = 4
 ) (
   input  logic        line_clk,
   input  logic        line_rst_n,
