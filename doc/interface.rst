@@ -501,7 +501,7 @@ Where requests meet
    * - AHB and the interpreter on ``u_pi_state``, or AHB and the generator on
        ``u_pg_state``, in one cycle
      - the pipeline goes first. AHB takes the next free cycle, and every block
-       period has at least 80 of them
+       period has at least 75 of them
    * - AHB write to a path between its pipeline's read and write-back
      - the write waits until the write-back is done, then lands. A read
        returns the state as it is in the SRAM

@@ -368,15 +368,20 @@ ptr_generator
 ~~~~~~~~~~~~~
 
 The generator produces one output block at a time, visiting the paths in group
-order and path order within the group, one path every two cycles. For each
+order and path order within the group, one path every two cycles. In block 16
+it leaves two idle cycles after each group, so that the transposer can write
+the group's H1 and H2 words (216 cycles a block, inside the 296-cycle
+period). For each
 path it reads the state (cycle 0), captures it (1), reads the stores (2 and 3),
 captures the window and side bytes (3 and 4), has a lane align the path block
 and computes the new read position (4), and writes the state back (5). It
 writes back only after it has the side bytes, because the read offset in cell
 16 advances by 17 or 18 positions. The next path's state is read when the
 current one enters the store-read stage, so reads and write-backs never share
-a cycle of the state SRAM. AHB accesses to ``u_pg_state`` are served while no
-block is in production, which leaves about 90 cycles of every block period.
+a cycle of the state SRAM. A visit that waits a cycle for a collision takes the
+write count as it stands after the wait, so a cell that lands during the wait
+is seen. AHB accesses to ``u_pg_state`` are served while no block is in
+production, which leaves at least 75 cycles of every block period.
 The rules are in Pointer generation below.
 
 aligner_lane
@@ -399,7 +404,8 @@ egr_transposer
 The transposer collects the eight path blocks of a group, forces the masked
 bytes to ``0xFF``, and writes the 16 column words of the group block into the
 output row buffer, with a double buffer so that collection and writing
-overlap. In block 16 it also writes the group's H1 and H2 words. It steps the
+overlap. In block 16 it also writes the group's H1 and H2 words, after the
+group's column words, in the two cycles that the generator leaves free. It steps the
 completed-block count after the block's last word.
 
 egr_line_reader
@@ -552,11 +558,12 @@ For each output block ``k`` and each path, the generator works from
    * - Condition
      - Action
    * - ``(wc - rd_count) mod 16 > 4``
-     - overflow: count it, ``rd_count = wc - 3``, ``rd_offset = 0``,
+     - overflow: count it, ``rd_count = wc - 3``, ``rd_offset = 8``,
        ``aligned = 0``, then go on as below
    * - not ``run``
-     - if ``(wc - rd_count) mod 16 >= 3``, ``run = 1`` and the path is read
-       in this visit. Otherwise the path block is path AIS and nothing is read
+     - if ``(wc - rd_count) mod 16 >= 3``, ``run = 1``, ``rd_count = wc - 3``
+       and ``rd_offset = 8``, and the path is read in this visit. Otherwise
+       the path block is path AIS and nothing is read
    * - ``run`` and ``f < 18``
      - underflow: count it. The path block repeats the last stored cell (slot
        ``rd_count - 1``, bytes in order into the non-void output positions),
@@ -594,11 +601,15 @@ in order:
 The thresholds keep the fill between 20 and 52 stored positions. The fill seen
 at a visit can read 16 high or low from one visit to the next when a path's
 cells land within a few cycles of its visit, because the clock crossing moves
-each block by a cycle or two. A path therefore starts (and recentres after an
-overflow) with three cells, 48 positions: a low reading of 32 is still well
-above the 18 that a path block may need. A start at two cells underflowed on
-such paths in the workload run and shifted J1 by a cell. The band is two cells
-wide for the same reason, and a reading of 64 still holds no fifth cell.
+each block by a cycle or two. Such a path must keep its low reading at 18 or
+more (a path block may need 18 positions) and its high reading at no more than
+``64 - rd_offset`` (four cells, the one being read included), or a fifth cell
+overwrites the one being read. A path therefore starts, and recentres after an
+overflow, at 40 positions: three cells past the read position with a read
+offset of 8. Started at 48 (offset 0), one byte more from an ingress decrement
+put such a path at four cells with offset 15, and the next early cell
+overflowed the store. Started at 32, such paths underflowed. Bytes skipped at
+the start cost nothing, because the path sends path AIS until it has found J1.
 
 J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
 position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
@@ -608,7 +619,8 @@ not ``aligned`` or the offset differs from the pointer of that window,
 in a negatively justified block 16, and only from pointer 0) matches and
 changes nothing. The AIS bit of the first cell read sets ``ais``, and a change
 of ``ais`` to 1 clears ``aligned``, so that the path sends NDF when it comes
-back. Path AIS is judged with ``aligned`` as it stood before the visit, so the
+back. ``force_ais`` clears ``aligned`` in the same way. Path AIS is judged
+with ``aligned`` as it stood before the visit, so the
 block in which J1 is first found still goes out as path AIS. An underflowed
 visit leaves ``ais`` and J1 tracking alone.
 

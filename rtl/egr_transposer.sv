@@ -1,14 +1,10 @@
 // Egress transposer. The eight path blocks of a group are collected by byte
 // lane into one of two group buffers, with masked bytes forced to 0xFF, and
 // each full buffer is written out as 16 column words of the output row buffer.
-// The completed-block count steps, in Gray code, once the last word of a block
-// is written or in turn for a skipped block.
-//
-// In block 16 a group brings 18 words but arrives in 16 cycles, so column
-// words keep the write port and the H1 and H2 bytes wait in an entry of their
-// own group until the port is free, at the latest after group 11. Block 16
-// counts as written after its last H2 word, and a block that completes behind
-// it waits for that.
+// In block 16 the buffer also holds the group's H1 and H2 bytes, and its H1
+// and H2 words follow the column words. The completed-block count steps, in
+// Gray code, once the last word of a block is written or in turn for a
+// skipped block.
 module egr_transposer (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +33,6 @@ module egr_transposer (
 
   localparam int BUFFERS = 2;
   localparam int LANES   = 8;
-  localparam int GROUPS  = 12;
 
   // Masked bytes
   logic [127:0] block_bytes;
@@ -55,7 +50,7 @@ module egr_transposer (
   logic               drain_buffer;
   logic [BUFFERS-1:0] buffer_full;
   logic [127:0]       column_store [BUFFERS][LANES];
-  logic [15:0]        header_store [GROUPS][LANES];
+  logic [15:0]        header_store [BUFFERS][LANES];
   logic [3:0]         buffer_group [BUFFERS];
   logic               buffer_slot [BUFFERS];
   logic               buffer_block16 [BUFFERS];
@@ -68,6 +63,7 @@ module egr_transposer (
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       logic         lane_clk;
       logic [127:0] lane_bytes;
+      logic [15:0]  lane_header;
 
       clock_gate u_lane_gate (
         .clk       (clk),
@@ -76,11 +72,14 @@ module egr_transposer (
         .gated_clk (lane_clk)
       );
 
+      // H1 and H2 are taken in every block and written out only in block 16
       always_ff @(posedge lane_clk) begin
-        lane_bytes <= block_bytes;
+        lane_bytes  <= block_bytes;
+        lane_header <= {pb_h1, pb_h2};
       end
 
       assign column_store[b][i] = lane_bytes;
+      assign header_store[b][i] = lane_header;
 
       // The group closes with its lane 7 path block
       if (i == LANES - 1) begin : g_descriptor
@@ -104,87 +103,53 @@ module egr_transposer (
     end
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_header
-    for (genvar i = 0; i < LANES; i++) begin : g_lane
-      logic        header_clk;
-      logic [15:0] header_bytes;
-
-      clock_gate u_header_gate (
-        .clk       (clk),
-        .enable    (path_block && pb_block16 && pb_group == 4'(g) && pb_index == 3'(i)),
-        .scan_en   (scan_en),
-        .gated_clk (header_clk)
-      );
-
-      always_ff @(posedge header_clk) begin
-        header_bytes <= {pb_h1, pb_h2};
-      end
-
-      assign header_store[g][i] = header_bytes;
-    end
-  end
-
-  // Write scheduling. Column words go first, H1 and H2 words take the free
-  // cycles, in group order.
+  // Write scheduling. A buffer drains in 16 steps, or 18 in block 16, where
+  // steps 16 and 17 write the H1 and H2 words.
   logic       draining;
-  logic [3:0] column;
-  logic       final_column;
+  logic [4:0] step;
+  logic       final_step;
+  logic       header_step;
   logic [3:0] drain_group;
   logic       drain_slot;
   logic       drain_block16;
   logic       drain_last;
-  logic [3:0] header_closed;
-  logic [3:0] header_group;
-  logic       header_second;
-  logic       header_write;
-  logic       header_final;
-  logic       header_owed;
   logic       drain_next;
   logic [1:0] full_next;
 
-  // Buffer state after this cycle. Draining is kept in a flop of its own
-  // because it selects all 73 bits of the write register.
+  assign drain_group   = buffer_group[drain_buffer];
+  assign drain_slot    = buffer_slot[drain_buffer];
+  assign drain_block16 = buffer_block16[drain_buffer];
+  assign drain_last    = buffer_last[drain_buffer];
+  assign header_step   = step[4];
+  assign final_step    = drain_block16 ? (step == 5'd17) : (step == 5'd15);
 
+  // Buffer state after this cycle. Draining is kept in a flop of its own
+  // because it enables the write.
   always_comb begin
     full_next  = buffer_full;
     drain_next = drain_buffer;
     if (group_closes) begin
       full_next[fill_buffer] = 1'b1;
     end
-    if (draining && final_column) begin
+    if (draining && final_step) begin
       full_next[drain_buffer] = 1'b0;
       drain_next              = ~drain_buffer;
     end
   end
 
-  assign drain_group   = buffer_group[drain_buffer];
-  assign drain_slot    = buffer_slot[drain_buffer];
-  assign drain_block16 = buffer_block16[drain_buffer];
-  assign drain_last    = buffer_last[drain_buffer];
-  assign final_column  = column == 4'd15;
-  assign header_write  = ~draining & (header_group < header_closed);
-  assign header_final  = header_write & header_second & (header_group == 4'd11);
-  assign header_owed   = header_closed == 4'd12;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_buffer   <= 1'b0;
-      drain_buffer  <= 1'b0;
-      buffer_full   <= '0;
-      column        <= 4'd0;
-      draining      <= 1'b0;
-      header_closed <= 4'd0;
-      header_group  <= 4'd0;
-      header_second <= 1'b0;
+      fill_buffer  <= 1'b0;
+      drain_buffer <= 1'b0;
+      buffer_full  <= '0;
+      step         <= 5'd0;
+      draining     <= 1'b0;
     end else if (hold) begin
-      fill_buffer   <= 1'b0;
-      drain_buffer  <= 1'b0;
-      buffer_full   <= '0;
-      column        <= 4'd0;
-      draining      <= 1'b0;
-      header_closed <= 4'd0;
-      header_group  <= 4'd0;
-      header_second <= 1'b0;
+      fill_buffer  <= 1'b0;
+      drain_buffer <= 1'b0;
+      buffer_full  <= '0;
+      step         <= 5'd0;
+      draining     <= 1'b0;
     end else begin
       if (group_closes) begin
         fill_buffer <= ~fill_buffer;
@@ -193,20 +158,12 @@ module egr_transposer (
       drain_buffer <= drain_next;
       draining     <= full_next[drain_next];
       if (draining) begin
-        column <= column + 4'd1;
+        step <= final_step ? 5'd0 : step + 5'd1;
       end
-      if (header_write) begin
-        header_second <= ~header_second;
-        if (header_second) begin
-          header_group <= header_final ? 4'd0 : header_group + 4'd1;
-        end
-      end
-      header_closed <= (header_final ? 4'd0 : header_closed) + 4'(group_closes & pb_block16);
     end
   end
 
   // Word select
-  logic [15:0] header_entry [LANES];
   logic [63:0] column_word;
   logic [63:0] header_word;
   logic [8:0]  column_addr;
@@ -214,79 +171,61 @@ module egr_transposer (
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      header_entry[i] = header_store[0][i];
-      for (int g = 1; g < GROUPS; g++) begin
-        if (header_group == 4'(g)) begin
-          header_entry[i] = header_store[g][i];
-        end
-      end
+      column_word[63-8*i -: 8] = column_store[drain_buffer][i][127-8*step[3:0] -: 8];
+      header_word[63-8*i -: 8] = step[0] ? header_store[drain_buffer][i][7:0]
+                                         : header_store[drain_buffer][i][15:8];
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      column_word[63-8*i -: 8] = column_store[drain_buffer][i][127-8*column -: 8];
-      header_word[63-8*i -: 8] = header_second ? header_entry[i][7:0] : header_entry[i][15:8];
-    end
-  end
-
-  assign column_addr = 9'(drain_slot) * 9'd192 + 9'(column) * 9'd12 + 9'(drain_group);
-  assign header_addr = (header_second ? 9'd396 : 9'd384) + 9'(header_group);
+  assign column_addr = 9'(drain_slot) * 9'd192 + 9'(step[3:0]) * 9'd12 + 9'(drain_group);
+  assign header_addr = (step[0] ? 9'd396 : 9'd384) + 9'(drain_group);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rbo_wr_en <= 1'b0;
     end else begin
-      rbo_wr_en <= (draining | header_write) & ~hold;
+      rbo_wr_en <= draining & ~hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (draining) begin
-      rbo_wr_addr  <= column_addr;
-      rbo_wr_data0 <= column_word[63:32];
-      rbo_wr_data1 <= column_word[31:0];
-    end else begin
-      rbo_wr_addr  <= header_addr;
-      rbo_wr_data0 <= header_word[63:32];
-      rbo_wr_data1 <= header_word[31:0];
-    end
+    rbo_wr_addr  <= header_step ? header_addr : column_addr;
+    rbo_wr_data0 <= header_step ? header_word[63:32] : column_word[63:32];
+    rbo_wr_data1 <= header_step ? header_word[31:0] : column_word[31:0];
   end
 
   // Completed-block count. The count steps one cycle after the block's last
   // word is written, so the line side never reads ahead of the write.
   logic       block_written;
-  logic [1:0] blocks_done;
   logic       block_step;
   logic [1:0] skips_waiting;
   logic       skip_step;
   logic       last_pending;
 
   always_comb begin
-    last_pending = block_written | header_owed | (blocks_done != 2'd0);
+    last_pending = block_written | block_step;
     for (int b = 0; b < BUFFERS; b++) begin
       last_pending = last_pending | (buffer_full[b] & buffer_last[b]);
     end
   end
 
   // A skip steps only when no earlier block still waits for its last word
-  assign skip_step  = (skips_waiting != 2'd0) & ~last_pending;
-  assign block_step = (blocks_done != 2'd0) & ~header_owed;
+  assign skip_step = (skips_waiting != 2'd0) & ~last_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_written <= 1'b0;
-      blocks_done   <= 2'd0;
+      block_step    <= 1'b0;
       skips_waiting <= 2'd0;
       fab_gray      <= 2'b00;
     end else if (hold) begin
       block_written <= 1'b0;
-      blocks_done   <= 2'd0;
+      block_step    <= 1'b0;
       skips_waiting <= 2'd0;
       fab_gray      <= 2'b00;
     end else begin
-      block_written <= header_final | (draining & final_column & drain_last & ~drain_block16);
-      blocks_done   <= blocks_done + {1'b0, block_written} - {1'b0, block_step};
+      block_written <= draining & final_step & drain_last;
+      block_step    <= block_written;
       skips_waiting <= skips_waiting + {1'b0, pb_skip} - {1'b0, skip_step};
       if (block_step || skip_step) begin
         fab_gray <= {fab_gray[0], ~fab_gray[1]};
@@ -299,10 +238,8 @@ module egr_transposer (
     if (!scan_en && !hold) begin
       assert (!(path_block && buffer_full[fill_buffer]))
         else $error("egr_transposer: path block into a buffer not yet written");
-      assert (!(path_block && pb_block16 && pb_index == 3'd0 && header_owed))
-        else $error("egr_transposer: block 16 collected again before its H1 and H2 words were written");
-      assert (!(blocks_done == 2'd3 && block_written && !block_step))
-        else $error("egr_transposer: too many blocks written behind block 16");
+      assert (!(block_step && skip_step))
+        else $error("egr_transposer: a written and a skipped block in one cycle");
     end
   end
 

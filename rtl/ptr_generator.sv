@@ -254,7 +254,6 @@ module ptr_generator #(
   logic [6:0]           fetch_path;
   logic [LANE_BITS-1:0] fetch_lane;
   logic [31:6]          fetch_state_held;
-  logic [3:0]           fetch_count_held;
   logic [3:0]           fetch_count_track;
   logic                 fetch_fire;
   logic                 fetch_wait;
@@ -357,9 +356,32 @@ module ptr_generator #(
   assign pipeline_empty = !(pending_valid || fetch_valid || carry_valid || align_valid
                             || write_valid || merge_valid || pb_valid);
 
-  // The next path is read as soon as this one reaches the read stage
-  assign issue       = (step_state == STEP_RUN) && !hold && visits_left && (first_issue || fetch_first);
+  // The next path is read as soon as this one reaches the read stage. In
+  // block 16 a group ends with two idle cycles, so that the transposer can
+  // write the group's H1 and H2 words behind its 16 column words.
+  logic       group_rest;
+  logic [1:0] rest_wait;
+  logic       rest_done;
+
+  assign rest_done   = rest_wait[1];
+  assign issue       = (step_state == STEP_RUN) && !hold && visits_left
+                     && (first_issue || (fetch_first && !group_rest) || rest_done);
   assign fetch_enter = pending_valid && !fetch_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_rest <= 1'b0;
+      rest_wait  <= 2'd0;
+    end else if (hold) begin
+      group_rest <= 1'b0;
+      rest_wait  <= 2'd0;
+    end else begin
+      if (issue) begin
+        group_rest <= block16 && (visit_index == 3'd7);
+      end
+      rest_wait <= {rest_wait[0], fetch_first && group_rest};
+    end
+  end
 
   // Lanes take the paths in turn
   logic [LANE_BITS-1:0] next_lane;
@@ -433,13 +455,15 @@ module ptr_generator #(
   logic [31:6] fetch_state;
   logic [3:0]  fetch_write_count;
 
+  // A path that waits takes the tracked count, which includes a cell that
+  // completed during the wait. A held count would miss the fifth cell of an
+  // overflow and read its slot as the oldest cell.
   assign fetch_state       = fetch_first ? pg_rdata[31:6] : fetch_state_held;
-  assign fetch_write_count = fetch_first ? wc_count : fetch_count_held;
+  assign fetch_write_count = fetch_first ? wc_count : fetch_count_track;
 
   always_ff @(posedge clk) begin
     if (fetch_first) begin
       fetch_state_held <= pg_rdata[31:6];
-      fetch_count_held <= wc_count;
     end
   end
 
@@ -476,11 +500,13 @@ module ptr_generator #(
   logic       underflow;
   logic       read_now;
 
+  logic centre;
   assign stored_cells = fetch_write_count - state_count;
   assign overflow     = stored_cells > 4'd4;
-  assign read_count   = overflow ? fetch_write_count - 4'd3 : state_count;
-  assign read_offset  = overflow ? 4'd0 : state_offset;
-  assign cells        = overflow ? 3'd3 : stored_cells[2:0];
+  assign centre       = overflow || (!state_run && stored_cells >= 4'd3);
+  assign read_count   = centre ? fetch_write_count - 4'd3 : state_count;
+  assign read_offset  = centre ? 4'd8 : state_offset;
+  assign cells        = centre ? 3'd3 : stored_cells[2:0];
   assign run_next     = state_run || (cells >= 3'd3);
 
   // Fewer than 18 stored positions
@@ -781,8 +807,10 @@ module ptr_generator #(
   logic aligned_kept;
   logic path_ais;
 
+  // Forced AIS drops the alignment like an AIS cell does, so the path finds J1
+  // again and sends NDF once the force is cleared.
   assign ais_next     = align_read ? side_byte[0][0] : align_ais;
-  assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais);
+  assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
   assign path_ais     = align_force_ais || ais_next || !align_run || !aligned_kept;
 
   // Pointer word of block 16
