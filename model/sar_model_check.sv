@@ -1,0 +1,169 @@
+// Self-check of the reference model: tagger against source, receiver against source frames
+module sar_model_check;
+  import sar_model_pkg::*;
+
+  localparam int FRAMES = 9;
+
+  int failures = 0;
+
+  function automatic void fail(string what);
+    failures++;
+    if (failures <= 20) $display("MODEL CHECK FAILED: %s", what);
+  endfunction
+
+  // Pointer cases shared by both checks
+  function automatic void script_common(sar_frame_source source, ref int base_ptr[PATHS], input int first);
+    int start_ptr[16] = '{0, 782, 0, 782, 9, 10, 521, 522, 777, 778, 300, 700, 5, 600, 100, 250};
+    for (int p = 0; p < PATHS; p++) base_ptr[p] = (p * 97 + 13) % SPE_BYTES;
+    for (int i = 0; i < 16; i++) base_ptr[i] = start_ptr[i];
+    for (int p = 0; p < PATHS; p++) source.set_pointer(p, base_ptr[p]);
+
+    // Justifications at the pointer ends
+    source.add_event(0, first, EV_INC);
+    source.add_event(1, first, EV_INC);
+    source.add_event(2, first, EV_DEC);
+    source.add_event(3, first, EV_DEC);
+    source.add_event(4, first, EV_INC);
+    source.add_event(5, first, EV_DEC);
+    source.add_event(6, first, EV_INC);
+    source.add_event(7, first, EV_DEC);
+    source.add_event(8, first, EV_INC);
+    source.add_event(9, first, EV_DEC);
+    source.add_event(1, first + 4, EV_INC);
+    source.add_event(2, first + 4, EV_DEC);
+    source.add_event(0, first + 5, EV_DEC);
+
+    // New data flag jumps
+    source.add_event(10, first + 1, EV_NDF, 40);
+    source.add_event(11, first + 1, EV_NDF, 650);
+    source.add_event(12, first + 2, EV_NDF, 779);
+    source.add_event(13, first + 1, EV_NDF, 3);
+    for (int p = 20; p < 40; p++) source.add_event(p, first + 1 + p % 4, (p % 2) ? EV_INC : EV_DEC);
+  endfunction
+
+  sar_frame_source source;
+  sar_ingress_model ingress;
+  sar_egress_receiver receiver;
+  sar_frame_record record;
+  int base_ptr[PATHS];
+  int predicted[$];
+  int actual[$];
+  int total_good;
+
+  initial begin
+    // Tagger against the source's J1 placement
+    source = new();
+    ingress = new();
+    script_common(source, base_ptr, 1);
+    source.add_event(14, 2, EV_INC, 0, 10'h2A0);
+    source.add_event(15, 2, EV_DEC, 0, 10'h150);
+    source.add_event(16, 2, EV_NDF, 200, 10'd0, 4'b1000);
+    source.add_event(17, 2, EV_FAKE_INC);
+    source.add_event(18, 1, EV_INC);
+    source.add_event(18, 2, EV_FAKE_INC);
+    source.add_event(19, 1, EV_RAW, 1023, 10'd0, 4'b0110);
+
+    for (int p = 0; p < PATHS; p++) begin
+      ingress.state[p].state = NORM;
+      ingress.state[p].ptr = 10'(base_ptr[p]);
+      ingress.state[p].age = 2'd3;
+    end
+    ingress.state[17].age = 2'd0;
+
+    for (int n = 0; n < FRAMES; n++) begin
+      record = source.build();
+      for (int p = 0; p < PATHS; p++) begin
+        predicted.delete();
+        for (int k = 0; k < CELLS; k++) begin
+          logic [31:0] tag;
+          if (k == 16) ingress.decide(p, record.h1[p], record.h2[p]);
+          tag = ingress.cell_tag(p, k);
+          if (tag[7]) predicted.push_back(16 * k + int'(tag[6:3]));
+          if (k != 16 && tag[9:8] != 0) fail($sformatf("frame %0d path %0d cell %0d has a justification code", n, p, k));
+        end
+        actual.delete();
+        for (int i = 0; i < record.j1_count[p]; i++) actual.push_back(record.j1_position[p][i]);
+        if (predicted != actual)
+          fail($sformatf("frame %0d path %0d: tags name J1 at %p, source placed it at %p (event %s)",
+                         n, p, predicted, actual, record.kind[p].name()));
+      end
+    end
+    if (source.errors != 0) fail($sformatf("source placed %0d J1 bytes off their pointer", source.errors));
+    if (ingress.state[17].inv_cnt != 0 || ingress.state[17].ptr != 10'(base_ptr[17]))
+      fail("refused increment changed the pointer of path 17");
+    if (ingress.state[19].state != NORM || ingress.state[19].ptr != 10'(base_ptr[19]))
+      fail("one invalid pointer moved path 19");
+
+    // Alarm sequences on a fresh source
+    source = new();
+    ingress = new();
+    for (int p = 0; p < 4; p++) begin
+      source.set_pointer(p, 100 + p);
+      ingress.state[p].state = NORM;
+      ingress.state[p].ptr = 10'(100 + p);
+      ingress.state[p].age = 2'd3;
+    end
+    for (int n = 1; n <= 8; n++) source.add_event(0, n, EV_RAW, 1023, 10'd0, 4'b0110);
+    for (int n = 1; n <= 3; n++) source.add_event(1, n, EV_AIS);
+    source.add_event(1, 4, EV_NDF, 500);
+    source.add_event(2, 1, EV_NEW_POINTER, 400);
+    for (int n = 1; n <= 8; n++) source.add_event(3, n, EV_NDF, 100 + 3);
+    for (int n = 0; n < 12; n++) begin
+      record = source.build();
+      for (int p = 0; p < 4; p++) void'(ingress.cell_tag(p, 0));
+      for (int p = 0; p < 4; p++) ingress.decide(p, record.h1[p], record.h2[p]);
+      if (n == 7 && ingress.state[0].state != NORM) fail("path 0 left NORM before eight invalid pointers");
+      if (n == 8 && ingress.state[0].state != LOP) fail("path 0 not in LOP after eight invalid pointers");
+      if (n == 2 && ingress.state[1].state != NORM) fail("path 1 in AIS after two all-ones frames");
+      if (n == 3 && ingress.state[1].state != AIS) fail("path 1 not in AIS after three all-ones frames");
+      if (n == 4 && (ingress.state[1].state != NORM || ingress.state[1].ptr != 500))
+        fail("path 1 did not take the NDF pointer out of AIS");
+      if (n == 2 && ingress.state[2].ptr != 101 + 1) fail("path 2 took the new pointer too early");
+      if (n == 3 && ingress.state[2].ptr != 400) fail("path 2 did not take the new pointer after three frames");
+      if (n == 8 && ingress.state[3].state != LOP) fail("path 3 not in LOP after eight NDF");
+      if (n == 11 && ingress.state[0].state != NORM) fail("path 0 did not recover after three valid pointers");
+    end
+
+    // Receiver on the source's own frames
+    source = new();
+    receiver = new();
+    script_common(source, base_ptr, 5);
+    receiver.check_overhead = 1'b0;
+    receiver.check_voids = 1'b0;
+    for (int p = 10; p < 14; p++) receiver.excuse_until[p] = 8;
+    for (int n = 0; n < FRAMES + 4; n++) begin
+      record = source.build();
+      receiver.words = record.words;
+      receiver.process_frame();
+    end
+    total_good = 0;
+    for (int e = 0; e < PATHS; e++) begin
+      total_good += receiver.good[e];
+      if (receiver.bad[e] != 0 || receiver.protocol[e] != 0 || receiver.seq_skips[e] != 0 || receiver.relocks[e] > 1)
+        fail($sformatf("receiver path %0d: bad %0d protocol %0d skips %0d relocks %0d", e, receiver.bad[e],
+                       receiver.protocol[e], receiver.seq_skips[e], receiver.relocks[e]));
+      if (receiver.good[e] < FRAMES) fail($sformatf("receiver path %0d: only %0d good SPEs", e, receiver.good[e]));
+    end
+    if (receiver.errors != 0) fail("receiver reported errors");
+
+    // The receiver must notice a corrupted byte
+    $display("model check: one byte of frame 2 corrupted, the receiver must report it");
+    source = new();
+    receiver = new();
+    receiver.check_overhead = 1'b0;
+    receiver.check_voids = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      record = source.build();
+      if (n == 2) record.words[1][5000] ^= 32'h0010_0000;
+      receiver.words = record.words;
+      receiver.process_frame();
+    end
+    if (receiver.errors != 1) fail($sformatf("receiver found %0d errors in a frame with one bad byte", receiver.errors));
+
+    $display("model check: %0d good SPEs over %0d paths", total_good, PATHS);
+    if (failures == 0) $display("MODEL PASS");
+    else $display("MODEL FAIL (%0d)", failures);
+    $finish;
+  end
+
+endmodule

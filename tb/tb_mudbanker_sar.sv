@@ -1,0 +1,1523 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of mudbanker_sar
+module tb_mudbanker_sar;
+  import sar_model_pkg::*;
+
+  localparam logic [31:0] CHIP_ID = 32'h4D534152;
+  localparam int BLOCK_WORDS = 198;
+  localparam int EGRESS_LEAD_BLOCKS = 10;
+
+  // Registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ING_DROP = 12'h008;
+  localparam logic [11:0] REG_EGR_DISCARD = 12'h00C;
+  localparam logic [11:0] REG_EGR_UNDERFLOW = 12'h010;
+  localparam logic [11:0] REG_EGR_OVERFLOW = 12'h014;
+  localparam logic [11:0] REG_SIDE_WAIT = 12'h018;
+
+  // Clocks
+  real fab_period;
+  real line_period;
+  logic fab_clk;
+  logic line_clk;
+
+  initial begin
+    fab_period = 8.333;
+    void'($value$plusargs("period_ns=%f", fab_period));
+    fab_clk = 1'b0;
+    forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    line_period = 12.86;
+    line_clk = 1'b0;
+    #3.1;
+    forever #(line_period / 2.0) line_clk = ~line_clk;
+  end
+
+  // Design under test
+  logic        line_rst_n;
+  logic        fab_rst_n;
+  logic [31:0] tbi_data0;
+  logic [31:0] tbi_data1;
+  logic        tbi_j0;
+  logic [31:0] tbo_data0;
+  logic [31:0] tbo_data1;
+  logic        tbo_j0;
+  logic        tbo_fp;
+  logic        fo_valid;
+  logic        fo_ready;
+  logic [63:0] fo_data;
+  logic [31:0] fo_tag;
+  logic        fo_last;
+  logic        fi_valid;
+  logic        fi_ready;
+  logic [63:0] fi_data;
+  logic [31:0] fi_tag;
+  logic        fi_last;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // The design sees every input 1 ns after the bench drives it, so an input
+  // that the bench changes on a clock edge is never sampled at that edge,
+  // whatever order the simulator runs the processes of one time step in.
+  logic line_rst_n_in;
+  logic fab_rst_n_in;
+  logic [31:0] tbi_data0_in;
+  logic [31:0] tbi_data1_in;
+  logic tbi_j0_in;
+  logic tbo_fp_in;
+  logic fo_ready_in;
+  logic fi_valid_in;
+  logic [63:0] fi_data_in;
+  logic [31:0] fi_tag_in;
+  logic fi_last_in;
+  logic ahb_hsel_in;
+  logic [11:0] ahb_haddr_in;
+  logic [1:0] ahb_htrans_in;
+  logic ahb_hwrite_in;
+  logic [2:0] ahb_hsize_in;
+  logic [31:0] ahb_hwdata_in;
+  logic scan_en_in;
+  logic test_mode_in;
+  logic [7:0] scan_in_in;
+  assign #1 line_rst_n_in = line_rst_n;
+  assign #1 fab_rst_n_in = fab_rst_n;
+  assign #1 tbi_data0_in = tbi_data0;
+  assign #1 tbi_data1_in = tbi_data1;
+  assign #1 tbi_j0_in = tbi_j0;
+  assign #1 tbo_fp_in = tbo_fp;
+  assign #1 fo_ready_in = fo_ready;
+  assign #1 fi_valid_in = fi_valid;
+  assign #1 fi_data_in = fi_data;
+  assign #1 fi_tag_in = fi_tag;
+  assign #1 fi_last_in = fi_last;
+  assign #1 ahb_hsel_in = ahb_hsel;
+  assign #1 ahb_haddr_in = ahb_haddr;
+  assign #1 ahb_htrans_in = ahb_htrans;
+  assign #1 ahb_hwrite_in = ahb_hwrite;
+  assign #1 ahb_hsize_in = ahb_hsize;
+  assign #1 ahb_hwdata_in = ahb_hwdata;
+  assign #1 scan_en_in = scan_en;
+  assign #1 test_mode_in = test_mode;
+  assign #1 scan_in_in = scan_in;
+
+  mudbanker_sar dut (
+    .line_clk      (line_clk),
+    .line_rst_n    (line_rst_n_in),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n_in),
+    .tbi_data0     (tbi_data0_in),
+    .tbi_data1     (tbi_data1_in),
+    .tbi_j0        (tbi_j0_in),
+    .tbo_data0     (tbo_data0),
+    .tbo_data1     (tbo_data1),
+    .tbo_j0        (tbo_j0),
+    .tbo_fp        (tbo_fp_in),
+    .fo_valid      (fo_valid),
+    .fo_ready      (fo_ready_in),
+    .fo_data       (fo_data),
+    .fo_tag        (fo_tag),
+    .fo_last       (fo_last),
+    .fi_valid      (fi_valid_in),
+    .fi_ready      (fi_ready),
+    .fi_data       (fi_data_in),
+    .fi_tag        (fi_tag_in),
+    .fi_last       (fi_last_in),
+    .ahb_hsel      (ahb_hsel_in),
+    .ahb_haddr     (ahb_haddr_in),
+    .ahb_htrans    (ahb_htrans_in),
+    .ahb_hwrite    (ahb_hwrite_in),
+    .ahb_hsize     (ahb_hsize_in),
+    .ahb_hwdata    (ahb_hwdata_in),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en_in),
+    .test_mode     (test_mode_in),
+    .scan_in       (scan_in_in),
+    .scan_out      (scan_out)
+  );
+
+  // Test state
+  string test_name;
+  int failures;
+  int frames_to_run;
+  int event_frame;
+
+  sar_frame_source source;
+  sar_ingress_model ingress;
+  sar_egress_receiver receiver;
+  sar_frame_record frames[$];
+
+  int start_ptr[PATHS];
+  pi_state_t preload[int];
+  int egress_of[PATHS];
+  bit excused_path[PATHS];
+
+  function automatic void fail(string what);
+    failures++;
+    if (failures <= 40) $display("CHECK FAILED at %0.3f us: %s", $realtime / 1000.0, what);
+  endfunction
+
+  function automatic logic [15:0] conn_tag_of(int path, bit alternate);
+    return 16'hA000 | (alternate ? 16'h0100 : 16'h0000) | 16'(path);
+  endfunction
+
+  // Line side: frame source, egress frame pulse and egress capture
+  bit source_running;
+  bit source_armed;
+  bit fp_running;
+  bit release_line_at_frame;
+  int word_index;
+  int frames_started;
+  longint line_cycle;
+  sar_frame_record line_frame;
+  int move_frame;
+  int move_word;
+  int fp_counter;
+  int fp_word;
+  longint fp_seen_cycle;
+  int egress_word;
+  bit egress_timing_checked;
+  int egress_frames;
+
+  // Sequencer wake-ups, once a block period
+  event block_event;
+
+  function automatic int blocks_complete_before(int word);
+    int count;
+    count = 0;
+    for (int b = 0; b < CELLS; b++) begin
+      if (column_word_of(16 * b + 15) + 11 < word) count = b + 1;
+    end
+    return count;
+  endfunction
+
+  always @(posedge line_clk) begin
+    line_cycle++;
+
+    // Egress capture and frame timing
+    if (tbo_fp === 1'b1) fp_seen_cycle = line_cycle;
+    if (tbo_j0 === 1'b1) begin
+      if (egress_timing_checked && line_cycle - fp_seen_cycle != 4)
+        fail($sformatf("tbo_j0 %0d cycles after tbo_fp", line_cycle - fp_seen_cycle));
+      if (egress_timing_checked && egress_word >= 0 && egress_word < FRAME_WORDS)
+        fail($sformatf("tbo_j0 after %0d words of a frame", egress_word));
+      egress_word = 0;
+    end else if (egress_timing_checked && line_cycle - fp_seen_cycle == 4) begin
+      fail("no tbo_j0 four cycles after tbo_fp");
+    end
+    if (egress_word >= 0 && egress_word < FRAME_WORDS) begin
+      receiver.words[0][egress_word] = tbo_data0;
+      receiver.words[1][egress_word] = tbo_data1;
+      egress_word++;
+      if (egress_word == FRAME_WORDS) begin
+        receiver.process_frame();
+        egress_frames++;
+      end
+    end
+
+    // Egress frame pulse, and the source started in step with it
+    if (fp_running) begin
+      if (source_armed && fp_counter == 0) begin
+        source_running = 1'b1;
+        source_armed = 1'b0;
+      end
+      tbo_fp <= (fp_counter == fp_word);
+      fp_counter = (fp_counter + 1) % FRAME_WORDS;
+    end else begin
+      tbo_fp <= 1'b0;
+    end
+
+    // Ingress frames
+    if (source_running) begin
+      if (line_frame == null || word_index == FRAME_WORDS ||
+          (line_frame.number == move_frame && word_index == move_word)) begin
+        if (line_frame != null && word_index != FRAME_WORDS) begin
+          line_frame.blocks = blocks_complete_before(word_index);
+          $display("tbi_j0 moved to word %0d of frame %0d, %0d blocks complete", word_index, line_frame.number,
+                   line_frame.blocks);
+        end
+        line_frame = source.build();
+        frames.push_back(line_frame);
+        frames_started++;
+        word_index = 0;
+      end
+      if (word_index % BLOCK_WORDS == 0) ->block_event;
+
+      // The third edge after the reset rises is the first that samples, and it sees tbi_j0
+      if (release_line_at_frame && word_index == FRAME_WORDS - 2) begin
+        line_rst_n <= 1'b1;
+        release_line_at_frame = 1'b0;
+      end
+      tbi_j0 <= (word_index == 0);
+      tbi_data0 <= line_frame.words[0][word_index];
+      tbi_data1 <= line_frame.words[1][word_index];
+      word_index++;
+    end else begin
+      tbi_j0 <= 1'b0;
+      tbi_data0 <= '0;
+      tbi_data1 <= '0;
+    end
+  end
+
+  // Fabric side state
+  longint fab_cycle;
+  int stall_length;
+  int stall_phase;
+
+  // Figures
+  int measure_from;
+  int measure_to;
+  longint measure_cycles;
+  longint measure_fo_beats;
+  longint measure_fi_beats;
+
+  // Scoreboard
+  int sb_index;
+  int sb_block;
+  int sb_order;
+  int sb_checked;
+  int sb_dropped;
+  bit sb_allow_drop;
+  int sb_resync_frame;
+  bit sb_resync_old;
+  int decided_frame[PATHS];
+  logic [15:0] old_conn_tag[PATHS];
+  int old_conn_until[PATHS];
+  int late_tags;
+  int last_cell_frame;
+
+  function automatic bit data_matches(sar_frame_record record, int path, int cell_number, logic [63:0] beat0,
+                                      logic [63:0] beat1);
+    for (int i = 0; i < 8; i++) begin
+      if (beat0[63 - 8 * i -: 8] !== record.bytes[path][16 * cell_number + i]) return 1'b0;
+      if (beat1[63 - 8 * i -: 8] !== record.bytes[path][16 * cell_number + 8 + i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Where a wrong cell's data came from, if it is any cell of the frames held
+  function automatic string origin_of(logic [63:0] beat0, logic [63:0] beat1);
+    for (int i = 0; i < frames.size(); i++) begin
+      for (int b = 0; b < CELLS; b++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          if (data_matches(frames[i], p, b, beat0, beat1))
+            return $sformatf(" (the data of frame %0d block %0d path %0d)", frames[i].number, b, p);
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic int record_index(int number);
+    for (int i = 0; i < frames.size(); i++) if (frames[i].number == number) return i;
+    return -1;
+  endfunction
+
+  // Decide a path when the expectation reaches its cell 16
+  function automatic void sb_touch();
+    sar_frame_record record;
+    int path;
+    record = frames[sb_index];
+    path = order_path(sb_order);
+    if (sb_block == 16 && decided_frame[path] != record.number) begin
+      ingress.decide(path, record.h1[path], record.h2[path]);
+      decided_frame[path] = record.number;
+    end
+  endfunction
+
+  function automatic void sb_advance();
+    sb_order++;
+    if (sb_order == PATHS) begin
+      sb_order = 0;
+      sb_block++;
+    end
+    if (sb_block >= frames[sb_index].blocks) begin
+      sb_block = 0;
+      sb_order = 0;
+      sb_index++;
+      while (sb_index > 3) begin
+        void'(frames.pop_front());
+        sb_index--;
+      end
+    end
+  endfunction
+
+  // Skip forward to the start of a later block whose first cell carries this data
+  function automatic int sb_find_block_start(logic [63:0] beat0, logic [63:0] beat1, int limit_blocks);
+    int index;
+    int block;
+    index = sb_index;
+    block = sb_block;
+    for (int step = 0; step < limit_blocks; step++) begin
+      block++;
+      if (block >= frames[index].blocks) begin
+        index++;
+        block = 0;
+        if (index >= frames.size()) return -1;
+      end
+      if (data_matches(frames[index], order_path(0), block, beat0, beat1)) return step + 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic void scoreboard_cell(logic [63:0] beat0, logic [63:0] beat1, logic [31:0] tag);
+    sar_frame_record record;
+    int path;
+    logic [31:0] expected;
+    int position_code;
+
+    if (sb_index >= frames.size()) begin
+      fail($sformatf("cell with tag %08h before its frame was sent", tag));
+      return;
+    end
+
+    // Resynchronize after a reset
+    if (sb_resync_frame >= 0) begin
+      bit current;
+      int target;
+      current = sb_resync_old && data_matches(frames[sb_index], order_path(sb_order), sb_block, beat0, beat1);
+      if (!current) begin
+        target = record_index(sb_resync_frame);
+        if (target < 0) begin
+          fail($sformatf("cell with tag %08h before frame %0d was sent", tag, sb_resync_frame));
+          return;
+        end
+
+        // A resume one frame late is reported once, and checking goes on from there
+        if (!data_matches(frames[target], order_path(0), 0, beat0, beat1) && target + 1 < frames.size() &&
+            data_matches(frames[target + 1], order_path(0), 0, beat0, beat1)) begin
+          fail($sformatf("frame %0d was not read after the reset, cells resumed with frame %0d block 0",
+                         sb_resync_frame, sb_resync_frame + 1));
+          target++;
+        end
+        sb_index = target;
+        sb_block = 0;
+        sb_order = 0;
+        sb_resync_frame = -1;
+      end
+    end
+
+    record = frames[sb_index];
+    path = order_path(sb_order);
+
+    // Whole cells may be dropped up to the end of a block on a long stall
+    if (sb_allow_drop && !data_matches(record, path, sb_block, beat0, beat1)) begin
+      int blocks;
+      blocks = sb_find_block_start(beat0, beat1, 3);
+      if (blocks > 0) begin
+        int target_block;
+        int target_frame;
+        target_frame = (sb_block + blocks >= record.blocks) ? record.number + 1 : record.number;
+        target_block = (sb_block + blocks) % record.blocks;
+        while (!(frames[sb_index].number == target_frame && sb_block == target_block && sb_order == 0)) begin
+          sb_touch();
+          sb_dropped++;
+          sb_advance();
+        end
+        record = frames[sb_index];
+        path = order_path(sb_order);
+      end
+    end
+
+    sb_touch();
+    expected = ingress.cell_tag(path, sb_block);
+    position_code = record.number * 64 + sb_block;
+
+    if (!data_matches(record, path, sb_block, beat0, beat1)) begin
+      int first;
+      logic [7:0] got;
+      first = -1;
+      for (int i = 15; i >= 0; i--) begin
+        logic [7:0] value;
+        value = (i < 8) ? beat0[63 - 8 * i -: 8] : beat1[63 - 8 * (i - 8) -: 8];
+        if (value !== record.bytes[path][16 * sb_block + i]) begin
+          first = i;
+          got = value;
+        end
+      end
+      if (failures < 40)
+        fail($sformatf("cell frame %0d block %0d path %0d: data byte %0d expected %02h got %02h%s", record.number,
+                       sb_block, path, first, record.bytes[path][16 * sb_block + first], got, origin_of(beat0, beat1)));
+      else failures++;
+    end
+    if (tag !== expected) begin
+      if (tag[31:16] == old_conn_tag[path] && position_code <= old_conn_until[path] && tag[15:0] == expected[15:0]) begin
+        late_tags++;
+      end else begin
+        string field;
+        if (failures >= 40) field = "";
+        else if (tag[31:16] !== expected[31:16]) field = "connection tag";
+        else if (tag[15:10] !== expected[15:10]) field = "cell number";
+        else if (tag[9:8] !== expected[9:8]) field = "justification";
+        else if (tag[7:3] !== expected[7:3]) field = "J1 flag and byte";
+        else if (tag[2] !== expected[2]) field = "AIS bit";
+        else field = "reserved bits";
+        if (failures < 40)
+          fail($sformatf("cell frame %0d block %0d path %0d: %s, tag expected %08h got %08h", record.number,
+                         sb_block, path, field, expected, tag));
+        else failures++;
+      end
+    end else if (tag[31:16] != old_conn_tag[path]) begin
+      old_conn_until[path] = -1;
+    end
+    sb_checked++;
+    last_cell_frame = record.number;
+    sb_advance();
+  endfunction
+
+  // Loopback from fo_ to fi_
+  typedef struct {
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+    logic [31:0] tag;
+    longint ready_cycle;
+  } fabric_cell_t;
+
+  fabric_cell_t loop_queue[$];
+  fabric_cell_t held_queue[$];
+  fabric_cell_t extra_queue[$];
+  fabric_cell_t fi_cell;
+  int fi_state;
+  int loop_delay;
+  int hold_cells[PATHS];
+  int sweep_base[PATHS];
+  int hold_from_frame[PATHS];
+  int held_count[PATHS];
+  int inject_every;
+  int injected;
+  int forwarded;
+  bit collision_sweep;
+
+  function automatic void release_held(int egress);
+    fabric_cell_t kept[$];
+    kept = {};
+    foreach (held_queue[i]) begin
+      if (int'(held_queue[i].tag[22:16]) == egress) begin
+        held_queue[i].ready_cycle = fab_cycle;
+        loop_queue.push_back(held_queue[i]);
+      end else begin
+        kept.push_back(held_queue[i]);
+      end
+    end
+    held_queue = kept;
+  endfunction
+
+  function automatic void loopback_push(logic [63:0] beat0, logic [63:0] beat1, logic [31:0] tag);
+    fabric_cell_t c;
+    int source_path;
+    int egress;
+    source_path = int'(tag[22:16]);
+    egress = (source_path < PATHS) ? egress_of[source_path] : source_path;
+    c.beat0 = beat0;
+    c.beat1 = beat1;
+    c.tag = {tag[31:23] ^ 9'h155, 7'(egress), tag[15:0]};
+    c.ready_cycle = fab_cycle + loop_delay;
+    if (collision_sweep && egress < PATHS && sweep_base[egress] >= 0 && last_cell_frame >= 1) begin
+      int step;
+      step = (last_cell_frame - 1) * CELLS + int'(tag[15:10]);
+      c.ready_cycle += sweep_base[egress] + ((step < 17) ? step : 16);
+    end
+    if (egress < PATHS && hold_cells[egress] > 0 && frames_started - 1 >= hold_from_frame[egress]) begin
+      held_queue.push_back(c);
+      held_count[egress]++;
+      if (held_count[egress] == hold_cells[egress]) begin
+        release_held(egress);
+        hold_cells[egress] = 0;
+      end
+    end else begin
+      loop_queue.push_back(c);
+    end
+    forwarded++;
+
+    // Cells for paths 96 and above
+    if (inject_every > 0 && forwarded % inject_every == 0) begin
+      int targets[4] = '{96, 127, 97, 100};
+      fabric_cell_t x;
+      x.beat0 = {$urandom, $urandom};
+      x.beat1 = {$urandom, $urandom};
+      x.tag = {9'h1A5, 7'(targets[injected % 4]), 6'(injected % 49), 8'hFF, 2'b00};
+      x.ready_cycle = fab_cycle;
+      extra_queue.push_back(x);
+      injected++;
+    end
+  endfunction
+
+  // fo_ monitor state
+  int fi_low_cycles;
+  bit fi_high_expected;
+  int fi_low_seen;
+  bit fo_in_cell;
+  bit fo_prev_offer;
+  logic [63:0] fo_prev_data;
+  logic [31:0] fo_prev_tag;
+  logic fo_prev_last;
+  logic [63:0] fo_first_data;
+  logic [31:0] fo_first_tag;
+
+  // Fabric clock: fo_ monitor, scoreboard, stall pattern, fi_ driver, figures
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+
+    if (frames_started > measure_from && frames_started <= measure_to) begin
+      measure_cycles++;
+      if (fo_valid === 1'b1 && fo_ready === 1'b1) measure_fo_beats++;
+      if (fi_valid === 1'b1 && fi_ready === 1'b1) measure_fi_beats++;
+    end
+
+    // Ports held while a reset or the initialization lasts
+    if (fab_rst_n === 1'b0 && fo_valid === 1'b1) fail("fo_valid high in the fabric reset");
+    if (fi_low_cycles > 0) begin
+      fi_low_cycles--;
+      if (fi_ready === 1'b1) begin
+        fail("fi_ready high in a reset or the initialization");
+        fi_low_cycles = 0;
+      end
+    end
+    if (fi_high_expected && fi_ready !== 1'b1) begin
+      fi_low_seen++;
+      if (fi_low_seen == 1) fail("fi_ready low at full load");
+    end
+
+    // fo_ monitor
+    if (!fab_rst_n) begin
+      fo_in_cell = 1'b0;
+      fo_prev_offer = 1'b0;
+    end else begin
+      if (fo_prev_offer && !(fo_valid === 1'b1 && fo_data === fo_prev_data && fo_tag === fo_prev_tag &&
+                             fo_last === fo_prev_last))
+        fail("fo_ beat changed or withdrawn before it was taken");
+      if (fo_in_cell && fo_valid !== 1'b1) fail("fo_valid fell between the beats of a cell");
+      fo_prev_offer = (fo_valid === 1'b1) && (fo_ready !== 1'b1);
+      fo_prev_data = fo_data;
+      fo_prev_tag = fo_tag;
+      fo_prev_last = fo_last;
+      if (fo_valid === 1'b1 && fo_ready === 1'b1) begin
+        if (!fo_in_cell) begin
+          if (fo_last !== 1'b0) fail("fo_last high on a first beat");
+          fo_first_data = fo_data;
+          fo_first_tag = fo_tag;
+          fo_in_cell = 1'b1;
+        end else begin
+          if (fo_last !== 1'b1) fail("fo_last low on a second beat");
+          if (fo_tag !== fo_first_tag) fail("fo_tag changed on the second beat");
+          fo_in_cell = 1'b0;
+          scoreboard_cell(fo_first_data, fo_data, fo_first_tag);
+          loopback_push(fo_first_data, fo_data, fo_first_tag);
+        end
+      end
+    end
+
+    // Stall pattern
+    stall_phase = (stall_phase + 1) % 296;
+    fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
+
+    // fi_ driver
+    if (fi_valid === 1'b1 && fi_ready === 1'b1) fi_state = (fi_state == 1) ? 2 : 0;
+    // The first cell that is due goes next, so a delayed path holds up no other
+    if (fi_state == 0) begin
+      foreach (loop_queue[i]) begin
+        if (loop_queue[i].ready_cycle <= fab_cycle) begin
+          fi_cell = loop_queue[i];
+          loop_queue.delete(i);
+          fi_state = 1;
+          break;
+        end
+      end
+
+      // Cells for paths 96 and above only fill idle cycles, so the others keep their timing
+      if (fi_state == 0 && loop_queue.size() == 0 && extra_queue.size() > 0) begin
+        fi_cell = extra_queue.pop_front();
+        fi_state = 1;
+      end
+    end
+    if (fi_state == 1) begin
+      fi_valid <= 1'b1;
+      fi_data <= fi_cell.beat0;
+      fi_tag <= fi_cell.tag;
+      fi_last <= 1'b0;
+    end else if (fi_state == 2) begin
+      fi_valid <= 1'b1;
+      fi_data <= fi_cell.beat1;
+      fi_tag <= fi_cell.tag;
+      fi_last <= 1'b1;
+    end else begin
+      fi_valid <= 1'b0;
+      fi_last <= 1'b0;
+    end
+  end
+
+  // AHB-Lite master
+  function automatic logic [3:0] byte_lanes(logic [11:0] address, logic [2:0] size);
+    case (size)
+      3'd0: return 4'b0001 << address[1:0];
+      3'd1: return address[1] ? 4'b1100 : 4'b0011;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  int ahb_last_waits;
+  int ahb_last_address_waits;
+
+  task automatic ahb_access(input logic [11:0] address, input bit write, input logic [2:0] size,
+                            input logic [31:0] write_data, output logic [31:0] read_data);
+    int guard;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    guard = 0;
+    @(posedge fab_clk);
+    while (ahb_hreadyout !== 1'b1 && guard < 20000) begin
+      guard++;
+      @(posedge fab_clk);
+    end
+    ahb_last_address_waits = guard;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write_data;
+    guard = 0;
+    @(posedge fab_clk);
+    while (ahb_hreadyout !== 1'b1 && guard < 20000) begin
+      guard++;
+      @(posedge fab_clk);
+    end
+    ahb_last_waits = guard;
+    if (guard >= 20000 || ahb_last_address_waits >= 20000)
+      fail($sformatf("AHB access to %03h never completed", address));
+    if (ahb_hresp !== 1'b0) fail($sformatf("AHB access to %03h answered with hresp %b", address, ahb_hresp));
+    read_data = ahb_hrdata;
+    if (write && address >= 12'h400 && address < 12'h400 + 8 * PATHS)
+      ingress.window_write((int'(address) - 'h400) / 8, address[2], write_data, byte_lanes(address, size));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_access(address, 1'b0, 3'd2, 32'd0, data);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    ahb_access(address, 1'b1, size, data, unused);
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    ahb_read(address, data);
+    value = int'(data);
+  endtask
+
+  // A pointer above 782 that the vote reads as neither an increment nor a decrement of the given one
+  function automatic int invalid_for(int path);
+    for (int value = 1023; value > 782; value--) begin
+      int i_inv;
+      int d_inv;
+      i_inv = popcount10((10'(value) ^ 10'(start_ptr[path])) & I_BITS);
+      d_inv = popcount10((10'(value) ^ 10'(start_ptr[path])) & D_BITS);
+      if ((i_inv >= 3) == (d_inv >= 3)) return value;
+    end
+    return 1023;
+  endfunction
+
+  // Path setup through the PI_STATE window
+  function automatic pi_state_t configured_state(int path);
+    pi_state_t s;
+    if (preload.exists(path)) return preload[path];
+    s = pi_default();
+    s.conn_tag = conn_tag_of(path, 1'b0);
+    s.ptr = 10'(start_ptr[path]);
+    s.state = NORM;
+    s.age = 2'd3;
+    return s;
+  endfunction
+
+  task automatic configure_paths();
+    for (int p = 0; p < PATHS; p++) begin
+      logic [63:0] word;
+      word = configured_state(p);
+      ahb_write(12'h404 + 12'(8 * p), word[63:32]);
+      ahb_write(12'h400 + 12'(8 * p), word[31:0]);
+    end
+  endtask
+
+  task automatic check_pi_state(int path, logic [63:0] mask, string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    ahb_read(12'h400 + 12'(8 * path), low);
+    ahb_read(12'h404 + 12'(8 * path), high);
+    expected = ingress.state[path];
+    if (({high, low} & mask) !== (expected & mask))
+      fail($sformatf("%s: PI_STATE[%0d] reads %016h, model %016h (mask %016h)", what, path, {high, low},
+                     expected, mask));
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      guard++;
+    end while (status[0] !== 1'b1 && guard < 400);
+    if (status[0] !== 1'b1) fail("INIT_DONE never set");
+  endtask
+
+  task automatic wait_frame(int number);
+    while (frames_started <= number) @(block_event);
+  endtask
+
+  // Wait until the ingress frame has reached a block
+  task automatic wait_block(int frame, int block);
+    while (frames_started <= frame || (frames_started == frame + 1 && word_index < block * BLOCK_WORDS))
+      @(block_event);
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] data;
+    repeat (6) @(posedge line_clk);
+    line_rst_n <= 1'b1;
+
+    // Egress frames run from the start, and the first ingress frame begins 34 us later
+    fp_counter = FRAME_WORDS - 2640;
+    fp_running = 1'b1;
+    repeat (3) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    fi_low_cycles = 200;
+
+    // Register read with its address phase on the third edge after the reset rises
+    repeat (2) @(posedge fab_clk);
+    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+    if (data !== CHIP_ID) fail($sformatf("ID reads %08h", data));
+    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
+      fail($sformatf("ID read right after reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+
+    check_read(12'h01C, 32'd0, 32'hFFFFFFFF, "unmapped register");
+    ahb_write(12'h020, 32'hFFFFFFFF);
+    check_read(12'h020, 32'd0, 32'hFFFFFFFF, "unmapped register after a write");
+    wait_init();
+    repeat (4) @(posedge fab_clk);
+    fi_high_expected = 1'b1;
+    check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after initialization");
+    check_pi_state(5, 64'hFFFFFFFF_FFFFFFE0, "default interpreter state");
+    check_read(12'h800 + 12'(4 * 5), 32'd0, 32'hFFFFFFC0, "default generator state");
+    check_read(12'h400 + 12'(8 * 100), 32'd0, 32'hFFFFFFFF, "PI_STATE of path 100");
+    check_read(12'h800 + 12'(4 * 200), 32'd0, 32'hFFFFFFFF, "PG_STATE of path 200");
+    configure_paths();
+    check_pi_state(0, 64'hFFFFFFFF_FFFFFFE0, "configured interpreter state");
+    check_pi_state(95, 64'hFFFFFFFF_FFFFFFE0, "configured interpreter state");
+    egress_timing_checked = 1'b1;
+    source_armed = 1'b1;
+    if (fp_counter < FRAME_WORDS - 2640) fail("configuration outlasted the start of the first frame");
+    while (!source_running) @(posedge line_clk);
+  endtask
+
+  // Final register and receiver checks
+  // The first visits of a path can fall just before its third cell lands, so the
+  // underflows of the start are taken as a baseline and later checks count from it.
+  int underflow_baseline;
+
+  task automatic take_baseline(int frame);
+    wait_block(frame, 40);
+    read_register(REG_EGR_UNDERFLOW, underflow_baseline);
+    if (underflow_baseline > PATHS) fail($sformatf("%0d underflows at the start", underflow_baseline));
+  endtask
+
+  // STATUS with the underflow bit expected only from the start
+  task automatic check_status(logic [31:0] expected, string what);
+    expected[10] = expected[10] | (underflow_baseline > 0);
+    check_read(REG_STATUS, expected, 32'h00001F03, what);
+  endtask
+
+  task automatic check_counters(int drop, int discard, int underflow, int overflow);
+    int value;
+    read_register(REG_ING_DROP, value);
+    if (drop >= 0 && value != drop) fail($sformatf("ING_DROP_COUNT is %0d, expected %0d", value, drop));
+    read_register(REG_EGR_DISCARD, value);
+    if (discard >= 0 && value != discard) fail($sformatf("EGR_DISCARD_COUNT is %0d, expected %0d", value, discard));
+    read_register(REG_EGR_UNDERFLOW, value);
+    if (underflow >= 0 && value != underflow + underflow_baseline)
+      fail($sformatf("EGR_UNDERFLOW_COUNT is %0d, expected %0d after %0d at the start", value,
+                     underflow + underflow_baseline, underflow_baseline));
+    read_register(REG_EGR_OVERFLOW, value);
+    if (overflow >= 0 && value != overflow)
+      fail($sformatf("EGR_OVERFLOW_COUNT is %0d, expected %0d", value, overflow));
+  endtask
+
+  function automatic int paths_at_rate(int since_frame);
+    int count;
+    count = 0;
+    for (int e = 0; e < PATHS; e++) if (receiver.at_rate(e, since_frame)) count++;
+    return count;
+  endfunction
+
+  // Every egress path that carries no excused event delivers intact SPEs up to the end
+  function automatic void check_egress_intact(int since_frame, string what);
+    int missing;
+    missing = 0;
+    for (int e = 0; e < PATHS; e++) begin
+      int source_path;
+      source_path = receiver.source_path[e];
+      if (excused_path[source_path]) continue;
+      if (!receiver.at_rate(e, since_frame)) begin
+        missing++;
+        if (missing <= 6)
+          fail($sformatf("%s: egress path %0d (from %0d) good %0d bad %0d protocol %0d relocks %0d skips %0d last good frame %0d",
+                         what, e, source_path, receiver.good[e], receiver.bad[e], receiver.protocol[e],
+                         receiver.relocks[e], receiver.seq_skips[e], receiver.last_good_frame[e]));
+      end
+    end
+    if (missing > 0) fail($sformatf("%s: %0d egress paths not intact", what, missing));
+  endfunction
+
+  // Paths with scripted events must be back by the end
+  function automatic void check_egress_recovered(int path, int since_frame, string what);
+    int e;
+    e = egress_of[path];
+    if (receiver.last_good_frame[e] < since_frame || receiver.good[e] == 0)
+      fail($sformatf("%s: egress path %0d (from %0d) has no good SPE since frame %0d (last %0d, good %0d)", what,
+                     e, path, since_frame, receiver.last_good_frame[e], receiver.good[e]));
+  endfunction
+
+  function automatic void excuse_egress(int e, int until_frame);
+    excused_path[receiver.source_path[e]] = 1'b1;
+    receiver.excuse_until[e] = until_frame;
+  endfunction
+
+  function automatic void excuse(int path, int until_frame);
+    excused_path[path] = 1'b1;
+    receiver.excuse_until[egress_of[path]] = until_frame;
+  endfunction
+
+  // Tests
+  task automatic test_workload();
+    int rate;
+    real ingress_pct;
+    real egress_pct;
+    measure_from = 2;
+    measure_to = frames_to_run - 1;
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_status(32'h3, "STATUS after the workload");
+    rate = paths_at_rate(receiver.frame_number - 2);
+    ingress_pct = 100.0 * real'(measure_fo_beats) / real'(measure_cycles);
+    egress_pct = 100.0 * real'(measure_fi_beats) / real'(measure_cycles);
+    $display("FIGURE paths_at_rate %0d", rate);
+    $display("FIGURE ingress_fabric_pct %0.2f", ingress_pct);
+    $display("FIGURE egress_fabric_pct %0.2f", egress_pct);
+    if (rate != PATHS) fail($sformatf("%0d of %0d paths at rate", rate, PATHS));
+    if (ingress_pct > 65.0 || egress_pct > 65.0) fail("fabric load above 65%");
+    if (measure_fo_beats > 2 * 96 * 49 * (measure_to - measure_from) + 384 ||
+        measure_fo_beats < 2 * 96 * 49 * (measure_to - measure_from) - 384)
+      fail($sformatf("%0d fo_ beats over %0d frames", measure_fo_beats, measure_to - measure_from));
+    check_egress_intact(receiver.frame_number - 2, "workload");
+  endtask
+
+  task automatic test_justify();
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    for (int p = 0; p < 20; p++) check_pi_state(p, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after justifications");
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(event_frame + 3, "justify");
+  endtask
+
+  task automatic test_alarms();
+    for (int n = 0; n < frames_to_run; n++) begin
+      wait_block(n, 30);
+      for (int p = 20; p < 33; p++) begin
+        logic [63:0] mask;
+        mask = 64'hFFFF_FFFF_FFFF_FFE0;
+        if (ingress.state[p].state == LOP) mask[23:20] = 4'h0;
+        check_pi_state(p, mask, $sformatf("alarms, frame %0d", n));
+      end
+    end
+    if (ingress.state[22].state != NORM || ingress.state[23].state != NORM || ingress.state[24].state != NORM ||
+        ingress.state[28].state != NORM || ingress.state[29].state != AIS ||
+        ingress.state[31].state != NORM ||
+        ingress.state[32].state != NORM)
+      fail("alarm script did not reach the planned states in the model");
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "alarms, other paths");
+    check_egress_recovered(20, receiver.frame_number - 2, "NDF path");
+    check_egress_recovered(25, receiver.frame_number - 2, "NDF path with one flag bit wrong");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+
+    // Line reset in mid-frame, released so that tbi_j0 falls on the first edge that samples
+    wait_block(1, 12);
+    #3.3;
+    line_rst_n = 1'b0;
+    fi_high_expected = 1'b0;
+    repeat (12) @(posedge fab_clk);
+    fi_low_cycles = 100;
+    egress_timing_checked = 1'b0;
+    receiver.tolerant = 1'b1;
+    sb_resync_old = 1'b1;
+    sb_resync_frame = 2;
+    repeat (200) @(posedge line_clk);
+    release_line_at_frame = 1'b1;
+    while (frames_started < 3) @(block_event);
+    @(posedge fab_clk);
+    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+    if (data !== CHIP_ID || ahb_last_waits != 0) fail("ID read after the line reset");
+    repeat (20) @(posedge fab_clk);
+    fi_high_expected = 1'b1;
+
+    // Fabric reset in mid-frame
+    wait_block(3, 10);
+    #2.7;
+    fab_rst_n = 1'b0;
+    fi_high_expected = 1'b0;
+    sb_resync_old = 1'b0;
+    sb_resync_frame = 4;
+    ingress.reset();
+    for (int p = 0; p < PATHS; p++) decided_frame[p] = -1;
+    loop_queue = {};
+    fi_state = 0;
+    fi_low_cycles = 20;
+    repeat (20) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    fi_low_cycles = 200;
+    repeat (2) @(posedge fab_clk);
+    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+    if (data !== CHIP_ID) fail($sformatf("ID reads %08h on the first access after the fabric reset", data));
+    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
+      fail($sformatf("ID read after the fabric reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+    check_pi_state(7, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the fabric reset");
+    check_read(12'h800 + 12'(4 * 7), 32'd0, 32'hFFFFFFC0, "generator state after the fabric reset");
+    check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after the fabric reset");
+    fi_high_expected = 1'b1;
+    configure_paths();
+    if (frames_started != 4) fail("reconfiguration after the fabric reset ran into the next frame");
+
+    // Both sides must come back
+    wait_frame(5);
+    egress_timing_checked = 1'b1;
+    receiver.tolerant = 1'b0;
+    for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 2);
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, -1, -1);
+    check_read(REG_STATUS, 32'h3, 32'h00000103, "STATUS after both resets");
+    for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after resets");
+    for (int e = 0; e < PATHS; e++) begin
+      if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
+        fail($sformatf("egress path %0d fails after recovery", e));
+    end
+  endtask
+
+  task automatic test_j0move();
+    move_frame = 2;
+    move_word = 30 * BLOCK_WORDS + 100;
+    for (int p = 0; p < PATHS; p++) excuse(p, 5);
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, -1, -1);
+    for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after the moved tbi_j0");
+  endtask
+
+  task automatic test_stall_under();
+    stall_length = 80;
+    for (int p = 0; p < PATHS; p++) excuse(p, 2);
+    for (int p = 0; p < PATHS; p++) excused_path[p] = 1'b0;
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "stall of 80 cycles");
+  endtask
+
+  task automatic test_stall_over();
+    int value;
+    logic [31:0] status;
+    for (int p = 0; p < PATHS; p++) excuse(p, 3);
+    wait_frame(1);
+    stall_length = 130;
+    sb_allow_drop = 1'b1;
+    wait_frame(2);
+    stall_length = 0;
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after the long stalls");
+    read_register(REG_ING_DROP, value);
+    $display("cells dropped: %0d seen, ING_DROP_COUNT %0d", sb_dropped, value);
+    if (sb_dropped == 0) fail("a stall of 130 cycles dropped no cells");
+    if (value != sb_dropped) fail($sformatf("ING_DROP_COUNT %0d, the scoreboard missed %0d cells", value, sb_dropped));
+    ahb_read(REG_STATUS, status);
+    if (status[8] !== 1'b1) fail("STATUS ING_DROP not set");
+    ahb_write(REG_STATUS, 32'h100);
+    check_read(REG_STATUS, 32'h0, 32'h100, "ING_DROP after write one to clear");
+    ahb_write(REG_ING_DROP, 32'h0);
+    check_read(REG_ING_DROP, 32'h0, 32'hFFFF, "ING_DROP_COUNT after clearing");
+  endtask
+
+  task automatic test_store();
+    int underflow;
+    int overflow;
+    logic [31:0] status;
+    for (int i = 0; i < 3; i++) begin
+      int path;
+      path = 40 + i;
+      hold_cells[egress_of[path]] = (i == 0) ? 6 : (i == 1 ? 2 : 1);
+      hold_from_frame[egress_of[path]] = event_frame;
+      excuse(path, event_frame + 3);
+    end
+    wait_frame(event_frame + 2);
+    read_register(REG_EGR_UNDERFLOW, underflow);
+    read_register(REG_EGR_OVERFLOW, overflow);
+    $display("store: %0d underflows, %0d overflows", underflow, overflow);
+    if (overflow != 1) fail($sformatf("EGR_OVERFLOW_COUNT %0d after one burst of six cells", overflow));
+    underflow -= underflow_baseline;
+    if (underflow < 3 || underflow > 6 + 2 + 1)
+      fail($sformatf("EGR_UNDERFLOW_COUNT %0d after holding 6, 2 and 1 cells", underflow));
+    ahb_read(REG_STATUS, status);
+    if (status[11:10] !== 2'b11) fail($sformatf("STATUS %08h lacks the underflow and overflow bits", status));
+    ahb_write(REG_STATUS, 32'h0C00);
+    check_read(REG_STATUS, 32'h0, 32'h0C00, "store bits after write one to clear");
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    underflow_baseline = 0;
+    check_read(REG_EGR_UNDERFLOW, 32'h0, 32'hFFFF, "EGR_UNDERFLOW_COUNT after clearing");
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_status(32'h3, "STATUS after recovery");
+    check_egress_intact(receiver.frame_number - 2, "store, other paths");
+    for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
+  endtask
+
+  task automatic test_paths96();
+    logic [31:0] status;
+    int value;
+    inject_every = 5;
+    wait_frame(frames_to_run - 1);
+    inject_every = 0;
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    read_register(REG_EGR_DISCARD, value);
+    $display("cells for paths 96 and above: %0d sent, %0d counted", injected, value);
+    if (value != injected) fail($sformatf("EGR_DISCARD_COUNT %0d after %0d cells", value, injected));
+    ahb_read(REG_STATUS, status);
+    if (status[9] !== 1'b1) fail("STATUS EGR_DISCARD not set");
+    check_counters(0, -1, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "paths 96 and above");
+  endtask
+
+  task automatic test_ahb_inflight();
+    logic [31:0] data;
+    int forced_frame;
+    int target;
+    int writes;
+    int most_waits;
+    int least_waits;
+
+    // Forced AIS and the spare bit, with path 5 written over a whole block period of generator visits
+    most_waits = 0;
+    least_waits = 1000;
+    for (int p = 0; p < 24; p++) begin
+      ahb_read(12'h800 + 12'(4 * p), data);
+      for (int repeat_count = 0; repeat_count < ((p == 5) ? 60 : 1); repeat_count++) begin
+        ahb_write(12'h803 + 12'(4 * p), {2'b11, data[29:24], 24'h0}, 3'd0);
+        if (p == 5 && ahb_last_waits > most_waits) most_waits = ahb_last_waits;
+        if (p == 5 && ahb_last_waits < least_waits) least_waits = ahb_last_waits;
+      end
+    end
+    $display("60 generator state writes to path 5 took %0d to %0d wait states", least_waits, most_waits);
+    if (most_waits == least_waits) fail("no generator state write was held by the generator");
+    for (int p = 0; p < 24; p++) check_read(12'h800 + 12'(4 * p), 32'hC000_0000, 32'hC000_0000, "force_ais and spare");
+    forced_frame = receiver.frame_number;
+    for (int e = 0; e < 24; e++) excuse_egress(e, forced_frame + 3);
+
+    // A whole egress frame after the writes must be all-ones on the forced paths
+    while (receiver.frame_number < forced_frame + 2) @(block_event);
+    for (int e = 0; e < 24; e++) begin
+      if (!receiver.all_ones[e]) fail($sformatf("egress path %0d not all-ones with force_ais set", e));
+    end
+    for (int p = 0; p < 24; p++) begin
+      ahb_read(12'h800 + 12'(4 * p), data);
+      ahb_write(12'h803 + 12'(4 * p), {2'b01, data[29:24], 24'h0}, 3'd0);
+    end
+    for (int p = 0; p < 24; p++) check_read(12'h800 + 12'(4 * p), 32'h4000_0000, 32'hC000_0000, "force_ais cleared");
+
+    // One connection tag written over and over while block 16 passes through the interpreter
+    target = order_path(44);
+    old_conn_tag[target] = conn_tag_of(target, 1'b0);
+    old_conn_until[target] = event_frame * 64 + 18;
+    wait_frame(event_frame);
+    while (!(sb_index < frames.size() && frames[sb_index].number == event_frame && sb_block >= 15)) @(posedge fab_clk);
+    writes = 0;
+    most_waits = 0;
+    least_waits = 1000;
+    while (sb_index < frames.size() && frames[sb_index].number == event_frame && sb_block <= 17) begin
+      ahb_write(12'h406 + 12'(8 * target), {conn_tag_of(target, 1'b1), 16'h0}, 3'd1);
+      writes++;
+      if (ahb_last_waits > most_waits) most_waits = ahb_last_waits;
+      if (ahb_last_waits < least_waits) least_waits = ahb_last_waits;
+    end
+    $display("%0d connection tag writes to path %0d around block 16 took %0d to %0d wait states", writes, target,
+             least_waits, most_waits);
+    if (most_waits == least_waits) fail("no connection tag write was held by the interpreter");
+
+    // Connection tags of a further 24 paths written while block 16 is read
+    while (!(sb_index < frames.size() && frames[sb_index].number == event_frame + 1 && sb_block == 16))
+      @(posedge fab_clk);
+    for (int p = 0; p < 24; p++) begin
+      int path;
+      path = order_path(2 * p + 48);
+      old_conn_tag[path] = conn_tag_of(path, 1'b0);
+      old_conn_until[path] = (event_frame + 1) * 64 + 18;
+      ahb_write(12'h406 + 12'(8 * path), {conn_tag_of(path, 1'b1), 16'h0}, 3'd1);
+    end
+    wait_frame(event_frame + 2);
+    check_pi_state(target, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after connection tag writes in flight");
+    for (int p = 0; p < 24; p++) begin
+      check_pi_state(order_path(2 * p + 48), 64'hFFFFFFFF_FFFFFFE0,
+                     "interpreter state after a connection tag write in block 16");
+    end
+
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    for (int p = 0; p < 24; p++) check_read(12'h800 + 12'(4 * p), 32'h4000_0000, 32'hC000_0000, "spare bit kept");
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "after AHB writes in flight");
+    for (int e = 0; e < 24; e++) begin
+      if (receiver.last_good_frame[e] < receiver.frame_number - 2)
+        fail($sformatf("egress path %0d did not come back from forced AIS", e));
+    end
+    $display("cells that still carried the old connection tag after its write: %0d", late_tags);
+  endtask
+
+  task automatic test_collision();
+    int waits;
+
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    read_register(REG_SIDE_WAIT, waits);
+    $display("side-word reads delayed: %0d", waits);
+    if (waits == 0) fail("SIDE_WAIT_COUNT did not rise");
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "side-word collisions");
+  endtask
+
+  task automatic test_offset15();
+    int seen;
+    bit at_fifteen[PATHS];
+    logic [31:0] data;
+    string passes;
+    seen = 0;
+    passes = "";
+    for (int p = 0; p < PATHS; p++) at_fifteen[p] = 1'b0;
+
+    // Sample every path's read offset a block at a time until cell 16 has been read
+    wait_block(event_frame, 2);
+    for (int pass = 0; pass < 12; pass++) begin
+      int count;
+      count = 0;
+      for (int p = 0; p < PATHS; p++) begin
+        pg_state_t s;
+        ahb_read(12'h800 + 12'(4 * p), data);
+        s = pg_state_t'(data);
+        if (s.rd_offset == 4'd15) begin
+          count++;
+          at_fifteen[p] = 1'b1;
+        end
+      end
+      passes = {passes, $sformatf(" %0d", count)};
+    end
+    for (int p = 0; p < PATHS; p++) if (at_fifteen[p]) seen++;
+    $display("paths at read offset 15 per sampling pass in frame %0d:%s", event_frame, passes);
+    if (seen == 0) fail("no path seen at read offset 15 before the justified cell 16");
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(event_frame + 2, "offset 15 with positive justification");
+  endtask
+
+  // Scripts
+  task automatic plan_test();
+    frames_to_run = 6;
+    event_frame = 2;
+    case (test_name)
+      "workload": frames_to_run = 5;
+      "justify": begin
+        int pointers[10] = '{782, 0, 782, 0, 9, 10, 521, 522, 777, 778};
+        event_frame = 2;
+        frames_to_run = 7;
+        for (int p = 0; p < 10; p++) start_ptr[p] = pointers[p];
+        for (int p = 0; p < 10; p++) source.add_event(p, event_frame, (p % 2 == 0) ? EV_INC : EV_DEC);
+        start_ptr[41] = 0;
+        start_ptr[42] = 782;
+        source.add_event(10, event_frame, EV_INC);
+        source.add_event(10, event_frame + 1, EV_FAKE_INC);
+        source.add_event(11, event_frame, EV_INC);
+        source.add_event(11, event_frame + 2, EV_FAKE_INC);
+        source.add_event(12, event_frame - 1, EV_DEC);
+        source.add_event(12, event_frame + 2, EV_FAKE_INC);
+        source.add_event(13, event_frame - 2, EV_INC);
+        source.add_event(13, event_frame + 2, EV_INC);
+        source.add_event(14, event_frame, EV_INC, 0, 10'h2A0);
+        source.add_event(15, event_frame, EV_DEC, 0, 10'h150);
+        source.add_event(16, event_frame, EV_DEC, 0, 10'h15A);
+
+        // These paths come out of AIS in frame 0, so the egress side sees AIS cells before their justifications
+        for (int p = 17; p < 41; p++) begin
+          pi_state_t state;
+          state = configured_state(p);
+          state.state = AIS;
+          state.age = 2'd0;
+          state.cand = 10'(start_ptr[p]);
+          state.cand_cnt = 2'd2;
+          preload[p] = state;
+          source.add_event(p, event_frame + 2, (p % 3 == 0) ? EV_DEC : EV_INC);
+        end
+      end
+      "alarms": begin
+        pi_state_t state;
+        event_frame = 0;
+        frames_to_run = 7;
+        source.add_event(20, 1, EV_NDF, 250);
+        source.add_event(21, 1, EV_NEW_POINTER, 600);
+        for (int n = 0; n <= 2; n++) source.add_event(22, n, EV_RAW, invalid_for(22), 10'd0, 4'b0110);
+        for (int n = 1; n <= 3; n++) source.add_event(23, n, EV_AIS);
+        source.add_event(23, 4, EV_NDF, 100);
+        for (int n = 0; n <= 1; n++) source.add_event(24, n, EV_NDF, start_ptr[24]);
+        source.add_event(25, 1, EV_NDF, 700, 10'd0, 4'b1000);
+        source.add_event(26, 1, EV_RAW, start_ptr[26], 10'd0, 4'b0000);
+        for (int n = 1; n <= 2; n++) source.add_event(27, n, EV_AIS);
+        source.add_event(27, 3, EV_NDF, 300);
+        for (int n = 1; n <= 3; n++) source.add_event(28, n, EV_AIS);
+        for (int n = 0; n <= 1; n++) source.add_event(29, n, EV_RAW, invalid_for(29), 10'd0, 4'b0110);
+        for (int n = 2; n <= 4; n++) source.add_event(29, n, EV_AIS);
+        for (int n = 1; n <= 4; n++) source.add_event(30, n, EV_RAW, invalid_for(30), 10'd0, 4'b0110);
+        for (int n = 0; n <= 1; n++) source.add_event(31, n, EV_RAW, invalid_for(31), 10'd0, 4'b0110);
+        for (int n = 0; n <= 2; n++) source.add_event(32, n, EV_NDF, 400);
+
+        // Counts preloaded so that the limits are reached within a few frames
+        state = configured_state(22);
+        state.inv_cnt = 4'd5;
+        preload[22] = state;
+        state = configured_state(24);
+        state.ndf_cnt = 4'd6;
+        preload[24] = state;
+        state = configured_state(29);
+        state.inv_cnt = 4'd6;
+        preload[29] = state;
+        state = configured_state(31);
+        state.state = AIS;
+        state.inv_cnt = 4'd6;
+        preload[31] = state;
+        state = configured_state(32);
+        state.state = LOP;
+        preload[32] = state;
+        for (int p = 20; p < 33; p++) excuse(p, frames_to_run + 2);
+        excuse(20, 3);
+        excuse(25, 3);
+      end
+      "resets": frames_to_run = 8;
+      "j0move": frames_to_run = 8;
+      "stall_under": frames_to_run = 5;
+      "stall_over": frames_to_run = 6;
+      "store": begin
+        event_frame = 2;
+        frames_to_run = 5;
+      end
+      "paths96": frames_to_run = 5;
+      "ahb_inflight": begin
+        event_frame = 3;
+        frames_to_run = 7;
+      end
+      "collision": begin
+        frames_to_run = 5;
+
+        // Seventeen paths have their cells swept across the generator's visit, later by a cycle a block
+        for (int i = 0; i < 17; i++) sweep_base[i] = 17 * i;
+        collision_sweep = 1'b1;
+      end
+      "offset15": begin
+        event_frame = 2;
+        frames_to_run = 5;
+        for (int p = 0; p < PATHS; p++) source.add_event(p, event_frame, EV_INC);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    #50us;
+    wait (frames_to_run > 0);
+    #(real'(frames_to_run + 3) * 125000.0);
+    $display("BENCH FAIL watchdog after %0d frames started, %0d cells checked", frames_started, sb_checked);
+    $finish;
+  end
+
+  initial begin
+    int total;
+
+    failures = 0;
+    frames_to_run = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("test %s, fabric clock %0.3f ns", test_name, fab_period);
+
+    // Idle ports
+    line_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    tbi_data0 = '0;
+    tbi_data1 = '0;
+    tbi_j0 = 1'b0;
+    tbo_fp = 1'b0;
+    fo_ready = 1'b1;
+    fi_valid = 1'b0;
+    fi_data = '0;
+    fi_tag = '0;
+    fi_last = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+
+    // Bench state
+    source_running = 1'b0;
+    source_armed = 1'b0;
+    fp_running = 1'b0;
+    release_line_at_frame = 1'b0;
+    word_index = 0;
+    frames_started = 0;
+    line_cycle = 0;
+    move_frame = -1;
+    move_word = 0;
+    fp_counter = 0;
+    fp_word = FRAME_WORDS - EGRESS_LEAD_BLOCKS * BLOCK_WORDS - 4;
+    fp_seen_cycle = -100;
+    egress_word = -1;
+    egress_timing_checked = 1'b0;
+    egress_frames = 0;
+    fab_cycle = 0;
+    stall_length = 0;
+    stall_phase = 0;
+    measure_from = 1000;
+    measure_to = 0;
+    measure_cycles = 0;
+    measure_fo_beats = 0;
+    measure_fi_beats = 0;
+    sb_index = 0;
+    sb_block = 0;
+    sb_order = 0;
+    sb_checked = 0;
+    sb_dropped = 0;
+    sb_allow_drop = 1'b0;
+    sb_resync_frame = -1;
+    sb_resync_old = 1'b0;
+    late_tags = 0;
+    last_cell_frame = 0;
+    fi_state = 0;
+    loop_delay = 2;
+    inject_every = 0;
+    injected = 0;
+    forwarded = 0;
+    collision_sweep = 1'b0;
+    fo_in_cell = 1'b0;
+    fo_prev_offer = 1'b0;
+    fi_low_cycles = 0;
+    fi_high_expected = 1'b0;
+    fi_low_seen = 0;
+
+    source = new();
+    ingress = new();
+    receiver = new();
+    for (int p = 0; p < PATHS; p++) begin
+      start_ptr[p] = (p * 97 + 13) % SPE_BYTES;
+      egress_of[p] = (p * 37 + 11) % PATHS;
+      excused_path[p] = 1'b0;
+      decided_frame[p] = -1;
+      old_conn_tag[p] = 16'h0;
+      old_conn_until[p] = -1;
+      hold_cells[p] = 0;
+      sweep_base[p] = -1;
+      hold_from_frame[p] = 0;
+      held_count[p] = 0;
+    end
+    for (int p = 0; p < PATHS; p++) receiver.source_path[egress_of[p]] = p;
+
+    plan_test();
+    for (int p = 0; p < PATHS; p++) source.set_pointer(p, start_ptr[p]);
+
+    bring_up();
+    underflow_baseline = 0;
+    take_baseline(test_name == "stall_under" ? 1 : 0);
+    case (test_name)
+      "workload": test_workload();
+      "justify": test_justify();
+      "alarms": test_alarms();
+      "resets": test_resets();
+      "j0move": test_j0move();
+      "stall_under": test_stall_under();
+      "stall_over": test_stall_over();
+      "store": test_store();
+      "paths96": test_paths96();
+      "ahb_inflight": test_ahb_inflight();
+      "collision": test_collision();
+      "offset15": test_offset15();
+      default: ;
+    endcase
+
+    // Every expected cell up to the last whole frame must have been checked
+    if (sb_index < frames.size() && frames[sb_index].number < frames_to_run - 1 && !sb_allow_drop)
+      fail($sformatf("scoreboard stopped at frame %0d block %0d", frames[sb_index].number, sb_block));
+
+    total = failures + receiver.errors + receiver.overhead_errors + source.errors;
+    $display("test %s: %0d cells checked, %0d dropped, %0d egress frames, %0d good SPEs, %0d excused, %0d failures",
+             test_name, sb_checked, sb_dropped, egress_frames, sum_good(), sum_excused(), total);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic int sum_good();
+    int total;
+    total = 0;
+    for (int e = 0; e < PATHS; e++) total += receiver.good[e];
+    return total;
+  endfunction
+
+  function automatic int sum_excused();
+    int total;
+    total = 0;
+    for (int e = 0; e < PATHS; e++) total += receiver.excused[e];
+    return total;
+  endfunction
+
+endmodule
