@@ -56,15 +56,17 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,flow/settings/floorplan.tcl,1_synth.v))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,flow/settings/scan.tcl,2_floorplan.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
-$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl,4_pdn.odb))
+$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_pdn.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
+$(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place global-route
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/4_pdn.odb
 global-place: $(FLOW)/6_scan_stitch.odb
 place: $(FLOW)/7_detail_place.odb
+global-route: $(FLOW)/8_global_route.odb
 
 # ---------------------------------------------------------------------------
 # Checks on the flow's results

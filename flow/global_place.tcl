@@ -3,12 +3,16 @@
 source flow/common.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
 
 load_checkpoint 4_pdn
 read_constraints
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -density $place_density
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
 
 check_constraints 5_global_place
 check_macros

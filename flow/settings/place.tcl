@@ -1,9 +1,10 @@
 # Placement settings
 
-# Target density of global placement. The architecture holds the ECO area
-# beside the aligner-to-transposer path below 50%, and the starting
-# utilization leaves room for that everywhere.
-set place_density 0.50
+# Target density of global placement. At 0.50 the placer spread each unit
+# far from its SRAMs, and global routing overflowed on the two vertical
+# layers; 0.60 with routability-driven placement keeps units together. The
+# ECO opening is held by the layout check, not by this figure.
+set place_density 0.60
 
 # Repair. Hold into the SRAMs needs a margin, since their data hold time is
 # about 1 ns at the slow corner and the tree is not built yet.
