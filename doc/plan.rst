@@ -314,9 +314,10 @@ The writer registers both ingress ports, counts word, column and row from
 ``tbi_j0``, and writes each payload word into the slot of the current block.
 It also writes the H1 and H2 columns of row 3. It steps the Gray count when a
 block's last column is written, and sets the header of the next slot when the
-next block begins. It starts at the first ``tbi_j0`` after reset or hold. A
-``tbi_j0`` elsewhere in the frame restarts the count at block 0 in the same
-slot, without stepping, so the unfinished block is dropped.
+next block begins. It starts at the first ``tbi_j0`` after reset or hold. Every ``tbi_j0``
+restarts the count at block 0 in the slot being filled, without stepping, so
+one that comes elsewhere in the frame drops the unfinished block. The Gray
+count steps one line cycle after the block's last write.
 
 ing_transposer
 ~~~~~~~~~~~~~~
@@ -329,7 +330,18 @@ while the next is read, so reads and beats both run at one a cycle. It tells the
 interpreter when a group block starts (block number, group, and in block 16 the
 H1 and H2 words), pairs each cell with the next tag from the interpreter, and
 passes cells to ``ing_cell_port`` as beats. It applies the drop rule of the
-Crossings section, and throws away the tags of a dropped group.
+Crossings section, and throws away the tags of a dropped group. A block is
+dropped when the synchronized count shows the writer two or three blocks
+ahead: the group whose reads are still being issued and every later group go,
+eight cells each in ``ING_DROP_COUNT``, and a block already overrun when its
+read would start goes whole. Blocks that complete before the reader is locked
+or initialized are skipped without being read or counted, and a ``tbi_j0``
+that restarts the frame count drops the unfinished block without counting it.
+The paths of a group of block 16 that is dropped miss that frame's decision
+and keep their state, as if the frame's H1 and H2 had not been read. While the
+line side is held in reset, the group being read is abandoned without being
+counted, groups already read still drain as whole cells, and the reader waits
+for a frame-start block again.
 
 ptr_interpreter
 ~~~~~~~~~~~~~~~
