@@ -119,3 +119,18 @@ flow-ci:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+
+# ---------------------------------------------------------------------------
+# Own checks on the flow's last netlist: a scan shift through every chain, and
+# a four-state run in which no control output stays unknown after reset
+
+NETLIST_STAGE ?= 7_detail_place
+
+.PHONY: netlist-scan netlist-reset netlist-checks
+netlist-scan: $(FLOW)/$(NETLIST_STAGE).odb
+	@SIMULATOR="$(SIMULATOR)" NETLIST=$(FLOW)/$(NETLIST_STAGE).v SCAN_CHAINS=$(REPORTS)/6_scan_chains.txt tests/netlist/scan_shift
+
+netlist-reset: $(FLOW)/$(NETLIST_STAGE).odb
+	@SIMULATOR="$(SIMULATOR)" NETLIST=$(FLOW)/$(NETLIST_STAGE).v tests/netlist/reset_x
+
+netlist-checks: netlist-scan netlist-reset

@@ -39,18 +39,29 @@ module ing_cell_port (
     end
   end
 
+  // fo_last is a control output, so it leaves reset known
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fo_last <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        fo_last <= skid_last;
+      end else if (take_input) begin
+        fo_last <= beat_last;
+      end
+    end
+  end
+
   // The tag loads with first beats only, so a second beat keeps its cell's tag
   always_ff @(posedge clk) begin
     if (output_free) begin
       if (skid_valid) begin
         fo_data <= skid_data;
-        fo_last <= skid_last;
         if (!skid_last) begin
           fo_tag <= skid_tag;
         end
       end else if (take_input) begin
         fo_data <= beat_data;
-        fo_last <= beat_last;
         if (!beat_last) begin
           fo_tag <= beat_tag;
         end
