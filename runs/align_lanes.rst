@@ -33,3 +33,7 @@ area of 668,287 um2 beside 1,347,870 um2 of macros.
 The counts include about 5% of registers that synthesis would otherwise have
 merged or dropped as constant: registers keep their names and values so that
 the checks against the RTL can pair them.
+
+After the egress transposer lost its ten extra H1 and H2 buffers (commit
+606f4df), synthesis at 4 lanes gives 27,479 cells (commit b9886cf). Four lanes
+remain the count nearest 31,000.
