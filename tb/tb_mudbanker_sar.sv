@@ -198,6 +198,36 @@ module tb_mudbanker_sar;
   // Sequencer wake-ups, once a block period
   event block_event;
 
+  // Underflow repeats on one egress path
+  int repeat_egress;
+  logic [127:0] repeat_cells[$];
+  int repeat_blocks;
+  int repeat_cell;
+
+  // Output blocks of the frame just received that carry one whole stored cell.
+  // In block 16 the cell's first 15 bytes go around the void H3.
+  function automatic void find_repeats();
+    for (int k = 0; k < CELLS; k++) begin
+      logic [127:0] block;
+      logic [127:0] mask;
+      mask = (k == 16) ? {120'hFFFFFF_FFFFFFFF_FFFFFFFF_FFFFFFFF, 8'h00} : '1;
+      for (int i = 0; i < 16; i++) begin
+        int position;
+        position = (k == 16 && i >= 5) ? 16 * k + i + 1 : 16 * k + i;
+        block[127 - 8 * i -: 8] = (position < POSITIONS) ? receiver.frame_bytes[repeat_egress][position] : 8'h00;
+      end
+      foreach (repeat_cells[c]) begin
+        if ((repeat_cells[c] & mask) == (block & mask)) begin
+          if (repeat_blocks > 0 && c != repeat_cell)
+            fail($sformatf("egress path %0d repeats cell %0d after cell %0d", repeat_egress, c, repeat_cell));
+          repeat_cell = c;
+          repeat_blocks++;
+          break;
+        end
+      end
+    end
+  endfunction
+
   function automatic int blocks_complete_before(int word);
     int count;
     count = 0;
@@ -227,6 +257,7 @@ module tb_mudbanker_sar;
       egress_word++;
       if (egress_word == FRAME_WORDS) begin
         receiver.process_frame();
+        if (repeat_egress >= 0) find_repeats();
         egress_frames++;
       end
     end
@@ -503,6 +534,11 @@ module tb_mudbanker_sar;
   int injected;
   int forwarded;
   bit collision_sweep;
+  int offset_paths[$];
+  int moved_paths[$];
+  int moved_offset[PATHS];
+  int cells_to[PATHS];
+  int cell15_index[PATHS];
 
   function automatic void release_held(int egress);
     fabric_cell_t kept[$];
@@ -532,6 +568,11 @@ module tb_mudbanker_sar;
       int step;
       step = (last_cell_frame - 1) * CELLS + int'(tag[15:10]);
       c.ready_cycle += sweep_base[egress] + ((step < 17) ? step : 16);
+    end
+    if (egress == repeat_egress) repeat_cells.push_back({beat0, beat1});
+    if (egress < PATHS) begin
+      if (last_cell_frame == event_frame && tag[15:10] == 6'd15) cell15_index[egress] = cells_to[egress];
+      cells_to[egress]++;
     end
     if (egress < PATHS && hold_cells[egress] > 0 && frames_started - 1 >= hold_from_frame[egress]) begin
       held_queue.push_back(c);
@@ -677,6 +718,11 @@ module tb_mudbanker_sar;
   task automatic ahb_access(input logic [11:0] address, input bit write, input logic [2:0] size,
                             input logic [31:0] write_data, output logic [31:0] read_data);
     int guard;
+
+    // A caller woken by a line clock event can be less than the input delay
+    // ahead of the next fab_clk edge, so the design would miss the address
+    // phase and the stale read data would be taken. Start in the high phase.
+    if (fab_clk !== 1'b1) @(posedge fab_clk);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= address;
@@ -728,6 +774,7 @@ module tb_mudbanker_sar;
   task automatic read_register(input logic [11:0] address, output int value);
     logic [31:0] data;
     ahb_read(address, data);
+    if (data[31:16] !== 16'h0) fail($sformatf("count register %03h reads %08h", address, data));
     value = int'(data);
   endtask
 
@@ -823,6 +870,7 @@ module tb_mudbanker_sar;
     repeat (4) @(posedge fab_clk);
     fi_high_expected = 1'b1;
     check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after initialization");
+    for (int r = 0; r < 5; r++) check_read(REG_ING_DROP + 12'(4 * r), 32'd0, 32'hFFFFFFFF, "count after reset");
     check_pi_state(5, 64'hFFFFFFFF_FFFFFFE0, "default interpreter state");
     check_read(12'h800 + 12'(4 * 5), 32'd0, 32'hFFFFFFC0, "default generator state");
     check_read(12'h400 + 12'(8 * 100), 32'd0, 32'hFFFFFFFF, "PI_STATE of path 100");
@@ -913,6 +961,27 @@ module tb_mudbanker_sar;
     receiver.excuse_until[egress_of[path]] = until_frame;
   endfunction
 
+  // Generator state of every path against its egress receiver. The generator
+  // may already have justified in a frame that the receiver has not yet seen.
+  task automatic check_generator_states(string what);
+    for (int e = 0; e < PATHS; e++) begin
+      logic [31:0] data;
+      pg_state_t s;
+      int seen;
+      bit settled;
+      bit pointer_ok;
+      ahb_read(12'h800 + 12'(4 * e), data);
+      s = pg_state_t'(data);
+      seen = receiver.ptr[e];
+      settled = receiver.frame_number - receiver.last_change[e] >= 4;
+      pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
+                   (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
+                                                 s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
+      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || s.reserved != 6'd0 || !pointer_ok)
+        fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
+    end
+  endtask
+
   // Tests
   task automatic test_workload();
     int rate;
@@ -936,6 +1005,7 @@ module tb_mudbanker_sar;
         measure_fo_beats < 2 * 96 * 49 * (measure_to - measure_from) - 384)
       fail($sformatf("%0d fo_ beats over %0d frames", measure_fo_beats, measure_to - measure_from));
     check_egress_intact(receiver.frame_number - 2, "workload");
+    check_generator_states("workload");
   endtask
 
   task automatic test_justify();
@@ -1083,6 +1153,7 @@ module tb_mudbanker_sar;
     int underflow;
     int overflow;
     logic [31:0] status;
+    repeat_egress = egress_of[40];
     for (int i = 0; i < 3; i++) begin
       int path;
       path = 40 + i;
@@ -1096,7 +1167,9 @@ module tb_mudbanker_sar;
     $display("store: %0d underflows, %0d overflows", underflow, overflow);
     if (overflow != 1) fail($sformatf("EGR_OVERFLOW_COUNT %0d after one burst of six cells", overflow));
     underflow -= underflow_baseline;
-    if (underflow < 3 || underflow > 6 + 2 + 1)
+
+    // Only the six held cells empty a store, for four visits give or take one
+    if (underflow < 3 || underflow > 5)
       fail($sformatf("EGR_UNDERFLOW_COUNT %0d after holding 6, 2 and 1 cells", underflow));
     ahb_read(REG_STATUS, status);
     if (status[11:10] !== 2'b11) fail($sformatf("STATUS %08h lacks the underflow and overflow bits", status));
@@ -1110,6 +1183,11 @@ module tb_mudbanker_sar;
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, "STATUS after recovery");
+
+    // Path 40 is the only one that underflows, and each underflow sends the last cell read once more
+    $display("store: %0d output blocks repeat cell %0d of egress path %0d", repeat_blocks, repeat_cell, repeat_egress);
+    if (repeat_blocks != underflow)
+      fail($sformatf("%0d output blocks repeat a stored cell after %0d underflows", repeat_blocks, underflow));
     check_egress_intact(receiver.frame_number - 2, "store, other paths");
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
   endtask
@@ -1227,34 +1305,86 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "side-word collisions");
   endtask
 
-  task automatic test_offset15();
-    int seen;
-    bit at_fifteen[PATHS];
+  // Ends just after the generator has produced a block, so its state SRAM is
+  // free for the next 75 cycles at least
+  task automatic wait_generator_idle();
     logic [31:0] data;
-    string passes;
-    seen = 0;
-    passes = "";
-    for (int p = 0; p < PATHS; p++) at_fifteen[p] = 1'b0;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_read(12'h800, data);
+      tries++;
+    end while (ahb_last_waits < 20 && tries < 200);
+    if (tries >= 200) fail("no generator state read was held by a block in production");
+  endtask
 
-    // Sample every path's read offset a block at a time until cell 16 has been read
-    wait_block(event_frame, 2);
-    for (int pass = 0; pass < 12; pass++) begin
-      int count;
-      count = 0;
-      for (int p = 0; p < PATHS; p++) begin
+  // New read offsets, set in frame 0 after cell 16 and while the paths still look for J1
+  task automatic move_read_offsets();
+    logic [31:0] data;
+    wait_block(0, 22);
+    for (int first = 0; first < moved_paths.size(); first += 3) begin
+      longint start;
+      wait_generator_idle();
+      start = fab_cycle;
+      for (int i = first; i < first + 3 && i < moved_paths.size(); i++) begin
+        int e;
+        pg_state_t found;
+        pg_state_t moved;
+        e = moved_paths[i];
+        ahb_read(12'h800 + 12'(4 * e), data);
+        found = pg_state_t'(data);
+        if (!found.run || found.aligned || found.rd_offset != 4'd8)
+          fail($sformatf("PG_STATE[%0d] reads %08h before its read offset is moved, expected run and offset 8 without J1",
+                         e, data));
+
+        // Byte 1 also holds rd_count[1:0], run and aligned, which are written back as read
+        ahb_write(12'h801 + 12'(4 * e), {16'h0, found.rd_count[1:0], 4'(moved_offset[e]), 1'b1, 1'b0, 8'h0}, 3'd0);
+        ahb_read(12'h800 + 12'(4 * e), data);
+        moved = pg_state_t'(data);
+        if (moved.rd_count != found.rd_count || moved.rd_offset != 4'(moved_offset[e]) || !moved.run || moved.aligned)
+          fail($sformatf("PG_STATE[%0d] reads %08h after a byte write of read offset %0d", e, data, moved_offset[e]));
+      end
+      if (fab_cycle - start > 75) fail("read offset writes ran into the production of a block");
+    end
+  endtask
+
+  task automatic test_offset15();
+    bit at_fifteen[PATHS];
+    bit spanned[PATHS];
+    int count;
+    logic [31:0] data;
+
+    // Sample the chosen paths once a block period while frame 2's cells 15 to 17 are read
+    foreach (offset_paths[i]) begin
+      at_fifteen[offset_paths[i]] = 1'b0;
+      spanned[offset_paths[i]] = 1'b0;
+    end
+    wait_block(event_frame, 3);
+    count = 0;
+    while (count < offset_paths.size() && frames_started == event_frame + 1 && word_index < 32 * BLOCK_WORDS) begin
+      wait_generator_idle();
+      foreach (offset_paths[i]) begin
+        int e;
         pg_state_t s;
-        ahb_read(12'h800 + 12'(4 * p), data);
+        e = offset_paths[i];
+        ahb_read(12'h800 + 12'(4 * e), data);
         s = pg_state_t'(data);
-        if (s.rd_offset == 4'd15) begin
+        if (cell15_index[e] >= 0 && s.rd_count == 4'(cell15_index[e]) && s.rd_offset == 4'd15) at_fifteen[e] = 1'b1;
+        if (at_fifteen[e] && !spanned[e] && s.rd_count == 4'(cell15_index[e] + 2) && s.rd_offset == 4'd1) begin
+          spanned[e] = 1'b1;
           count++;
-          at_fifteen[p] = 1'b1;
         end
       end
-      passes = {passes, $sformatf(" %0d", count)};
     end
-    for (int p = 0; p < PATHS; p++) if (at_fifteen[p]) seen++;
-    $display("paths at read offset 15 per sampling pass in frame %0d:%s", event_frame, passes);
-    if (seen == 0) fail("no path seen at read offset 15 before the justified cell 16");
+    $display("paths that read cells 15 to 17 of frame %0d in one block: %0d of %0d", event_frame, count,
+             offset_paths.size());
+    foreach (offset_paths[i]) begin
+      int e;
+      e = offset_paths[i];
+      if (!at_fifteen[e]) fail($sformatf("egress path %0d never at read offset 15 in cell 15 of frame %0d", e, event_frame));
+      else if (!spanned[e]) fail($sformatf("egress path %0d did not read through to byte 0 of cell 17", e));
+    end
+
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
@@ -1365,6 +1495,20 @@ module tb_mudbanker_sar;
         event_frame = 2;
         frames_to_run = 5;
         for (int p = 0; p < PATHS; p++) source.add_event(p, event_frame, EV_INC);
+
+        // Paths at read offset 0 reach offset 15 in cell 15 of the justified frame, two per lane and four per
+        // port. Three more sets take offsets 1 to 12 into the lanes. Offsets 13 to 15 are left out, because a
+        // path whose cells land close to its visit would then read a fill below 18 after the justification.
+        // J1 lies late in frame 0 on every moved path, so that its offset is set before J1 is found.
+        for (int k = 0; k < 32; k++) begin
+          int e;
+          e = order_path((13 * k + 3 * (k / 8)) % PATHS);
+          moved_paths.push_back(e);
+          moved_offset[e] = (k < 8) ? 0 : 1 + (k - 8) % 11;
+          if (moved_offset[e] >= 8) moved_offset[e]++;
+          if (moved_offset[e] == 0) offset_paths.push_back(e);
+          start_ptr[receiver.source_path[e]] = 430 + 2 * k;
+        end
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1447,6 +1591,9 @@ module tb_mudbanker_sar;
     loop_delay = 2;
     inject_every = 0;
     injected = 0;
+    repeat_egress = -1;
+    repeat_blocks = 0;
+    repeat_cell = -1;
     forwarded = 0;
     collision_sweep = 1'b0;
     fo_in_cell = 1'b0;
@@ -1469,6 +1616,8 @@ module tb_mudbanker_sar;
       sweep_base[p] = -1;
       hold_from_frame[p] = 0;
       held_count[p] = 0;
+      cells_to[p] = 0;
+      cell15_index[p] = -1;
     end
     for (int p = 0; p < PATHS; p++) receiver.source_path[egress_of[p]] = p;
 
@@ -1477,6 +1626,7 @@ module tb_mudbanker_sar;
 
     bring_up();
     underflow_baseline = 0;
+    if (test_name == "offset15") move_read_offsets();
     take_baseline(test_name == "stall_under" ? 1 : 0);
     case (test_name)
       "workload": test_workload();
