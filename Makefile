@@ -105,7 +105,7 @@ equiv: $(FLOW)/$(EQUIV_STAGE).odb
 
 .PHONY: ci flow-ci
 ci:
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) flow-ci
 
 flow-ci:
@@ -113,6 +113,7 @@ flow-ci:
 	$(MAKE) check-layout LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
+	$(MAKE) netlist-checks NETLIST_STAGE=6_scan_stitch
 
 # ---------------------------------------------------------------------------
 
