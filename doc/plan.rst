@@ -623,6 +623,14 @@ put such a path at four cells with offset 15, and the next early cell
 overflowed the store. Started at 32, such paths underflowed. Bytes skipped at
 the start cost nothing, because the path sends path AIS until it has found J1.
 
+Note that a path whose cells land close to its visit has no safe fill at read
+offsets 13 to 15: with 16 positions between its readings, either the low
+reading falls below 18 or the high reading passes four cells. Offsets move
+only with justifications, one position at a time, so a long run of
+justifications in one direction could bring such a path there. The bench
+reached it only by writing the offset (a path at offset 14 underflowed as
+this rule predicts), and this weakness is open.
+
 J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
 position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
 ``q >= 262`` and ``q + 522`` (window ``n-1``) for ``q <= 260``. If the path is
