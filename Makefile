@@ -105,7 +105,7 @@ equiv: $(FLOW)/$(EQUIV_STAGE).odb
 
 .PHONY: ci flow-ci
 ci:
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) flow-ci
 
 flow-ci:
