@@ -19,7 +19,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | global-place | place"
+	@echo "flow:   make synth | floorplan | global-place | place | global-route | picture"
 	@echo "checks: make early | check-layout | check-layout-selftest | equiv | flow-ci | ci"
 	@echo "        make clean-flow"
 
@@ -98,6 +98,17 @@ EQUIV_STAGE ?= 6_scan_stitch
 equiv: $(FLOW)/$(EQUIV_STAGE).odb
 	@EQUIV_RTL="$(RTL_FILES)" EQUIV_NETLIST=$(FLOW)/$(EQUIV_STAGE).v EQUIV_STAGES=$(FLOW)/1_synth_stages \
 	  EQUIV_DIR=$(FLOW)/equiv EQUIV_WALL_S=$(EQUIVALENCE_WALL_S) $(EQUIVALENCE)
+
+# Picture of a stage's layout, drawn by OpenROAD's viewer without a display
+PICTURE_STAGE ?= 7_detail_place
+
+.PHONY: picture
+picture: $(FLOW)/$(PICTURE_STAGE).odb
+	@rm -f $(REPORTS)/$(PICTURE_STAGE).png
+	@PICTURE_DEF=$(FLOW)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash flow/picture.tcl >$(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	@test -s $(REPORTS)/$(PICTURE_STAGE).png || { echo "no picture drawn, see $(LOGS)/picture.log"; exit 1; }
+	@echo $(REPORTS)/$(PICTURE_STAGE).png
 
 # ---------------------------------------------------------------------------
 # CI: sign-off's checks of the sources, then the flow through global

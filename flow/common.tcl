@@ -149,3 +149,12 @@ proc report_timing_summary {stage} {
   report_tns -min >> $report
   report_design_area >> $report
 }
+
+proc wrapped_macro {block wrapper} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${wrapper}\[./\]u_mem" [$inst getName]]} {
+      return $inst
+    }
+  }
+  flow_fail "no macro inside $wrapper"
+}

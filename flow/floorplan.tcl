@@ -250,6 +250,101 @@ if {$ox1 <= $ox0 || $oy1 <= $oy0} {
   flow_fail "the ECO opening $opening is empty"
 }
 
+# Tie cells at the macro pins. Synthesis ties every constant pin to one net,
+# and the repair would give each pin a tie cell of its own, about 2,000 of
+# them in the rows in front of the macros. Each group of neighbouring pins
+# gets one tie cell instead, just outside the halo, and its net is marked
+# dont_touch so that the repair keeps the group.
+set tie_outputs {}
+foreach {cell pin} $macro_tie_cells {
+  dict set tie_outputs $cell $pin
+}
+set pin_halo {}
+foreach entry $blocked {
+  lassign $entry wrapper side depth
+  dict set pin_halo $wrapper $side $depth
+}
+
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[dict exists $tie_outputs $cell]} {
+    set net [[$inst findITerm [dict get $tie_outputs $cell]] getNet]
+    if {$net ne "NULL"} {
+      lappend tie_nets [list $inst $net]
+    }
+  }
+}
+
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+set macro_ties 0
+foreach entry $tie_nets {
+  lassign $entry old_tie net
+  set master [$old_tie getMaster]
+  set output [dict get $tie_outputs [$master getName]]
+  set width [um [$master getWidth]]
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    dict lappend loads [$inst getName] [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm]
+  }
+
+  dict for {name pins} $loads {
+    set wrapper [lindex [split $name ./] 0]
+    set macro [dict get $placed $wrapper]
+    if {[dict get $macro orient] eq "MX"} {
+      set y [expr {[dict get $macro y1] + [dict get $pin_halo $wrapper north]}]
+      set y [expr {$margin_y + ceil(($y - $margin_y) / $row_height) * $row_height}]
+    } else {
+      set y [expr {[dict get $macro y0] - [dict get $pin_halo $wrapper south] - $row_height}]
+      set y [expr {$margin_y + floor(($y - $margin_y) / $row_height) * $row_height}]
+    }
+
+    set groups {}
+    set group {}
+    foreach pin [lsort -real -index 0 $pins] {
+      if {[llength $group] == $macro_tie_fanout || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > $macro_tie_span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    lappend groups $group
+
+    foreach group $groups {
+      set tie_name [format "%s_tie_%d" $wrapper [incr macro_ties]]
+      set tie [odb::dbInst_create $block $master $tie_name]
+      set tie_net [odb::dbNet_create $block $tie_name]
+      [$tie findITerm $output] connect $tie_net
+      set x 0.0
+      foreach pin $group {
+        lassign $pin pin_x iterm
+        $iterm disconnect
+        $iterm connect $tie_net
+        set x [expr {$x + $pin_x / [llength $group]}]
+      }
+      $tie_net setDoNotTouch 1
+      set x [snap [expr {$x - $width / 2}] $site_width $margin_x]
+      $tie setOrient [dict get $row_orient [dbu $y]]
+      $tie setLocation [dbu $x] [dbu $y]
+      $tie setPlacementStatus PLACED
+    }
+  }
+
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $old_tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "macro tie cells: $macro_ties"
+
 # Rows stop at macros, halos, blocked gaps and the keep-out, so that no cell
 # and no Metal1 rail enters them
 set obstacles {}
@@ -353,6 +448,7 @@ puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "keepout_um %.2f %.2f %.2f %.2f" {*}$keepout]
 puts $report [format "eco_opening_um %.2f %.2f %.2f %.2f" {*}$opening]
+puts $report "macro_tie_cells $macro_ties"
 puts $report [format "keepout_pct %.2f" [expr {100.0 * ($kx1 - $kx0) * ($ky1 - $ky0) / ($die_width * $die_height)}]]
 dict for {wrapper entry} $placed {
   puts $report [format "macro %s %s %.2f %.2f %.2f %.2f" $wrapper [dict get $entry orient] \

@@ -25,20 +25,12 @@ report_timing_summary 8_global_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc wrapped_macro {block wrapper} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "${wrapper}\[./\]u_mem" [$inst getName]]} {
-      return $inst
-    }
-  }
-  flow_fail "no macro inside $wrapper"
-}
-
 set cut_x [[[wrapped_macro $block $channel_exit_west] getBBox] xMin]
 set y_low [[[wrapped_macro $block $channel_exit_lower] getBBox] yMax]
 set y_high [[[wrapped_macro $block $channel_exit_upper] getBBox] yMin]
 
 set crossing [dict create]
+set segments 0
 set guides [open $flow_dir/8_global_route.guide]
 set net ""
 while {[gets $guides line] >= 0} {
@@ -48,13 +40,18 @@ while {[gets $guides line] >= 0} {
     continue
   }
   if {[llength $fields] != 5} continue
+  incr segments
   lassign $fields x0 y0 x1 y1 layer
   if {$x0 < $cut_x && $x1 > $cut_x && $y1 > $y_low && $y0 < $y_high} {
     dict set crossing $layer $net 1
   }
 }
 close $guides
+if {$segments == 0} {
+  flow_fail "no route guides read from $flow_dir/8_global_route.guide"
+}
 
+set exit_full {}
 set report [open $report_dir/8_channel_exit.txt w]
 puts $report "store channel exit at x [expr {$cut_x / double($dbu)}] um, y [expr {$y_low / double($dbu)}] to [expr {$y_high / double($dbu)}] um"
 set tech [ord::get_db_tech]
@@ -66,7 +63,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   if {[dict exists $crossing $layer]} {
     set used [dict size [dict get $crossing $layer]]
   }
-  puts $report [format "%-7s nets %5d  tracks %5d  usage %5.1f%%" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+  set usage [expr {100.0 * $used / $tracks}]
+  puts $report [format "%-7s nets %5d  tracks %5d  usage %5.1f%%" $layer $used $tracks $usage]
+  if {$usage > $channel_exit_limit} {
+    lappend exit_full $layer
+  }
 }
 close $report
 puts [read [open $report_dir/8_channel_exit.txt]]
@@ -82,6 +83,14 @@ close $congestion
 puts "global route: $overflow gcell edges over capacity"
 
 save_stage 8_global_route
+
+set problems {}
 if {$overflow > 0} {
-  flow_fail "global route left $overflow gcell edges over capacity"
+  lappend problems "global route left $overflow gcell edges over capacity"
+}
+if {[llength $exit_full]} {
+  lappend problems "the store channel exit uses more than $channel_exit_limit% of the tracks on $exit_full"
+}
+if {[llength $problems]} {
+  flow_fail [join $problems "; "]
 }

@@ -24,7 +24,9 @@ foreach pin $ground_pins {
 global_connect
 set_voltage_domain -power $power_net -ground $ground_net
 
-# Rails as wide as the cells' own supply pins
+# Rails as wide as the cells' own rails. Only the supply pin's Metal1 shape
+# that spans the whole cell is the rail, since the pins also reach into the
+# cells, up to 2 um from the edge.
 set rail_width 0
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -33,7 +35,7 @@ foreach lib [$db getLibs] {
     if {$mterm eq "NULL"} continue
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "Metal1"} {
+        if {[[$box getTechLayer] getName] eq "Metal1" && [$box getDX] == [$master getWidth]} {
           set rail_width [expr {max($rail_width, [um [$box getDY]])}]
         }
       }
@@ -84,7 +86,7 @@ set topmetal1_spacing [expr {$topmetal1_pitch / 2 - $topmetal1_width}]
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
-  -pitch $topmetal1_pitch -offset [expr {$topmetal1_pitch / 4}] -extend_to_boundary
+  -pitch $topmetal1_pitch -offset $topmetal1_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macros: Metal5 straps across each one, joined to its Metal4 supply pins

@@ -68,12 +68,14 @@ proc snake_key {unit descending} {
   return [list $band $along]
 }
 
+# By band, and along the band within one. lsort is stable, so the sort by
+# band comes last.
 proc snake {units descending} {
   set keyed {}
   foreach unit $units {
     lappend keyed [list {*}[snake_key $unit $descending] $unit]
   }
-  lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 set line_units {}

@@ -3,3 +3,17 @@ place-2lanes,cb6a2c9,detailed placement,0.78,0.00,0.10,,,,first placement at ALI
 place-4lanes,a83fdaa,detailed placement,0.42,0.00,0.10,,,2242970,ALIGN_LANES 4; worst path u_es2 read into its capture register
 groute-4lanes-d050,a83fdaa,global route,0.42,0.00,0.10,85877,,2242970,density 0.50 and stock-like adjustments; 313182 tracks over; 11.7 m of wire
 groute-4lanes-d060,ae55f66,global route,0.82,0.00,0.10,13160,,,routability-driven placement at 0.60; 8.7 m of wire; channel exit M3 92% M5 83%
+groute-scan-order,ae55f66,global route,0.52,0.00,0.10,530,,2118662,scan chains snaked by band (they had run along x through every band); 4.7 m of wire; channel exit M3 44% M5 52%
+groute-ties-split,b9886cf,global route,0.66,0.00,0.10,535,,2119221,same flow after the fo_last reset fix; the repair split the grouped macro ties again; channel exit M3 66% M5 63%
+groute-ties-kept,b9886cf,global route,0.66,0.00,0.10,409,,2106612,macro tie nets kept whole (374 tie cells); overflow at the mouth between u_rbi1 and u_es0; channel exit M3 62% M5 61%
+groute-fence-south,b9886cf,global route,0.35,0.00,0.10,301,,2102544,egress fenced south instead; it spread evenly into the dead end south of the lower store row; rejected
+groute-halves,b9886cf,global route,0.41,0.00,0.10,191,,2103272,ingress fenced north of the upper store row; overflow in the 14 um store gaps and over the keep-out; channel exit M3 27%; ECO opening 59%
+groute-partial-blockage,b9886cf,global route,0.16,0.00,0.10,13243,,,a 30% partial blockage south of the lower store row emptied that area; 6.9 m of wire; rejected
+groute-fence-west,b9886cf,global route,0.48,0.00,0.10,248,,,egress transposer fenced west of the stores; unnamed cells left outside; channel exit M3 77%; rejected
+groute-south-free,b9886cf,global route,0.55,0.00,0.10,18,,2103455,area south of the lower store row kept empty to the middle of u_es3; channel exit M3 28%
+groute-eco-blockage,b9886cf,global route,0.31,0.00,0.10,507,,,a 45% partial blockage over the ECO opening emptied it (0.1% of its rows); rejected for padding
+groute-eco-pad,b9886cf,global route,0.39,0.00,0.10,6,,2104304,cells in the ECO opening padded by two sites (opening 49.2%); overflow only at TopMetal1 strap columns
+groute-tm1-offset,b9886cf,global route,0.38,0.00,0.10,1,,2105108,TopMetal1 straps set off 50 um; one edge one track over at the north-east corner of u_es3; GR setup +0.49; channel exit M3 33%; ECO opening 49.9%
+groute-rails,b9886cf,global route,0.40,0.00,0.10,1,,2106153,Metal1 rails 0.44 um as the cells' own (they were 2.02 um and covered cell pins); Metal1 capacity up 63%; one Metal3 edge one track over at the north-east corner of u_es3; GR setup +0.50; ECO opening 49.2%
+groute-halo-corners,b9886cf,global route,0.24,0.00,0.10,2,,,pin-side halos carried 40 um past the macro ends; overflow moved to a TopMetal1 strap column in the east strip and setup lost 0.16 ns; rejected
+groute-tm1-narrow,b9886cf,global route,0.40,0.00,0.10,2,,,TopMetal1 straps 2.2 um wide as in the kit's platform; 7% more Metal2 and Metal4; overflow moved to the foot of the gap between u_es2 and u_es3; not kept

@@ -269,6 +269,8 @@ proc scan_targets {net {inverted 0}} {
 }
 
 set lengths {}
+set hops 0
+set hop_length 0.0
 for {set k 0} {$k < $scan_chains} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set flops {}
@@ -290,6 +292,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       break
     }
     if {$kind eq "flop"} {
+      if {[llength $flops]} {
+        lassign [[lindex $flops end] getLocation] x0 y0
+        lassign [$object getLocation] x1 y1
+        set hop_length [expr {$hop_length + [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+        incr hops
+      }
       lappend flops $object
       lappend clocks [get_name [lindex [get_property [get_pins [$object getName]/CLK] clocks] 0]]
     } else {
@@ -327,6 +335,16 @@ if {[llength $lengths] == $scan_chains} {
   } else {
     pass "scan chains $lengths"
   }
+}
+
+# Stitched by location: from one flop to the next is on average well within a
+# band of the snake
+if {$hops == 0} {
+  fail "no scan link between two flops"
+} elseif {$hop_length / $hops > $band_height} {
+  fail [format "scan links average %.1f um, longer than a band (%.0f um)" [expr {$hop_length / $hops}] $band_height]
+} else {
+  pass [format "scan links average %.1f um" [expr {$hop_length / $hops}]]
 }
 
 if {$failures} {

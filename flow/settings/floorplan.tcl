@@ -38,6 +38,12 @@ set macro_plan {
 set halo_pins 40.0
 set halo_sides 5.0
 
+# Constant macro inputs: one tie cell for each group of neighbouring pins, of
+# at most the Liberty fanout limit and spread over at most this many um
+set macro_tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set macro_tie_fanout 8
+set macro_tie_span 20.0
+
 # The opening between the generator state SRAM, the stores and the row
 # buffers, where the egress transposer sits and the ECO lands. Its placement
 # density stays below this share, in percent.

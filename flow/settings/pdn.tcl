@@ -16,3 +16,10 @@ set metal5_crossings 2
 # ours every half of that.
 set chip_topmetal2_pitch 200.0
 set topmetal1_width 6.0
+
+# First strap from the core's west edge. Each strap joins every rail beneath
+# it by stacked vias as wide as the strap, which take the Metal2 and Metal4
+# tracks there. At 25 um a strap ran in the gcells beside the store macros'
+# west and east edges, where the routes into the store channel turn. At 50 um
+# they lie over the macros or 30 um clear of their edges.
+set topmetal1_offset 50.0

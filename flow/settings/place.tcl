@@ -2,8 +2,8 @@
 
 # Target density of global placement. At 0.50 the placer spread each unit
 # far from its SRAMs, and global routing overflowed on the two vertical
-# layers; 0.60 with routability-driven placement keeps units together. The
-# ECO opening is held by the layout check, not by this figure.
+# layers. At 0.60 with routability-driven placement the units stay
+# together. The ECO opening is held lower by padding (below).
 set place_density 0.60
 
 # Repair. Hold into the SRAMs needs a margin, since their data hold time is
@@ -19,3 +19,23 @@ set max_displacement 200
 # flop, so each gets a port buffer and a tree.
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
+
+# Ingress runs in the north half and egress in the south half. Global
+# placement fences the north units above the lower ingress row buffer (west)
+# and the upper store row (east). Unnamed cells take the half of most of
+# their neighbours on nets of at most this many pins.
+set north_units {u_ing_line_writer u_rbi0 u_rbi1 u_ing_transposer u_ptr_interpreter u_pi_state u_ing_cell_port u_ahb_regs}
+set south_units {u_egr_cell_port u_es0 u_es1 u_es2 u_es3 u_ptr_generator u_pg_state u_egr_transposer u_rbo0 u_rbo1 u_egr_line_reader}
+set north_floor_west u_rbi1
+set north_floor_east u_es0
+set side_vote_fanout 30
+
+# Lower store row, whose south side is kept free of cells from its west end
+# to the middle of its eastern macro
+set south_row_west u_es2
+set south_row_east u_es3
+
+# Empty sites on each side of a cell in the ECO opening. Cells there are 7 um
+# wide on average, so two sites take bins at the target density down to
+# about 47% cell area.
+set eco_padding 2

@@ -16,3 +16,7 @@ set layer_adjustments {
 set channel_exit_west u_es0
 set channel_exit_upper u_es0
 set channel_exit_lower u_es2
+
+# Share of the exit's tracks on any layer that the crossing nets may take, in
+# percent
+set channel_exit_limit 60
