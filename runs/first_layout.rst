@@ -66,4 +66,5 @@ That is 868 nets where the plan expects the 128-bit aligned bus and its
 control, and it is above the plan's 60% of the tracks. The nets belong to
 the egress transposer, the ingress transposer and the generator, which the
 placer has mixed in the opening west of the stores. The overflow and this
-exit stay open: detailed routing is not started until global route is clean.
+exit stayed open here. The causes and their fixes are in the record of the
+global route overflow at the stores.

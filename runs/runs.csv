@@ -2,7 +2,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow_edges,drc,area_um2,note
 place-2lanes,cb6a2c9,detailed placement,0.78,0.00,0.10,,,,first placement at ALIGN_LANES 2; ideal clocks; worst path an SRAM read
 place-4lanes,a83fdaa,detailed placement,0.42,0.00,0.10,,,2242970,ALIGN_LANES 4; worst path u_es2 read into its capture register
 groute-4lanes-d050,a83fdaa,global route,0.42,0.00,0.10,85877,,2242970,density 0.50 and stock-like adjustments; 313182 tracks over; 11.7 m of wire
-groute-4lanes-d060,ae55f66,global route,0.82,0.00,0.10,13160,,,routability-driven placement at 0.60; 8.7 m of wire; channel exit M3 92% M5 83%
+groute-4lanes-d060,ae55f66,global route,0.82,0.00,0.10,13160,,,routability-driven placement at 0.60; 8.7 m of wire; channel exit M3 92% M5 83%; the WNS was read from a report of an earlier placement, and a rebuild of this flow read -2.07 ns (long scan links)
 groute-scan-order,ae55f66,global route,0.52,0.00,0.10,530,,2118662,scan chains snaked by band (they had run along x through every band); 4.7 m of wire; channel exit M3 44% M5 52%
 groute-ties-split,b9886cf,global route,0.66,0.00,0.10,535,,2119221,same flow after the fo_last reset fix; the repair split the grouped macro ties again; channel exit M3 66% M5 63%
 groute-ties-kept,b9886cf,global route,0.66,0.00,0.10,409,,2106612,macro tie nets kept whole (374 tie cells); overflow at the mouth between u_rbi1 and u_es0; channel exit M3 62% M5 61%
@@ -14,6 +14,6 @@ groute-south-free,b9886cf,global route,0.55,0.00,0.10,18,,2103455,area south of 
 groute-eco-blockage,b9886cf,global route,0.31,0.00,0.10,507,,,a 45% partial blockage over the ECO opening emptied it (0.1% of its rows); rejected for padding
 groute-eco-pad,b9886cf,global route,0.39,0.00,0.10,6,,2104304,cells in the ECO opening padded by two sites (opening 49.2%); overflow only at TopMetal1 strap columns
 groute-tm1-offset,b9886cf,global route,0.38,0.00,0.10,1,,2105108,TopMetal1 straps set off 50 um; one edge one track over at the north-east corner of u_es3; GR setup +0.49; channel exit M3 33%; ECO opening 49.9%
-groute-rails,b9886cf,global route,0.40,0.00,0.10,1,,2106153,Metal1 rails 0.44 um as the cells' own (they were 2.02 um and covered cell pins); Metal1 capacity up 63%; one Metal3 edge one track over at the north-east corner of u_es3; GR setup +0.50; ECO opening 49.2%
+groute-rails,55315db,global route,0.40,0.00,0.10,1,,2106153,Metal1 rails 0.44 um as the cells' own (they were 2.02 um and covered cell pins); Metal1 capacity up 63%; one Metal3 edge one track over at the north-east corner of u_es3; GR setup +0.50; ECO opening 49.2%
 groute-halo-corners,b9886cf,global route,0.24,0.00,0.10,2,,,pin-side halos carried 40 um past the macro ends; overflow moved to a TopMetal1 strap column in the east strip and setup lost 0.16 ns; rejected
 groute-tm1-narrow,b9886cf,global route,0.40,0.00,0.10,2,,,TopMetal1 straps 2.2 um wide as in the kit's platform; 7% more Metal2 and Metal4; overflow moved to the foot of the gap between u_es2 and u_es3; not kept
