@@ -735,9 +735,14 @@ Power and routing
 -----------------
 
 Signals route on Metal1 to Metal5, so a net crosses a macro only east to west,
-on Metal5. The grid uses Metal1 rails, horizontal Metal5 straps (which also
-cross every SRAM's upright Metal4 supply pins) and vertical TopMetal1 straps,
-which are the block's supply pins. TopMetal1 stops at the keep-out. TopMetal2
+on Metal5. The grid uses Metal1 rails, horizontal Metal5 straps over the
+macros (crossing every SRAM's upright Metal4 supply pins) and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal1 stops at the
+keep-out. The Metal1 rails run parallel to Metal5, so outside the macros they
+join the TopMetal1 straps directly through stacked vias, and Metal5 stays free
+for signals there. The first TopMetal1 strap lies 50 um from the core's west
+edge, so that no strap's via stack stands beside a store macro's edge, where
+the routes into the store channel turn. TopMetal2
 belongs to the chip. We take the chip's TopMetal2 straps as every 200 um, and
 give sign-off their crossings with our TopMetal1 as the feed points. Static IR
 drop is at most 2% per rail at the workload's power.
