@@ -1,0 +1,133 @@
+Mudbanker-SAR integration notes
+===============================
+
+Mudbanker-SAR is hardened flat as ``mudbanker_sar`` and placed on the chip as
+one macro, eight times. This note collects what the chip team needs to place,
+connect, time and test it. The ports, registers and the outcome where requests
+meet are in the interface document, and the reasons behind the numbers are in
+the plan.
+
+Outline and pins
+----------------
+
+The block is a 1.5:1 rectangle sized for 48% starting utilization, about
+2485 x 1659 um at the current netlist. The outline is fixed at RTL freeze,
+which has not been declared yet, so the figure can still move with the
+synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``tbi_*``, ``tbo_*``, ``line_clk``, ``line_rst_n``
+   * - east
+     - ``fi_*``, ``fo_*``
+   * - north
+     - ``ahb_*``, ``scan_*``, ``test_mode``, ``fab_clk``, ``fab_rst_n``
+
+Signal pins are on Metal2 and Metal3. The block uses Metal1 to Metal5 for
+its signals and TopMetal1 for its supply straps. TopMetal2 above the block
+belongs to the chip.
+
+Monitor keep-out
+----------------
+
+The chip's process and temperature monitor sits in a keep-out of about 6% of
+the outline, in the middle of the south edge (x 886 to 1599 um, y 0 to 367 um
+at the current outline). It holds no cells or macros of the block, and only
+Metal5 wires of the block cross it. TopMetal1 straps stop at its edge.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
+``VSS``). TopMetal2 belongs to the chip: the plan takes the chip's TopMetal2
+straps as running every 200 um, and the block's sign-off feeds the grid at the
+crossings of those straps with the block's TopMetal1. The chip must drop its
+TopMetal2 to TopMetal1 vias at those crossings. The static IR drop limit is 2%
+per rail, and it is shared between the chip's grid and the block's, since the
+drops add.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``fab_clk``
+     - 8.333 ns (120 MHz)
+     - asynchronous to ``line_clk``
+   * - ``line_clk``
+     - 12.86 ns (77.76 MHz)
+     - asynchronous to ``fab_clk``
+
+Both clocks are balanced inside the block. In scan shift both clock ports run
+at 25 MHz. The resets are active low and asserted asynchronously, each
+released through a synchronizer on its own clock. Either reset may be applied
+alone: the other side holds its counts and ports until both are out of reset.
+The ports accept a transfer from the third edge of their clock after the reset
+input rises.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers, with
+an ``sg13g2_buf_4`` driving every input and a 20 fF load on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``tbi_*``, ``tbo_*``
+     - ``line_clk``
+     - 5.1 ns
+   * - ``fi_*``, ``fo_*``
+     - ``fab_clk``
+     - 4.4 ns
+   * - ``ahb_*``, ``scan_*``, ``test_mode`` (functional mode)
+     - ``fab_clk``
+     - 4.2 ns
+   * - every port in scan shift
+     - the 40 ns scan clock
+     - 10 ns
+
+Every output leaves a register. Every input reaches a register through at most
+the AHB address decode. The constraints of both modes are in
+``constraints/`` (``func.sdc`` and ``func_scan.sdc`` for the functional mode,
+``shift.sdc`` for scan shift, and ``crossings.sdc``, read by both, with a
+written reason for each bound between the clocks).
+
+Test
+----
+
+There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, each within 10%
+of the others in length. ``scan_en`` and ``test_mode`` are 1 in shift.
+``test_mode`` passes the reset ports straight to the flops, so the tester
+controls the resets. Chain 0 holds the line-clock flops and continues into
+fabric flops through one lockup latch. The SRAMs are disabled while
+``scan_en`` is 1 and their BIST ports are tied off inside the block. In
+functional mode ``scan_en`` and ``test_mode`` must be held at 0.
+
+Hand-off views
+--------------
+
+The routed block, its abstract (LEF), its timing models (Liberty, one per
+corner), the netlist, the parasitics (SPEF) and the constraints are built by
+``make`` from the committed files. They are not built yet: the layout has not
+reached detailed routing.
+
+Planned change
+--------------
+
+One functional change is planned after netlist freeze: after an elastic store
+underflow, the path is forced to path AIS until its store refills to the
+centre, and a sticky status bit (``STATUS`` bit 12) is set. It changes no
+port, no register address and no macro, pin, clock tree or grid, and adds or
+moves at most 300 cells. Both revisions will be handed over.
