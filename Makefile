@@ -19,7 +19,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | global-place | place | global-route | picture"
+	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | gds | picture"
 	@echo "checks: make early | check-layout | check-layout-selftest | equiv | flow-ci | ci"
 	@echo "        make clean-flow"
 
@@ -60,13 +60,40 @@ $(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl f
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
+$(eval $(call layout_stage,9_clock_tree,clock_tree,flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
+$(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
 
-.PHONY: synth floorplan global-place place global-route
+.PHONY: synth floorplan global-place place global-route clock-tree route
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/4_pdn.odb
 global-place: $(FLOW)/6_scan_stitch.odb
 place: $(FLOW)/7_detail_place.odb
 global-route: $(FLOW)/8_global_route.odb
+clock-tree: $(FLOW)/9_clock_tree.odb
+route: $(FLOW)/10_route.odb
+
+# GDS of the routed design, each cell and macro from its own layout. The
+# routed DEF is the final one.
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach m,$(MACROS),$(KIT_SRAM)/gds/$(m).gds)
+KIT_LAYER_MAP := $(KIT_PLATFORM)/sg13g2.map
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW)/mudbanker_sar.gds: $(FLOW)/10_route.odb flow/gds.py
+	@echo "gds"
+	@KIT_GDS="$(KIT_GDS)" KIT_LAYER_MAP=$(KIT_LAYER_MAP) \
+	  $(PIN) $(LAYOUT_PYTHON) flow/gds.py $(FLOW)/10_route.def $@ >$(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/11_gds.log
+
+# Supply feed points for sign-off's drop analysis. The grid is the same from
+# the power stage on.
+FEED_STAGE ?= 10_route
+
+.PHONY: gds feed-points
+gds: $(FLOW)/mudbanker_sar.gds
+
+feed-points: $(FLOW)/$(FEED_STAGE).odb
+	@$(LAYOUT_PYTHON) flow/feed_points.py $(FLOW)/$(FEED_STAGE).def
 
 # ---------------------------------------------------------------------------
 # Checks on the flow's results
@@ -122,6 +149,7 @@ ci:
 flow-ci:
 	$(MAKE) global-place
 	$(MAKE) check-layout LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) check-layout-selftest LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
 	$(MAKE) netlist-checks NETLIST_STAGE=6_scan_stitch
@@ -146,3 +174,8 @@ netlist-reset: $(FLOW)/$(NETLIST_STAGE).odb
 	@SIMULATOR="$(SIMULATOR)" NETLIST=$(FLOW)/$(NETLIST_STAGE).v tests/netlist/reset_x
 
 netlist-checks: netlist-scan netlist-reset
+
+# ---------------------------------------------------------------------------
+# Hand-off views (abstract, timing models, netlist, parasitics, constraints)
+
+include flow/views.mk

@@ -56,11 +56,21 @@ proc read_constraints {args} {
   source [setting KIT_RC_SCRIPT]
 }
 
-# Every endpoint constrained, every register clocked, no loop
+# Every endpoint constrained, every register clocked, no loop. Once the
+# input delays refer to a pin of the tree, the timer counts an input port
+# that drives nothing as an unconstrained endpoint, so those are left out.
 proc check_constraints {stage} {
   set report $::report_dir/${stage}_check_setup.txt
   check_setup -verbose > $report
-  if {[file size $report] > 0} {
+  set block [ord::get_db_block]
+  set problems {}
+  foreach line [split [read -nonewline [open $report]] \n] {
+    if {[string match "Warning: There are * unconstrained endpoints." $line]} continue
+    set port [$block findBTerm [string trim $line]]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+    lappend problems $line
+  }
+  if {[llength $problems]} {
     puts [read [open $report]]
     flow_fail "constraints are incomplete, see $report"
   }

@@ -255,6 +255,10 @@ if {$ox1 <= $ox0 || $oy1 <= $oy0} {
 # them in the rows in front of the macros. Each group of neighbouring pins
 # gets one tie cell instead, just outside the halo, and its net is marked
 # dont_touch so that the repair keeps the group.
+#
+# The ties are fixed there. Placement pulled the ties of a macro's end pins
+# round the halo into the strip beside it, 65 to 130 um away, and their nets
+# then ran back along the pin edge through the corner gcells.
 set tie_outputs {}
 foreach {cell pin} $macro_tie_cells {
   dict set tie_outputs $cell $pin
@@ -281,6 +285,8 @@ foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 
+# Ties of neighbouring groups go side by side
+set tie_sites {}
 set macro_ties 0
 foreach entry $tie_nets {
   lassign $entry old_tie net
@@ -332,9 +338,22 @@ foreach entry $tie_nets {
       }
       $tie_net setDoNotTouch 1
       set x [snap [expr {$x - $width / 2}] $site_width $margin_x]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        if {![dict exists $tie_sites $y]} break
+        foreach taken [dict get $tie_sites $y] {
+          lassign $taken taken_x0 taken_x1
+          if {$x < $taken_x1 && $taken_x0 < $x + $width} {
+            set x $taken_x1
+            set moved 1
+          }
+        }
+      }
+      dict lappend tie_sites $y [list $x [expr {$x + $width}]]
       $tie setOrient [dict get $row_orient [dbu $y]]
       $tie setLocation [dbu $x] [dbu $y]
-      $tie setPlacementStatus PLACED
+      $tie setPlacementStatus FIRM
     }
   }
 

@@ -20,3 +20,11 @@ set channel_exit_lower u_es2
 # Share of the exit's tracks on any layer that the crossing nets may take, in
 # percent
 set channel_exit_limit 60
+
+# Routing stage. Antenna repair keeps this margin below the allowed ratios,
+# in percent.
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Fill without decap cells, whose Metal1 breaks rule M1.b beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,246 @@
+# Clock trees, timing repair on propagated clocks and detailed placement
+
+source flow/common.tcl
+source flow/settings/place.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/clock.tcl
+
+load_checkpoint 7_detail_place
+read_constraints -scan
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_skew $max_skew
+estimate_parasitics -placement
+
+# Early and late arrival of a clock's rising edge at a pin, at one corner
+proc clock_arrival {pin corner {clock *}} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
+# Clock pins of the SRAMs that a clock net reaches
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [$iterm getName /]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Arrivals at the register leaves and at the SRAM clock pins, per clock and
+# corner, as a table in the report and a dict {clock {corner {registers
+# {min mean max} srams {name arrival ...}}}}
+proc clock_figures {report_file} {
+  set figures {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set registers {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+      if {[string match *lgcp* [get_property $cell ref_name]]} continue
+      lappend registers $pin
+    }
+    foreach corner {slow fast} {
+      set times {}
+      foreach pin $registers {
+        set arrival [clock_arrival $pin $corner $name]
+        if {[llength $arrival]} {
+          lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        }
+      }
+      if {![llength $times]} {
+        flow_fail "no arrival of $name at its registers at the $corner corner"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set figures $name $corner registers [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+      dict set figures $name $corner srams {}
+      foreach pin [sram_clock_pins] {
+        set arrival [clock_arrival $pin $corner $name]
+        if {[llength $arrival]} {
+          dict set figures $name $corner srams [get_full_name $pin] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        }
+      }
+    }
+  }
+
+  set report [open $report_file w]
+  puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s %10s %10s" clock corner leaves min mean max skew "sram lead" "(min/max)"]
+  dict for {name corners} $figures {
+    dict for {corner data} $corners {
+      lassign [dict get $data registers] low mean high count
+      set leads [lmap {pin time} [dict get $data srams] {expr {$mean - $time}}]
+      set lead_text "-"
+      set range_text "-"
+      if {[llength $leads]} {
+        set lead_text [format %.3f [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+        set range_text [format "%.3f/%.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+      }
+      puts $report [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s" $name $corner $count $low $mean $high [expr {$high - $low}] $lead_text $range_text]
+    }
+  }
+  puts $report ""
+  dict for {name corners} $figures {
+    dict for {pin time} [dict get $corners slow srams] {
+      puts $report [format "%-9s %-32s slow %.3f  fast %.3f" $name $pin $time [dict get $corners fast srams $pin]]
+    }
+  }
+  close $report
+  puts [read [open $report_file]]
+  return $figures
+}
+
+# SRAM clock pins ahead of the register leaves. The tree builder treats an
+# SRAM clock pin as one more leaf, so each macro's pins on a clock are taken
+# off their leaf and given a buffer of their own, fed from the tree net whose
+# arrival comes closest to the lead. Two rounds of moving that feed one level
+# up or down settle the lead within one level of the tree.
+set block [ord::get_db_block]
+set figures [clock_figures $report_dir/9_clock_tree_before.txt]
+set sram_feeds {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict lappend sram_feeds "[$inst getName] [$net getName]" $iterm
+  }
+}
+
+set feed_count 0
+set feeds {}
+dict for {key pins} $sram_feeds {
+  lassign $key macro leaf_name
+  set leaf [$block findNet $leaf_name]
+
+  # Tree nets from the leaf up to the root, with the arrival at their drivers
+  set chain {}
+  set net $leaf
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set arrival [clock_arrival [get_pins [$driver getName /]] slow]
+    if {![llength $arrival]} break
+    lappend chain [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]]
+    set input ""
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq "" || ![llength $chain]} {
+    flow_fail "no tree found above $leaf_name"
+  }
+  set clock [$port getName]
+
+  set target [expr {[lindex [dict get $figures $clock slow registers] 1] - $sram_clock_lead - $sram_buffer_delay}]
+  set level 0
+  set best ""
+  for {set k 0} {$k < [llength $chain]} {incr k} {
+    set gap [expr {abs([lindex $chain $k 1] - $target)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set level $k
+    }
+  }
+
+  set buffer_name ${clock}_sram_[incr feed_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
+  set feed_net [odb::dbNet_create $block ${buffer_name}_clk]
+  $feed_net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $chain $level 0]
+  [$buffer findITerm X] connect $feed_net
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $feed_net
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend feeds [list $buffer $chain $level $clock [lindex $pins 0]]
+}
+puts "SRAM clock feeds: $feed_count"
+detailed_placement -max_displacement $max_displacement
+
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set settled {}
+  foreach feed $feeds {
+    lassign $feed buffer chain level clock iterm
+    set mean [lindex [dict get $figures $clock slow registers] 1]
+    set lead [expr {$mean - [tcl::mathop::+ {*}[clock_arrival [get_pins [$iterm getName /]] slow $clock]] / 2}]
+    set step 0
+    if {$lead < $sram_clock_lead - $sram_lead_tolerance && $level + 1 < [llength $chain]} {
+      set step 1
+    } elseif {$lead > $sram_clock_lead + $sram_lead_tolerance && $level > 0} {
+      set step -1
+    }
+    if {$step} {
+      incr level $step
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $chain $level 0]
+    }
+    lappend settled [list $buffer $chain $level $clock $iterm]
+  }
+  set feeds $settled
+}
+
+# The port budgets count from the mean arrival at the registers, which the
+# constraints read only once the tree stands
+set ::clock_tree_built 1
+read_constraints -scan
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+global_connect
+check_supplies -grid
+check_constraints 9_clock_tree
+
+estimate_parasitics -placement
+report_timing_summary 9_clock_tree
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_clock_tree_electrical.txt
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner >> $report_dir/9_clock_tree_skew.txt
+  report_clock_skew -hold -corner $corner >> $report_dir/9_clock_tree_skew.txt
+  report_clock_latency -corner $corner >> $report_dir/9_clock_tree_skew.txt
+}
+set figures [clock_figures $report_dir/9_clock_tree_figures.txt]
+
+save_stage 9_clock_tree
+write_verilog $flow_dir/9_clock_tree.v
+
+dict for {clock corners} $figures {
+  set mean [lindex [dict get $corners slow registers] 1]
+  dict for {pin time} [dict get $corners slow srams] {
+    set lead [expr {$mean - $time}]
+    if {abs($lead - $sram_clock_lead) > 2 * $sram_lead_tolerance} {
+      flow_fail "$pin leads the $clock registers by [format %.3f $lead] ns at the slow corner"
+    }
+  }
+}

@@ -1,0 +1,55 @@
+# Hand-off views of one corner: the timing model, and with the slow corner
+# also the abstract, the netlist, the constraints and the parasitics. Each
+# corner runs in a session of its own, because with several corners loaded
+# the fast model takes the slow clock-to-output delays.
+
+source flow/common.tcl
+
+set stage [setting VIEW_STAGE]
+set corner [setting VIEW_CORNER]
+set view_dir [setting VIEW_DIR]
+file mkdir $view_dir
+
+read_lef [setting KIT_TECH_LEF]
+read_lef [setting KIT_CELL_LEF]
+foreach lef [setting KIT_MACRO_LEFS] {
+  read_lef $lef
+}
+read_liberty [setting VIEW_CELL_LIB]
+foreach lib [setting VIEW_MACRO_LIBS] {
+  read_liberty $lib
+}
+read_db $flow_dir/$stage.odb
+
+# The constraints without the board's driving cell, whose delay the model
+# would otherwise count into every input arc
+set view_sdc $view_dir/mudbanker_sar.views.sdc
+set source [open constraints/func.sdc]
+set sink [open $view_sdc w]
+while {[gets $source line] >= 0} {
+  if {[string match "set_driving_cell *" $line]} continue
+  puts $sink $line
+}
+close $source
+close $sink
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+source [setting KIT_RC_SCRIPT]
+
+if {[setting VIEW_ROUTED]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [setting VIEW_RC_RULES]
+  write_spef $view_dir/mudbanker_sar.$corner.spef
+  read_spef $view_dir/mudbanker_sar.$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name mudbanker_sar_$corner $view_dir/mudbanker_sar.$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/mudbanker_sar.lef
+  write_verilog $view_dir/mudbanker_sar.v
+  write_sdc $view_dir/mudbanker_sar.sdc
+}
