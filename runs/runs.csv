@@ -17,7 +17,7 @@ groute-tm1-offset,b9886cf,global route,0.38,0.00,0.10,1,,2105108,TopMetal1 strap
 groute-rails,55315db,global route,0.40,0.00,0.10,1,,2106153,Metal1 rails 0.44 um as the cells' own (they were 2.02 um and covered cell pins); Metal1 capacity up 63%; one Metal3 edge one track over at the north-east corner of u_es3; GR setup +0.50; ECO opening 49.2%
 groute-halo-corners,b9886cf,global route,0.24,0.00,0.10,2,,,pin-side halos carried 40 um past the macro ends; overflow moved to a TopMetal1 strap column in the east strip and setup lost 0.16 ns; rejected
 groute-tm1-narrow,b9886cf,global route,0.40,0.00,0.10,2,,,TopMetal1 straps 2.2 um wide as in the kit's platform; 7% more Metal2 and Metal4; overflow moved to the foot of the gap between u_es2 and u_es3; not kept
-groute-ties-fixed,6e0b8e6,global route,0.38,0.00,0.10,1,,2105992,macro tie cells fixed where the floorplan puts them; the u_es3 corner edge cleared; one edge at the TopMetal1 strap column at x 860 um (two ideal gated clocks and a reset net); GR setup +0.49; ECO opening 49.7%; flow changes not yet committed
+groute-ties-fixed,aae61e5,global route,0.38,0.00,0.10,1,,2105992,macro tie cells fixed where the floorplan puts them; the u_es3 corner edge cleared; one edge at the TopMetal1 strap column at x 860 um (two ideal gated clocks and a reset net); GR setup +0.49; ECO opening 49.7%; flow changes not yet committed
 groute-south-row-full,6e0b8e6,global route on the tree,,,,3877,,,area south of the lower store row kept empty to the east end of u_es3; its cells crowded into the channel and the strip; rejected
 groute-rail-vias,6e0b8e6,global route,,,,2,,,at most 4 cuts across each rail's via stack under a TopMetal1 strap; overflow back at the u_es3 corner; on the tree the strap column edge cleared and the corner kept 2; ECO opening 50.0%; not kept
-clock-tree,6e0b8e6,clock tree,0.79,0.00,0.10,2,,2144149,leaves of 6; SRAM pins 0.52 ns (fab_clk) and 0.65 ns (line_clk) ahead at slow; fab_clk 2.39 ns insertion and 0.17 ns skew at slow; global route on the tree leaves the u_es3 corner and the strap column at x 760 um one track over; detailed routing not started
+clock-tree,aae61e5,clock tree,0.79,0.00,0.10,2,,2144149,leaves of 6; SRAM pins 0.52 ns (fab_clk) and 0.65 ns (line_clk) ahead at slow; fab_clk 2.39 ns insertion and 0.17 ns skew at slow; global route on the tree leaves the u_es3 corner and the strap column at x 760 um one track over; detailed routing not started
