@@ -111,6 +111,37 @@ Serious findings
      - frame wrap in every run, ``resets``, ``j0move``, and the crossings
        check of sign-off
 
+Findings made while building the design
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - At four lanes the generator with its lanes and the egress transposer
+       take about 290,000 um2 of cells, while the opening west of the stores
+       that the plan gives them holds about 83,000 um2 at the 50% density
+       that the ECO needs. Placement spreads them into the strip east of the
+       stores and south of ``u_es3``, and global route on the built tree
+       leaves two edges over at the store corners.
+     - Open. The egress side's floorplan is to be reworked (lanes along the
+       store channel as the plan intends, the generator's place, and the
+       area south of the lower store row), and reviewed again.
+     - global route on the built tree (run ``clock-tree``)
+   * - DR-20
+     - A path whose cells land within a cycle or two of its generator visit
+       reads a fill that jumps by a cell. At read offsets 13 to 15 no fill
+       keeps its low reading at 18 positions or more and its high reading
+       within four cells, so such a path underflows or overflows. Offsets
+       move one position per justification.
+     - Open. No run reached it without writing the offset through AHB.
+     - ``offset15`` (a path placed at offset 14 underflowed as predicted)
+
 Minor findings
 --------------
 
