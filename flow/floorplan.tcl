@@ -327,7 +327,9 @@ foreach entry $tie_nets {
     foreach group $groups {
       set tie_name [format "%s_tie_%d" $wrapper [incr macro_ties]]
       set tie [odb::dbInst_create $block $master $tie_name]
-      set tie_net [odb::dbNet_create $block $tie_name]
+      # The net must not share the cell's name, or the netlist written from
+      # the layout declares one identifier twice
+      set tie_net [odb::dbNet_create $block ${tie_name}_net]
       [$tie findITerm $output] connect $tie_net
       set x 0.0
       foreach pin $group {
