@@ -10,6 +10,7 @@ include flow/kit.mk
 include flow/settings/synth.mk
 
 FLOW := build/flow
+export FLOW_DIR = $(FLOW)
 LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
 SIGNOFF_CONFIG := signoff/mudbanker_sar.toml

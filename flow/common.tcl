@@ -1,6 +1,6 @@
 # Helpers of the layout stages, which run from the project's root
 
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $flow_dir/reports
 
 proc flow_fail {message} {

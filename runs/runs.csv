@@ -2,7 +2,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow_edges,drc,area_um2,note
 place-2lanes,cb6a2c9,detailed placement,0.78,0.00,0.10,,,,first placement at ALIGN_LANES 2; ideal clocks; worst path an SRAM read
 place-4lanes,a83fdaa,detailed placement,0.42,0.00,0.10,,,2242970,ALIGN_LANES 4; worst path u_es2 read into its capture register
 groute-4lanes-d050,a83fdaa,global route,0.42,0.00,0.10,85877,,2242970,density 0.50 and stock-like adjustments; 313182 tracks over; 11.7 m of wire
-groute-4lanes-d060,ae55f66,global route,0.82,0.00,0.10,13160,,,routability-driven placement at 0.60; 8.7 m of wire; channel exit M3 92% M5 83%; the WNS was read from a report of an earlier placement, and a rebuild of this flow read -2.07 ns (long scan links)
+groute-4lanes-d060,ae55f66,global route,0.82,0.00,0.10,13160,,,routability-driven placement at 0.60; 8.7 m of wire; channel exit M3 92% M5 83%; the WNS was read from a report of an earlier placement; a rebuild of this flow read -2.07 ns (long scan links)
 groute-scan-order,ae55f66,global route,0.52,0.00,0.10,530,,2118662,scan chains snaked by band (they had run along x through every band); 4.7 m of wire; channel exit M3 44% M5 52%
 groute-ties-split,b9886cf,global route,0.66,0.00,0.10,535,,2119221,same flow after the fo_last reset fix; the repair split the grouped macro ties again; channel exit M3 66% M5 63%
 groute-ties-kept,b9886cf,global route,0.66,0.00,0.10,409,,2106612,macro tie nets kept whole (374 tie cells); overflow at the mouth between u_rbi1 and u_es0; channel exit M3 62% M5 61%
@@ -21,3 +21,13 @@ groute-ties-fixed,aae61e5,global route,0.38,0.00,0.10,1,,2105992,macro tie cells
 groute-south-row-full,6e0b8e6,global route on the tree,,,,3877,,,area south of the lower store row kept empty to the east end of u_es3; its cells crowded into the channel and the strip; rejected
 groute-rail-vias,6e0b8e6,global route,,,,2,,,at most 4 cuts across each rail's via stack under a TopMetal1 strap; overflow back at the u_es3 corner; on the tree the strap column edge cleared and the corner kept 2; ECO opening 50.0%; not kept
 clock-tree,aae61e5,clock tree,0.79,0.00,0.10,2,,2144149,leaves of 6; SRAM pins 0.52 ns (fab_clk) and 0.65 ns (line_clk) ahead at slow; fab_clk 2.39 ns insertion and 0.17 ns skew at slow; global route on the tree leaves the u_es3 corner and the strap column at x 760 um one track over; detailed routing not started
+groute-channel-300,2770616,global route,0.39,0.00,0.10,274,,2104000,upper store row moved north for a 300 um store channel; lanes moved into the channel but the egress cell port and part of the generator went south of u_es3; tree stage failed its SRAM lead check (u_es1 0.045 ns); ECO opening 52.9%; rejected
+groute-channel-250-row-free,2770616,global route on the tree,0.87,0.00,0.10,218,,2143055,250 um store channel; area south of the lower store row kept empty to the east end of u_es3; 168 edges before the tree; overflow at the channel's east mouth; ECO opening 51.0%; rejected
+groute-channel-300-row-free,2770616,global route on the tree,0.82,0.00,0.10,9,,2137853,300 um store channel; south area empty to the east end of u_es3; 6 edges before the tree; GR setup +0.48; ECO opening 52.9%; rejected
+groute-channel-300-south-free,2770616,global route,0.48,0.00,0.10,14,,2102909,300 um store channel; south area empty to the core's east edge; tree stage failed its SRAM lead check (u_rbo0 0.705 ns); ECO opening 51.1%; rejected
+groute-channel-340-row-free,2770616,global route on the tree,0.76,0.00,0.10,1,,2139115,340 um store channel; south area empty to the east end of u_es3; 6 edges before the tree; GR setup +0.59; ECO opening 53.2%; rejected
+groute-channel-320-pad3,2770616,global route on the tree,0.85,0.00,0.10,3,,2141728,320 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; 3 edges before the tree; GR setup +0.57; ECO opening 48.6%; not kept
+groute-channel-340-pad3,2770616,global route on the tree,0.86,0.00,0.10,1,,2136820,340 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; 6 edges before the tree; the edge on the tree is at the TopMetal1 strap column at x 1860 um in the channel; GR setup +0.57; 4.64 m of wire on the tree; ECO opening 49.9%; not kept
+groute-channel-340-mid-pad3,2770616,global route,0.45,0.00,0.10,45,,2103733,340 um store channel with the south area empty only to the middle of u_es3; ECO cells padded by 3 sites; tree stage stopped with a Tcl error in its SRAM feed loop; ECO opening 49.0%; rejected
+groute-channel-360-pad3,2770616,global route on the tree,0.83,0.00,0.10,6,,2140188,360 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; 1 edge before the tree; on the tree at strap columns x 1760 to 1910 um; GR setup +0.57; ECO opening 49.5%; not kept
+groute-channel-380-pad3,2770616,global route,0.57,0.00,0.10,3,,2102348,380 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; tree stage failed its SRAM lead check (u_rbo0 0.700 ns); GR setup +0.64; ECO opening 49.3%; rejected
