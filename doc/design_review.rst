@@ -132,7 +132,8 @@ Findings made while building the design
      - Open. The egress side's floorplan is to be reworked (lanes along the
        store channel as the plan intends, the generator's place, and the
        area south of the lower store row), and reviewed again.
-     - global route on the built tree (run ``clock-tree``)
+     - global route on the built tree (runs ``clock-tree`` and the store
+       channel trials)
    * - DR-20
      - A path whose cells land within a cycle or two of its generator visit
        reads a fill that jumps by a cell. At read offsets 13 to 15 no fill
