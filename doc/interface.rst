@@ -188,9 +188,18 @@ reset on the second rising edge of the clock after the input rises. The third
 rising edge is the first at which the ports of that domain sample an input and
 the first cycle in which they accept a transfer (for example, ``tbi_j0`` must
 be high at the third ``line_clk`` edge after ``line_rst_n`` rises to be taken,
-and the first AHB address phase is taken at the third ``fab_clk`` edge after
+and the first cell beat on ``fi_`` is taken at the third ``fab_clk`` edge after
 ``fab_rst_n`` rises). Register accesses are then served at once. Window
 accesses wait until the state SRAMs are initialized.
+
+The AHB slave is the exception, because an AHB-Lite slave cannot refuse an
+address phase. While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and no
+transfer is taken. From the first ``fab_clk`` edge at which ``fab_rst_n`` is
+high, every address phase is taken. If the logic behind the slave is still
+leaving reset, the transfer's data phase waits with ``ahb_hreadyout`` low and
+is then carried out as usual, a write included. A master that starts a
+transfer in the first cycle after its reset therefore sees at most two wait
+states, and nothing is lost.
 
 Cell ports
 ----------
@@ -229,13 +238,17 @@ carries the bytes as they were received, voids included.
 Ingress cells (``fo_``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``fo_valid`` is low from any reset until the fabric side has initialized and
-the first frame-start block has been read. Cells leave block by block. Within a
+``fo_valid`` is low from a fabric reset until the fabric side has initialized
+and the first frame-start block has been read. After a line reset alone it
+falls once the cells already started have left, and cells resume with the
+next frame-start block. Cells leave block by block. Within a
 block they leave in group order 0 to 11, and within group ``g`` in the path
 order ``4g``, ``4g+1``, ``4g+2``, ``4g+3``, ``48+4g``, ``48+4g+1``,
 ``48+4g+2``, ``48+4g+3``. ``fo_valid`` may fall between cells but never between
 the two beats of a cell, and a beat that is offered stays on the port until it
-is taken.
+is taken. This holds through a line reset: the fabric side stops reading new
+blocks, but every cell that has started to fill leaves whole. Only a fabric
+reset can end a cell after its first beat.
 
 The fabric may hold ``fo_ready`` low for up to 80 cycles in every block period
 of 296 fabric cycles without loss. When it holds it longer, the block drops
@@ -249,7 +262,9 @@ Egress cells (``fi_``)
 while the line domain is in reset, and high otherwise, so the fabric never
 waits at full load. A cell whose tag bits 22:16 name a path of 96 or above is
 accepted, discarded and counted in ``EGR_DISCARD_COUNT``. A first beat must be
-followed by a beat with ``fi_last`` high. The tag bits other than 22:16 and
+followed by a beat with ``fi_last`` high. A beat with ``fi_last`` low always
+starts a new cell, so a first beat that is not followed by its second (after
+a reset of the sender) is overwritten by the next cell and never stored. The tag bits other than 22:16 and
 9:2 are ignored at egress.
 
 Egress paths
@@ -260,8 +275,8 @@ less the voids that each cell's justification code marks, form the path's byte
 stream. The block places that stream into the path's egress frames behind its
 own pointer: it finds J1 from the tags, sends the pointer with a new data flag
 (NDF, ``1001``) whenever it has to set the pointer afresh, and justifies
-(increments or decrements the pointer, at most once in four frames) to keep the
-store near its centre. Egress voids (H3 when not negatively justified, the
+(increments or decrements the pointer, at most once in four frames) to keep
+the lowest fill seen over each frame between 24 and 40 stored positions. Egress voids (H3 when not negatively justified, the
 stuff byte when positively justified) are sent as ``0xFF``.
 
 A path sends path AIS (all-ones H1, H2 and payload) while its cells carry the
@@ -378,7 +393,7 @@ Interpreter state
    * - 63:48
      - ``conn_tag``, sent in tag bits 31:16
      - AHB
-     - 0
+     - 0x007F
    * - 47:38
      - ``ptr``, active pointer
      - interpreter
@@ -480,15 +495,21 @@ Generator state
      - generator
      - 0
    * - 5:0
-     - reserved
-     - 
-     - 0
+     - ``low_fill``, the lowest stored fill seen at a visit since the last
+       block 16, 0 to 63
+     - generator
+     - 63
 
 A pipeline writes back only the fields it owns, with the SRAM's bit mask, so an
 AHB write to an AHB-owned field is never undone. An AHB write to a field that a
 pipeline owns takes effect, and the pipeline works from it at the path's next
 visit. Reads of paths 96 to 255 (addresses above the path range of a window)
 return zero.
+
+The default ``conn_tag`` names egress path 127, so the cells of a path that
+software has not set up are discarded at any egress port. With a default of 0,
+all 96 paths would reach egress path 0 after a reset and overflow its store in
+every block.
 
 Where requests meet
 -------------------
@@ -508,8 +529,11 @@ Where requests meet
    * - side-word read by the generator and side-byte write by the egress
        cell port to the same word of the same store SRAM in one cycle
      - the read waits one cycle, and ``SIDE_WAIT_COUNT`` counts it
-   * - two egress cells for one path in one block period
-     - both are stored in order. A fifth unread cell is an overflow
+   * - egress cells for one path faster than its store is read, for example
+       two ingress paths set to one egress path
+     - every cell is accepted and ``fi_ready`` stays high, so the other paths
+       never wait. Cells are stored in order, and a fifth unread cell is an
+       overflow of that path alone
    * - egress cell for a path of 96 or above
      - discarded and counted, and no store word changes
    * - line writer and fabric reader on one row-buffer slot

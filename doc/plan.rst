@@ -288,12 +288,21 @@ reset. In test mode the synchronizers pass the reset ports straight through.
      - every line register is reset, so both egress ports send zero until the
        frame count restarts, and the writer waits for ``tbi_j0``. The fabric
        side holds its block counts at zero, ``fi_ready`` goes low, and no new
-       block is read or produced. Path state and stores are kept, so traffic
-       resumes where it stood once the line side is back
+       block is read or produced. Cells that the ingress transposer has
+       already filled still leave whole on ``fo_``, because the switch and
+       the far end are not in reset and would otherwise hold half a cell.
+       Path state and stores are kept, so traffic resumes where it stood once
+       the line side is back
 
 After a fabric reset, the ingress reader waits for a block with number 0 before
-it sends cells. The first access after either reset ends is served normally: a
-register access at once, a window access after initialization.
+it sends cells. An AHB-Lite slave cannot refuse an address phase, so the AHB
+slave's address-phase registers and ``ahb_hreadyout`` have no reset. They
+sample the bus at every edge, and since a master in reset drives no transfer,
+they hold no transfer once the clock has run in reset. While the synchronized
+reset still holds the rest of the slave, ``ahb_hreadyout`` is held low in the
+data phase of a transfer taken, which is carried out when the slave leaves
+reset. The first access after either reset ends is served normally: a register
+access at once, a window access after initialization.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and both clock ports run at 25 MHz under the same clock names. There are
@@ -562,7 +571,8 @@ Pointer generation
 
 For each output block ``k`` and each path, the generator works from
 ``PG_STATE[p]`` and the path's write count ``wc``. The fill is
-``f = 16 * ((wc - rd_count) mod 16) - rd_offset`` stored positions.
+``f = 16 * ((wc - rd_count) mod 16) - rd_offset`` stored positions, taken
+before the visit reads anything.
 
 .. list-table:: Per visit, in this order
    :header-rows: 1
@@ -589,6 +599,13 @@ An output block needs 16 data bytes, except block 16: 15 normally (H3 void),
 14 after a positive justification (H3 and stuff void) and 16 after a negative
 one.
 
+Every visit also keeps ``low_fill``, the lowest fill seen since the last block
+16, limited to 0 to 63. The fill used for justification is
+``m = min(low_fill, f)`` at the block 16 visit, which then starts the next
+frame's ``low_fill`` afresh. A visit of a path that is not running, and an
+overflow, also set ``low_fill`` to 63, so that a new start is judged only on
+readings taken after it.
+
 In block 16 the generator also makes the path's pointer word, with these rules
 in order:
 
@@ -601,35 +618,37 @@ in order:
      - 0xFF 0xFF. No justification
    * - ``ndf``
      - ``1001 00`` and ``ptr``. ``ndf = 0``, ``age = 0``
-   * - ``age = 3`` and ``f < 20``
+   * - ``age = 3`` and ``m < 24``
      - positive justification: ``0110 00`` and ``ptr`` with the I bits
        inverted, then ``ptr = ptr + 1`` (782 wraps to 0), ``age = 0``
-   * - ``age = 3`` and ``f > 52``
+   * - ``age = 3`` and ``m > 40``
      - negative justification: ``0110 00`` and ``ptr`` with the D bits
        inverted, then ``ptr = ptr - 1`` (0 wraps to 782), ``age = 0``
    * - otherwise
      - ``0110 00`` and ``ptr``, ``age`` steps to 3 at most
 
-The thresholds keep the fill between 20 and 52 stored positions. The fill seen
-at a visit can read 16 high or low from one visit to the next when a path's
-cells land within a few cycles of its visit, because the clock crossing moves
-each block by a cycle or two. Such a path must keep its low reading at 18 or
-more (a path block may need 18 positions) and its high reading at no more than
-``64 - rd_offset`` (four cells, the one being read included), or a fifth cell
-overwrites the one being read. A path therefore starts, and recentres after an
-overflow, at 40 positions: three cells past the read position with a read
-offset of 8. Started at 48 (offset 0), one byte more from an ingress decrement
-put such a path at four cells with offset 15, and the next early cell
-overflowed the store. Started at 32, such paths underflowed. Bytes skipped at
-the start cost nothing, because the path sends path AIS until it has found J1.
+Justification works on the lowest reading of the frame, not on the reading in
+block 16, because the fill seen at a visit depends on the frame phase. Cells of
+a path arrive whole, 16 or 19 line columns apart as the ingress overhead
+columns fall, and the path's visits are 16 or 19 columns apart as the egress
+overhead columns fall. Where the two frames are out of phase, a cell lands
+just before its visit in some blocks and just after it in others, so the
+readings of one frame differ by 16. For example, a path whose block 16 reading
+is 36 can read 20 in block 6. Had block 16 alone been judged against 20, that
+path could drift to a block 6 reading of 4 before it was justified, and it
+would underflow every few frames on fault-free traffic.
 
-Note that a path whose cells land close to its visit has no safe fill at read
-offsets 13 to 15: with 16 positions between its readings, either the low
-reading falls below 18 or the high reading passes four cells. Offsets move
-only with justifications, one position at a time, so a long run of
-justifications in one direction could bring such a path there. The bench
-reached it only by writing the offset (a path at offset 14 underflowed as
-this rule predicts), and this weakness is open.
+The lowest reading must stay at 18 or more, since a path block may need 18
+positions. The highest reading is at most 16 above it and must keep the store
+at four cells, the one being read included, so the lowest reading must stay
+at 48 or less. The band of 24 to 40 keeps it inside these limits with room
+for the drift while a justification waits for ``age``: ingress pointer moves
+and egress justifications each come at most once in four frames, so the
+lowest reading can pass a threshold by about two positions. A path starts,
+and recentres after an overflow, at 40 positions, three cells past the read
+position with a read offset of 8. If that first reading is the high one, the
+lowest reading is 24. Bytes skipped at the start cost nothing, because the
+path sends path AIS until it has found J1.
 
 J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
 position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
@@ -762,5 +781,20 @@ to its centre, and sets a sticky status bit. The base design keeps for it:
   aligner-to-transposer write path, and scan chains stitched by location so a
   new flop joins the nearest chain.
 
-The change is about 90 gates and five flops, within the 300 cells that may be
-added or moved with macros, pins, clock tree and grid frozen.
+While a path's flag is set, the generator must also stop reading that path:
+``rd_count`` and ``rd_offset`` hold, and the store fills from the cells that
+keep arriving. When the store holds three cells past the read position, the
+path recentres as at its first start (``rd_count = wc - 3``, ``rd_offset =
+8``, 40 positions) and the flag clears. Reading on while the flag is set
+would not work. A path at 24 positions that loses one cell reads 8, sets the
+flag, reads 24 at its next visit and goes on reading, so it alternates 8 and
+24 and never reaches the centre. It would stay in AIS until justifications
+had added 16 positions, at least 32 frames (4 ms), and for ever if
+justification stopped during AIS.
+
+The change is about 90 gates and five flops, the read hold included, within
+the 300 cells that may be added or moved with macros, pins, clock tree and
+grid frozen. Its test is a directed run that drops one cell of a path running
+at 24 positions and checks that the path sends path AIS for about three
+blocks, recentres and sends its own bytes again, with the sticky bit set and
+no further underflow.
