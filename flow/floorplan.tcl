@@ -366,14 +366,19 @@ foreach entry $tie_nets {
 }
 puts "macro tie cells: $macro_ties"
 
-# Rows stop at macros, halos, blocked gaps and the keep-out, so that no cell
-# and no Metal1 rail enters them
+# Rows stop at halos, blocked gaps and the keep-out, and short of the macros,
+# so that no cell and no Metal1 rail enters them. The rails follow the rows,
+# and a rail that ended on a macro's corner touched its Metal1 obstruction.
+set clearance_dbu [dbu $rail_clearance]
 set obstacles {}
 foreach inst $macros {
-  lappend obstacles [$inst getBBox]
+  set box [$inst getBBox]
+  lappend obstacles [list [expr {[$box xMin] - $clearance_dbu}] [expr {[$box yMin] - $clearance_dbu}] \
+    [expr {[$box xMax] + $clearance_dbu}] [expr {[$box yMax] + $clearance_dbu}]]
 }
 foreach blockage [$block getBlockages] {
-  lappend obstacles [$blockage getBBox]
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set site_dbu [$site_master getWidth]
 set row_index 0
@@ -381,19 +386,20 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set free [list [list [$box xMin] [$box xMax]]]
   foreach obstacle $obstacles {
-    if {[$obstacle yMin] >= [$box yMax] || [$obstacle yMax] <= [$box yMin]} continue
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$oy0 >= [$box yMax] || $oy1 <= [$box yMin]} continue
     set left {}
     foreach span $free {
       lassign $span x0 x1
-      if {[$obstacle xMax] <= $x0 || [$obstacle xMin] >= $x1} {
+      if {$ox1 <= $x0 || $ox0 >= $x1} {
         lappend left $span
         continue
       }
-      if {[$obstacle xMin] > $x0} {
-        lappend left [list $x0 [$obstacle xMin]]
+      if {$ox0 > $x0} {
+        lappend left [list $x0 $ox0]
       }
-      if {[$obstacle xMax] < $x1} {
-        lappend left [list [$obstacle xMax] $x1]
+      if {$ox1 < $x1} {
+        lappend left [list $ox1 $x1]
       }
     }
     set free $left

@@ -38,6 +38,10 @@ set macro_plan {
 set halo_pins 40.0
 set halo_sides 5.0
 
+# Rows end this far from any macro, so that their Metal1 rails stay clear of
+# the macro's own Metal1
+set rail_clearance 1.0
+
 # Constant macro inputs: one tie cell for each group of neighbouring pins, of
 # at most the Liberty fanout limit and spread over at most this many um
 set macro_tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
