@@ -13,95 +13,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_skew $max_skew
 estimate_parasitics -placement
 
-# Early and late arrival of a clock's rising edge at a pin, at one corner
-proc clock_arrival {pin corner {clock *}} {
-  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  foreach line [split $text \n] {
-    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
-      return [list $early $late]
-    }
-  }
-  return {}
-}
-
-# Clock pins of the SRAMs that a clock net reaches
-proc sram_clock_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        lappend pins [get_pins [$iterm getName /]]
-      }
-    }
-  }
-  return $pins
-}
-
-# Arrivals at the register leaves and at the SRAM clock pins, per clock and
-# corner, as a table in the report and a dict {clock {corner {registers
-# {min mean max} srams {name arrival ...}}}}
-proc clock_figures {report_file} {
-  set figures {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set registers {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set cell [$pin instance]
-      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
-      if {[string match *lgcp* [get_property $cell ref_name]]} continue
-      lappend registers $pin
-    }
-    foreach corner {slow fast} {
-      set times {}
-      foreach pin $registers {
-        set arrival [clock_arrival $pin $corner $name]
-        if {[llength $arrival]} {
-          lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-        }
-      }
-      if {![llength $times]} {
-        flow_fail "no arrival of $name at its registers at the $corner corner"
-      }
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      dict set figures $name $corner registers [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
-      dict set figures $name $corner srams {}
-      foreach pin [sram_clock_pins] {
-        set arrival [clock_arrival $pin $corner $name]
-        if {[llength $arrival]} {
-          dict set figures $name $corner srams [get_full_name $pin] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-        }
-      }
-    }
-  }
-
-  set report [open $report_file w]
-  puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s %10s %10s" clock corner leaves min mean max skew "sram lead" "(min/max)"]
-  dict for {name corners} $figures {
-    dict for {corner data} $corners {
-      lassign [dict get $data registers] low mean high count
-      set leads [lmap {pin time} [dict get $data srams] {expr {$mean - $time}}]
-      set lead_text "-"
-      set range_text "-"
-      if {[llength $leads]} {
-        set lead_text [format %.3f [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
-        set range_text [format "%.3f/%.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-      }
-      puts $report [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s" $name $corner $count $low $mean $high [expr {$high - $low}] $lead_text $range_text]
-    }
-  }
-  puts $report ""
-  dict for {name corners} $figures {
-    dict for {pin time} [dict get $corners slow srams] {
-      puts $report [format "%-9s %-32s slow %.3f  fast %.3f" $name $pin $time [dict get $corners fast srams $pin]]
-    }
-  }
-  close $report
-  puts [read [open $report_file]]
-  return $figures
-}
+source flow/clock_figures.tcl
 
 # SRAM clock pins ahead of the register leaves. The tree builder treats an
 # SRAM clock pin as one more leaf, so each macro's pins on a clock are taken
@@ -206,6 +118,37 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set feeds $settled
 }
+
+# A feed that is still early by more than the tolerance, because no level of
+# its chain lies close enough, gets small buffers in series ahead of it
+set delay_count 0
+for {set round 0} {$round < $sram_delay_rounds} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  foreach feed $feeds {
+    lassign $feed buffer chain level clock iterm
+    set mean [lindex [dict get $figures $clock slow registers] 1]
+    set lead [expr {$mean - [tcl::mathop::+ {*}[clock_arrival [get_pins [$iterm getName /]] slow $clock]] / 2}]
+    if {$lead <= $sram_clock_lead + $sram_lead_tolerance} continue
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set stage_name [$buffer getName]_delay_[incr delay_count]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_buffer] $stage_name]
+    set stage_net [odb::dbNet_create $block ${stage_name}_clk]
+    $stage_net setSigType CLOCK
+    $input disconnect
+    [$stage findITerm A] connect $source
+    [$stage findITerm X] connect $stage_net
+    $input connect $stage_net
+    set location [$buffer getLocation]
+    $stage setLocation [lindex $location 0] [lindex $location 1]
+    $stage setPlacementStatus PLACED
+    incr added
+  }
+  if {!$added} break
+  detailed_placement -max_displacement $max_displacement
+}
+puts "SRAM clock delay stages: $delay_count"
 
 # The port budgets count from the mean arrival at the registers, which the
 # constraints read only once the tree stands

@@ -21,3 +21,8 @@ set hold_margin 0.1
 set sram_clock_buffer sg13g2_buf_4
 set sram_buffer_delay 0.12
 set sram_lead_tolerance 0.1
+
+# A feed left early by the tree's coarse levels gets up to this many small
+# buffers in series, one a round
+set sram_delay_buffer sg13g2_buf_2
+set sram_delay_rounds 4
