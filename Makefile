@@ -61,7 +61,7 @@ $(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl f
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
-$(eval $(call layout_stage,9_clock_tree,clock_tree,flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
+$(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
 
 .PHONY: synth floorplan global-place place global-route clock-tree route
@@ -119,6 +119,21 @@ check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
 	@if CHECK_DEF=$(FLOW)/check_layout_flipped.def $(ROUTER) scripts/check_layout.tcl >$(LOGS)/check_layout_selftest.log 2>&1; then \
 	  echo "check-layout passed a flipped macro"; exit 1; fi
 	@grep "LAYOUT FAIL" $(LOGS)/check_layout_selftest.log
+
+# Clock trees: insertion delay and skew per clock and corner, SRAM clock
+# lead and leaf sinks
+CLOCK_STAGE ?= 10_route
+
+.PHONY: check-clocks check-clocks-selftest
+check-clocks: $(FLOW)/$(CLOCK_STAGE).odb
+	@CHECK_STAGE=$(CLOCK_STAGE) $(ROUTER) scripts/check_clocks.tcl >$(LOGS)/check_clocks.log 2>&1; \
+	  status=$$?; grep -E "^CLOCKS" $(LOGS)/check_clocks.log; exit $$status
+
+# The check must reject a lead and a leaf size that the tree does not have
+check-clocks-selftest: $(FLOW)/$(CLOCK_STAGE).odb
+	@if CHECK_STAGE=$(CLOCK_STAGE) CHECK_SRAM_LEAD=1.5 CHECK_LEAF_SINKS=2 $(ROUTER) scripts/check_clocks.tcl >$(LOGS)/check_clocks_selftest.log 2>&1; then \
+	  echo "check-clocks passed a wrong lead and leaf size"; exit 1; fi
+	@grep -c "CLOCKS FAIL" $(LOGS)/check_clocks_selftest.log
 
 # The last netlist of the flow against the RTL, scan held off
 EQUIV_STAGE ?= 6_scan_stitch

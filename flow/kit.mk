@@ -17,10 +17,11 @@ export KIT_MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_slow_1p
 export KIT_MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 
 export KIT_RC_SCRIPT := $(KIT_PLATFORM)/setRC.tcl
+export KIT_RC_RULES  := $(KIT_PLATFORM)/IHP_rcx_patterns.rules
 
 # Cells barred for congestion or special use, as the kit's platform bars them
 export KIT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 KIT_FILES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) \
              $(KIT_LIB_SLOW) $(KIT_LIB_FAST) $(KIT_MACRO_LIBS_SLOW) $(KIT_MACRO_LIBS_FAST) \
-             $(KIT_RC_SCRIPT)
+             $(KIT_RC_SCRIPT) $(KIT_RC_RULES)
