@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/7_detail_place.def"
+odb = "build/flow/10_route.odb"
+gds = "build/flow/mudbanker_sar.gds"
 
 [[mode]]
 name = "func"
