@@ -11,28 +11,32 @@ set sync_first_stage [get_pins {*.meta$*/D}]
 # Line-domain header registers, read by the fabric side
 set line_headers [get_cells {u_ing_line_writer.hdr_* u_egr_line_reader.hdr_*}]
 
+# Each bound below is one fabric period of the mode ($fabric_period, set by
+# the mode's constraints before this file).
+
 # The Gray counts step one bit at a time, so their skew must stay below one
 # fabric period or two steps could be captured in one fabric cycle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks line_clk] -to $sync_first_stage
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks line_clk] -to $sync_first_stage
 # The synchronizer takes a changing input by design, so no hold check holds here.
 set_false_path -hold -from [get_clocks line_clk] -to $sync_first_stage
 
 # The same bound on the fabric counts that the line side synchronizes.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks fab_clk] -to $sync_first_stage
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks fab_clk] -to $sync_first_stage
 # The synchronizer takes a changing input by design, so no hold check holds here.
 set_false_path -hold -from [get_clocks fab_clk] -to $sync_first_stage
 
 # A header is written a block period before its count steps and is read only
 # after the synchronized step, so it is stable when read. One fabric period
 # bounds its wires well inside that.
-set_max_delay 8.333 -ignore_clock_latency -from $line_headers -to [get_clocks fab_clk]
+set_max_delay $fabric_period -ignore_clock_latency -from $line_headers -to [get_clocks fab_clk]
 # The reader samples a header only while it is held, so hold is not at risk.
 set_false_path -hold -from $line_headers -to [get_clocks fab_clk]
 
 # The resets assert asynchronously and release through reset_sync in each
-# domain. In test mode they reach every register straight from their ports.
-# One fabric period bounds the reset tree.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {fab_rst_n line_rst_n}]
+# domain. In test mode they reach every register straight from their ports,
+# and through the hold logic of the other domain to data pins as well. One
+# fabric period bounds both.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {fab_rst_n line_rst_n}]
 # Release is synchronized (or held by the tester in test mode), so removal
 # against either clock carries no meaning.
 set_false_path -hold -from [get_ports {fab_rst_n line_rst_n}]

@@ -73,5 +73,6 @@ set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
 set_input_delay {*}$line -max 0.0 [get_ports line_rst_n]
 set_input_delay {*}$line -min 0.0 [get_ports line_rst_n]
 
-# Crossings and asynchronous resets
+# Crossings and asynchronous resets, bounded by one fabric period
+set fabric_period 40.0
 source constraints/crossings.sdc
