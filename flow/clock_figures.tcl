@@ -4,7 +4,7 @@
 proc clock_arrival {pin corner {clock *}} {
   sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
   foreach line [split $text \n] {
-    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
+    if {[regexp {\((\S+) \^\) r (-?[0-9]+\.[0-9]+):(-?[0-9]+\.[0-9]+)} $line -> name early late] && [string match $clock $name]} {
       return [list $early $late]
     }
   }

@@ -38,15 +38,18 @@ dict for {key pins} $sram_feeds {
   lassign $key macro leaf_name
   set leaf [$block findNet $leaf_name]
 
-  # Tree nets from the leaf up to the root, with the arrival at their drivers
+  # Tree nets from the leaf up to the root, with the arrival at their drivers.
+  # A net behind an odd number of inverters carries the clock inverted and
+  # has no rising arrival from the clock's rising edge, so no feed taps it.
   set chain {}
   set net $leaf
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} break
     set arrival [clock_arrival [get_pins [$driver getName /]] slow]
-    if {![llength $arrival]} break
-    lappend chain [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]]
+    if {[llength $arrival]} {
+      lappend chain [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]]
+    }
     set input ""
     foreach term [[$driver getInst] getITerms] {
       if {[$term isInputSignal]} {
@@ -61,6 +64,10 @@ dict for {key pins} $sram_feeds {
     flow_fail "no tree found above $leaf_name"
   }
   set clock [$port getName]
+
+  # The port's own net is the earliest tap. A shallow tree (line_clk has
+  # about 300 registers) can need it for the full lead.
+  lappend chain [list $net 0.0]
 
   set target [expr {[lindex [dict get $figures $clock slow registers] 1] - $sram_clock_lead - $sram_buffer_delay}]
   set level 0
