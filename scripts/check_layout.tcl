@@ -165,7 +165,7 @@ if {"" ni $sides} {
   }
   set used 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] || ![$inst isPlaced]} continue
     lassign [$inst getLocation] x y
     if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} {
       set used [expr {$used + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]

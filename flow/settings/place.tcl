@@ -38,4 +38,4 @@ set south_row_east u_es3
 # Empty sites on each side of a cell in the ECO opening. Cells there are 7 um
 # wide on average, so two sites take bins at the target density down to
 # about 47% cell area.
-set eco_padding 2
+set eco_padding 3
