@@ -21,7 +21,9 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 .PHONY: help
 help:
 	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | equiv | flow-ci | ci"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | equiv | netlist-checks | flow-ci | ci"
+	@echo "views:  make views VIEW_STAGE=10_route VIEW_ROUTED=1"
+	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
 
 # ---------------------------------------------------------------------------
@@ -169,6 +171,28 @@ flow-ci:
 	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
 	$(MAKE) netlist-checks NETLIST_STAGE=6_scan_stitch
+
+# ---------------------------------------------------------------------------
+# Sign-off: the routed design to GDS with its views, the project's own checks
+# on it, then the whole sign-off run. Every check runs even when one before it
+# fails, and the target fails if any did.
+
+FINAL_STAGE := 10_route
+OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route
+	$(MAKE) gds
+	$(MAKE) views VIEW_STAGE=$(FINAL_STAGE) VIEW_ROUTED=1
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check LAYOUT_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
+	done; \
+	echo "== sign-off"; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 
