@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/10_route.odb"
+def = "build/flow/10_route.def"
 gds = "build/flow/mudbanker_sar.gds"
 
 [[mode]]
