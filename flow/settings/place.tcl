@@ -36,6 +36,7 @@ set south_row_west u_es2
 set south_row_east u_es3
 
 # Empty sites on each side of a cell in the ECO opening. Cells there are 7 um
-# wide on average, so two sites take bins at the target density down to
-# about 47% cell area.
+# wide on average, so three sites take bins at the target density down to
+# about 45% cell area. The tree, hold repair and antenna diodes then add
+# about four points: two sites gave 53.9% after routing, three 49.1%.
 set eco_padding 3
