@@ -49,6 +49,11 @@ module sar_model_check;
   int predicted[$];
   int actual[$];
   int total_good;
+  pg_state_t generator;
+  int readings[6] = '{36, 20, 36, 52, 19, 70};
+  int lowest_after[6] = '{36, 20, 20, 20, 19, 19};
+  pointer_action_t expected_action[6] = '{POINTER_KEEP, POINTER_INC, POINTER_INC, POINTER_INC, POINTER_INC,
+                                          POINTER_INC};
 
   initial begin
     // Tagger against the source's J1 placement
@@ -159,6 +164,62 @@ module sar_model_check;
       receiver.process_frame();
     end
     if (receiver.errors != 1) fail($sformatf("receiver found %0d errors in a frame with one bad byte", receiver.errors));
+
+    // Generator rules on a path whose readings differ by a cell within a frame
+    generator = pg_default();
+    if (generator.low_fill != LOW_FILL_START || generator.run || generator.aligned)
+      fail($sformatf("default generator state %08h", generator));
+    generator.run = 1'b1;
+    generator.aligned = 1'b1;
+    generator.age = 2'd3;
+    generator.rd_count = 4'd5;
+    generator.rd_offset = 4'd8;
+    if (store_fill(4'd8, generator) != START_FILL) fail("fill of three cells at offset 8");
+    if (store_fill(4'd5, generator) != -8) fail("fill of an empty store at offset 8");
+    if (store_fill(4'd4, generator) != 232) fail("fill across the write count wrap");
+    foreach (readings[i]) begin
+      if (pointer_action(generator, readings[i]) != expected_action[i])
+        fail($sformatf("block 16 reading %0d after a lowest reading %0d gave %s, expected %s", readings[i],
+                       generator.low_fill, pointer_action(generator, readings[i]).name(),
+                       expected_action[i].name()));
+      generator.low_fill = next_low_fill(generator, readings[i], 1'b0, 1'b0);
+      if (generator.low_fill != 6'(lowest_after[i]))
+        fail($sformatf("lowest fill %0d after reading %0d, expected %0d", generator.low_fill, readings[i],
+                       lowest_after[i]));
+    end
+    if (next_low_fill(generator, 30, 1'b1, 1'b0) != LOW_FILL_START) fail("block 16 did not start a new frame");
+    if (next_low_fill(generator, 30, 1'b0, 1'b1) != LOW_FILL_START) fail("an overflow kept the old readings");
+
+    // Band edges, with the lowest reading taken before block 16 and in it
+    for (int low = 0; low < 64; low++) begin
+      for (int fill = -15; fill <= 70; fill++) begin
+        pointer_action_t want;
+        int lowest;
+        generator.low_fill = 6'(low);
+        lowest = (fill < low) ? ((fill < 0) ? 0 : fill) : low;
+        want = (lowest < 24) ? POINTER_INC : ((lowest > 40) ? POINTER_DEC : POINTER_KEEP);
+        if (pointer_action(generator, fill) != want)
+          fail($sformatf("lowest reading %0d and block 16 reading %0d gave %s", low, fill,
+                         pointer_action(generator, fill).name()));
+      end
+    end
+
+    // Rules taken before the fill
+    generator.low_fill = 6'd10;
+    generator.age = 2'd2;
+    if (pointer_action(generator, 10) != POINTER_KEEP) fail("justified before age 3");
+    generator.age = 2'd3;
+    generator.ndf = 1'b1;
+    if (pointer_action(generator, 10) != POINTER_NDF) fail("NDF not sent first");
+    generator.force_ais = 1'b1;
+    if (pointer_action(generator, 10) != POINTER_AIS) fail("forced AIS not sent");
+    generator.force_ais = 1'b0;
+    generator.aligned = 1'b0;
+    if (pointer_action(generator, 10) != POINTER_AIS) fail("path AIS not sent before J1");
+    generator.aligned = 1'b1;
+    generator.run = 1'b0;
+    if (pointer_action(generator, 10) != POINTER_AIS) fail("path AIS not sent before the start");
+    if (next_low_fill(generator, 10, 1'b0, 1'b0) != LOW_FILL_START) fail("a path not running kept a reading");
 
     $display("model check: %0d good SPEs over %0d paths", total_good, PATHS);
     if (failures == 0) $display("MODEL PASS");

@@ -46,8 +46,24 @@ package sar_model_pkg;
     logic        aligned;
     logic        ndf;
     logic        ais;
-    logic [5:0]  reserved;
+    logic [5:0]  low_fill;
   } pg_state_t;
+
+  // Generator fill rules, in stored positions
+  localparam int UNDERFLOW_FILL = 18;
+  localparam int JUSTIFY_BELOW = 24;
+  localparam int JUSTIFY_ABOVE = 40;
+  localparam int START_FILL = 40;
+  localparam logic [5:0] LOW_FILL_START = 6'd63;
+
+  // What the generator sends in H1 and H2 of block 16
+  typedef enum int {
+    POINTER_AIS,
+    POINTER_NDF,
+    POINTER_INC,
+    POINTER_DEC,
+    POINTER_KEEP
+  } pointer_action_t;
 
   function automatic pi_state_t pi_default();
     pi_state_t s;
@@ -55,6 +71,51 @@ package sar_model_pkg;
     s.state = LOP;
     s.c16_just = 2'd1;
     return s;
+  endfunction
+
+  function automatic pg_state_t pg_default();
+    pg_state_t s;
+    s = '0;
+    s.low_fill = LOW_FILL_START;
+    return s;
+  endfunction
+
+  // Stored positions before a visit reads anything, from the path's write count
+  function automatic int store_fill(logic [3:0] write_count, pg_state_t s);
+    logic [3:0] cells;
+    cells = write_count - s.rd_count;
+    return 16 * int'(cells) - int'(s.rd_offset);
+  endfunction
+
+  function automatic logic [5:0] limit_fill(int fill);
+    if (fill < 0) return 6'd0;
+    if (fill > 63) return 6'd63;
+    return 6'(fill);
+  endfunction
+
+  // The fill that block 16 judges: the lowest of the frame, this visit included
+  function automatic int judged_fill(pg_state_t s, int fill);
+    int limited;
+    limited = int'(limit_fill(fill));
+    return (limited < int'(s.low_fill)) ? limited : int'(s.low_fill);
+  endfunction
+
+  // low_fill after a visit. A start and an overflow drop the earlier readings,
+  // and block 16 begins the next frame's.
+  function automatic logic [5:0] next_low_fill(pg_state_t s, int fill, bit block16, bit overflow);
+    if (block16 || !s.run || overflow) return LOW_FILL_START;
+    return 6'(judged_fill(s, fill));
+  endfunction
+
+  // Pointer word of block 16, by the rules in order
+  function automatic pointer_action_t pointer_action(pg_state_t s, int fill);
+    int lowest;
+    if (s.force_ais || s.ais || !s.run || !s.aligned) return POINTER_AIS;
+    if (s.ndf) return POINTER_NDF;
+    lowest = judged_fill(s, fill);
+    if (s.age == 2'd3 && lowest < JUSTIFY_BELOW) return POINTER_INC;
+    if (s.age == 2'd3 && lowest > JUSTIFY_ABOVE) return POINTER_DEC;
+    return POINTER_KEEP;
   endfunction
 
   // Path of the i-th cell of a block, in group order

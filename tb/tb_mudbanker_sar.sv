@@ -977,7 +977,7 @@ module tb_mudbanker_sar;
       pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
                    (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
                                                  s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
-      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || s.reserved != 6'd0 || !pointer_ok)
+      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || !pointer_ok)
         fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
     end
   endtask
