@@ -540,6 +540,10 @@ module tb_mudbanker_sar;
   int cells_to[PATHS];
   int cell15_index[PATHS];
 
+  // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
+  int delivered[PATHS];
+  longint delivered_cycle[PATHS][16];
+
   function automatic void release_held(int egress);
     fabric_cell_t kept[$];
     kept = {};
@@ -669,7 +673,13 @@ module tb_mudbanker_sar;
     fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
 
     // fi_ driver
-    if (fi_valid === 1'b1 && fi_ready === 1'b1) fi_state = (fi_state == 1) ? 2 : 0;
+    if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
+      if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
+        delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
+        delivered[fi_cell.tag[22:16]]++;
+      end
+      fi_state = (fi_state == 1) ? 2 : 0;
+    end
     // The first cell that is due goes next, so a delayed path holds up no other
     if (fi_state == 0) begin
       foreach (loop_queue[i]) begin
@@ -1014,6 +1024,21 @@ module tb_mudbanker_sar;
     for (int p = 0; p < 20; p++) check_pi_state(p, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after justifications");
     check_counters(0, 0, 0, 0);
     check_egress_intact(event_frame + 3, "justify");
+
+    // Paths driven across a threshold of the lowest fill must have been justified, and seen so at the receiver
+    $display("generator visits followed: %0d, %0d with a cell too close to the visit to tell, %0d block 16 decisions, %0d justified on an earlier reading",
+             fill_visits, fill_unsure, fill_decisions, fill_earlier_cases);
+    if (fill_earlier_cases == 0) fail("no justification turned on a reading taken before block 16");
+    foreach (fill_targets[i]) begin
+      int e;
+      e = fill_targets[i];
+      $display("egress path %0d: lowest fill seen %0d, %0d justifications made, %0d seen at the receiver", e,
+               fill_minimum[e], fill_justified[e], receiver.justifications[e]);
+      if (receiver.justifications[e] != fill_justified[e] && fill_justified_frame[e] < receiver.frame_number - 1)
+        fail($sformatf("egress path %0d: %0d justifications made, %0d received", e, fill_justified[e],
+                       receiver.justifications[e]));
+    end
+    if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
   endtask
 
   task automatic test_alarms();
@@ -1391,6 +1416,266 @@ module tb_mudbanker_sar;
     check_egress_intact(event_frame + 2, "offset 15 with positive justification");
   endtask
 
+  // Generator visits, timed from the end of each block's production. A window
+  // read of PG_STATE is held while a block is produced, so the read that was
+  // held returns a fixed number of cycles after the last visit of the block.
+  localparam int VISIT_LEAD = 15;
+  localparam int VISIT_MARGIN = 4;
+
+  int order_of[PATHS];
+  bit scripted_source[PATHS];
+
+  function automatic longint visit_cycle(int e, int block, longint production_end);
+    int order;
+    order = order_of[e];
+    return production_end - VISIT_LEAD - 2 * (PATHS - 1 - order) - ((block == 16) ? 2 * (GROUPS - 1 - order / 8) : 0);
+  endfunction
+
+  // Cells taken for an egress path up to a cycle
+  function automatic int cells_by(int e, longint cycle);
+    int count;
+    count = delivered[e];
+    for (int c = delivered[e] - 1; c >= 0 && c >= delivered[e] - 8; c--) begin
+      if (delivered_cycle[e][c % 16] > cycle) count--;
+    end
+    return count;
+  endfunction
+
+  // Block that the generator has just produced, from the egress word being sent
+  function automatic int produced_block(int word);
+    int row;
+    row = word / ROW_WORDS;
+    for (int column = (word % ROW_WORDS) / 12; column >= 0; column--) begin
+      int position;
+      position = position_of(row, column);
+      if (position >= 0) return (position / 16 + 1) % CELLS;
+    end
+    if (row == 0) return 0;
+    return (position_of(row - 1, 89) / 16 + 1) % CELLS;
+  endfunction
+
+  // Fill levels of every path over its first frame, in cells against its start
+  int level_start[PATHS];
+  int level_low[PATHS];
+  int level_high[PATHS];
+  int level_blocks[PATHS];
+  int level_unsure[PATHS];
+  int level_block16[PATHS];
+
+  function automatic void classify_visits(int block, longint production_end, int index);
+    for (int e = 0; e < PATHS; e++) begin
+      longint visit;
+      int cells;
+      int level;
+      visit = visit_cycle(e, block, production_end);
+      cells = cells_by(e, visit);
+      if (level_blocks[e] < 0) begin
+        if (cells >= 3) begin
+          level_start[e] = cells - index;
+          level_blocks[e] = 0;
+          level_low[e] = 0;
+          level_high[e] = 0;
+        end
+        continue;
+      end
+      level = cells - index - level_start[e];
+      if (level < level_low[e]) level_low[e] = level;
+      if (level > level_high[e]) level_high[e] = level;
+      if (cells_by(e, visit - VISIT_MARGIN) != cells_by(e, visit + VISIT_MARGIN)) level_unsure[e]++;
+      if (block == 16) level_block16[e] = level;
+      level_blocks[e]++;
+    end
+  endfunction
+
+  // Chosen paths, followed visit by visit against the model of the generator
+  int fill_targets[$];
+  int fill_event[PATHS];
+  pg_state_t fill_before[PATHS];
+  bit fill_known[PATHS];
+  int fill_lowest[PATHS];
+  bit fill_lowest_known[PATHS];
+  int fill_minimum[PATHS];
+  int fill_justified[PATHS];
+  int fill_justified_frame[PATHS];
+  int fill_visits;
+  int fill_unsure;
+  int fill_decisions;
+  int fill_earlier_cases;
+  int low_fill_misses;
+
+  function automatic pointer_action_t action_seen(pg_state_t state_in, pg_state_t state_out);
+    logic [9:0] up;
+    logic [9:0] down;
+    up = (state_in.ptr == 10'd782) ? 10'd0 : state_in.ptr + 10'd1;
+    down = (state_in.ptr == 10'd0) ? 10'd782 : state_in.ptr - 10'd1;
+    if (state_out.ptr == up && state_out.age == 2'd0) return POINTER_INC;
+    if (state_out.ptr == down && state_out.age == 2'd0) return POINTER_DEC;
+    if (state_out.ptr == state_in.ptr && state_out.age == ((state_in.age == 2'd3) ? 2'd3 : state_in.age + 2'd1)) return POINTER_KEEP;
+    return POINTER_AIS;
+  endfunction
+
+  function automatic void check_visit(int e, int block, longint production_end, pg_state_t state_in, pg_state_t state_out);
+    longint visit;
+    int counts[2];
+    logic [5:0] lows[2];
+    pointer_action_t actions[2];
+    int options;
+    int chosen;
+    bit steady;
+
+    visit = visit_cycle(e, block, production_end);
+    counts[0] = cells_by(e, visit);
+    counts[1] = cells_by(e, visit - VISIT_MARGIN);
+    if (counts[1] == counts[0]) counts[1] = cells_by(e, visit + VISIT_MARGIN);
+    options = (counts[1] == counts[0]) ? 1 : 2;
+    fill_visits++;
+    if (options == 2) fill_unsure++;
+    for (int i = 0; i < options; i++) begin
+      pg_state_t modelled;
+      int fill;
+      logic [3:0] stored;
+      modelled = state_in;
+      modelled.low_fill = 6'(fill_lowest[e]);
+      fill = store_fill(4'(counts[i]), state_in);
+      stored = 4'(counts[i]) - state_in.rd_count;
+      lows[i] = next_low_fill(modelled, fill, block == 16, stored > 4'd4);
+      actions[i] = pointer_action(modelled, fill);
+      if (state_in.run && fill < fill_minimum[e]) fill_minimum[e] = fill;
+    end
+
+    // The lowest fill that the design keeps
+    chosen = 0;
+    if (options == 2 && state_out.low_fill == lows[1]) chosen = 1;
+    if (fill_lowest_known[e] && state_out.low_fill != lows[chosen]) begin
+      low_fill_misses++;
+      if (low_fill_misses <= 6)
+        fail($sformatf("egress path %0d block %0d: low_fill reads %0d, expected %0d (%0d cells at the visit, read at %0d offset %0d)",
+                       e, block, state_out.low_fill, lows[chosen], counts[chosen], state_in.rd_count, state_in.rd_offset));
+    end
+
+    // Block 16 justifies on the lowest fill of the frame
+    steady = state_in.run && state_in.aligned && !state_in.ndf && !state_in.ais && !state_in.force_ais && state_out.aligned;
+    if (block == 16 && fill_lowest_known[e] && steady) begin
+      pointer_action_t seen;
+      seen = action_seen(state_in, state_out);
+      fill_decisions++;
+      if (seen != actions[0] && (options == 1 || seen != actions[1])) begin
+        pg_state_t modelled;
+        modelled = state_in;
+        modelled.low_fill = 6'(fill_lowest[e]);
+        fail($sformatf("egress path %0d frame %0d: block 16 with lowest fill %0d and age %0d gave %s, the rule gives %s",
+                       e, receiver.frame_number, judged_fill(modelled, store_fill(4'(counts[0]), state_in)),
+                       state_in.age, seen.name(), actions[0].name()));
+      end
+      if (seen == POINTER_INC || seen == POINTER_DEC) begin
+        pg_state_t alone;
+        fill_justified[e]++;
+        fill_justified_frame[e] = receiver.frame_number;
+
+        // Justified on a reading taken earlier in the frame, which block 16 alone would not have done
+        alone = state_in;
+        alone.low_fill = LOW_FILL_START;
+        if (options == 1 && pointer_action(alone, store_fill(4'(counts[0]), state_in)) != seen) fill_earlier_cases++;
+      end
+    end
+    fill_lowest[e] = lows[chosen];
+    if (block == 16 || !state_in.run) fill_lowest_known[e] = 1'b1;
+  endfunction
+
+  // Paths whose cells land before their visit in some blocks of a frame and after it in others. Those
+  // that read higher in block 16 than elsewhere come first, then those with no visit too close to tell.
+  task automatic choose_fill_targets();
+    int raising[$];
+    int lowering[$];
+    int lowered;
+    for (int rank = 0; rank < 4; rank++) begin
+      for (int e = 0; e < PATHS; e++) begin
+        bit high16;
+        if (scripted_source[receiver.source_path[e]] || level_blocks[e] < CELLS || level_high[e] == level_low[e] ||
+            level_unsure[e] != rank % 2)
+          continue;
+        high16 = level_block16[e] == level_high[e];
+        if (START_FILL + 16 * level_low[e] == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
+        if (START_FILL + 16 * level_low[e] == START_FILL && rank < 2) lowering.push_back(e);
+      end
+    end
+    for (int e = 0; e < PATHS; e++) begin
+      if (!scripted_source[receiver.source_path[e]] && level_blocks[e] >= CELLS && level_unsure[e] == 0 &&
+          level_low[e] == 0 && level_high[e] == 0)
+        lowering.push_back(e);
+    end
+    $display("paths whose lowest fill is 24 with readings a cell apart: %0d, paths at 40: %0d", raising.size(),
+             lowering.size());
+    if (raising.size() == 0) begin
+      fail("no path at this frame phase reads a fill that differs by a cell within a frame");
+      return;
+    end
+    for (int i = 0; i < 3 && i < raising.size(); i++) begin
+      fill_targets.push_back(raising[i]);
+      fill_event[raising[i]] = source.frames_built;
+      source.add_event(receiver.source_path[raising[i]], source.frames_built, EV_INC);
+    end
+    lowered = 4 - fill_targets.size();
+    for (int i = 0; i < lowered && i < lowering.size(); i++) begin
+      fill_targets.push_back(lowering[i]);
+      fill_event[lowering[i]] = source.frames_built;
+      source.add_event(receiver.source_path[lowering[i]], source.frames_built, EV_DEC);
+    end
+    foreach (fill_targets[i]) begin
+      int e;
+      e = fill_targets[i];
+      $display("egress path %0d (from %0d, visit %0d of the block): lowest fill %0d, highest %0d, ingress %s in frame %0d",
+               e, receiver.source_path[e], order_of[e], START_FILL + 16 * level_low[e], START_FILL + 16 * level_high[e],
+               (i < 3 && i < raising.size()) ? "increment" : "decrement", fill_event[e]);
+    end
+  endtask
+
+  // Follows every block's production, reading the chosen paths between blocks,
+  // and takes the underflow baseline on the way
+  task automatic follow_generator();
+    logic [31:0] data;
+    longint production_end;
+    int block;
+    int previous;
+    int index;
+    bit chosen;
+    bit baseline_taken;
+    previous = -1;
+    index = 0;
+    chosen = 1'b0;
+    baseline_taken = 1'b0;
+    while (frames_started <= frames_to_run) begin
+      bit held;
+      do ahb_read(12'h800, data); while (ahb_last_waits < 20);
+      production_end = fab_cycle;
+      block = produced_block(egress_word);
+      index += (previous < 0) ? 1 : (block - previous + CELLS) % CELLS;
+      if (!chosen) classify_visits(block, production_end, index);
+      held = (previous >= 0 && (block - previous + CELLS) % CELLS != 1);
+      foreach (fill_targets[i]) begin
+        int e;
+        pg_state_t state_out;
+        e = fill_targets[i];
+        ahb_read(12'h800 + 12'(4 * e), data);
+        state_out = pg_state_t'(data);
+        if (ahb_last_waits >= 20) held = 1'b1;
+        if (fill_known[e] && !held) check_visit(e, block, production_end, fill_before[e], state_out);
+        fill_before[e] = state_out;
+        fill_known[e] = !held;
+      end
+      previous = block;
+      if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
+        choose_fill_targets();
+        chosen = 1'b1;
+      end
+      if (!baseline_taken && frames_started == 1 && word_index >= 40 * BLOCK_WORDS) begin
+        read_register(REG_EGR_UNDERFLOW, underflow_baseline);
+        if (underflow_baseline > PATHS) fail($sformatf("%0d underflows at the start", underflow_baseline));
+        baseline_taken = 1'b1;
+      end
+    end
+  endtask
+
   // Scripts
   task automatic plan_test();
     frames_to_run = 6;
@@ -1402,6 +1687,10 @@ module tb_mudbanker_sar;
         event_frame = 2;
         frames_to_run = 7;
         for (int p = 0; p < 10; p++) start_ptr[p] = pointers[p];
+        // The egress frame pulse comes 100 words later than in the other runs, which puts the cells of
+        // several paths before their generator visit in some blocks of a frame and after it in others
+        fp_word += 100;
+        for (int p = 0; p < 43; p++) scripted_source[p] = 1'b1;
         for (int p = 0; p < 10; p++) source.add_event(p, event_frame, (p % 2 == 0) ? EV_INC : EV_DEC);
         start_ptr[41] = 0;
         start_ptr[42] = 782;
@@ -1618,7 +1907,24 @@ module tb_mudbanker_sar;
       held_count[p] = 0;
       cells_to[p] = 0;
       cell15_index[p] = -1;
+      delivered[p] = 0;
+      order_of[order_path(p)] = p;
+      scripted_source[p] = 1'b0;
+      level_blocks[p] = -1;
+      level_unsure[p] = 0;
+      fill_known[p] = 1'b0;
+      fill_lowest[p] = 63;
+      fill_lowest_known[p] = 1'b0;
+      fill_minimum[p] = 1000;
+      fill_justified[p] = 0;
+      fill_justified_frame[p] = -1;
+      fill_event[p] = -1;
     end
+    fill_visits = 0;
+    fill_unsure = 0;
+    fill_decisions = 0;
+    fill_earlier_cases = 0;
+    low_fill_misses = 0;
     for (int p = 0; p < PATHS; p++) receiver.source_path[egress_of[p]] = p;
 
     plan_test();
@@ -1627,7 +1933,8 @@ module tb_mudbanker_sar;
     bring_up();
     underflow_baseline = 0;
     if (test_name == "offset15") move_read_offsets();
-    take_baseline(test_name == "stall_under" ? 1 : 0);
+    if (test_name == "justify") follow_generator();
+    else take_baseline(test_name == "stall_under" ? 1 : 0);
     case (test_name)
       "workload": test_workload();
       "justify": test_justify();
