@@ -65,9 +65,13 @@ package sar_model_pkg;
     POINTER_KEEP
   } pointer_action_t;
 
+  // Connection tag of a path that software has not set up, egress path 127 at any port
+  localparam logic [15:0] DEFAULT_CONN_TAG = 16'h007F;
+
   function automatic pi_state_t pi_default();
     pi_state_t s;
     s = '0;
+    s.conn_tag = DEFAULT_CONN_TAG;
     s.state = LOP;
     s.c16_just = 2'd1;
     return s;
@@ -672,8 +676,9 @@ package sar_model_pkg;
     int window_ptr[PATHS];
     bit window_valid[PATHS];
 
-    // SPE assembly
+    // SPE assembly, with the egress frame, row and 16-column block of the row that carried each byte
     logic [7:0] spe[PATHS][SPE_BYTES];
+    int spe_place[PATHS][SPE_BYTES];
     int spe_count[PATHS];
     bit spe_active[PATHS];
     bit want_j1[PATHS];
@@ -694,6 +699,10 @@ package sar_model_pkg;
     int errors;
     bit check_overhead;
     bit check_voids;
+
+    // Bytes of judged SPEs by the place that carried them, summed over the paths
+    int place_good[int];
+    int place_bad[int];
 
     // Frame capture
     logic [31:0] words[2][FRAME_WORDS];
@@ -733,6 +742,14 @@ package sar_model_pkg;
       spe_active[e] = 1'b0;
       want_j1[e] = 1'b0;
       last_good_seq[e] = -1;
+    endfunction
+
+    // Egress frame, row and block of the row (columns 3 to 18 are block 0) of a payload position
+    function int place_of(int position);
+      int word;
+      word = column_word_of(position);
+      if (position == H3_POSITION) return -1;
+      return frame_number * 100 + (word / ROW_WORDS) * 10 + ((word % ROW_WORDS) / 12 - 3) / 16;
     endfunction
 
     function bit excusing(int e);
@@ -788,6 +805,16 @@ package sar_model_pkg;
           mismatches++;
         end
       end
+      for (int i = 0; i < SPE_BYTES; i++) begin
+        if (spe_place[e][i] < 0) continue;
+        if (i == 0 || spe[e][i] === spe_byte(source, seq_number, i)) begin
+          if (place_good.exists(spe_place[e][i])) place_good[spe_place[e][i]]++;
+          else place_good[spe_place[e][i]] = 1;
+        end else begin
+          if (place_bad.exists(spe_place[e][i])) place_bad[spe_place[e][i]]++;
+          else place_bad[spe_place[e][i]] = 1;
+        end
+      end
       if (mismatches == 0) begin
         if (last_good_seq[e] >= 0 && seq_number != ((last_good_seq[e] + 1) & 255)) begin
           if (excusing(e)) excused[e]++;
@@ -812,7 +839,7 @@ package sar_model_pkg;
       end
     endfunction
 
-    function void feed(int e, logic [7:0] value, bit is_j1);
+    function void feed(int e, logic [7:0] value, bit is_j1, int place);
       if (is_j1) begin
         if (spe_active[e]) begin
           if (excusing(e)) excused[e]++;
@@ -822,6 +849,7 @@ package sar_model_pkg;
           end
         end
         spe[e][0] = value;
+        spe_place[e][0] = place;
         spe_count[e] = 1;
         spe_active[e] = 1'b1;
         want_j1[e] = 1'b0;
@@ -834,6 +862,7 @@ package sar_model_pkg;
       end
       if (!spe_active[e]) return;
       spe[e][spe_count[e]] = value;
+      spe_place[e][spe_count[e]] = place;
       spe_count[e]++;
       if (spe_count[e] == SPE_BYTES) begin
         spe_active[e] = 1'b0;
@@ -884,7 +913,7 @@ package sar_model_pkg;
 
       // Window m-1 in rows 0 to 2
       for (int pos = 0; pos < 261; pos++) begin
-        if (window_valid[e]) feed(e, frame_bytes[e][pos], window_ptr[e] == 522 + pos);
+        if (window_valid[e]) feed(e, frame_bytes[e][pos], window_ptr[e] == 522 + pos, place_of(pos));
       end
 
       ones = (h1 == 8'hFF) && (h2 == 8'hFF);
@@ -957,9 +986,10 @@ package sar_model_pkg;
         fault(e, $sformatf("void stuff byte sent as %02h", frame_bytes[e][STUFF_POSITION]));
 
       // H3, stuff byte and window m
-      if (decrement) feed(e, frame_bytes[e][H3_POSITION], old_ptr == 0);
+      if (decrement) feed(e, frame_bytes[e][H3_POSITION], old_ptr == 0, -1);
       for (int pos = STUFF_POSITION; pos < POSITIONS; pos++) begin
-        if (!(increment && pos == STUFF_POSITION)) feed(e, frame_bytes[e][pos], ptr[e] == pos - STUFF_POSITION);
+        if (!(increment && pos == STUFF_POSITION))
+          feed(e, frame_bytes[e][pos], ptr[e] == pos - STUFF_POSITION, place_of(pos));
       end
       window_ptr[e] = ptr[e];
       window_valid[e] = 1'b1;

@@ -330,8 +330,13 @@ module tb_mudbanker_sar;
   int decided_frame[PATHS];
   logic [15:0] old_conn_tag[PATHS];
   int old_conn_until[PATHS];
+
+  // Interpreter state before a write that lands while the path's cells are on their way
+  pi_state_t pre_write_state[PATHS];
+  int pre_write_until[PATHS];
   int late_tags;
   int last_cell_frame;
+  int redirected_cells;
 
   function automatic bit data_matches(sar_frame_record record, int path, int cell_number, logic [63:0] beat0,
                                       logic [63:0] beat1);
@@ -487,6 +492,14 @@ module tb_mudbanker_sar;
                        sb_block, path, first, record.bytes[path][16 * sb_block + first], got, origin_of(beat0, beat1)));
       else failures++;
     end
+    if (tag !== expected && position_code <= pre_write_until[path]) begin
+      pi_state_t kept;
+      kept = ingress.state[path];
+      ingress.state[path] = pre_write_state[path];
+      if (tag === ingress.cell_tag(path, sb_block)) expected = tag;
+      ingress.state[path] = kept;
+      if (tag === expected) late_tags++;
+    end
     if (tag !== expected) begin
       if (tag[31:16] == old_conn_tag[path] && position_code <= old_conn_until[path] && tag[15:0] == expected[15:0]) begin
         late_tags++;
@@ -507,6 +520,9 @@ module tb_mudbanker_sar;
     end else if (tag[31:16] != old_conn_tag[path]) begin
       old_conn_until[path] = -1;
     end
+    if (tag === ingress.cell_tag(path, sb_block) && ingress.state[path] !== pre_write_state[path])
+      pre_write_until[path] = -1;
+    if (int'(tag[22:16]) != path && tag[22:16] < 7'(PATHS)) redirected_cells++;
     sb_checked++;
     last_cell_frame = record.number;
     sb_advance();
@@ -543,6 +559,8 @@ module tb_mudbanker_sar;
   // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
   int delivered[PATHS];
   longint delivered_cycle[PATHS][16];
+  int discards_taken;
+  int default_tag_cells;
 
   function automatic void release_held(int egress);
     fabric_cell_t kept[$];
@@ -562,6 +580,7 @@ module tb_mudbanker_sar;
     fabric_cell_t c;
     int source_path;
     int egress;
+    if (tag[31:16] == DEFAULT_CONN_TAG) default_tag_cells++;
     source_path = int'(tag[22:16]);
     egress = (source_path < PATHS) ? egress_of[source_path] : source_path;
     c.beat0 = beat0;
@@ -608,12 +627,22 @@ module tb_mudbanker_sar;
   bit fi_high_expected;
   int fi_low_seen;
   bit fo_in_cell;
-  bit fo_prev_offer;
-  logic [63:0] fo_prev_data;
-  logic [31:0] fo_prev_tag;
-  logic fo_prev_last;
   logic [63:0] fo_first_data;
   logic [31:0] fo_first_tag;
+
+  // fo_ready held low after the next first beat, so that its second beat waits on the port
+  bit hold_second_beat;
+  int hold_ready_cycles;
+
+  // A beat that is offered stays until it is taken, and a cell is never cut off after its first beat.
+  // Only a fabric reset may end a cell early.
+  fo_offer_held: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+                                  fo_valid === 1'b1 && fo_ready !== 1'b1 |=>
+                                  fo_valid === 1'b1 && $stable(fo_data) && $stable(fo_tag) && $stable(fo_last))
+    else fail("fo_ beat changed or withdrawn before it was taken");
+  fo_cell_whole: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+                                  fo_valid === 1'b1 && fo_ready === 1'b1 && fo_last === 1'b0 |=> fo_valid === 1'b1)
+    else fail("fo_valid fell between the beats of a cell");
 
   // Fabric clock: fo_ monitor, scoreboard, stall pattern, fi_ driver, figures
   always @(posedge fab_clk) begin
@@ -642,22 +671,17 @@ module tb_mudbanker_sar;
     // fo_ monitor
     if (!fab_rst_n) begin
       fo_in_cell = 1'b0;
-      fo_prev_offer = 1'b0;
     end else begin
-      if (fo_prev_offer && !(fo_valid === 1'b1 && fo_data === fo_prev_data && fo_tag === fo_prev_tag &&
-                             fo_last === fo_prev_last))
-        fail("fo_ beat changed or withdrawn before it was taken");
-      if (fo_in_cell && fo_valid !== 1'b1) fail("fo_valid fell between the beats of a cell");
-      fo_prev_offer = (fo_valid === 1'b1) && (fo_ready !== 1'b1);
-      fo_prev_data = fo_data;
-      fo_prev_tag = fo_tag;
-      fo_prev_last = fo_last;
       if (fo_valid === 1'b1 && fo_ready === 1'b1) begin
         if (!fo_in_cell) begin
           if (fo_last !== 1'b0) fail("fo_last high on a first beat");
           fo_first_data = fo_data;
           fo_first_tag = fo_tag;
           fo_in_cell = 1'b1;
+          if (hold_second_beat) begin
+            hold_ready_cycles = 60;
+            hold_second_beat = 1'b0;
+          end
         end else begin
           if (fo_last !== 1'b1) fail("fo_last low on a second beat");
           if (fo_tag !== fo_first_tag) fail("fo_tag changed on the second beat");
@@ -670,10 +694,16 @@ module tb_mudbanker_sar;
 
     // Stall pattern
     stall_phase = (stall_phase + 1) % 296;
-    fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
+    if (hold_ready_cycles > 0) begin
+      hold_ready_cycles--;
+      fo_ready <= 1'b0;
+    end else begin
+      fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
+    end
 
     // fi_ driver
     if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
+      if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
       if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
         delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
         delivered[fi_cell.tag[22:16]]++;
@@ -866,12 +896,22 @@ module tb_mudbanker_sar;
     fab_rst_n <= 1'b1;
     fi_low_cycles = 200;
 
-    // Register read with its address phase on the third edge after the reset rises
-    repeat (2) @(posedge fab_clk);
-    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
-    if (data !== CHIP_ID) fail($sformatf("ID reads %08h", data));
-    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
-      fail($sformatf("ID read right after reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+    if (test_name == "resets") begin
+      // Register read with its address phase at the first edge at which fab_rst_n is high, with
+      // ahb_hready high. Its data phase waits for the slave to leave reset.
+      ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+      if (data !== CHIP_ID) fail($sformatf("ID read started in the first cycle after reset reads %08h", data));
+      if (ahb_last_address_waits != 0) fail("ahb_hreadyout low at the first edge after reset");
+      if (ahb_last_waits < 1 || ahb_last_waits > 2)
+        fail($sformatf("ID read started in the first cycle after reset took %0d wait states", ahb_last_waits));
+    end else begin
+      // Register read with its address phase on the third edge after the reset rises
+      repeat (2) @(posedge fab_clk);
+      ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+      if (data !== CHIP_ID) fail($sformatf("ID reads %08h", data));
+      if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
+        fail($sformatf("ID read right after reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+    end
 
     check_read(12'h01C, 32'd0, 32'hFFFFFFFF, "unmapped register");
     ahb_write(12'h020, 32'hFFFFFFFF);
@@ -881,8 +921,11 @@ module tb_mudbanker_sar;
     fi_high_expected = 1'b1;
     check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after initialization");
     for (int r = 0; r < 5; r++) check_read(REG_ING_DROP + 12'(4 * r), 32'd0, 32'hFFFFFFFF, "count after reset");
-    check_pi_state(5, 64'hFFFFFFFF_FFFFFFE0, "default interpreter state");
-    check_read(12'h800 + 12'(4 * 5), 32'd0, 32'hFFFFFFC0, "default generator state");
+    // The default connection tag is checked after the fabric reset of the resets run, and
+    // low_fill in the justify run
+    check_pi_state(5, 64'h0000FFFF_FFFFFFE0, "default interpreter state");
+    check_read(12'h800 + 12'(4 * 5), pg_default(), (test_name == "justify") ? 32'hFFFFFFFF : 32'hFFFFFFC0,
+               "default generator state");
     check_read(12'h400 + 12'(8 * 100), 32'd0, 32'hFFFFFFFF, "PI_STATE of path 100");
     check_read(12'h800 + 12'(4 * 200), 32'd0, 32'hFFFFFFFF, "PG_STATE of path 200");
     configure_paths();
@@ -1016,7 +1059,42 @@ module tb_mudbanker_sar;
       fail($sformatf("%0d fo_ beats over %0d frames", measure_fo_beats, measure_to - measure_from));
     check_egress_intact(receiver.frame_number - 2, "workload");
     check_generator_states("workload");
+    check_row_blocks(3, receiver.frame_number - 2, "workload");
   endtask
+
+  // Every payload byte of every row reaches egress intact: each 16-column block of a row carries
+  // 16 bytes of every path and the last 7 columns 7 bytes. A row buffer port cycle taken for
+  // anything else would cost one byte of eight paths in some block.
+  function automatic void check_row_blocks(int first_frame, int last_frame, string what);
+    int short_blocks;
+    longint bytes;
+    short_blocks = 0;
+    bytes = 0;
+    for (int f = first_frame; f <= last_frame; f++) begin
+      for (int row = 0; row < 9; row++) begin
+        for (int b = 0; b < 6; b++) begin
+          int key;
+          int good;
+          int bad;
+          int want;
+          key = f * 100 + row * 10 + b;
+          good = receiver.place_good.exists(key) ? receiver.place_good[key] : 0;
+          bad = receiver.place_bad.exists(key) ? receiver.place_bad[key] : 0;
+          want = PATHS * ((b < 5) ? 16 : 7);
+          bytes += good;
+          if (good != want || bad != 0) begin
+            short_blocks++;
+            if (short_blocks <= 4)
+              fail($sformatf("%s: egress frame %0d row %0d block %0d of the row has %0d of %0d bytes intact, %0d wrong",
+                             what, f, row, b, good, want, bad));
+          end
+        end
+      end
+    end
+    $display("%s: %0d payload bytes of egress frames %0d to %0d intact, %0d row blocks short", what, bytes, first_frame,
+             last_frame, short_blocks);
+    if (last_frame < first_frame) fail($sformatf("%s: no egress frame judged byte by byte", what));
+  endfunction
 
   task automatic test_justify();
     wait_frame(frames_to_run);
@@ -1066,9 +1144,22 @@ module tb_mudbanker_sar;
 
   task automatic test_resets();
     logic [31:0] data;
+    int tag_path;
+    int value;
 
-    // Line reset in mid-frame, released so that tbi_j0 falls on the first edge that samples
+    // Line reset in mid-frame, while the second beat of a cell waits on fo_ with fo_ready low. The
+    // reset is released so that tbi_j0 falls on the first edge that samples.
     wait_block(1, 12);
+    hold_second_beat = 1'b1;
+    while (hold_ready_cycles == 0) @(posedge fab_clk);
+    while (!(fo_valid === 1'b1 && fo_last === 1'b1)) begin
+      if (hold_ready_cycles < 30) begin
+        fail("no second beat offered after a first beat was taken");
+        break;
+      end
+      @(posedge fab_clk);
+    end
+    $display("line reset with the second beat of a cell for path %0d waiting on fo_", fo_first_tag[22:16]);
     #3.3;
     line_rst_n = 1'b0;
     fi_high_expected = 1'b0;
@@ -1078,6 +1169,9 @@ module tb_mudbanker_sar;
     receiver.tolerant = 1'b1;
     sb_resync_old = 1'b1;
     sb_resync_frame = 2;
+    while (hold_ready_cycles > 0) @(posedge fab_clk);
+    repeat (4) @(posedge fab_clk);
+    if (fo_in_cell) fail("the cell cut by the line reset never finished");
     repeat (200) @(posedge line_clk);
     release_line_at_frame = 1'b1;
     while (frames_started < 3) @(block_event);
@@ -1095,34 +1189,63 @@ module tb_mudbanker_sar;
     sb_resync_old = 1'b0;
     sb_resync_frame = 4;
     ingress.reset();
-    for (int p = 0; p < PATHS; p++) decided_frame[p] = -1;
+    for (int p = 0; p < PATHS; p++) begin
+      decided_frame[p] = -1;
+      delivered[p] = 0;
+    end
     loop_queue = {};
     fi_state = 0;
     fi_low_cycles = 20;
     repeat (20) @(posedge fab_clk);
+
+    // A connection tag write with its address phase at the first edge at which fab_rst_n is high.
+    // Its data phase waits for the reset to end and the state SRAMs to initialize, and it must land.
+    tag_path = 7;
     fab_rst_n <= 1'b1;
     fi_low_cycles = 200;
-    repeat (2) @(posedge fab_clk);
+    ahb_write(12'h406 + 12'(8 * tag_path), {conn_tag_of(tag_path, 1'b0), 16'h0}, 3'd1);
+    if (ahb_last_address_waits != 0) fail("ahb_hreadyout low at the first edge after the fabric reset");
+    if (ahb_last_waits == 0) fail("a window write taken in the first cycle after reset did not wait");
+    $display("window write started in the first cycle after the fabric reset: %0d wait states", ahb_last_waits);
+    check_read(12'h404 + 12'(8 * tag_path), {conn_tag_of(tag_path, 1'b0), 16'h0}, 32'hFFFF0000,
+               "connection tag written in the first cycle after the fabric reset");
     ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
-    if (data !== CHIP_ID) fail($sformatf("ID reads %08h on the first access after the fabric reset", data));
-    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
-      fail($sformatf("ID read after the fabric reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
-    check_pi_state(7, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the fabric reset");
+    if (data !== CHIP_ID || ahb_last_waits != 0) fail($sformatf("ID read after the fabric reset reads %08h", data));
+    check_pi_state(6, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the fabric reset");
+    check_pi_state(tag_path, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after a write taken during reset release");
     check_read(12'h800 + 12'(4 * 7), 32'd0, 32'hFFFFFFC0, "generator state after the fabric reset");
     check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after the fabric reset");
     fi_high_expected = 1'b1;
+
+    // Paths not set up send their cells to egress path 127, where they are discarded and counted
+    wait_block(4, 6);
+    for (int p = 0; p < PATHS; p++) begin
+      pre_write_state[p] = ingress.state[p];
+      pre_write_until[p] = 4 * 64 + 20;
+    end
     configure_paths();
-    if (frames_started != 4) fail("reconfiguration after the fabric reset ran into the next frame");
+    if (frames_started != 5) fail("reconfiguration after the fabric reset ran into the next frame");
+    wait_block(4, 24);
+    read_register(REG_EGR_DISCARD, value);
+    $display("cells with the default connection tag: %0d sent, %0d taken at egress, EGR_DISCARD_COUNT %0d",
+             default_tag_cells, discards_taken, value);
+    if (default_tag_cells < 4 * (PATHS - 1)) fail($sformatf("only %0d cells left with the default connection tag",
+                                                            default_tag_cells));
+    if (value != discards_taken || value != default_tag_cells)
+      fail($sformatf("EGR_DISCARD_COUNT %0d after %0d cells with the default connection tag", value, default_tag_cells));
+    check_read(REG_STATUS, 32'h201, 32'h00000201, "STATUS after the default connection tags");
+    ahb_write(REG_EGR_DISCARD, 32'h0);
+    ahb_write(REG_STATUS, 32'h200);
 
     // Both sides must come back
-    wait_frame(5);
+    wait_frame(6);
     egress_timing_checked = 1'b1;
     receiver.tolerant = 1'b0;
     for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 2);
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, -1, -1);
-    check_read(REG_STATUS, 32'h3, 32'h00000103, "STATUS after both resets");
+    check_read(REG_STATUS, 32'h3, 32'h00000303, "STATUS after both resets");
     for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after resets");
     for (int e = 0; e < PATHS; e++) begin
       if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
@@ -1148,6 +1271,7 @@ module tb_mudbanker_sar;
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_egress_intact(receiver.frame_number - 2, "stall of 80 cycles");
+    check_row_blocks(3, receiver.frame_number - 2, "stall of 80 cycles");
   endtask
 
   task automatic test_stall_over();
@@ -1204,7 +1328,7 @@ module tb_mudbanker_sar;
     ahb_write(REG_EGR_OVERFLOW, 32'h0);
     underflow_baseline = 0;
     check_read(REG_EGR_UNDERFLOW, 32'h0, 32'hFFFF, "EGR_UNDERFLOW_COUNT after clearing");
-    wait_frame(frames_to_run);
+    wait_frame(event_frame + 3);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, "STATUS after recovery");
@@ -1215,6 +1339,57 @@ module tb_mudbanker_sar;
       fail($sformatf("%0d output blocks repeat a stored cell after %0d underflows", repeat_blocks, underflow));
     check_egress_intact(receiver.frame_number - 2, "store, other paths");
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
+    overload_store();
+  endtask
+
+  // Ingress path 61 set to the egress path of path 60 for ten blocks, as when software moves a
+  // connection before it has moved the old one away. The overloaded store overflows, path 61's own
+  // egress path runs dry, the other paths keep their bytes and fi_ready stays high throughout.
+  task automatic overload_store();
+    int moved;
+    int kept;
+    int extra;
+    int overflow;
+    int underflow;
+    logic [31:0] status;
+    kept = 60;
+    moved = 61;
+    excuse(kept, frames_to_run);
+    excuse(moved, frames_to_run);
+    wait_block(event_frame + 3, 20);
+    old_conn_tag[moved] = conn_tag_of(moved, 1'b0);
+    old_conn_until[moved] = (event_frame + 3) * 64 + 23;
+    ahb_write(12'h406 + 12'(8 * moved), {conn_tag_of(kept, 1'b0), 16'h0}, 3'd1);
+    wait_block(event_frame + 3, 30);
+    old_conn_tag[moved] = conn_tag_of(kept, 1'b0);
+    old_conn_until[moved] = (event_frame + 3) * 64 + 33;
+    ahb_write(12'h406 + 12'(8 * moved), {conn_tag_of(moved, 1'b0), 16'h0}, 3'd1);
+    wait_block(event_frame + 3, 36);
+    extra = redirected_cells;
+    read_register(REG_EGR_OVERFLOW, overflow);
+    read_register(REG_EGR_UNDERFLOW, underflow);
+    $display("overload: %0d extra cells for egress path %0d, %0d overflows, %0d underflows", extra,
+             egress_of[kept], overflow, underflow - underflow_baseline);
+
+    // Two cells a block against one read a block fill the store every second block
+    if (extra < 8 || extra > 12) fail($sformatf("%0d cells of path %0d reached egress path %0d", extra, moved,
+                                                egress_of[kept]));
+    if (overflow < extra / 2 - 1 || overflow > extra / 2 + 1)
+      fail($sformatf("EGR_OVERFLOW_COUNT %0d after %0d extra cells for one path", overflow, extra));
+    ahb_read(REG_STATUS, status);
+    if (status[11] !== 1'b1) fail("STATUS EGR_OVERFLOW not set by the overloaded path");
+    ahb_write(REG_STATUS, 32'h0C00);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    underflow_baseline = 0;
+
+    // Both paths come back once the tag is set back, and no other path notices
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "overload, other paths");
+    check_egress_recovered(kept, receiver.frame_number - 2, "overloaded egress path");
+    check_egress_recovered(moved, receiver.frame_number - 2, "egress path left without cells");
   endtask
 
   task automatic test_paths96();
@@ -1681,7 +1856,7 @@ module tb_mudbanker_sar;
     frames_to_run = 6;
     event_frame = 2;
     case (test_name)
-      "workload": frames_to_run = 5;
+      "workload": frames_to_run = 7;
       "justify": begin
         int pointers[10] = '{782, 0, 782, 0, 9, 10, 521, 522, 777, 778};
         event_frame = 2;
@@ -1760,13 +1935,13 @@ module tb_mudbanker_sar;
         excuse(20, 3);
         excuse(25, 3);
       end
-      "resets": frames_to_run = 8;
+      "resets": frames_to_run = 9;
       "j0move": frames_to_run = 8;
       "stall_under": frames_to_run = 5;
       "stall_over": frames_to_run = 6;
       "store": begin
         event_frame = 2;
-        frames_to_run = 5;
+        frames_to_run = 9;
       end
       "paths96": frames_to_run = 5;
       "ahb_inflight": begin
@@ -1876,6 +2051,7 @@ module tb_mudbanker_sar;
     sb_resync_old = 1'b0;
     late_tags = 0;
     last_cell_frame = 0;
+    redirected_cells = 0;
     fi_state = 0;
     loop_delay = 2;
     inject_every = 0;
@@ -1886,7 +2062,10 @@ module tb_mudbanker_sar;
     forwarded = 0;
     collision_sweep = 1'b0;
     fo_in_cell = 1'b0;
-    fo_prev_offer = 1'b0;
+    hold_second_beat = 1'b0;
+    hold_ready_cycles = 0;
+    default_tag_cells = 0;
+    discards_taken = 0;
     fi_low_cycles = 0;
     fi_high_expected = 1'b0;
     fi_low_seen = 0;
@@ -1901,6 +2080,7 @@ module tb_mudbanker_sar;
       decided_frame[p] = -1;
       old_conn_tag[p] = 16'h0;
       old_conn_until[p] = -1;
+      pre_write_until[p] = -1;
       hold_cells[p] = 0;
       sweep_base[p] = -1;
       hold_from_frame[p] = 0;
