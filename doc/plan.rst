@@ -798,3 +798,87 @@ grid frozen. Its test is a directed run that drops one cell of a path running
 at 24 positions and checks that the path sends path AIS for about three
 blocks, recentres and sends its own bytes again, with the sticky bit set and
 no further underflow.
+
+Verification
+------------
+
+The testbench drives both ingress ports from a frame source, loops ``fo_``
+back into ``fi_`` with the connection tags remapped, and judges both egress
+ports with a SONET receiver. The reference model predicts every ingress cell
+and its tag, and gives the generator's fill and justification rules. Every run
+checks each ingress cell byte for byte, and asserts on every cycle that a beat
+offered on ``fo_`` stays until it is taken and that ``fo_valid`` never falls
+between the two beats of a cell, a fabric reset aside. Runs are named by their
+plusarg, and each stays well under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - all 96 paths at full load for seven frames
+     - every path at rate, each fabric port below 65% of its cycles, and in
+       egress frames 3 to 5 every byte of each 16-column block of every row
+       intact on every path
+   * - ``justify``
+     - ingress justifications at the pointer ends, refused and malformed
+       ones, and paths leaving AIS. The egress frame pulse comes 100 words
+       later than in the other runs, so that some paths read their fill a
+       cell lower in some blocks of a frame than in block 16. The ingress
+       pointer of three such paths at a lowest fill of 24 and of one path at
+       40 moves once
+     - interpreter state, egress bytes and no underflow. Each generator visit
+       of the four paths is timed from the block's production and followed
+       through ``PG_STATE``, and ``low_fill`` and every block 16 decision
+       must match the model. At least one justification must turn on a
+       reading taken before block 16
+   * - ``alarms``
+     - NDF, new and invalid pointers, AIS and LOP sequences
+     - interpreter state in every frame, and recovery
+   * - ``resets``
+     - an ID read started in the first cycle after ``fab_rst_n`` rises, a
+       line reset while the second beat of a cell waits on ``fo_`` with
+       ``fo_ready`` low, and a fabric reset with a connection tag write
+       started in the first cycle after it. The paths then run a frame with
+       the default connection tag before they are set up
+     - the read and the write wait in their data phase and complete, and the
+       tag reads back. The cut cell leaves whole and cells resume with the
+       next frame-start block. Defaults after the fabric reset, every cell
+       with tag 0x007F discarded and counted, and every path back
+   * - ``j0move``
+     - ``tbi_j0`` moved to mid-frame
+     - every path back
+   * - ``stall_under``
+     - ``fo_ready`` low for 80 cycles in each block period
+     - nothing lost, and every byte of each row block intact
+   * - ``stall_over``
+     - ``fo_ready`` low for 130 cycles in each block period of one frame
+     - whole cells dropped and counted, and every path back
+   * - ``store``
+     - six, two and one cells of three paths held back. Then ingress path 61
+       is set to the egress path of path 60 for ten blocks and set back
+     - overflow and underflow counts and the repeated cells. While two paths
+       share a store, ``fi_ready`` stays high, every second extra cell is an
+       overflow and the other paths are intact, and both paths come back
+   * - ``paths96``
+     - cells for paths 96 and above between the others
+     - every such cell discarded and counted, the other paths intact
+   * - ``ahb_inflight``
+     - AHB writes to paths inside the interpreter and generator pipelines,
+       and forced AIS
+     - every write lands, and the forced paths send all-ones and come back
+   * - ``collision``
+     - the cells of 17 paths swept across their generator visit
+     - side-word waits counted, and nothing lost
+   * - ``offset15``
+     - read offsets written through AHB, and a positive justification on
+       every path
+     - paths at offset 15 read through to byte 0 of cell 17, and nothing lost
+   * - ``eco_recentre``
+     - planned for the ECO revision. One cell of a path running at 24
+       positions is dropped
+     - path AIS for about three blocks, the path recentres and sends its own
+       bytes again, the sticky bit is set, and no further underflow
