@@ -3,7 +3,8 @@
 // visit reads the path's word of u_pg_state, its stored cells and side word,
 // has a lane align the path block, and writes the new read position, pointer
 // and flags back. In block 16 it also makes the path's H1 and H2, justifying
-// from the store fill and sending NDF when J1 turns up at a new place.
+// on the lowest fill seen over the frame and sending NDF when J1 turns up at a
+// new place.
 module ptr_generator #(
   parameter int ALIGN_LANES = 2
 ) (
@@ -69,10 +70,17 @@ module ptr_generator #(
 
   localparam int LANE_BITS = (ALIGN_LANES > 2) ? 2 : 1;
 
-  // Write-back covers bits 30 to 6, the spare bit included
-  localparam logic [31:0] WRITE_BACK_MASK = 32'h7FFF_FFC0;
+  // Write-back covers bits 30 to 0, the spare bit included
+  localparam logic [31:0] WRITE_BACK_MASK = 32'h7FFF_FFFF;
+
+  localparam logic [31:0] DEFAULT_STATE = 32'h0000_003F;
 
   localparam logic [9:0] LAST_POINTER = 10'd782;
+
+  // Justification band for the lowest fill of a frame
+  localparam logic [5:0] LOW_FILL_START = 6'd63;
+  localparam logic [5:0] JUSTIFY_BELOW  = 6'd24;
+  localparam logic [5:0] JUSTIFY_ABOVE  = 6'd40;
 
   typedef enum logic [1:0] {
     STEP_IDLE,
@@ -253,7 +261,7 @@ module ptr_generator #(
   logic [2:0]           fetch_index;
   logic [6:0]           fetch_path;
   logic [LANE_BITS-1:0] fetch_lane;
-  logic [31:6]          fetch_state_held;
+  logic [31:0]          fetch_state_held;
   logic [3:0]           fetch_count_track;
   logic                 fetch_fire;
   logic                 fetch_wait;
@@ -285,6 +293,8 @@ module ptr_generator #(
   logic                 carry_aligned;
   logic                 carry_ndf;
   logic                 carry_ais;
+  logic                 carry_idle;
+  logic [5:0]           carry_low_fill;
 
   // Side bytes and control (cycle 4)
   logic                 align_valid;
@@ -309,6 +319,7 @@ module ptr_generator #(
   logic                 align_ais;
   logic                 align_positive_ready;
   logic                 align_negative_ready;
+  logic [5:0]           align_low_fill;
   logic [9:0]           align_pointer_up;
   logic [9:0]           align_pointer_down;
   logic                 align_early_found;
@@ -334,6 +345,7 @@ module ptr_generator #(
   logic                 write_aligned;
   logic                 write_ndf;
   logic                 write_ais;
+  logic [5:0]           write_low_fill;
   logic                 write_j1_found;
   logic [3:0]           write_j1_byte;
   logic                 write_late_found;
@@ -452,18 +464,18 @@ module ptr_generator #(
 
   // Read stage
 
-  logic [31:6] fetch_state;
+  logic [31:0] fetch_state;
   logic [3:0]  fetch_write_count;
 
   // A path that waits takes the tracked count, which includes a cell that
   // completed during the wait. A held count would miss the fifth cell of an
   // overflow and read its slot as the oldest cell.
-  assign fetch_state       = fetch_first ? pg_rdata[31:6] : fetch_state_held;
+  assign fetch_state       = fetch_first ? pg_rdata : fetch_state_held;
   assign fetch_write_count = fetch_first ? wc_count : fetch_count_track;
 
   always_ff @(posedge clk) begin
     if (fetch_first) begin
-      fetch_state_held <= pg_rdata[31:6];
+      fetch_state_held <= pg_rdata;
     end
   end
 
@@ -478,6 +490,7 @@ module ptr_generator #(
   logic       state_aligned;
   logic       state_ndf;
   logic       state_ais;
+  logic [5:0] state_low_fill;
 
   assign state_force_ais = fetch_state[31];
   assign state_spare     = fetch_state[30];
@@ -489,6 +502,7 @@ module ptr_generator #(
   assign state_aligned   = fetch_state[8];
   assign state_ndf       = fetch_state[7];
   assign state_ais       = fetch_state[6];
+  assign state_low_fill  = fetch_state[5:0];
 
   // Fill in cells, recentred on overflow
   logic [3:0] stored_cells;
@@ -692,19 +706,37 @@ module ptr_generator #(
       carry_aligned     <= state_aligned;
       carry_ndf         <= state_ndf;
       carry_ais         <= state_ais;
+      carry_idle        <= !state_run;
+      carry_low_fill    <= state_low_fill;
     end
   end
 
-  // Fill in stored positions, -15 to 64
+  // Fill in stored positions, -15 to 64, and the lowest of the frame. A
+  // restart or an overflow drops the readings taken before it, and block 16
+  // judges the frame and starts the next one.
   logic signed [7:0] fill;
-  logic              fill_low;
-  logic              fill_high;
+  logic [5:0]        fill_limited;
+  logic [5:0]        low_fill_before;
+  logic [5:0]        lowest_fill;
+  logic [5:0]        low_fill_next;
   logic              justify_ready;
 
-  assign fill          = {1'b0, carry_cells, 4'd0} - {4'd0, carry_offset};
-  assign fill_low      = fill < 8'sd20;
-  assign fill_high     = fill > 8'sd52;
-  assign justify_ready = block16 && !carry_ndf && (carry_age == 2'd3);
+  assign fill = {1'b0, carry_cells, 4'd0} - {4'd0, carry_offset};
+
+  always_comb begin
+    if (fill[7]) begin
+      fill_limited = 6'd0;
+    end else if (fill[6]) begin
+      fill_limited = 6'd63;
+    end else begin
+      fill_limited = fill[5:0];
+    end
+  end
+
+  assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
+  assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
+  assign low_fill_next   = (block16 || carry_idle || carry_overflow) ? LOW_FILL_START : lowest_fill;
+  assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
 
   // Pointer after a justification, and where J1 belongs for each candidate
   logic [9:0]       pointer_up;
@@ -752,8 +784,9 @@ module ptr_generator #(
       align_aligned        <= carry_aligned;
       align_ndf            <= carry_ndf;
       align_ais            <= carry_ais;
-      align_positive_ready <= justify_ready && fill_low;
-      align_negative_ready <= justify_ready && fill_high;
+      align_positive_ready <= justify_ready && (lowest_fill < JUSTIFY_BELOW);
+      align_negative_ready <= justify_ready && (lowest_fill > JUSTIFY_ABOVE);
+      align_low_fill       <= low_fill_next;
       align_pointer_up     <= pointer_up;
       align_pointer_down   <= pointer_down;
       align_early_found    <= (carry_pointer >= 10'd522) && (early_position[9:4] == block_number);
@@ -967,6 +1000,7 @@ module ptr_generator #(
       write_aligned      <= aligned_kept;
       write_ndf          <= align_ndf && !pointer_turn;
       write_ais          <= ais_next;
+      write_low_fill     <= align_low_fill;
       write_j1_found     <= align_read && j1_found;
       write_j1_byte      <= j1_byte;
       write_late_found   <= late_found_chosen;
@@ -996,7 +1030,7 @@ module ptr_generator #(
 
   assign write_word = {1'b0, write_spare, j1_take ? j1_offset : write_pointer, write_age,
                        write_count, write_offset, write_run, write_aligned || j1_take,
-                       write_ndf || j1_take, write_ais, 6'd0};
+                       write_ndf || j1_take, write_ais, write_low_fill};
 
   // First-cycle words, kept while the second read lands
   logic [3:0][31:0] first_read;
@@ -1121,6 +1155,7 @@ module ptr_generator #(
       pg_en    = 1'b1;
       pg_we    = 1'b1;
       pg_addr  = init_address;
+      pg_wdata = DEFAULT_STATE;
       pg_wmask = 32'hFFFF_FFFF;
     end else if (issue) begin
       pg_en   = 1'b1;
