@@ -51,6 +51,9 @@ module ptr_interpreter (
 
   localparam logic [9:0] LAST_OFFSET = 10'd782;
 
+  // Egress path 127, so the cells of a path not yet set up are discarded
+  localparam logic [15:0] DEFAULT_CONN_TAG = 16'h007F;
+
   // Bits 47:5 of the default word: state LOP and c16_just 1
   localparam logic [42:0] DEFAULT_FIELDS = {10'd0, LOP, 10'd0, 2'd0, 4'd0, 4'd0, 2'd0, 2'd0, JUST_NONE, 1'b0, 4'd0};
 
@@ -521,8 +524,9 @@ module ptr_interpreter (
     end
   end
 
-  // AHB data and mask are held by the requester until the ack
-  assign pi_wdata = port_ahb ? ahb_wdata : {16'h0000, port_fields, 5'b00000};
+  // AHB data and mask are held by the requester until the ack. The pipeline
+  // mask leaves conn_tag alone, so only initialization writes its default.
+  assign pi_wdata = port_ahb ? ahb_wdata : {DEFAULT_CONN_TAG, port_fields, 5'b00000};
   assign pi_wmask = port_ahb ? ahb_wmask : (port_init ? {64{1'b1}} : PIPELINE_MASK);
 
   // AHB answer: a write is acked after its port cycle, a read when its data
