@@ -1,7 +1,9 @@
 // AHB-Lite slave with the status and count registers and the two state
 // windows. Registers answer with no wait state, and read data always leaves a
 // register. A window access is turned into a request to the interpreter or the
-// generator, held until its acknowledge, while ahb_hreadyout stays low.
+// generator, held until its acknowledge, while ahb_hreadyout stays low. An
+// address phase taken while the synchronized reset still holds the slave waits
+// in its data phase, and is carried out once the slave leaves reset.
 module ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,20 +65,18 @@ module ahb_regs (
   logic       register_page;
   logic       pi_page;
   logic       pg_page;
-  logic [7:0] register_number;
   logic [7:0] window_path;
   logic       path_valid;
-  logic       window_access;
+  logic       window_select;
   logic [3:0] byte_lanes;
 
-  assign access          = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign register_page   = ahb_haddr[11:10] == 2'b00;
-  assign pi_page         = ahb_haddr[11:10] == 2'b01;
-  assign pg_page         = ahb_haddr[11:10] == 2'b10;
-  assign register_number = ahb_haddr[9:2];
-  assign window_path     = pi_page ? {1'b0, ahb_haddr[9:3]} : ahb_haddr[9:2];
-  assign path_valid      = window_path < 8'd96;
-  assign window_access   = access & (pi_page | pg_page) & path_valid;
+  assign access        = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign register_page = ahb_haddr[11:10] == 2'b00;
+  assign pi_page       = ahb_haddr[11:10] == 2'b01;
+  assign pg_page       = ahb_haddr[11:10] == 2'b10;
+  assign window_path   = pi_page ? {1'b0, ahb_haddr[9:3]} : ahb_haddr[9:2];
+  assign path_valid    = window_path < 8'd96;
+  assign window_select = (pi_page | pg_page) & path_valid;
 
   always_comb begin
     case (ahb_hsize)
@@ -86,9 +86,46 @@ module ahb_regs (
     endcase
   end
 
-  // Register write in the data phase
+  // Data phase. These registers and ahb_hreadyout have no reset, because an
+  // AHB-Lite slave cannot refuse an address phase, and one can be taken in the
+  // two cycles in which the synchronized reset still holds the rest of the
+  // slave. A master in reset drives no transfer, so they hold none once the
+  // clock has run in reset. A data phase is kept across a reset edge only in
+  // the cycle after its address phase, so unknown power-up values also clear.
+  logic        phase_new;
+  logic        phase_old;
+  logic        data_phase;
+  logic        waiting;
+  logic        taken_write;
+  logic        taken_window;
+  logic [11:2] taken_address;
+  logic [3:0]  taken_lanes;
+
+  assign data_phase = phase_new | (phase_old & rst_n);
+  assign waiting    = data_phase & ~ahb_hreadyout;
+
+  always_ff @(posedge clk) begin
+    phase_new <= access;
+    phase_old <= waiting;
+    if (access) begin
+      taken_write   <= ahb_hwrite;
+      taken_window  <= window_select;
+      taken_address <= ahb_haddr[11:2];
+      taken_lanes   <= byte_lanes;
+    end
+  end
+
+  // A register access taken in reset is answered in the first cycle out of it
+  logic       register_release;
+  logic       taken_register_page;
+  logic [7:0] taken_number;
+
+  assign register_release    = waiting & ~taken_window & rst_n;
+  assign taken_register_page = taken_address[11:10] == 2'b00;
+  assign taken_number        = taken_address[9:2];
+
+  // Register write in the last data-phase cycle
   logic       write_phase;
-  logic [7:0] write_number;
   logic       write_status;
   logic       write_drop;
   logic       write_discard;
@@ -96,22 +133,13 @@ module ahb_regs (
   logic       write_overflow;
   logic       write_side_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_phase  <= 1'b0;
-      write_number <= 8'd0;
-    end else begin
-      write_phase  <= access & ahb_hwrite & register_page;
-      write_number <= register_number;
-    end
-  end
-
-  assign write_status    = write_phase && write_number == REG_STATUS;
-  assign write_drop      = write_phase && write_number == REG_DROP;
-  assign write_discard   = write_phase && write_number == REG_DISCARD;
-  assign write_underflow = write_phase && write_number == REG_UNDERFLOW;
-  assign write_overflow  = write_phase && write_number == REG_OVERFLOW;
-  assign write_side_wait = write_phase && write_number == REG_SIDE_WAIT;
+  assign write_phase     = data_phase & ahb_hreadyout & taken_write & taken_register_page;
+  assign write_status    = write_phase && taken_number == REG_STATUS;
+  assign write_drop      = write_phase && taken_number == REG_DROP;
+  assign write_discard   = write_phase && taken_number == REG_DISCARD;
+  assign write_underflow = write_phase && taken_number == REG_UNDERFLOW;
+  assign write_overflow  = write_phase && taken_number == REG_OVERFLOW;
+  assign write_side_wait = write_phase && taken_number == REG_SIDE_WAIT;
 
   // Counts saturate at 0xFFFF. A count that is written while an event arrives
   // restarts from that event, so no event is lost.
@@ -173,7 +201,7 @@ module ahb_regs (
   always_comb begin
     register_value = 32'd0;
     if (register_page) begin
-      case (register_number)
+      case (ahb_haddr[9:2])
         REG_ID:        register_value = CHIP_ID;
         REG_STATUS:    register_value = {20'd0, sticky_next, 6'd0, ing_locked, init_done};
         REG_DROP:      register_value = {16'd0, drop_next};
@@ -186,52 +214,53 @@ module ahb_regs (
     end
   end
 
+  // A read taken in reset decodes its held address on its own and takes the
+  // registers as they stand, so that it adds no logic to the paths above
+  logic [31:0] release_value;
+
+  always_comb begin
+    release_value = 32'd0;
+    if (taken_register_page) begin
+      case (taken_number)
+        REG_ID:        release_value = CHIP_ID;
+        REG_STATUS:    release_value = {20'd0, sticky, 6'd0, ing_locked, init_done};
+        REG_DROP:      release_value = {16'd0, drop_count};
+        REG_DISCARD:   release_value = {16'd0, discard_count};
+        REG_UNDERFLOW: release_value = {16'd0, underflow_count};
+        REG_OVERFLOW:  release_value = {16'd0, overflow_count};
+        REG_SIDE_WAIT: release_value = {16'd0, side_wait_count};
+        default:       release_value = 32'd0;
+      endcase
+    end
+  end
+
   // Window access
-  logic        window_busy;
-  logic        window_data_phase;
+  logic        window_pending;
   logic        window_pi;
   logic        window_high;
-  logic        window_we;
   logic [7:0]  window_addr;
-  logic [3:0]  window_lanes;
-  logic [31:0] window_wdata;
   logic        window_done;
   logic [31:0] window_rdata;
+  logic [31:0] window_wdata;
 
-  assign window_done  = (pi_req & pi_ack) | (pg_req & pg_ack);
-  assign window_rdata = window_pi ? (window_high ? pi_rdata[63:32] : pi_rdata[31:0]) : pg_rdata;
+  assign window_pending = waiting & taken_window;
+  assign window_pi      = taken_address[11:10] == 2'b01;
+  assign window_high    = taken_address[2];
+  assign window_addr    = window_pi ? {1'b0, taken_address[9:3]} : taken_address[9:2];
+  assign window_done    = (pi_req & pi_ack) | (pg_req & pg_ack);
+  assign window_rdata   = window_pi ? (window_high ? pi_rdata[63:32] : pi_rdata[31:0]) : pg_rdata;
 
+  // Requests start after the first data-phase cycle and wait for the end of
+  // initialization
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_busy       <= 1'b0;
-      window_data_phase <= 1'b0;
-      window_pi         <= 1'b0;
-      window_high       <= 1'b0;
-      window_we         <= 1'b0;
-      window_addr       <= 8'd0;
-      window_lanes      <= 4'd0;
-      pi_req            <= 1'b0;
-      pg_req            <= 1'b0;
+      pi_req <= 1'b0;
+      pg_req <= 1'b0;
     end else begin
-      // No window access is open when an address phase is taken
-      if (access) begin
-        window_pi    <= pi_page;
-        window_high  <= ahb_haddr[2];
-        window_we    <= ahb_hwrite;
-        window_addr  <= window_path;
-        window_lanes <= byte_lanes;
-      end
-      window_data_phase <= window_access;
-      if (window_access) begin
-        window_busy <= 1'b1;
-      end
-
-      // Requests wait for the end of initialization
       if (window_done) begin
-        window_busy <= 1'b0;
-        pi_req      <= 1'b0;
-        pg_req      <= 1'b0;
-      end else if (window_busy && !window_data_phase && init_done && !pi_req && !pg_req) begin
+        pi_req <= 1'b0;
+        pg_req <= 1'b0;
+      end else if (window_pending && !phase_new && init_done && !pi_req && !pg_req) begin
         pi_req <= window_pi;
         pg_req <= ~window_pi;
       end
@@ -245,41 +274,41 @@ module ahb_regs (
 
   // Write data is valid in the first data-phase cycle
   always_ff @(posedge clk) begin
-    if (window_data_phase) begin
+    if (phase_new && taken_window) begin
       window_wdata <= ahb_hwdata;
     end
   end
 
-  assign pi_we    = window_we;
+  assign pi_we    = taken_write;
   assign pi_addr  = window_addr;
   assign pi_wdata = {window_wdata, window_wdata};
-  assign pi_wmask = window_high ? {byte_mask(window_lanes), 32'd0} : {32'd0, byte_mask(window_lanes)};
-  assign pg_we    = window_we;
+  assign pi_wmask = window_high ? {byte_mask(taken_lanes), 32'd0} : {32'd0, byte_mask(taken_lanes)};
+  assign pg_we    = taken_write;
   assign pg_addr  = window_addr;
   assign pg_wdata = window_wdata;
-  assign pg_wmask = byte_mask(window_lanes);
+  assign pg_wmask = byte_mask(taken_lanes);
 
-  // Response
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
-    end else begin
-      if (window_access) begin
-        ahb_hreadyout <= 1'b0;
-      end else if (window_done) begin
-        ahb_hreadyout <= 1'b1;
-      end
-    end
+  // Response. A window access waits for its answer, and any access taken in
+  // reset waits until the slave is out of it.
+  logic wait_next;
+
+  assign wait_next = (access & (window_select | ~rst_n)) | (waiting & ~register_release & ~window_done);
+
+  always_ff @(posedge clk) begin
+    ahb_hreadyout <= ~wait_next;
   end
 
-  // The read data register has no reset. The reset synchronizer releases this
-  // unit two cycles after the reset port, and a register read in those cycles
-  // must still be answered. Every other register then still holds its reset
-  // value, so a write there changes nothing. A window access also loads
-  // register_value here, which its answer replaces.
+  // Read data. A window access also loads register_value at its address
+  // phase, which its answer replaces.
+  logic        answer_held;
+  logic [31:0] held_value;
+
+  assign answer_held = window_done | register_release;
+  assign held_value  = window_done ? (taken_write ? 32'd0 : window_rdata) : release_value;
+
   always_ff @(posedge clk) begin
-    if (window_done) begin
-      ahb_hrdata <= window_we ? 32'd0 : window_rdata;
+    if (answer_held) begin
+      ahb_hrdata <= held_value;
     end else if (access) begin
       ahb_hrdata <= register_value;
     end
