@@ -41,7 +41,10 @@ module mudbanker_sar #(
 
   input  logic        scan_en,
   input  logic        test_mode,
+  // Chains are stitched in the layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
