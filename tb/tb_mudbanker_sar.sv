@@ -1594,6 +1594,8 @@ module tb_mudbanker_sar;
   // Generator visits, timed from the end of each block's production. A window
   // read of PG_STATE is held while a block is produced, so the read that was
   // held returns a fixed number of cycles after the last visit of the block.
+  // The lead of 15 cycles was measured against low_fill over 1,100 visits. A
+  // cell that lands within VISIT_MARGIN of a visit is taken as either side.
   localparam int VISIT_LEAD = 15;
   localparam int VISIT_MARGIN = 4;
 
