@@ -330,8 +330,13 @@ module tb_mudbanker_sar;
   int decided_frame[PATHS];
   logic [15:0] old_conn_tag[PATHS];
   int old_conn_until[PATHS];
+
+  // Interpreter state before a write that lands while the path's cells are on their way
+  pi_state_t pre_write_state[PATHS];
+  int pre_write_until[PATHS];
   int late_tags;
   int last_cell_frame;
+  int redirected_cells;
 
   function automatic bit data_matches(sar_frame_record record, int path, int cell_number, logic [63:0] beat0,
                                       logic [63:0] beat1);
@@ -487,6 +492,14 @@ module tb_mudbanker_sar;
                        sb_block, path, first, record.bytes[path][16 * sb_block + first], got, origin_of(beat0, beat1)));
       else failures++;
     end
+    if (tag !== expected && position_code <= pre_write_until[path]) begin
+      pi_state_t kept;
+      kept = ingress.state[path];
+      ingress.state[path] = pre_write_state[path];
+      if (tag === ingress.cell_tag(path, sb_block)) expected = tag;
+      ingress.state[path] = kept;
+      if (tag === expected) late_tags++;
+    end
     if (tag !== expected) begin
       if (tag[31:16] == old_conn_tag[path] && position_code <= old_conn_until[path] && tag[15:0] == expected[15:0]) begin
         late_tags++;
@@ -507,6 +520,9 @@ module tb_mudbanker_sar;
     end else if (tag[31:16] != old_conn_tag[path]) begin
       old_conn_until[path] = -1;
     end
+    if (tag === ingress.cell_tag(path, sb_block) && ingress.state[path] !== pre_write_state[path])
+      pre_write_until[path] = -1;
+    if (int'(tag[22:16]) != path && tag[22:16] < 7'(PATHS)) redirected_cells++;
     sb_checked++;
     last_cell_frame = record.number;
     sb_advance();
@@ -540,6 +556,12 @@ module tb_mudbanker_sar;
   int cells_to[PATHS];
   int cell15_index[PATHS];
 
+  // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
+  int delivered[PATHS];
+  longint delivered_cycle[PATHS][16];
+  int discards_taken;
+  int default_tag_cells;
+
   function automatic void release_held(int egress);
     fabric_cell_t kept[$];
     kept = {};
@@ -558,6 +580,7 @@ module tb_mudbanker_sar;
     fabric_cell_t c;
     int source_path;
     int egress;
+    if (tag[31:16] == DEFAULT_CONN_TAG) default_tag_cells++;
     source_path = int'(tag[22:16]);
     egress = (source_path < PATHS) ? egress_of[source_path] : source_path;
     c.beat0 = beat0;
@@ -604,12 +627,22 @@ module tb_mudbanker_sar;
   bit fi_high_expected;
   int fi_low_seen;
   bit fo_in_cell;
-  bit fo_prev_offer;
-  logic [63:0] fo_prev_data;
-  logic [31:0] fo_prev_tag;
-  logic fo_prev_last;
   logic [63:0] fo_first_data;
   logic [31:0] fo_first_tag;
+
+  // fo_ready held low after the next first beat, so that its second beat waits on the port
+  bit hold_second_beat;
+  int hold_ready_cycles;
+
+  // A beat that is offered stays until it is taken, and a cell is never cut off after its first beat.
+  // Only a fabric reset may end a cell early.
+  fo_offer_held: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+                                  fo_valid === 1'b1 && fo_ready !== 1'b1 |=>
+                                  fo_valid === 1'b1 && $stable(fo_data) && $stable(fo_tag) && $stable(fo_last))
+    else fail("fo_ beat changed or withdrawn before it was taken");
+  fo_cell_whole: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+                                  fo_valid === 1'b1 && fo_ready === 1'b1 && fo_last === 1'b0 |=> fo_valid === 1'b1)
+    else fail("fo_valid fell between the beats of a cell");
 
   // Fabric clock: fo_ monitor, scoreboard, stall pattern, fi_ driver, figures
   always @(posedge fab_clk) begin
@@ -638,22 +671,17 @@ module tb_mudbanker_sar;
     // fo_ monitor
     if (!fab_rst_n) begin
       fo_in_cell = 1'b0;
-      fo_prev_offer = 1'b0;
     end else begin
-      if (fo_prev_offer && !(fo_valid === 1'b1 && fo_data === fo_prev_data && fo_tag === fo_prev_tag &&
-                             fo_last === fo_prev_last))
-        fail("fo_ beat changed or withdrawn before it was taken");
-      if (fo_in_cell && fo_valid !== 1'b1) fail("fo_valid fell between the beats of a cell");
-      fo_prev_offer = (fo_valid === 1'b1) && (fo_ready !== 1'b1);
-      fo_prev_data = fo_data;
-      fo_prev_tag = fo_tag;
-      fo_prev_last = fo_last;
       if (fo_valid === 1'b1 && fo_ready === 1'b1) begin
         if (!fo_in_cell) begin
           if (fo_last !== 1'b0) fail("fo_last high on a first beat");
           fo_first_data = fo_data;
           fo_first_tag = fo_tag;
           fo_in_cell = 1'b1;
+          if (hold_second_beat) begin
+            hold_ready_cycles = 60;
+            hold_second_beat = 1'b0;
+          end
         end else begin
           if (fo_last !== 1'b1) fail("fo_last low on a second beat");
           if (fo_tag !== fo_first_tag) fail("fo_tag changed on the second beat");
@@ -666,10 +694,22 @@ module tb_mudbanker_sar;
 
     // Stall pattern
     stall_phase = (stall_phase + 1) % 296;
-    fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
+    if (hold_ready_cycles > 0) begin
+      hold_ready_cycles--;
+      fo_ready <= 1'b0;
+    end else begin
+      fo_ready <= !(stall_length > 0 && stall_phase < stall_length);
+    end
 
     // fi_ driver
-    if (fi_valid === 1'b1 && fi_ready === 1'b1) fi_state = (fi_state == 1) ? 2 : 0;
+    if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
+      if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
+      if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
+        delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
+        delivered[fi_cell.tag[22:16]]++;
+      end
+      fi_state = (fi_state == 1) ? 2 : 0;
+    end
     // The first cell that is due goes next, so a delayed path holds up no other
     if (fi_state == 0) begin
       foreach (loop_queue[i]) begin
@@ -856,12 +896,22 @@ module tb_mudbanker_sar;
     fab_rst_n <= 1'b1;
     fi_low_cycles = 200;
 
-    // Register read with its address phase on the third edge after the reset rises
-    repeat (2) @(posedge fab_clk);
-    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
-    if (data !== CHIP_ID) fail($sformatf("ID reads %08h", data));
-    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
-      fail($sformatf("ID read right after reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+    if (test_name == "resets") begin
+      // Register read with its address phase at the first edge at which fab_rst_n is high, with
+      // ahb_hready high. Its data phase waits for the slave to leave reset.
+      ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+      if (data !== CHIP_ID) fail($sformatf("ID read started in the first cycle after reset reads %08h", data));
+      if (ahb_last_address_waits != 0) fail("ahb_hreadyout low at the first edge after reset");
+      if (ahb_last_waits < 1 || ahb_last_waits > 2)
+        fail($sformatf("ID read started in the first cycle after reset took %0d wait states", ahb_last_waits));
+    end else begin
+      // Register read with its address phase on the third edge after the reset rises
+      repeat (2) @(posedge fab_clk);
+      ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+      if (data !== CHIP_ID) fail($sformatf("ID reads %08h", data));
+      if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
+        fail($sformatf("ID read right after reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
+    end
 
     check_read(12'h01C, 32'd0, 32'hFFFFFFFF, "unmapped register");
     ahb_write(12'h020, 32'hFFFFFFFF);
@@ -871,8 +921,11 @@ module tb_mudbanker_sar;
     fi_high_expected = 1'b1;
     check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after initialization");
     for (int r = 0; r < 5; r++) check_read(REG_ING_DROP + 12'(4 * r), 32'd0, 32'hFFFFFFFF, "count after reset");
-    check_pi_state(5, 64'hFFFFFFFF_FFFFFFE0, "default interpreter state");
-    check_read(12'h800 + 12'(4 * 5), 32'd0, 32'hFFFFFFC0, "default generator state");
+    // The default connection tag is checked after the fabric reset of the resets run, and
+    // low_fill in the justify run
+    check_pi_state(5, 64'h0000FFFF_FFFFFFE0, "default interpreter state");
+    check_read(12'h800 + 12'(4 * 5), pg_default(), (test_name == "justify") ? 32'hFFFFFFFF : 32'hFFFFFFC0,
+               "default generator state");
     check_read(12'h400 + 12'(8 * 100), 32'd0, 32'hFFFFFFFF, "PI_STATE of path 100");
     check_read(12'h800 + 12'(4 * 200), 32'd0, 32'hFFFFFFFF, "PG_STATE of path 200");
     configure_paths();
@@ -977,7 +1030,7 @@ module tb_mudbanker_sar;
       pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
                    (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
                                                  s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
-      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || s.reserved != 6'd0 || !pointer_ok)
+      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || !pointer_ok)
         fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
     end
   endtask
@@ -1006,7 +1059,42 @@ module tb_mudbanker_sar;
       fail($sformatf("%0d fo_ beats over %0d frames", measure_fo_beats, measure_to - measure_from));
     check_egress_intact(receiver.frame_number - 2, "workload");
     check_generator_states("workload");
+    check_row_blocks(3, receiver.frame_number - 2, "workload");
   endtask
+
+  // Every payload byte of every row reaches egress intact: each 16-column block of a row carries
+  // 16 bytes of every path and the last 7 columns 7 bytes. A row buffer port cycle taken for
+  // anything else would cost one byte of eight paths in some block.
+  function automatic void check_row_blocks(int first_frame, int last_frame, string what);
+    int short_blocks;
+    longint bytes;
+    short_blocks = 0;
+    bytes = 0;
+    for (int f = first_frame; f <= last_frame; f++) begin
+      for (int row = 0; row < 9; row++) begin
+        for (int b = 0; b < 6; b++) begin
+          int key;
+          int good;
+          int bad;
+          int want;
+          key = f * 100 + row * 10 + b;
+          good = receiver.place_good.exists(key) ? receiver.place_good[key] : 0;
+          bad = receiver.place_bad.exists(key) ? receiver.place_bad[key] : 0;
+          want = PATHS * ((b < 5) ? 16 : 7);
+          bytes += good;
+          if (good != want || bad != 0) begin
+            short_blocks++;
+            if (short_blocks <= 4)
+              fail($sformatf("%s: egress frame %0d row %0d block %0d of the row has %0d of %0d bytes intact, %0d wrong",
+                             what, f, row, b, good, want, bad));
+          end
+        end
+      end
+    end
+    $display("%s: %0d payload bytes of egress frames %0d to %0d intact, %0d row blocks short", what, bytes, first_frame,
+             last_frame, short_blocks);
+    if (last_frame < first_frame) fail($sformatf("%s: no egress frame judged byte by byte", what));
+  endfunction
 
   task automatic test_justify();
     wait_frame(frames_to_run);
@@ -1014,6 +1102,21 @@ module tb_mudbanker_sar;
     for (int p = 0; p < 20; p++) check_pi_state(p, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after justifications");
     check_counters(0, 0, 0, 0);
     check_egress_intact(event_frame + 3, "justify");
+
+    // Paths driven across a threshold of the lowest fill must have been justified, and seen so at the receiver
+    $display("generator visits followed: %0d, %0d with a cell too close to the visit to tell, %0d block 16 decisions, %0d justified on an earlier reading",
+             fill_visits, fill_unsure, fill_decisions, fill_earlier_cases);
+    if (fill_earlier_cases == 0) fail("no justification turned on a reading taken before block 16");
+    foreach (fill_targets[i]) begin
+      int e;
+      e = fill_targets[i];
+      $display("egress path %0d: lowest fill seen %0d, %0d justifications made, %0d seen at the receiver", e,
+               fill_minimum[e], fill_justified[e], receiver.justifications[e]);
+      if (receiver.justifications[e] != fill_justified[e] && fill_justified_frame[e] < receiver.frame_number - 1)
+        fail($sformatf("egress path %0d: %0d justifications made, %0d received", e, fill_justified[e],
+                       receiver.justifications[e]));
+    end
+    if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
   endtask
 
   task automatic test_alarms();
@@ -1041,9 +1144,22 @@ module tb_mudbanker_sar;
 
   task automatic test_resets();
     logic [31:0] data;
+    int tag_path;
+    int value;
 
-    // Line reset in mid-frame, released so that tbi_j0 falls on the first edge that samples
+    // Line reset in mid-frame, while the second beat of a cell waits on fo_ with fo_ready low. The
+    // reset is released so that tbi_j0 falls on the first edge that samples.
     wait_block(1, 12);
+    hold_second_beat = 1'b1;
+    while (hold_ready_cycles == 0) @(posedge fab_clk);
+    while (!(fo_valid === 1'b1 && fo_last === 1'b1)) begin
+      if (hold_ready_cycles < 30) begin
+        fail("no second beat offered after a first beat was taken");
+        break;
+      end
+      @(posedge fab_clk);
+    end
+    $display("line reset with the second beat of a cell for path %0d waiting on fo_", fo_first_tag[22:16]);
     #3.3;
     line_rst_n = 1'b0;
     fi_high_expected = 1'b0;
@@ -1053,6 +1169,9 @@ module tb_mudbanker_sar;
     receiver.tolerant = 1'b1;
     sb_resync_old = 1'b1;
     sb_resync_frame = 2;
+    while (hold_ready_cycles > 0) @(posedge fab_clk);
+    repeat (4) @(posedge fab_clk);
+    if (fo_in_cell) fail("the cell cut by the line reset never finished");
     repeat (200) @(posedge line_clk);
     release_line_at_frame = 1'b1;
     while (frames_started < 3) @(block_event);
@@ -1070,34 +1189,63 @@ module tb_mudbanker_sar;
     sb_resync_old = 1'b0;
     sb_resync_frame = 4;
     ingress.reset();
-    for (int p = 0; p < PATHS; p++) decided_frame[p] = -1;
+    for (int p = 0; p < PATHS; p++) begin
+      decided_frame[p] = -1;
+      delivered[p] = 0;
+    end
     loop_queue = {};
     fi_state = 0;
     fi_low_cycles = 20;
     repeat (20) @(posedge fab_clk);
+
+    // A connection tag write with its address phase at the first edge at which fab_rst_n is high.
+    // Its data phase waits for the reset to end and the state SRAMs to initialize, and it must land.
+    tag_path = 7;
     fab_rst_n <= 1'b1;
     fi_low_cycles = 200;
-    repeat (2) @(posedge fab_clk);
+    ahb_write(12'h406 + 12'(8 * tag_path), {conn_tag_of(tag_path, 1'b0), 16'h0}, 3'd1);
+    if (ahb_last_address_waits != 0) fail("ahb_hreadyout low at the first edge after the fabric reset");
+    if (ahb_last_waits == 0) fail("a window write taken in the first cycle after reset did not wait");
+    $display("window write started in the first cycle after the fabric reset: %0d wait states", ahb_last_waits);
+    check_read(12'h404 + 12'(8 * tag_path), {conn_tag_of(tag_path, 1'b0), 16'h0}, 32'hFFFF0000,
+               "connection tag written in the first cycle after the fabric reset");
     ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
-    if (data !== CHIP_ID) fail($sformatf("ID reads %08h on the first access after the fabric reset", data));
-    if (ahb_last_waits != 0 || ahb_last_address_waits != 0)
-      fail($sformatf("ID read after the fabric reset took %0d wait states", ahb_last_waits + ahb_last_address_waits));
-    check_pi_state(7, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the fabric reset");
+    if (data !== CHIP_ID || ahb_last_waits != 0) fail($sformatf("ID read after the fabric reset reads %08h", data));
+    check_pi_state(6, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the fabric reset");
+    check_pi_state(tag_path, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after a write taken during reset release");
     check_read(12'h800 + 12'(4 * 7), 32'd0, 32'hFFFFFFC0, "generator state after the fabric reset");
     check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after the fabric reset");
     fi_high_expected = 1'b1;
+
+    // Paths not set up send their cells to egress path 127, where they are discarded and counted
+    wait_block(4, 6);
+    for (int p = 0; p < PATHS; p++) begin
+      pre_write_state[p] = ingress.state[p];
+      pre_write_until[p] = 4 * 64 + 20;
+    end
     configure_paths();
-    if (frames_started != 4) fail("reconfiguration after the fabric reset ran into the next frame");
+    if (frames_started != 5) fail("reconfiguration after the fabric reset ran into the next frame");
+    wait_block(4, 24);
+    read_register(REG_EGR_DISCARD, value);
+    $display("cells with the default connection tag: %0d sent, %0d taken at egress, EGR_DISCARD_COUNT %0d",
+             default_tag_cells, discards_taken, value);
+    if (default_tag_cells < 4 * (PATHS - 1)) fail($sformatf("only %0d cells left with the default connection tag",
+                                                            default_tag_cells));
+    if (value != discards_taken || value != default_tag_cells)
+      fail($sformatf("EGR_DISCARD_COUNT %0d after %0d cells with the default connection tag", value, default_tag_cells));
+    check_read(REG_STATUS, 32'h201, 32'h00000201, "STATUS after the default connection tags");
+    ahb_write(REG_EGR_DISCARD, 32'h0);
+    ahb_write(REG_STATUS, 32'h200);
 
     // Both sides must come back
-    wait_frame(5);
+    wait_frame(6);
     egress_timing_checked = 1'b1;
     receiver.tolerant = 1'b0;
     for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 2);
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, -1, -1);
-    check_read(REG_STATUS, 32'h3, 32'h00000103, "STATUS after both resets");
+    check_read(REG_STATUS, 32'h3, 32'h00000303, "STATUS after both resets");
     for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after resets");
     for (int e = 0; e < PATHS; e++) begin
       if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
@@ -1123,6 +1271,7 @@ module tb_mudbanker_sar;
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_egress_intact(receiver.frame_number - 2, "stall of 80 cycles");
+    check_row_blocks(3, receiver.frame_number - 2, "stall of 80 cycles");
   endtask
 
   task automatic test_stall_over();
@@ -1179,7 +1328,7 @@ module tb_mudbanker_sar;
     ahb_write(REG_EGR_OVERFLOW, 32'h0);
     underflow_baseline = 0;
     check_read(REG_EGR_UNDERFLOW, 32'h0, 32'hFFFF, "EGR_UNDERFLOW_COUNT after clearing");
-    wait_frame(frames_to_run);
+    wait_frame(event_frame + 3);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, "STATUS after recovery");
@@ -1190,6 +1339,57 @@ module tb_mudbanker_sar;
       fail($sformatf("%0d output blocks repeat a stored cell after %0d underflows", repeat_blocks, underflow));
     check_egress_intact(receiver.frame_number - 2, "store, other paths");
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
+    overload_store();
+  endtask
+
+  // Ingress path 61 set to the egress path of path 60 for ten blocks, as when software moves a
+  // connection before it has moved the old one away. The overloaded store overflows, path 61's own
+  // egress path runs dry, the other paths keep their bytes and fi_ready stays high throughout.
+  task automatic overload_store();
+    int moved;
+    int kept;
+    int extra;
+    int overflow;
+    int underflow;
+    logic [31:0] status;
+    kept = 60;
+    moved = 61;
+    excuse(kept, frames_to_run);
+    excuse(moved, frames_to_run);
+    wait_block(event_frame + 3, 20);
+    old_conn_tag[moved] = conn_tag_of(moved, 1'b0);
+    old_conn_until[moved] = (event_frame + 3) * 64 + 23;
+    ahb_write(12'h406 + 12'(8 * moved), {conn_tag_of(kept, 1'b0), 16'h0}, 3'd1);
+    wait_block(event_frame + 3, 30);
+    old_conn_tag[moved] = conn_tag_of(kept, 1'b0);
+    old_conn_until[moved] = (event_frame + 3) * 64 + 33;
+    ahb_write(12'h406 + 12'(8 * moved), {conn_tag_of(moved, 1'b0), 16'h0}, 3'd1);
+    wait_block(event_frame + 3, 36);
+    extra = redirected_cells;
+    read_register(REG_EGR_OVERFLOW, overflow);
+    read_register(REG_EGR_UNDERFLOW, underflow);
+    $display("overload: %0d extra cells for egress path %0d, %0d overflows, %0d underflows", extra,
+             egress_of[kept], overflow, underflow - underflow_baseline);
+
+    // Two cells a block against one read a block fill the store every second block
+    if (extra < 8 || extra > 12) fail($sformatf("%0d cells of path %0d reached egress path %0d", extra, moved,
+                                                egress_of[kept]));
+    if (overflow < extra / 2 - 1 || overflow > extra / 2 + 1)
+      fail($sformatf("EGR_OVERFLOW_COUNT %0d after %0d extra cells for one path", overflow, extra));
+    ahb_read(REG_STATUS, status);
+    if (status[11] !== 1'b1) fail("STATUS EGR_OVERFLOW not set by the overloaded path");
+    ahb_write(REG_STATUS, 32'h0C00);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    underflow_baseline = 0;
+
+    // Both paths come back once the tag is set back, and no other path notices
+    wait_frame(frames_to_run);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, 0, 0);
+    check_egress_intact(receiver.frame_number - 2, "overload, other paths");
+    check_egress_recovered(kept, receiver.frame_number - 2, "overloaded egress path");
+    check_egress_recovered(moved, receiver.frame_number - 2, "egress path left without cells");
   endtask
 
   task automatic test_paths96();
@@ -1391,17 +1591,283 @@ module tb_mudbanker_sar;
     check_egress_intact(event_frame + 2, "offset 15 with positive justification");
   endtask
 
+  // Generator visits, timed from the end of each block's production. A window
+  // read of PG_STATE is held while a block is produced, so the read that was
+  // held returns a fixed number of cycles after the last visit of the block.
+  // The lead of 15 cycles was measured against low_fill over 1,100 visits. A
+  // cell that lands within VISIT_MARGIN of a visit is taken as either side.
+  localparam int VISIT_LEAD = 15;
+  localparam int VISIT_MARGIN = 4;
+
+  int order_of[PATHS];
+  bit scripted_source[PATHS];
+
+  function automatic longint visit_cycle(int e, int block, longint production_end);
+    int order;
+    order = order_of[e];
+    return production_end - VISIT_LEAD - 2 * (PATHS - 1 - order) - ((block == 16) ? 2 * (GROUPS - 1 - order / 8) : 0);
+  endfunction
+
+  // Cells taken for an egress path up to a cycle
+  function automatic int cells_by(int e, longint cycle);
+    int count;
+    count = delivered[e];
+    for (int c = delivered[e] - 1; c >= 0 && c >= delivered[e] - 8; c--) begin
+      if (delivered_cycle[e][c % 16] > cycle) count--;
+    end
+    return count;
+  endfunction
+
+  // Block that the generator has just produced, from the egress word being sent
+  function automatic int produced_block(int word);
+    int row;
+    row = word / ROW_WORDS;
+    for (int column = (word % ROW_WORDS) / 12; column >= 0; column--) begin
+      int position;
+      position = position_of(row, column);
+      if (position >= 0) return (position / 16 + 1) % CELLS;
+    end
+    if (row == 0) return 0;
+    return (position_of(row - 1, 89) / 16 + 1) % CELLS;
+  endfunction
+
+  // Fill levels of every path over its first frame, in cells against its start
+  int level_start[PATHS];
+  int level_low[PATHS];
+  int level_high[PATHS];
+  int level_blocks[PATHS];
+  int level_unsure[PATHS];
+  int level_block16[PATHS];
+
+  function automatic void classify_visits(int block, longint production_end, int index);
+    for (int e = 0; e < PATHS; e++) begin
+      longint visit;
+      int cells;
+      int level;
+      visit = visit_cycle(e, block, production_end);
+      cells = cells_by(e, visit);
+      if (level_blocks[e] < 0) begin
+        if (cells >= 3) begin
+          level_start[e] = cells - index;
+          level_blocks[e] = 0;
+          level_low[e] = 0;
+          level_high[e] = 0;
+        end
+        continue;
+      end
+      level = cells - index - level_start[e];
+      if (level < level_low[e]) level_low[e] = level;
+      if (level > level_high[e]) level_high[e] = level;
+      if (cells_by(e, visit - VISIT_MARGIN) != cells_by(e, visit + VISIT_MARGIN)) level_unsure[e]++;
+      if (block == 16) level_block16[e] = level;
+      level_blocks[e]++;
+    end
+  endfunction
+
+  // Chosen paths, followed visit by visit against the model of the generator
+  int fill_targets[$];
+  int fill_event[PATHS];
+  pg_state_t fill_before[PATHS];
+  bit fill_known[PATHS];
+  int fill_lowest[PATHS];
+  bit fill_lowest_known[PATHS];
+  int fill_minimum[PATHS];
+  int fill_justified[PATHS];
+  int fill_justified_frame[PATHS];
+  int fill_visits;
+  int fill_unsure;
+  int fill_decisions;
+  int fill_earlier_cases;
+  int low_fill_misses;
+
+  function automatic pointer_action_t action_seen(pg_state_t state_in, pg_state_t state_out);
+    logic [9:0] up;
+    logic [9:0] down;
+    up = (state_in.ptr == 10'd782) ? 10'd0 : state_in.ptr + 10'd1;
+    down = (state_in.ptr == 10'd0) ? 10'd782 : state_in.ptr - 10'd1;
+    if (state_out.ptr == up && state_out.age == 2'd0) return POINTER_INC;
+    if (state_out.ptr == down && state_out.age == 2'd0) return POINTER_DEC;
+    if (state_out.ptr == state_in.ptr && state_out.age == ((state_in.age == 2'd3) ? 2'd3 : state_in.age + 2'd1)) return POINTER_KEEP;
+    return POINTER_AIS;
+  endfunction
+
+  function automatic void check_visit(int e, int block, longint production_end, pg_state_t state_in, pg_state_t state_out);
+    longint visit;
+    int counts[2];
+    logic [5:0] lows[2];
+    pointer_action_t actions[2];
+    int options;
+    int chosen;
+    bit steady;
+
+    visit = visit_cycle(e, block, production_end);
+    counts[0] = cells_by(e, visit);
+    counts[1] = cells_by(e, visit - VISIT_MARGIN);
+    if (counts[1] == counts[0]) counts[1] = cells_by(e, visit + VISIT_MARGIN);
+    options = (counts[1] == counts[0]) ? 1 : 2;
+    fill_visits++;
+    if (options == 2) fill_unsure++;
+    for (int i = 0; i < options; i++) begin
+      pg_state_t modelled;
+      int fill;
+      logic [3:0] stored;
+      modelled = state_in;
+      modelled.low_fill = 6'(fill_lowest[e]);
+      fill = store_fill(4'(counts[i]), state_in);
+      stored = 4'(counts[i]) - state_in.rd_count;
+      lows[i] = next_low_fill(modelled, fill, block == 16, stored > 4'd4);
+      actions[i] = pointer_action(modelled, fill);
+      if (state_in.run && fill < fill_minimum[e]) fill_minimum[e] = fill;
+    end
+
+    // The lowest fill that the design keeps
+    chosen = 0;
+    if (options == 2 && state_out.low_fill == lows[1]) chosen = 1;
+    if (fill_lowest_known[e] && state_out.low_fill != lows[chosen]) begin
+      low_fill_misses++;
+      if (low_fill_misses <= 6)
+        fail($sformatf("egress path %0d block %0d: low_fill reads %0d, expected %0d (%0d cells at the visit, read at %0d offset %0d)",
+                       e, block, state_out.low_fill, lows[chosen], counts[chosen], state_in.rd_count, state_in.rd_offset));
+    end
+
+    // Block 16 justifies on the lowest fill of the frame
+    steady = state_in.run && state_in.aligned && !state_in.ndf && !state_in.ais && !state_in.force_ais && state_out.aligned;
+    if (block == 16 && fill_lowest_known[e] && steady) begin
+      pointer_action_t seen;
+      seen = action_seen(state_in, state_out);
+      fill_decisions++;
+      if (seen != actions[0] && (options == 1 || seen != actions[1])) begin
+        pg_state_t modelled;
+        modelled = state_in;
+        modelled.low_fill = 6'(fill_lowest[e]);
+        fail($sformatf("egress path %0d frame %0d: block 16 with lowest fill %0d and age %0d gave %s, the rule gives %s",
+                       e, receiver.frame_number, judged_fill(modelled, store_fill(4'(counts[0]), state_in)),
+                       state_in.age, seen.name(), actions[0].name()));
+      end
+      if (seen == POINTER_INC || seen == POINTER_DEC) begin
+        pg_state_t alone;
+        fill_justified[e]++;
+        fill_justified_frame[e] = receiver.frame_number;
+
+        // Justified on a reading taken earlier in the frame, which block 16 alone would not have done
+        alone = state_in;
+        alone.low_fill = LOW_FILL_START;
+        if (options == 1 && pointer_action(alone, store_fill(4'(counts[0]), state_in)) != seen) fill_earlier_cases++;
+      end
+    end
+    fill_lowest[e] = lows[chosen];
+    if (block == 16 || !state_in.run) fill_lowest_known[e] = 1'b1;
+  endfunction
+
+  // Paths whose cells land before their visit in some blocks of a frame and after it in others. Those
+  // that read higher in block 16 than elsewhere come first, then those with no visit too close to tell.
+  task automatic choose_fill_targets();
+    int raising[$];
+    int lowering[$];
+    int lowered;
+    for (int rank = 0; rank < 4; rank++) begin
+      for (int e = 0; e < PATHS; e++) begin
+        bit high16;
+        if (scripted_source[receiver.source_path[e]] || level_blocks[e] < CELLS || level_high[e] == level_low[e] ||
+            level_unsure[e] != rank % 2)
+          continue;
+        high16 = level_block16[e] == level_high[e];
+        if (START_FILL + 16 * level_low[e] == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
+        if (START_FILL + 16 * level_low[e] == START_FILL && rank < 2) lowering.push_back(e);
+      end
+    end
+    for (int e = 0; e < PATHS; e++) begin
+      if (!scripted_source[receiver.source_path[e]] && level_blocks[e] >= CELLS && level_unsure[e] == 0 &&
+          level_low[e] == 0 && level_high[e] == 0)
+        lowering.push_back(e);
+    end
+    $display("paths whose lowest fill is 24 with readings a cell apart: %0d, paths at 40: %0d", raising.size(),
+             lowering.size());
+    if (raising.size() == 0) begin
+      fail("no path at this frame phase reads a fill that differs by a cell within a frame");
+      return;
+    end
+    for (int i = 0; i < 3 && i < raising.size(); i++) begin
+      fill_targets.push_back(raising[i]);
+      fill_event[raising[i]] = source.frames_built;
+      source.add_event(receiver.source_path[raising[i]], source.frames_built, EV_INC);
+    end
+    lowered = 4 - fill_targets.size();
+    for (int i = 0; i < lowered && i < lowering.size(); i++) begin
+      fill_targets.push_back(lowering[i]);
+      fill_event[lowering[i]] = source.frames_built;
+      source.add_event(receiver.source_path[lowering[i]], source.frames_built, EV_DEC);
+    end
+    foreach (fill_targets[i]) begin
+      int e;
+      e = fill_targets[i];
+      $display("egress path %0d (from %0d, visit %0d of the block): lowest fill %0d, highest %0d, ingress %s in frame %0d",
+               e, receiver.source_path[e], order_of[e], START_FILL + 16 * level_low[e], START_FILL + 16 * level_high[e],
+               (i < 3 && i < raising.size()) ? "increment" : "decrement", fill_event[e]);
+    end
+  endtask
+
+  // Follows every block's production, reading the chosen paths between blocks,
+  // and takes the underflow baseline on the way
+  task automatic follow_generator();
+    logic [31:0] data;
+    longint production_end;
+    int block;
+    int previous;
+    int index;
+    bit chosen;
+    bit baseline_taken;
+    previous = -1;
+    index = 0;
+    chosen = 1'b0;
+    baseline_taken = 1'b0;
+    while (frames_started <= frames_to_run) begin
+      bit held;
+      do ahb_read(12'h800, data); while (ahb_last_waits < 20);
+      production_end = fab_cycle;
+      block = produced_block(egress_word);
+      index += (previous < 0) ? 1 : (block - previous + CELLS) % CELLS;
+      if (!chosen) classify_visits(block, production_end, index);
+      held = (previous >= 0 && (block - previous + CELLS) % CELLS != 1);
+      foreach (fill_targets[i]) begin
+        int e;
+        pg_state_t state_out;
+        e = fill_targets[i];
+        ahb_read(12'h800 + 12'(4 * e), data);
+        state_out = pg_state_t'(data);
+        if (ahb_last_waits >= 20) held = 1'b1;
+        if (fill_known[e] && !held) check_visit(e, block, production_end, fill_before[e], state_out);
+        fill_before[e] = state_out;
+        fill_known[e] = !held;
+      end
+      previous = block;
+      if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
+        choose_fill_targets();
+        chosen = 1'b1;
+      end
+      if (!baseline_taken && frames_started == 1 && word_index >= 40 * BLOCK_WORDS) begin
+        read_register(REG_EGR_UNDERFLOW, underflow_baseline);
+        if (underflow_baseline > PATHS) fail($sformatf("%0d underflows at the start", underflow_baseline));
+        baseline_taken = 1'b1;
+      end
+    end
+  endtask
+
   // Scripts
   task automatic plan_test();
     frames_to_run = 6;
     event_frame = 2;
     case (test_name)
-      "workload": frames_to_run = 5;
+      "workload": frames_to_run = 7;
       "justify": begin
         int pointers[10] = '{782, 0, 782, 0, 9, 10, 521, 522, 777, 778};
         event_frame = 2;
         frames_to_run = 7;
         for (int p = 0; p < 10; p++) start_ptr[p] = pointers[p];
+        // The egress frame pulse comes 100 words later than in the other runs, which puts the cells of
+        // several paths before their generator visit in some blocks of a frame and after it in others
+        fp_word += 100;
+        for (int p = 0; p < 43; p++) scripted_source[p] = 1'b1;
         for (int p = 0; p < 10; p++) source.add_event(p, event_frame, (p % 2 == 0) ? EV_INC : EV_DEC);
         start_ptr[41] = 0;
         start_ptr[42] = 782;
@@ -1471,13 +1937,13 @@ module tb_mudbanker_sar;
         excuse(20, 3);
         excuse(25, 3);
       end
-      "resets": frames_to_run = 8;
+      "resets": frames_to_run = 9;
       "j0move": frames_to_run = 8;
       "stall_under": frames_to_run = 5;
       "stall_over": frames_to_run = 6;
       "store": begin
         event_frame = 2;
-        frames_to_run = 5;
+        frames_to_run = 9;
       end
       "paths96": frames_to_run = 5;
       "ahb_inflight": begin
@@ -1587,6 +2053,7 @@ module tb_mudbanker_sar;
     sb_resync_old = 1'b0;
     late_tags = 0;
     last_cell_frame = 0;
+    redirected_cells = 0;
     fi_state = 0;
     loop_delay = 2;
     inject_every = 0;
@@ -1597,7 +2064,10 @@ module tb_mudbanker_sar;
     forwarded = 0;
     collision_sweep = 1'b0;
     fo_in_cell = 1'b0;
-    fo_prev_offer = 1'b0;
+    hold_second_beat = 1'b0;
+    hold_ready_cycles = 0;
+    default_tag_cells = 0;
+    discards_taken = 0;
     fi_low_cycles = 0;
     fi_high_expected = 1'b0;
     fi_low_seen = 0;
@@ -1612,13 +2082,31 @@ module tb_mudbanker_sar;
       decided_frame[p] = -1;
       old_conn_tag[p] = 16'h0;
       old_conn_until[p] = -1;
+      pre_write_until[p] = -1;
       hold_cells[p] = 0;
       sweep_base[p] = -1;
       hold_from_frame[p] = 0;
       held_count[p] = 0;
       cells_to[p] = 0;
       cell15_index[p] = -1;
+      delivered[p] = 0;
+      order_of[order_path(p)] = p;
+      scripted_source[p] = 1'b0;
+      level_blocks[p] = -1;
+      level_unsure[p] = 0;
+      fill_known[p] = 1'b0;
+      fill_lowest[p] = 63;
+      fill_lowest_known[p] = 1'b0;
+      fill_minimum[p] = 1000;
+      fill_justified[p] = 0;
+      fill_justified_frame[p] = -1;
+      fill_event[p] = -1;
     end
+    fill_visits = 0;
+    fill_unsure = 0;
+    fill_decisions = 0;
+    fill_earlier_cases = 0;
+    low_fill_misses = 0;
     for (int p = 0; p < PATHS; p++) receiver.source_path[egress_of[p]] = p;
 
     plan_test();
@@ -1627,7 +2115,8 @@ module tb_mudbanker_sar;
     bring_up();
     underflow_baseline = 0;
     if (test_name == "offset15") move_read_offsets();
-    take_baseline(test_name == "stall_under" ? 1 : 0);
+    if (test_name == "justify") follow_generator();
+    else take_baseline(test_name == "stall_under" ? 1 : 0);
     case (test_name)
       "workload": test_workload();
       "justify": test_justify();
