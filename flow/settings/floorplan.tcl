@@ -38,9 +38,11 @@ set macro_plan {
 set halo_pins 40.0
 set halo_sides 5.0
 
-# Rows end this far from any macro, so that their Metal1 rails stay clear of
-# the macro's own Metal1
-set rail_clearance 1.0
+# Rows end this far from any macro. Their Metal1 rails must stay clear of
+# the macro's own Metal1, and the cells' NWell must keep 1.8 um of PWell from
+# the macro's NWell (rule NW.b1). At 1.0 um the DRC deck found nine corners
+# of row ends 1.15 to 1.2 um from a macro.
+set rail_clearance 2.5
 
 # Constant macro inputs: one tie cell for each group of neighbouring pins, of
 # at most the Liberty fanout limit and spread over at most this many um
