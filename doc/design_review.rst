@@ -7,7 +7,8 @@ against the floorplan, timing budgets across the clock boundary and the
 corners, clock and power plans, and the design's own hazards) and kept only
 faults that could be shown with a failing case. The plan was then fixed. One
 more fault (DR-18) was found while the plan was turned into this
-specification, and it is reviewed the same way.
+specification, and it is reviewed the same way, as are the faults found
+while building the design and those of a second review of the plan.
 
 Testbench runs are named by their plusarg (``+test=workload`` is
 ``workload``). Layout runs are recorded under ``runs/``.
@@ -129,19 +130,97 @@ Findings made while building the design
        that the ECO needs. Placement spreads them into the strip east of the
        stores and south of ``u_es3``, and global route on the built tree
        leaves two edges over at the store corners.
-     - Open. The egress side's floorplan is to be reworked (lanes along the
-       store channel as the plan intends, the generator's place, and the
-       area south of the lower store row), and reviewed again.
-     - global route on the built tree (runs ``clock-tree`` and the store
-       channel trials)
+     - Partly closed. The floorplan stays as it is: wider store channels moved
+       the overflow to other edges (runs/store_channel.rst). Global route on
+       the tree still leaves two edges one track over their adjusted
+       capacity, with free tracks beneath, and the detailed route closes them
+       with no violation. The ECO opening is held at 49.1% by padding its
+       cells by three sites. Moving the lanes into the channel is not done.
+     - runs ``route-pad3`` and ``route-first`` (runs/first_route.rst)
    * - DR-20
      - A path whose cells land within a cycle or two of its generator visit
        reads a fill that jumps by a cell. At read offsets 13 to 15 no fill
-       keeps its low reading at 18 positions or more and its high reading
-       within four cells, so such a path underflows or overflows. Offsets
-       move one position per justification.
-     - Open. No run reached it without writing the offset through AHB.
-     - ``offset15`` (a path placed at offset 14 underflowed as predicted)
+       seemed to keep its low reading at 18 positions or more and its high
+       reading within four cells.
+     - Withdrawn. The low reading that failed was the two-cell one (17 at
+       offset 15), which justification on block 16's reading allowed. With
+       three cells past the read position the readings at offsets 13 to 15
+       are 35/51, 34/50 and 33/49, all safe, and justification on the
+       frame's lowest fill (DR-21) keeps the path there.
+     - ``offset15``, and ``justify`` after DR-21
+
+Second review
+-------------
+
+A second review read the plan and the requirements again and worked six
+cases through them. Each held for the plan as it was written. Each was then
+run on the design: where the design already handled it, the new check is
+listed with the run that shows it, and where it failed, the fix follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - Justification judged the fill in block 16 alone. Where the ingress and
+       egress frames are out of phase, a path's cell lands just before its
+       visit in some blocks and just after it in others, so one frame's
+       readings differ by a cell. A path reading 36 in block 16 reads 20 in
+       block 6, and with thresholds of 20 and 52 on block 16 it could drift
+       until block 6 underflowed. Run on the design: with an ingress
+       increment every four frames, twenty paths underflowed at fill 17 in
+       frame 27.
+     - The generator keeps each path's lowest reading of the frame in
+       ``PG_STATE`` bits 5:0 and justifies on it, below 24 and above 40.
+       The same drift for 34 frames then kept the lowest reading at 23 or
+       more, with no underflow.
+     - ``justify`` (three paths justified on a reading taken before block
+       16, checked against the model)
+   * - DR-22
+     - The line-side SRAM ports have no free cycle for block header words, so
+       writing a header loses a payload word of eight paths.
+     - Already fixed as DR-18: block numbers cross in held header registers,
+       and no header is written into the row buffers.
+     - ``workload`` and ``stall_under``: every 16-column block of every row
+       reaches egress whole on all 96 paths
+   * - DR-23
+     - A cell for a full elastic store had no defined outcome, and the
+       default connection tag of 0 sent all 96 unconfigured paths to egress
+       path 0 after a reset.
+     - The store's outcome was already specified and built (the cell is
+       stored, ``fi_ready`` stays high, a fifth unread cell counts as an
+       overflow and the path recentres). The default connection tag is now
+       0x007F, egress path 127, so unconfigured cells are discarded.
+     - ``store`` (two ingress paths on one egress path for ten blocks) and
+       ``resets`` (cells with the default tag discarded and counted)
+   * - DR-24
+     - The ECO sets its flag on an underflow, but reading goes on below the
+       centre, so a path that lost one cell at 24 positions alternates 8 and
+       24 and stays in AIS for 32 frames or more.
+     - Not built yet. The plan's ECO provisions now hold the read position
+       while the flag is set and recentre at three cells.
+     - ``eco_recentre``, planned for the ECO revision
+   * - DR-25
+     - A line reset alone held the fabric ports, so a cell with its first
+       beat taken could lose its second beat, and the far end would join
+       halves of two cells.
+     - Already handled by the design: a line reset stops new blocks, but the
+       ingress transposer's filled banks drain through it. The interface now
+       says so, and says that a beat with ``fi_last`` low starts a new cell.
+     - ``resets`` (a line reset while a second beat waits), and the
+       assertions on ``fo_`` in every run
+   * - DR-26
+     - An AHB-Lite slave cannot refuse an address phase. One taken in the two
+       cycles in which the synchronized reset still held the slave was lost.
+     - The address-phase registers and ``ahb_hreadyout`` have no reset. A
+       transfer taken during the reset release waits in its data phase and
+       is carried out once the slave leaves reset.
+     - ``resets`` (a read and a write started at the first edge after
+       ``fab_rst_n`` rises)
 
 Minor findings
 --------------

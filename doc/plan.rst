@@ -601,10 +601,11 @@ one.
 
 Every visit also keeps ``low_fill``, the lowest fill seen since the last block
 16, limited to 0 to 63. The fill used for justification is
-``m = min(low_fill, f)`` at the block 16 visit, which then starts the next
-frame's ``low_fill`` afresh. A visit of a path that is not running, and an
-overflow, also set ``low_fill`` to 63, so that a new start is judged only on
-readings taken after it.
+``m = min(low_fill, f)`` at the block 16 visit, which then writes
+``low_fill = 63``, so that the next frame's minimum starts with block 17. A
+visit of a path that is not running, and an overflow, also write 63, and
+their own reading is left out, so that a new start is judged only on readings
+taken after it.
 
 In block 16 the generator also makes the path's pointer word, with these rules
 in order:
@@ -639,12 +640,17 @@ path could drift to a block 6 reading of 4 before it was justified, and it
 would underflow every few frames on fault-free traffic.
 
 The lowest reading must stay at 18 or more, since a path block may need 18
-positions. The highest reading is at most 16 above it and must keep the store
-at four cells, the one being read included, so the lowest reading must stay
-at 48 or less. The band of 24 to 40 keeps it inside these limits with room
-for the drift while a justification waits for ``age``: ingress pointer moves
-and egress justifications each come at most once in four frames, so the
-lowest reading can pass a threshold by about two positions. A path starts,
+positions. The highest reading must keep the store at four cells, the one
+being read included (64 positions at most). It is 16 above the lowest for the
+cell that lands on either side of a visit, and one or two more where the
+ingress H3 and stuff voids and the short egress block 16 fall in different
+blocks of the frame: spreads of 17 were measured in ordinary frames and 18 in
+frames with an ingress positive justification. So the lowest reading must
+stay at 46 or less. The band of 24 to 40 keeps it inside these limits with
+room for the drift while a justification waits for ``age``: ingress pointer
+moves and egress justifications each come at most once in four frames, so the
+lowest reading can pass a threshold by about two positions (the bench saw 23
+and a highest reading of 57). A path starts,
 and recentres after an overflow, at 40 positions, three cells past the read
 position with a read offset of 8. If that first reading is the high one, the
 lowest reading is 24. Bytes skipped at the start cost nothing, because the
