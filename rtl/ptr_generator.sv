@@ -371,6 +371,10 @@ module ptr_generator #(
   // The next path is read as soon as this one reaches the read stage. In
   // block 16 a group ends with two idle cycles, so that the transposer can
   // write the group's H1 and H2 words behind its 16 column words.
+  // The rest is counted from the cycle in which the group's last path leaves
+  // the read stage. A collision wait of that path would otherwise put the
+  // next group's second state read on the path's write-back and leave one
+  // idle cycle instead of two.
   logic       group_rest;
   logic [1:0] rest_wait;
   logic       rest_done;
@@ -391,7 +395,7 @@ module ptr_generator #(
       if (issue) begin
         group_rest <= block16 && (visit_index == 3'd7);
       end
-      rest_wait <= {rest_wait[0], fetch_first && group_rest};
+      rest_wait <= {rest_wait[0], fetch_fire && group_rest && (fetch_index == 3'd7)};
     end
   end
 
