@@ -808,14 +808,13 @@ module ptr_generator #(
   assign side_word = store_data[align_side_store];
 
   // A window never reaches a fourth cell
-  assign side_byte[3] = 8'd0;
-
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       logic [1:0] slot;
       slot         = align_count[1:0] + 2'(r);
       side_byte[r] = side_word[8 * slot +: 8];
     end
+    side_byte[3] = 8'd0;
   end
 
   // Void and J1 flags of the window bytes
