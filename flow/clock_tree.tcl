@@ -17,10 +17,27 @@ source flow/clock_figures.tcl
 
 # SRAM clock pins ahead of the register leaves. The tree builder treats an
 # SRAM clock pin as one more leaf, so each macro's pins on a clock are taken
-# off their leaf and given a buffer of their own, fed from the tree net whose
-# arrival comes closest to the lead. Two rounds of moving that feed one level
-# up or down settle the lead within one level of the tree.
+# off their leaf and given a buffer of their own. It taps the latest tree net
+# that is early enough, moves up while it is late and takes small delay
+# stages while it is early.
 set block [ord::get_db_block]
+
+# A feed buffer stands beside the driver of the net it taps, so that its long
+# wire to the macro hangs on the feed and not on the tree. A wire on one of
+# the tree's nets made every register below it 0.45 ns late.
+proc place_at_tap {inst net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set figures [clock_figures $report_dir/9_clock_tree_before.txt]
 set sram_feeds {}
 foreach inst [$block getInsts] {
@@ -41,42 +58,53 @@ dict for {key pins} $sram_feeds {
   # Tree nets from the leaf up to the root, with the arrival at their drivers.
   # A net behind an odd number of inverters carries the clock inverted and
   # has no rising arrival from the clock's rising edge, so no feed taps it.
+  # A clock gate ends the walk, since the macro must stay behind it. Nets of
+  # the tree's small delay buffers are passed over.
   set chain {}
+  set gated 0
   set net $leaf
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} break
+    set drive 0
+    if {![regexp {_(buf|inv)_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> kind drive]} {
+      set gated 1
+    }
     set arrival [clock_arrival [get_pins [$driver getName /]] slow]
-    if {[llength $arrival]} {
+    if {!$gated && [llength $arrival] && $drive >= $sram_tap_drive} {
       lappend chain [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]]
     }
     set input ""
     foreach term [[$driver getInst] getITerms] {
-      if {[$term isInputSignal]} {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
         set input $term
       }
     }
-    if {$input eq "" || [$input getNet] eq "NULL"} break
+    if {$input eq ""} break
     set net [$input getNet]
   }
   set port [lindex [$net getBTerms] 0]
-  if {$port eq "" || ![llength $chain]} {
-    flow_fail "no tree found above $leaf_name"
+  if {$port eq ""} {
+    flow_fail "no clock port found above $leaf_name"
   }
   set clock [$port getName]
 
   # The port's own net is the earliest tap. A shallow tree (line_clk has
   # about 300 registers) can need it for the full lead.
-  lappend chain [list $net 0.0]
+  if {!$gated} {
+    lappend chain [list $net 0.0]
+  }
+  if {![llength $chain]} {
+    flow_fail "no tap found above $leaf_name"
+  }
 
+  # The latest tap that is early enough; delay stages below take up the rest
   set target [expr {[lindex [dict get $figures $clock slow registers] 1] - $sram_clock_lead - $sram_buffer_delay}]
-  set level 0
-  set best ""
+  set level [expr {[llength $chain] - 1}]
   for {set k 0} {$k < [llength $chain]} {incr k} {
-    set gap [expr {abs([lindex $chain $k 1] - $target)}]
-    if {$best eq "" || $gap < $best} {
-      set best $gap
+    if {[lindex $chain $k 1] <= $target} {
       set level $k
+      break
     }
   }
 
@@ -86,51 +114,48 @@ dict for {key pins} $sram_feeds {
   $feed_net setSigType CLOCK
   [$buffer findITerm A] connect [lindex $chain $level 0]
   [$buffer findITerm X] connect $feed_net
-  set x 0
-  set y 0
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $feed_net
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  place_at_tap $buffer [lindex $chain $level 0]
   lappend feeds [list $buffer $chain $level $clock [lindex $pins 0]]
 }
 puts "SRAM clock feeds: $feed_count"
 detailed_placement -max_displacement $max_displacement
 
-for {set round 0} {$round < 2} {incr round} {
+# The feeds load the tree a little, so the register arrivals are measured
+# again in every round. A feed that is late moves one tap up.
+for {set round 0} {$round < $sram_tap_rounds} {incr round} {
   estimate_parasitics -placement
+  set figures [clock_figures $report_dir/9_clock_tree_feed_$round.txt]
   set settled {}
+  set moved 0
   foreach feed $feeds {
     lassign $feed buffer chain level clock iterm
     set mean [lindex [dict get $figures $clock slow registers] 1]
     set lead [expr {$mean - [tcl::mathop::+ {*}[clock_arrival [get_pins [$iterm getName /]] slow $clock]] / 2}]
-    set step 0
     if {$lead < $sram_clock_lead - $sram_lead_tolerance && $level + 1 < [llength $chain]} {
-      set step 1
-    } elseif {$lead > $sram_clock_lead + $sram_lead_tolerance && $level > 0} {
-      set step -1
-    }
-    if {$step} {
-      incr level $step
+      incr level
+      incr moved
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [lindex $chain $level 0]
+      place_at_tap $buffer [lindex $chain $level 0]
     }
     lappend settled [list $buffer $chain $level $clock $iterm]
   }
   set feeds $settled
+  if {!$moved} break
+  detailed_placement -max_displacement $max_displacement
 }
 
-# A feed that is still early by more than the tolerance, because no level of
-# its chain lies close enough, gets small buffers in series ahead of it
+# A feed that is early by more than the tolerance gets small buffers in
+# series ahead of it, one a round
 set delay_count 0
 for {set round 0} {$round < $sram_delay_rounds} {incr round} {
   estimate_parasitics -placement
+  set figures [clock_figures $report_dir/9_clock_tree_delay_$round.txt]
   set added 0
   foreach feed $feeds {
     lassign $feed buffer chain level clock iterm
@@ -147,9 +172,7 @@ for {set round 0} {$round < $sram_delay_rounds} {incr round} {
     [$stage findITerm A] connect $source
     [$stage findITerm X] connect $stage_net
     $input connect $stage_net
-    set location [$buffer getLocation]
-    $stage setLocation [lindex $location 0] [lindex $location 1]
-    $stage setPlacementStatus PLACED
+    place_at_tap $stage $source
     incr added
   }
   if {!$added} break
