@@ -663,6 +663,15 @@ with ``aligned`` as it stood before the visit, so the
 block in which J1 is first found still goes out as path AIS. An underflowed
 visit leaves ``ais`` and J1 tracking alone.
 
+J1 ahead of H3 in block 16 (offsets 778 to 782 of window ``n-1``) is found by
+the same visit that decides the pointer of window ``n``. If that visit
+justifies, the J1 of window ``n`` lies one position later (positive) or
+earlier (negative) than the one found, so ``ptr`` takes the offset moved by
+the same step, and 782 moved up gives 0. For example, J1 found at byte 2 of a
+positively justified block 16 is at offset 780 of window ``n-1``, and ``ptr``
+becomes 781. Taking 780 would send NDF one position ahead of J1, and the
+path would need a second NDF in the next frame.
+
 Path AIS sets every bit of the byte mask and forces H1 and H2 to 0xFF. The
 byte mask also fills the egress voids.
 

@@ -352,6 +352,8 @@ module ptr_generator #(
   logic [3:0]           write_late_byte;
   logic                 write_early_found;
   logic [3:0]           write_early_byte;
+  logic                 write_justified_up;
+  logic                 write_justified_down;
   logic                 write_path_ais;
   logic [7:0]           write_h1;
   logic [7:0]           write_h2;
@@ -1010,6 +1012,8 @@ module ptr_generator #(
       write_late_byte    <= late_byte_chosen;
       write_early_found  <= align_early_found;
       write_early_byte   <= align_early_byte;
+      write_justified_up   <= justify_positive;
+      write_justified_down <= justify_negative;
       write_path_ais     <= path_ais;
       write_h1           <= path_ais ? 8'hFF : {sent_flag, 2'b00, sent_value[9:8]};
       write_h2           <= path_ais ? 8'hFF : sent_value[7:0];
@@ -1021,6 +1025,8 @@ module ptr_generator #(
   logic        j1_at_h3;
   logic        j1_match;
   logic        j1_take;
+  logic [9:0]  early_base;
+  logic        early_wrap;
   logic [9:0]  j1_offset;
   logic [31:0] write_word;
 
@@ -1029,7 +1035,13 @@ module ptr_generator #(
   assign j1_match  = j1_late ? (write_late_found && (write_j1_byte == write_late_byte))
                              : (write_early_found && (write_j1_byte == write_early_byte));
   assign j1_take   = write_j1_found && !j1_at_h3 && (!write_aligned || !j1_match);
-  assign j1_offset = (j1_late ? block_base_late : block_base_early) + {6'd0, write_j1_byte};
+
+  // J1 ahead of H3 in block 16 lies in window n-1 (offsets 778 to 782), while
+  // the pointer written back is window n's, which this visit may just have
+  // justified. The offset then takes the same step, and 782 up wraps to 0.
+  assign early_base = write_justified_up ? 10'd779 : (write_justified_down ? 10'd777 : block_base_early);
+  assign early_wrap = !j1_late && write_justified_up && (write_j1_byte == 4'd4);
+  assign j1_offset  = early_wrap ? 10'd0 : (j1_late ? block_base_late : early_base) + {6'd0, write_j1_byte};
 
   assign write_word = {1'b0, write_spare, j1_take ? j1_offset : write_pointer, write_age,
                        write_count, write_offset, write_run, write_aligned || j1_take,
