@@ -52,6 +52,7 @@ module sar_model_check;
   pg_state_t generator;
   int readings[6] = '{36, 20, 36, 52, 19, 70};
   int lowest_after[6] = '{36, 20, 20, 20, 19, 19};
+  pointer_action_t j1_actions[3] = '{POINTER_KEEP, POINTER_INC, POINTER_DEC};
   pointer_action_t expected_action[6] = '{POINTER_KEEP, POINTER_INC, POINTER_INC, POINTER_INC, POINTER_INC,
                                           POINTER_INC};
 
@@ -220,6 +221,37 @@ module sar_model_check;
     generator.run = 1'b0;
     if (pointer_action(generator, 10) != POINTER_AIS) fail("path AIS not sent before the start");
     if (next_low_fill(generator, 10, 1'b0, 1'b0) != LOW_FILL_START) fail("a path not running kept a reading");
+
+    // J1 found in block 16 against the next J1, 783 data bytes on. Frame n
+    // voids H3 unless it is negatively justified and the stuff byte if it is
+    // positively justified. Frame n+1 is not justified.
+    foreach (j1_actions[a]) begin
+      for (int q = 256; q <= 270; q++) begin
+        int left;
+        int frame;
+        int position;
+        int expected;
+        if (q == H3_POSITION) continue;
+        left = SPE_BYTES;
+        frame = 0;
+        position = q;
+        while (left > 0) begin
+          position++;
+          if (position == POSITIONS) begin
+            position = 0;
+            frame++;
+          end
+          if (position == H3_POSITION && !(frame == 0 && j1_actions[a] == POINTER_DEC)) continue;
+          if (position == STUFF_POSITION && frame == 0 && j1_actions[a] == POINTER_INC) continue;
+          left--;
+        end
+        if (frame == 1 && position < H3_POSITION) expected = position + 522;
+        else expected = position - STUFF_POSITION;
+        if (j1_pointer(q, j1_actions[a]) != expected)
+          fail($sformatf("J1 at position %0d with block 16 %s gave pointer %0d, the next J1 needs %0d", q,
+                         j1_actions[a].name(), j1_pointer(q, j1_actions[a]), expected));
+      end
+    end
 
     $display("model check: %0d good SPEs over %0d paths", total_good, PATHS);
     if (failures == 0) $display("MODEL PASS");

@@ -122,6 +122,16 @@ package sar_model_pkg;
     return POINTER_KEEP;
   endfunction
 
+  // Pointer of window n that J1 found at output position q of frame n gives.
+  // Ahead of H3 in block 16 the J1 is in window n-1, and block 16's
+  // justification moves window n by one position.
+  function automatic int j1_pointer(int position, pointer_action_t action);
+    if (position >= STUFF_POSITION) return position - STUFF_POSITION;
+    if (position >= 256 && action == POINTER_INC) return (position + 523) % SPE_BYTES;
+    if (position >= 256 && action == POINTER_DEC) return position + 521;
+    return position + 522;
+  endfunction
+
   // Path of the i-th cell of a block, in group order
   function automatic int order_path(int order);
     int group;
