@@ -6,6 +6,7 @@ module tb_mudbanker_sar;
   localparam logic [31:0] CHIP_ID = 32'h4D534152;
   localparam int BLOCK_WORDS = 198;
   localparam int EGRESS_LEAD_BLOCKS = 10;
+  localparam int DEFAULT_FP_WORD = FRAME_WORDS - EGRESS_LEAD_BLOCKS * BLOCK_WORDS - 4;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -195,6 +196,12 @@ module tb_mudbanker_sar;
   bit egress_timing_checked;
   int egress_frames;
 
+  // Egress frame pulse moved in mid-run
+  int fp_move_to;
+  bit fp_moved;
+  bit egress_cut_allowed;
+  int egress_cuts;
+
   // Sequencer wake-ups, once a block period
   event block_event;
 
@@ -241,12 +248,23 @@ module tb_mudbanker_sar;
     line_cycle++;
 
     // Egress capture and frame timing
-    if (tbo_fp === 1'b1) fp_seen_cycle = line_cycle;
+    if (tbo_fp === 1'b1) begin
+      fp_seen_cycle = line_cycle;
+      egress_cut_allowed = fp_moved;
+      fp_moved = 1'b0;
+    end
     if (tbo_j0 === 1'b1) begin
-      if (egress_timing_checked && line_cycle - fp_seen_cycle != 4)
+      if (egress_timing_checked && (line_cycle - fp_seen_cycle - 4) % FRAME_WORDS != 0)
         fail($sformatf("tbo_j0 %0d cycles after tbo_fp", line_cycle - fp_seen_cycle));
-      if (egress_timing_checked && egress_word >= 0 && egress_word < FRAME_WORDS)
-        fail($sformatf("tbo_j0 after %0d words of a frame", egress_word));
+      if (egress_timing_checked && egress_word >= 0 && egress_word < FRAME_WORDS) begin
+        if (egress_cut_allowed) begin
+          $display("egress frame cut after %0d words by the moved tbo_fp", egress_word);
+          egress_cuts++;
+        end else begin
+          fail($sformatf("tbo_j0 after %0d words of a frame", egress_word));
+        end
+      end
+      egress_cut_allowed = 1'b0;
       egress_word = 0;
     end else if (egress_timing_checked && line_cycle - fp_seen_cycle == 4) begin
       fail("no tbo_j0 four cycles after tbo_fp");
@@ -267,6 +285,14 @@ module tb_mudbanker_sar;
       if (source_armed && fp_counter == 0) begin
         source_running = 1'b1;
         source_armed = 1'b0;
+      end
+
+      // A moved pulse is placed against the ingress frame, which tbi_j0 may have moved
+      if (fp_move_to >= 0) begin
+        fp_word = fp_move_to;
+        fp_counter = source_running ? word_index % FRAME_WORDS : fp_counter;
+        fp_move_to = -1;
+        fp_moved = 1'b1;
       end
       tbo_fp <= (fp_counter == fp_word);
       fp_counter = (fp_counter + 1) % FRAME_WORDS;
@@ -1253,10 +1279,59 @@ module tb_mudbanker_sar;
     end
   endtask
 
+  // Returns the number of the first whole egress frame after the cut. The cut
+  // moves J1 on every path and makes some paths underflow once, so that frame
+  // and the next are excused.
+  task automatic move_egress_frame(int phase, output int first_frame);
+    int cuts;
+    int guard;
+    cuts = egress_cuts;
+    fp_move_to = DEFAULT_FP_WORD + phase;
+    guard = 0;
+    while (egress_cuts == cuts && guard < 2 * FRAME_WORDS) begin
+      guard++;
+      @(posedge line_clk);
+    end
+    first_frame = receiver.frame_number;
+    if (egress_cuts == cuts) fail($sformatf("tbo_fp moved to %0d words did not restart the egress frame", phase));
+    for (int p = 0; p < PATHS; p++) excuse(p, first_frame + 1);
+    $display("tbo_fp moved to %0d words after its usual place, before egress frame %0d", phase, first_frame);
+  endtask
+
+  // Counts cleared once the paths have settled, generator visits followed
+  // against the model, then every path intact and in step with the generator
+  task automatic check_egress_phase(int phase, int settled_frame);
+    int value;
+    while (receiver.frame_number < settled_frame) @(block_event);
+    read_register(REG_EGR_UNDERFLOW, value);
+    $display("phase %0d: %0d underflows before egress frame %0d", phase, value, settled_frame);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    ahb_write(REG_STATUS, 32'h0C00);
+    underflow_baseline = 0;
+    follow_until(settled_frame + 2);
+    check_counters(0, 0, 0, 0);
+    check_status(32'h3, $sformatf("STATUS at phase %0d", phase));
+    check_egress_intact(settled_frame + 1, $sformatf("phase %0d", phase));
+    check_generator_states($sformatf("phase %0d", phase));
+  endtask
+
   task automatic test_j0move();
-    move_frame = 2;
+    int phases[4] = '{200, 470, 740, 1010};
+    int first_frame;
+
+    // The run starts at the first phase and moves tbo_fp on by a quarter of a row each time
+    foreach (phases[i]) begin
+      if (i == 0) first_frame = 2;
+      else move_egress_frame(phases[i], first_frame);
+      check_egress_phase(phases[i], first_frame + 1);
+    end
+    if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
+
+    // tbi_j0 moved to mid-frame
+    move_frame = frames_started;
     move_word = 30 * BLOCK_WORDS + 100;
-    for (int p = 0; p < PATHS; p++) excuse(p, 5);
+    for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 4);
+    frames_to_run = move_frame + 6;
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, -1, -1);
@@ -1807,6 +1882,54 @@ module tb_mudbanker_sar;
     end
   endtask
 
+  // Chosen paths read between two blocks. A read held by the next block's
+  // production misses a visit, which may have been the lowest reading of the
+  // frame, so low_fill is not compared again until the next block 16.
+  task automatic read_followed(int block, longint production_end, bit held);
+    logic [31:0] data;
+    foreach (fill_targets[i]) begin
+      int e;
+      pg_state_t state_out;
+      e = fill_targets[i];
+      ahb_read(12'h800 + 12'(4 * e), data);
+      state_out = pg_state_t'(data);
+      if (ahb_last_waits >= 20) held = 1'b1;
+      if (fill_known[e] && !held) check_visit(e, block, production_end, fill_before[e], state_out);
+      fill_before[e] = state_out;
+      fill_known[e] = !held;
+      if (held) fill_lowest_known[e] = 1'b0;
+    end
+  endtask
+
+  // Follows the chosen paths from scratch until an egress frame has been received
+  task automatic follow_until(int egress_frame);
+    logic [31:0] data;
+    int previous;
+    int visits;
+    int decisions;
+    int misses;
+    visits = fill_visits;
+    decisions = fill_decisions;
+    misses = low_fill_misses;
+    foreach (fill_targets[i]) begin
+      fill_known[fill_targets[i]] = 1'b0;
+      fill_lowest_known[fill_targets[i]] = 1'b0;
+    end
+    previous = -1;
+    while (receiver.frame_number < egress_frame) begin
+      longint production_end;
+      int block;
+      do ahb_read(12'h800, data); while (ahb_last_waits < 20);
+      production_end = fab_cycle;
+      block = produced_block(egress_word);
+      read_followed(block, production_end, previous >= 0 && (block - previous + CELLS) % CELLS != 1);
+      previous = block;
+    end
+    $display("generator visits followed: %0d, %0d block 16 decisions, low_fill differed at %0d",
+             fill_visits - visits, fill_decisions - decisions, low_fill_misses - misses);
+    if (fill_decisions == decisions) fail("no block 16 decision followed");
+  endtask
+
   // Follows every block's production, reading the chosen paths between blocks,
   // and takes the underflow baseline on the way
   task automatic follow_generator();
@@ -1829,17 +1952,7 @@ module tb_mudbanker_sar;
       index += (previous < 0) ? 1 : (block - previous + CELLS) % CELLS;
       if (!chosen) classify_visits(block, production_end, index);
       held = (previous >= 0 && (block - previous + CELLS) % CELLS != 1);
-      foreach (fill_targets[i]) begin
-        int e;
-        pg_state_t state_out;
-        e = fill_targets[i];
-        ahb_read(12'h800 + 12'(4 * e), data);
-        state_out = pg_state_t'(data);
-        if (ahb_last_waits >= 20) held = 1'b1;
-        if (fill_known[e] && !held) check_visit(e, block, production_end, fill_before[e], state_out);
-        fill_before[e] = state_out;
-        fill_known[e] = !held;
-      end
+      read_followed(block, production_end, held);
       previous = block;
       if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
         choose_fill_targets();
@@ -1938,7 +2051,12 @@ module tb_mudbanker_sar;
         excuse(25, 3);
       end
       "resets": frames_to_run = 9;
-      "j0move": frames_to_run = 8;
+      "j0move": begin
+        // tbo_fp comes 200 words later than in the other runs, and is later moved across a row
+        fp_word += 200;
+        frames_to_run = 24;
+        for (int g = 0; g < GROUPS; g += 2) fill_targets.push_back(order_path(8 * g + g % 8));
+      end
       "stall_under": frames_to_run = 5;
       "stall_over": frames_to_run = 6;
       "store": begin
@@ -2030,7 +2148,11 @@ module tb_mudbanker_sar;
     move_frame = -1;
     move_word = 0;
     fp_counter = 0;
-    fp_word = FRAME_WORDS - EGRESS_LEAD_BLOCKS * BLOCK_WORDS - 4;
+    fp_word = DEFAULT_FP_WORD;
+    fp_move_to = -1;
+    fp_moved = 1'b0;
+    egress_cut_allowed = 1'b0;
+    egress_cuts = 0;
     fp_seen_cycle = -100;
     egress_word = -1;
     egress_timing_checked = 1'b0;
