@@ -811,6 +811,10 @@ offered on ``fo_`` stays until it is taken and that ``fo_valid`` never falls
 between the two beats of a cell, a fabric reset aside. Runs are named by their
 plusarg, and each stays well under 40 s.
 
+Most runs keep the egress frame pulse at one place against the ingress frame.
+The fill that a path reads at each visit depends on that phase, so
+``j0move`` runs at four phases spread across a row.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
@@ -826,7 +830,7 @@ plusarg, and each stays well under 40 s.
    * - ``justify``
      - ingress justifications at the pointer ends, refused and malformed
        ones, and paths leaving AIS. The egress frame pulse comes 100 words
-       later than in the other runs, so that some paths read their fill a
+       later than in most runs, so that some paths read their fill a
        cell lower in some blocks of a frame than in block 16. The ingress
        pointer of three such paths at a lowest fill of 24 and of one path at
        40 moves once
@@ -849,8 +853,14 @@ plusarg, and each stays well under 40 s.
        next frame-start block. Defaults after the fabric reset, every cell
        with tag 0x007F discarded and counted, and every path back
    * - ``j0move``
-     - ``tbi_j0`` moved to mid-frame
-     - every path back
+     - ``tbo_fp`` 200 words later than in most runs from the start, then
+       moved three times by a quarter of a row (to 470, 740 and 1010 words
+       late), and finally ``tbi_j0`` moved to mid-frame
+     - each move of ``tbo_fp`` cuts one egress frame. At each phase, once
+       the paths have settled, no underflow, every path intact and in step
+       with its ``PG_STATE``, and ``low_fill`` and the block 16 decisions of
+       six paths match the model at every visit. After the ``tbi_j0`` move,
+       every path back
    * - ``stall_under``
      - ``fo_ready`` low for 80 cycles in each block period
      - nothing lost, and every byte of each row block intact
@@ -882,3 +892,11 @@ plusarg, and each stays well under 40 s.
        positions is dropped
      - path AIS for about three blocks, the path recentres and sends its own
        bytes again, the sticky bit is set, and no further underflow
+
+Known failures
+~~~~~~~~~~~~~~
+
+``j0move`` fails on the present generator. Its assertion that a state read
+and a write-back never share a cycle fires at 50.48 us, while the generator
+produces block 16 of the first egress frame at the phase of 200 words. The
+run stops there, so its later phases are not reached.
