@@ -1327,10 +1327,10 @@ module tb_mudbanker_sar;
     end
     if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
 
-    // tbi_j0 moved to mid-frame
-    move_frame = frames_started;
+    // tbi_j0 moved to mid-frame, in the ingress frame under way if it is still a block short of the word
     move_word = 30 * BLOCK_WORDS + 100;
-    for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 4);
+    move_frame = (word_index < move_word - BLOCK_WORDS) ? line_frame.number : line_frame.number + 1;
+    for (int p = 0; p < PATHS; p++) excuse(p, move_frame + 3);
     frames_to_run = move_frame + 6;
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
