@@ -902,10 +902,17 @@ The fill that a path reads at each visit depends on that phase, so
      - path AIS for about three blocks, the path recentres and sends its own
        bytes again, the sticky bit is set, and no further underflow
 
-Known failures
-~~~~~~~~~~~~~~
+Known failures and gaps
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``j0move`` fails on the present generator. Its assertion that a state read
-and a write-back never share a cycle fires at 50.48 us, while the generator
-produces block 16 of the first egress frame at the phase of 200 words. The
-run stops there, so its later phases are not reached.
+All twelve runs pass (sign-off bench run ``j0_fix2``). No run drives J1 ahead
+of H3 in a negatively justified block 16, or at byte 4 of a positively
+justified one (offset 782, which gives pointer 0). The model's self-check
+covers the rule for both, but the generator is seen to apply it only for a
+positive justification with J1 at byte 2, in ``j0move``.
+
+The runs take 40 to 43 s of processor time in all, measured on a loaded
+machine, so the bench does not yet stay under 40 s. In ``j0move`` the
+generator state check after each phase takes longer than the 270 words from
+the frame pulse to the moved one, so each of the three moves waits a whole
+egress frame at the old phase.
