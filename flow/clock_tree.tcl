@@ -38,6 +38,17 @@ proc place_at_tap {inst net} {
   $inst setPlacementStatus PLACED
 }
 
+# A tap keeps within the Liberty fanout limit
+proc tap_has_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  expr {$loads < $::sram_tap_fanout}
+}
+
 set figures [clock_figures $report_dir/9_clock_tree_before.txt]
 set sram_feeds {}
 foreach inst [$block getInsts] {
@@ -102,7 +113,7 @@ dict for {key pins} $sram_feeds {
   set target [expr {[lindex [dict get $figures $clock slow registers] 1] - $sram_clock_lead - $sram_buffer_delay}]
   set level [expr {[llength $chain] - 1}]
   for {set k 0} {$k < [llength $chain]} {incr k} {
-    if {[lindex $chain $k 1] <= $target} {
+    if {[lindex $chain $k 1] <= $target && [tap_has_room [lindex $chain $k 0]]} {
       set level $k
       break
     }
@@ -135,8 +146,12 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
     lassign $feed buffer chain level clock iterm
     set mean [lindex [dict get $figures $clock slow registers] 1]
     set lead [expr {$mean - [tcl::mathop::+ {*}[clock_arrival [get_pins [$iterm getName /]] slow $clock]] / 2}]
-    if {$lead < $sram_clock_lead - $sram_lead_tolerance && $level + 1 < [llength $chain]} {
-      incr level
+    set up [expr {$level + 1}]
+    while {$up < [llength $chain] && ![tap_has_room [lindex $chain $up 0]]} {
+      incr up
+    }
+    if {$lead < $sram_clock_lead - $sram_lead_tolerance && $up < [llength $chain]} {
+      set level $up
       incr moved
       set input [$buffer findITerm A]
       $input disconnect

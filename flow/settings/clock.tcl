@@ -19,9 +19,13 @@ set hold_margin 0.1
 # Each SRAM's pins on a clock hang on a buffer of their own. The lead is
 # reached within this tolerance, about one level of the tree.
 set sram_clock_buffer sg13g2_buf_4
-set sram_tap_drive 4
 set sram_buffer_delay 0.12
 set sram_lead_tolerance 0.1
+
+# A feed taps only tree nets driven by a buffer of this drive or more, and
+# with a load to spare under the fanout limit
+set sram_tap_drive 4
+set sram_tap_fanout 8
 
 # Rounds in which a late feed moves one tap up. A feed left early by the
 # tree's coarse levels gets up to this many small buffers in series, one a
