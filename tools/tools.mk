@@ -30,3 +30,6 @@ ROUTER_LOG_CHECK = tools/check_router_log.sh
 
 # Formal equivalence budget in seconds
 EQUIVALENCE_WALL_S ?= 3000
+
+# The router's own repair of a routed design (flow/eco.tcl)
+export ROUTER_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
