@@ -10,6 +10,7 @@ include flow/kit.mk
 include flow/settings/synth.mk
 
 FLOW := build/flow
+FINAL_STAGE := 11_eco
 export FLOW_DIR = $(FLOW)
 LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
@@ -20,7 +21,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | gds | picture"
+	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
 	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | equiv | netlist-checks | flow-ci | ci"
 	@echo "views:  make views VIEW_STAGE=10_route VIEW_ROUTED=1"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
@@ -65,8 +66,9 @@ $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl f
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
+$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
 
-.PHONY: synth floorplan global-place place global-route clock-tree route
+.PHONY: synth floorplan global-place place global-route clock-tree route eco
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/4_pdn.odb
 global-place: $(FLOW)/6_scan_stitch.odb
@@ -74,23 +76,23 @@ place: $(FLOW)/7_detail_place.odb
 global-route: $(FLOW)/8_global_route.odb
 clock-tree: $(FLOW)/9_clock_tree.odb
 route: $(FLOW)/10_route.odb
+eco: $(FLOW)/11_eco.odb
 
-# GDS of the routed design, each cell and macro from its own layout. The
-# routed DEF is the final one.
+# GDS of the final design, each cell and macro from its own layout
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(foreach m,$(MACROS),$(KIT_SRAM)/gds/$(m).gds)
 KIT_LAYER_MAP := $(KIT_PLATFORM)/sg13g2.map
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(FLOW)/mudbanker_sar.gds: $(FLOW)/10_route.odb flow/gds.py
+$(FLOW)/mudbanker_sar.gds: $(FLOW)/$(FINAL_STAGE).odb flow/gds.py
 	@echo "gds"
 	@KIT_GDS="$(KIT_GDS)" KIT_LAYER_MAP=$(KIT_LAYER_MAP) \
-	  $(PIN) $(LAYOUT_PYTHON) flow/gds.py $(FLOW)/10_route.def $@ >$(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; rm -f $@; exit 1; }
-	@tail -1 $(LOGS)/11_gds.log
+	  $(PIN) $(LAYOUT_PYTHON) flow/gds.py $(FLOW)/$(FINAL_STAGE).def $@ >$(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/gds.log
 
 # Supply feed points for sign-off's drop analysis. The grid is the same from
 # the power stage on.
-FEED_STAGE ?= 10_route
+FEED_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: gds feed-points
 gds: $(FLOW)/mudbanker_sar.gds
@@ -124,7 +126,7 @@ check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
 
 # Clock trees: insertion delay and skew per clock and corner, SRAM clock
 # lead and leaf sinks
-CLOCK_STAGE ?= 10_route
+CLOCK_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: check-clocks check-clocks-selftest
 check-clocks: $(FLOW)/$(CLOCK_STAGE).odb
@@ -177,12 +179,11 @@ flow-ci:
 # on it, then the whole sign-off run. Every check runs even when one before it
 # fails, and the target fails if any did.
 
-FINAL_STAGE := 10_route
 OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
 
 .PHONY: signoff
 signoff:
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) gds
 	$(MAKE) views VIEW_STAGE=$(FINAL_STAGE) VIEW_ROUTED=1
 	@status=0; \

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/10_route.def"
+def = "build/flow/11_eco.def"
 gds = "build/flow/mudbanker_sar.gds"
 
 [[mode]]

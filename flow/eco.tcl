@@ -1,0 +1,61 @@
+# Timing repair on the routed design, against parasitics extracted from its
+# wires, then fill and the router's checks
+
+source flow/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
+source flow/settings/eco.tcl
+
+load_checkpoint 10_route
+set ::clock_tree_built 1
+read_constraints -scan
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+source [setting KIT_RC_SCRIPT]
+
+proc extracted_timing {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [setting KIT_RC_RULES]
+  write_spef $::flow_dir/$name.spef
+  read_spef $::flow_dir/$name.spef
+  report_timing_summary $name
+}
+
+extracted_timing 11_eco_before
+
+# The repair places new cells where fill stands now
+remove_fillers
+source [setting ROUTER_ROUTED_REPAIR]
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+drt::check_drc -output_file $report_dir/11_eco_drc.rpt
+set markers 0
+set drc [open $report_dir/11_eco_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $drc
+set antennas [check_antennas -report_file $report_dir/11_eco_antenna.txt]
+puts "router check: $markers violations, $antennas antenna violations"
+
+check_supplies -grid
+extracted_timing 11_eco
+
+save_stage 11_eco
+write_verilog $flow_dir/11_eco.v
+
+set problems {}
+if {$markers > 0} {
+  lappend problems "the router check found $markers violations"
+}
+if {$antennas > 0} {
+  lappend problems "$antennas nets break the antenna rules"
+}
+if {[llength $problems]} {
+  flow_fail [join $problems "; "]
+}
