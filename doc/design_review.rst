@@ -222,6 +222,40 @@ listed with the run that shows it, and where it failed, the fix follows.
      - ``resets`` (a read and a write started at the first edge after
        ``fab_rst_n`` rises)
 
+Found by the testbench
+----------------------
+
+These faults of the plan were found by runs of the testbench, not by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - A block 16 visit that justifies and also finds J1 ahead of H3 took
+       the found offset as the pointer. The justification moves J1 of the
+       new window by one position, so the path sent a new-data pointer one
+       position off and needed a second one a frame later. In ``j0move``
+       path 37 had no good SPE for four frames after the ingress J0 move.
+     - The found offset takes the same step as the justification (782 up
+       gives 0).
+     - ``j0move`` (positive justification with J1 at byte 2), and the
+       model's self-check of the rule. No run reaches the negative case or
+       the wrap from 782.
+   * - DR-28
+     - A sender that is reset between the two beats of a cell leaves a lone
+       first beat. The egress port takes the next first beat as a new cell,
+       as the interface says, but while the path's store is exactly full the
+       lone beat is written into the slot being read and is not counted as
+       an overflow.
+     - Open. Seen by reasoning only; no run drives a lone first beat into a
+       full store.
+     - none yet
+
 Minor findings
 --------------
 
