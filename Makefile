@@ -146,7 +146,8 @@ equiv: $(FLOW)/$(EQUIV_STAGE).odb
 	@EQUIV_RTL="$(RTL_FILES)" EQUIV_NETLIST=$(FLOW)/$(EQUIV_STAGE).v EQUIV_STAGES=$(FLOW)/1_synth_stages \
 	  EQUIV_DIR=$(FLOW)/equiv EQUIV_WALL_S=$(EQUIVALENCE_WALL_S) $(EQUIVALENCE)
 
-# Picture of a stage's layout, drawn by OpenROAD's viewer without a display
+# Picture of a stage's layout, drawn by OpenROAD's viewer without a display,
+# and a small copy for the repository (ImageMagick)
 PICTURE_STAGE ?= 7_detail_place
 
 .PHONY: picture
@@ -155,7 +156,8 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 	@PICTURE_DEF=$(FLOW)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash flow/picture.tcl >$(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@test -s $(REPORTS)/$(PICTURE_STAGE).png || { echo "no picture drawn, see $(LOGS)/picture.log"; exit 1; }
-	@echo $(REPORTS)/$(PICTURE_STAGE).png
+	@convert $(REPORTS)/$(PICTURE_STAGE).png -resize 720x -colors 32 $(REPORTS)/$(PICTURE_STAGE)_small.png
+	@echo $(REPORTS)/$(PICTURE_STAGE).png $(REPORTS)/$(PICTURE_STAGE)_small.png
 
 # ---------------------------------------------------------------------------
 # CI: sign-off's checks of the sources, then the flow through global

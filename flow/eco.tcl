@@ -23,8 +23,22 @@ proc extracted_timing {name} {
 
 extracted_timing 11_eco_before
 
-# The repair places new cells where fill stands now
+# The repairs place new cells where fill stands now
 remove_fillers
+
+# Capacitance and slew limits with a margin, on the extracted wires. The
+# nets that change are routed again, and a second round judges the new
+# buffers on their routed wires.
+for {set round 1} {$round <= $eco_design_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/11_eco_design_drc.rpt
+  extracted_timing 11_eco_design_$round
+}
+
+# Setup and hold, repaired, routed and extracted round by round
 source [setting ROUTER_ROUTED_REPAIR]
 
 filler_placement $fill_cells

@@ -2,9 +2,9 @@
 
 # Setup slack to reach on the flow's own extraction. Sign-off times the slow
 # corner with 1.12 times the extracted capacitance, and read the worst path of
-# the first routed layout of the clock feed fix 0.52 ns worse than the flow
-# did (u_egr_cell_port.beat_path[5] to u_es0.u_mem/B_MEN: +0.133 ns here,
-# -0.389 ns there), so the repair aims above that gap.
+# run route-feeds 0.52 ns worse than the flow did (u_egr_cell_port.beat_path[5]
+# to u_es0.u_mem/B_MEN: +0.133 ns here, -0.389 ns there), so the repair aims
+# above that gap.
 set eco_setup_margin 0.6
 
 # Hold at the fast corner, where sign-off takes 0.88 times the capacitance
@@ -12,3 +12,13 @@ set eco_hold_margin 0.05
 
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4
+
+# Capacitance and slew limits are kept with a margin, for the same 1.12 times
+# the capacitance. In run eco-setup sign-off found eight generator flops at 310
+# to 321 fF against their 300 fF limit, which the flow's extraction read under
+# it. A buffer that the repair adds is judged on its estimated wire, so a
+# second round takes it on its routed one (two of them read 320 and 324 fF in
+# run eco-design).
+set eco_cap_margin 12
+set eco_slew_margin 12
+set eco_design_rounds 2
