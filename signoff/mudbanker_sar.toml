@@ -77,4 +77,4 @@ reason = "block headers, held for a block period and read only after the synchro
 # Written by make feed-points from the layout.
 [power]
 sources.VDD = [["TopMetal1", 19.88, 700.0], ["TopMetal1", 29.00, 100.0], ["TopMetal1", 29.00, 300.0], ["TopMetal1", 110.08, 100.0], ["TopMetal1", 110.08, 300.0], ["TopMetal1", 110.08, 500.0], ["TopMetal1", 110.08, 700.0], ["TopMetal1", 110.08, 900.0], ["TopMetal1", 110.08, 1100.0], ["TopMetal1", 110.08, 1300.0], ["TopMetal1", 110.08, 1500.0], ["TopMetal1", 210.08, 100.0], ["TopMetal1", 210.08, 300.0], ["TopMetal1", 210.08, 500.0], ["TopMetal1", 210.08, 700.0], ["TopMetal1", 210.08, 900.0], ["TopMetal1", 210.08, 1100.0], ["TopMetal1", 210.08, 1300.0], ["TopMetal1", 210.08, 1500.0], ["TopMetal1", 310.08, 100.0], ["TopMetal1", 310.08, 300.0], ["TopMetal1", 310.08, 500.0], ["TopMetal1", 310.08, 700.0], ["TopMetal1", 310.08, 900.0], ["TopMetal1", 310.08, 1100.0], ["TopMetal1", 310.08, 1300.0], ["TopMetal1", 310.08, 1500.0], ["TopMetal1", 410.08, 100.0], ["TopMetal1", 410.08, 300.0], ["TopMetal1", 410.08, 500.0], ["TopMetal1", 410.08, 700.0], ["TopMetal1", 410.08, 900.0], ["TopMetal1", 410.08, 1100.0], ["TopMetal1", 410.08, 1300.0], ["TopMetal1", 410.08, 1500.0], ["TopMetal1", 510.08, 100.0], ["TopMetal1", 510.08, 300.0], ["TopMetal1", 510.08, 500.0], ["TopMetal1", 510.08, 700.0], ["TopMetal1", 510.08, 900.0], ["TopMetal1", 510.08, 1100.0], ["TopMetal1", 510.08, 1300.0], ["TopMetal1", 510.08, 1500.0], ["TopMetal1", 610.08, 100.0], ["TopMetal1", 610.08, 300.0], ["TopMetal1", 610.08, 500.0], ["TopMetal1", 610.08, 700.0], ["TopMetal1", 610.08, 900.0], ["TopMetal1", 610.08, 1100.0], ["TopMetal1", 610.08, 1300.0], ["TopMetal1", 610.08, 1500.0], ["TopMetal1", 710.08, 100.0], ["TopMetal1", 710.08, 300.0], ["TopMetal1", 710.08, 500.0], ["TopMetal1", 710.08, 700.0], ["TopMetal1", 710.08, 900.0], ["TopMetal1", 710.08, 1100.0], ["TopMetal1", 710.08, 1300.0], ["TopMetal1", 710.08, 1500.0], ["TopMetal1", 810.08, 100.0], ["TopMetal1", 810.08, 300.0], ["TopMetal1", 810.08, 500.0], ["TopMetal1", 810.08, 700.0], ["TopMetal1", 810.08, 900.0], ["TopMetal1", 810.08, 1100.0], ["TopMetal1", 810.08, 1300.0], ["TopMetal1", 810.08, 1500.0], ["TopMetal1", 910.08, 500.0], ["TopMetal1", 910.08, 700.0], ["TopMetal1", 910.08, 900.0], ["TopMetal1", 910.08, 1100.0], ["TopMetal1", 910.08, 1300.0], ["TopMetal1", 910.08, 1500.0], ["TopMetal1", 1010.08, 500.0], ["TopMetal1", 1010.08, 700.0], ["TopMetal1", 1010.08, 900.0], ["TopMetal1", 1010.08, 1100.0], ["TopMetal1", 1010.08, 1300.0], ["TopMetal1", 1010.08, 1500.0], ["TopMetal1", 1110.08, 500.0], ["TopMetal1", 1110.08, 700.0], ["TopMetal1", 1110.08, 900.0], ["TopMetal1", 1110.08, 1100.0], ["TopMetal1", 1110.08, 1300.0], ["TopMetal1", 1110.08, 1500.0], ["TopMetal1", 1210.08, 500.0], ["TopMetal1", 1210.08, 700.0], ["TopMetal1", 1210.08, 900.0], ["TopMetal1", 1210.08, 1100.0], ["TopMetal1", 1210.08, 1300.0], ["TopMetal1", 1210.08, 1500.0], ["TopMetal1", 1310.08, 500.0], ["TopMetal1", 1310.08, 700.0], ["TopMetal1", 1310.08, 900.0], ["TopMetal1", 1310.08, 1100.0], ["TopMetal1", 1310.08, 1300.0], ["TopMetal1", 1310.08, 1500.0], ["TopMetal1", 1410.08, 500.0], ["TopMetal1", 1410.08, 700.0], ["TopMetal1", 1410.08, 900.0], ["TopMetal1", 1410.08, 1100.0], ["TopMetal1", 1410.08, 1300.0], ["TopMetal1", 1410.08, 1500.0], ["TopMetal1", 1510.08, 500.0], ["TopMetal1", 1510.08, 700.0], ["TopMetal1", 1510.08, 900.0], ["TopMetal1", 1510.08, 1100.0], ["TopMetal1", 1510.08, 1300.0], ["TopMetal1", 1510.08, 1500.0], ["TopMetal1", 1610.08, 100.0], ["TopMetal1", 1610.08, 300.0], ["TopMetal1", 1610.08, 500.0], ["TopMetal1", 1610.08, 700.0], ["TopMetal1", 1610.08, 900.0], ["TopMetal1", 1610.08, 1100.0], ["TopMetal1", 1610.08, 1300.0], ["TopMetal1", 1610.08, 1500.0], ["TopMetal1", 1710.08, 100.0], ["TopMetal1", 1710.08, 300.0], ["TopMetal1", 1710.08, 500.0], ["TopMetal1", 1710.08, 700.0], ["TopMetal1", 1710.08, 900.0], ["TopMetal1", 1710.08, 1100.0], ["TopMetal1", 1710.08, 1300.0], ["TopMetal1", 1710.08, 1500.0], ["TopMetal1", 1810.08, 100.0], ["TopMetal1", 1810.08, 300.0], ["TopMetal1", 1810.08, 500.0], ["TopMetal1", 1810.08, 700.0], ["TopMetal1", 1810.08, 900.0], ["TopMetal1", 1810.08, 1100.0], ["TopMetal1", 1810.08, 1300.0], ["TopMetal1", 1810.08, 1500.0], ["TopMetal1", 1910.08, 100.0], ["TopMetal1", 1910.08, 300.0], ["TopMetal1", 1910.08, 500.0], ["TopMetal1", 1910.08, 700.0], ["TopMetal1", 1910.08, 900.0], ["TopMetal1", 1910.08, 1100.0], ["TopMetal1", 1910.08, 1300.0], ["TopMetal1", 1910.08, 1500.0], ["TopMetal1", 2010.08, 100.0], ["TopMetal1", 2010.08, 300.0], ["TopMetal1", 2010.08, 500.0], ["TopMetal1", 2010.08, 700.0], ["TopMetal1", 2010.08, 900.0], ["TopMetal1", 2010.08, 1100.0], ["TopMetal1", 2010.08, 1300.0], ["TopMetal1", 2010.08, 1500.0], ["TopMetal1", 2110.08, 100.0], ["TopMetal1", 2110.08, 300.0], ["TopMetal1", 2110.08, 500.0], ["TopMetal1", 2110.08, 700.0], ["TopMetal1", 2110.08, 900.0], ["TopMetal1", 2110.08, 1100.0], ["TopMetal1", 2110.08, 1300.0], ["TopMetal1", 2110.08, 1500.0], ["TopMetal1", 2210.08, 100.0], ["TopMetal1", 2210.08, 300.0], ["TopMetal1", 2210.08, 500.0], ["TopMetal1", 2210.08, 700.0], ["TopMetal1", 2210.08, 900.0], ["TopMetal1", 2210.08, 1100.0], ["TopMetal1", 2210.08, 1300.0], ["TopMetal1", 2210.08, 1500.0], ["TopMetal1", 2310.08, 100.0], ["TopMetal1", 2310.08, 300.0], ["TopMetal1", 2310.08, 500.0], ["TopMetal1", 2310.08, 700.0], ["TopMetal1", 2310.08, 900.0], ["TopMetal1", 2310.08, 1100.0], ["TopMetal1", 2310.08, 1300.0], ["TopMetal1", 2310.08, 1500.0], ["TopMetal1", 2410.08, 100.0], ["TopMetal1", 2410.08, 300.0], ["TopMetal1", 2410.08, 500.0], ["TopMetal1", 2410.08, 700.0], ["TopMetal1", 2410.08, 900.0], ["TopMetal1", 2410.08, 1100.0], ["TopMetal1", 2410.08, 1300.0], ["TopMetal1", 2410.08, 1500.0]]
-sources.VSS = [["TopMetal1", 19.88, 200.0], ["TopMetal1", 19.88, 400.0], ["TopMetal1", 29.00, 800.0], ["TopMetal1", 60.08, 200.0], ["TopMetal1", 60.08, 400.0], ["TopMetal1", 60.08, 600.0], ["TopMetal1", 60.08, 800.0], ["TopMetal1", 60.08, 1000.0], ["TopMetal1", 60.08, 1200.0], ["TopMetal1", 60.08, 1400.0], ["TopMetal1", 60.08, 1600.0], ["TopMetal1", 160.08, 200.0], ["TopMetal1", 160.08, 400.0], ["TopMetal1", 160.08, 600.0], ["TopMetal1", 160.08, 800.0], ["TopMetal1", 160.08, 1000.0], ["TopMetal1", 160.08, 1200.0], ["TopMetal1", 160.08, 1400.0], ["TopMetal1", 160.08, 1600.0], ["TopMetal1", 260.08, 200.0], ["TopMetal1", 260.08, 400.0], ["TopMetal1", 260.08, 600.0], ["TopMetal1", 260.08, 800.0], ["TopMetal1", 260.08, 1000.0], ["TopMetal1", 260.08, 1200.0], ["TopMetal1", 260.08, 1400.0], ["TopMetal1", 260.08, 1600.0], ["TopMetal1", 360.08, 200.0], ["TopMetal1", 360.08, 400.0], ["TopMetal1", 360.08, 600.0], ["TopMetal1", 360.08, 800.0], ["TopMetal1", 360.08, 1000.0], ["TopMetal1", 360.08, 1200.0], ["TopMetal1", 360.08, 1400.0], ["TopMetal1", 360.08, 1600.0], ["TopMetal1", 460.08, 200.0], ["TopMetal1", 460.08, 400.0], ["TopMetal1", 460.08, 600.0], ["TopMetal1", 460.08, 800.0], ["TopMetal1", 460.08, 1000.0], ["TopMetal1", 460.08, 1200.0], ["TopMetal1", 460.08, 1400.0], ["TopMetal1", 460.08, 1600.0], ["TopMetal1", 560.08, 200.0], ["TopMetal1", 560.08, 400.0], ["TopMetal1", 560.08, 600.0], ["TopMetal1", 560.08, 800.0], ["TopMetal1", 560.08, 1000.0], ["TopMetal1", 560.08, 1200.0], ["TopMetal1", 560.08, 1400.0], ["TopMetal1", 560.08, 1600.0], ["TopMetal1", 660.08, 200.0], ["TopMetal1", 660.08, 400.0], ["TopMetal1", 660.08, 600.0], ["TopMetal1", 660.08, 800.0], ["TopMetal1", 660.08, 1000.0], ["TopMetal1", 660.08, 1200.0], ["TopMetal1", 660.08, 1400.0], ["TopMetal1", 660.08, 1600.0], ["TopMetal1", 760.08, 200.0], ["TopMetal1", 760.08, 400.0], ["TopMetal1", 760.08, 600.0], ["TopMetal1", 760.08, 800.0], ["TopMetal1", 760.08, 1000.0], ["TopMetal1", 760.08, 1200.0], ["TopMetal1", 760.08, 1400.0], ["TopMetal1", 760.08, 1600.0], ["TopMetal1", 860.08, 200.0], ["TopMetal1", 860.08, 400.0], ["TopMetal1", 860.08, 600.0], ["TopMetal1", 860.08, 800.0], ["TopMetal1", 860.08, 1000.0], ["TopMetal1", 860.08, 1200.0], ["TopMetal1", 860.08, 1400.0], ["TopMetal1", 860.08, 1600.0], ["TopMetal1", 960.08, 400.0], ["TopMetal1", 960.08, 600.0], ["TopMetal1", 960.08, 800.0], ["TopMetal1", 960.08, 1000.0], ["TopMetal1", 960.08, 1200.0], ["TopMetal1", 960.08, 1400.0], ["TopMetal1", 960.08, 1600.0], ["TopMetal1", 1060.08, 400.0], ["TopMetal1", 1060.08, 600.0], ["TopMetal1", 1060.08, 800.0], ["TopMetal1", 1060.08, 1000.0], ["TopMetal1", 1060.08, 1200.0], ["TopMetal1", 1060.08, 1400.0], ["TopMetal1", 1060.08, 1600.0], ["TopMetal1", 1160.08, 400.0], ["TopMetal1", 1160.08, 600.0], ["TopMetal1", 1160.08, 800.0], ["TopMetal1", 1160.08, 1000.0], ["TopMetal1", 1160.08, 1200.0], ["TopMetal1", 1160.08, 1400.0], ["TopMetal1", 1160.08, 1600.0], ["TopMetal1", 1260.08, 400.0], ["TopMetal1", 1260.08, 600.0], ["TopMetal1", 1260.08, 800.0], ["TopMetal1", 1260.08, 1000.0], ["TopMetal1", 1260.08, 1200.0], ["TopMetal1", 1260.08, 1400.0], ["TopMetal1", 1260.08, 1600.0], ["TopMetal1", 1360.08, 400.0], ["TopMetal1", 1360.08, 600.0], ["TopMetal1", 1360.08, 800.0], ["TopMetal1", 1360.08, 1000.0], ["TopMetal1", 1360.08, 1200.0], ["TopMetal1", 1360.08, 1400.0], ["TopMetal1", 1360.08, 1600.0], ["TopMetal1", 1460.08, 400.0], ["TopMetal1", 1460.08, 600.0], ["TopMetal1", 1460.08, 800.0], ["TopMetal1", 1460.08, 1000.0], ["TopMetal1", 1460.08, 1200.0], ["TopMetal1", 1460.08, 1400.0], ["TopMetal1", 1460.08, 1600.0], ["TopMetal1", 1560.08, 400.0], ["TopMetal1", 1560.08, 600.0], ["TopMetal1", 1560.08, 800.0], ["TopMetal1", 1560.08, 1000.0], ["TopMetal1", 1560.08, 1200.0], ["TopMetal1", 1560.08, 1400.0], ["TopMetal1", 1560.08, 1600.0], ["TopMetal1", 1660.08, 200.0], ["TopMetal1", 1660.08, 400.0], ["TopMetal1", 1660.08, 600.0], ["TopMetal1", 1660.08, 800.0], ["TopMetal1", 1660.08, 1000.0], ["TopMetal1", 1660.08, 1200.0], ["TopMetal1", 1660.08, 1400.0], ["TopMetal1", 1660.08, 1600.0], ["TopMetal1", 1760.08, 200.0], ["TopMetal1", 1760.08, 400.0], ["TopMetal1", 1760.08, 600.0], ["TopMetal1", 1760.08, 800.0], ["TopMetal1", 1760.08, 1000.0], ["TopMetal1", 1760.08, 1200.0], ["TopMetal1", 1760.08, 1400.0], ["TopMetal1", 1760.08, 1600.0], ["TopMetal1", 1860.08, 200.0], ["TopMetal1", 1860.08, 400.0], ["TopMetal1", 1860.08, 600.0], ["TopMetal1", 1860.08, 800.0], ["TopMetal1", 1860.08, 1000.0], ["TopMetal1", 1860.08, 1200.0], ["TopMetal1", 1860.08, 1400.0], ["TopMetal1", 1860.08, 1600.0], ["TopMetal1", 1960.08, 200.0], ["TopMetal1", 1960.08, 400.0], ["TopMetal1", 1960.08, 600.0], ["TopMetal1", 1960.08, 800.0], ["TopMetal1", 1960.08, 1000.0], ["TopMetal1", 1960.08, 1200.0], ["TopMetal1", 1960.08, 1400.0], ["TopMetal1", 1960.08, 1600.0], ["TopMetal1", 2060.08, 200.0], ["TopMetal1", 2060.08, 400.0], ["TopMetal1", 2060.08, 600.0], ["TopMetal1", 2060.08, 800.0], ["TopMetal1", 2060.08, 1000.0], ["TopMetal1", 2060.08, 1200.0], ["TopMetal1", 2060.08, 1400.0], ["TopMetal1", 2060.08, 1600.0], ["TopMetal1", 2160.08, 200.0], ["TopMetal1", 2160.08, 400.0], ["TopMetal1", 2160.08, 600.0], ["TopMetal1", 2160.08, 800.0], ["TopMetal1", 2160.08, 1000.0], ["TopMetal1", 2160.08, 1200.0], ["TopMetal1", 2160.08, 1400.0], ["TopMetal1", 2160.08, 1600.0], ["TopMetal1", 2260.08, 200.0], ["TopMetal1", 2260.08, 400.0], ["TopMetal1", 2260.08, 600.0], ["TopMetal1", 2260.08, 800.0], ["TopMetal1", 2260.08, 1000.0], ["TopMetal1", 2260.08, 1200.0], ["TopMetal1", 2260.08, 1400.0], ["TopMetal1", 2260.08, 1600.0], ["TopMetal1", 2360.08, 200.0], ["TopMetal1", 2360.08, 400.0], ["TopMetal1", 2360.08, 600.0], ["TopMetal1", 2360.08, 800.0], ["TopMetal1", 2360.08, 1000.0], ["TopMetal1", 2360.08, 1200.0], ["TopMetal1", 2360.08, 1400.0], ["TopMetal1", 2360.08, 1600.0], ["TopMetal1", 2460.08, 200.0], ["TopMetal1", 2460.08, 400.0], ["TopMetal1", 2460.08, 600.0], ["TopMetal1", 2460.08, 800.0], ["TopMetal1", 2460.08, 1000.0], ["TopMetal1", 2460.08, 1200.0], ["TopMetal1", 2460.08, 1400.0], ["TopMetal1", 2460.08, 1600.0]]
+sources.VSS = [["TopMetal1", 19.88, 200.0], ["TopMetal1", 19.88, 400.0], ["TopMetal1", 19.88, 1400.0], ["TopMetal1", 29.00, 800.0], ["TopMetal1", 60.08, 200.0], ["TopMetal1", 60.08, 400.0], ["TopMetal1", 60.08, 600.0], ["TopMetal1", 60.08, 800.0], ["TopMetal1", 60.08, 1000.0], ["TopMetal1", 60.08, 1200.0], ["TopMetal1", 60.08, 1400.0], ["TopMetal1", 60.08, 1600.0], ["TopMetal1", 160.08, 200.0], ["TopMetal1", 160.08, 400.0], ["TopMetal1", 160.08, 600.0], ["TopMetal1", 160.08, 800.0], ["TopMetal1", 160.08, 1000.0], ["TopMetal1", 160.08, 1200.0], ["TopMetal1", 160.08, 1400.0], ["TopMetal1", 160.08, 1600.0], ["TopMetal1", 260.08, 200.0], ["TopMetal1", 260.08, 400.0], ["TopMetal1", 260.08, 600.0], ["TopMetal1", 260.08, 800.0], ["TopMetal1", 260.08, 1000.0], ["TopMetal1", 260.08, 1200.0], ["TopMetal1", 260.08, 1400.0], ["TopMetal1", 260.08, 1600.0], ["TopMetal1", 360.08, 200.0], ["TopMetal1", 360.08, 400.0], ["TopMetal1", 360.08, 600.0], ["TopMetal1", 360.08, 800.0], ["TopMetal1", 360.08, 1000.0], ["TopMetal1", 360.08, 1200.0], ["TopMetal1", 360.08, 1400.0], ["TopMetal1", 360.08, 1600.0], ["TopMetal1", 460.08, 200.0], ["TopMetal1", 460.08, 400.0], ["TopMetal1", 460.08, 600.0], ["TopMetal1", 460.08, 800.0], ["TopMetal1", 460.08, 1000.0], ["TopMetal1", 460.08, 1200.0], ["TopMetal1", 460.08, 1400.0], ["TopMetal1", 460.08, 1600.0], ["TopMetal1", 560.08, 200.0], ["TopMetal1", 560.08, 400.0], ["TopMetal1", 560.08, 600.0], ["TopMetal1", 560.08, 800.0], ["TopMetal1", 560.08, 1000.0], ["TopMetal1", 560.08, 1200.0], ["TopMetal1", 560.08, 1400.0], ["TopMetal1", 560.08, 1600.0], ["TopMetal1", 660.08, 200.0], ["TopMetal1", 660.08, 400.0], ["TopMetal1", 660.08, 600.0], ["TopMetal1", 660.08, 800.0], ["TopMetal1", 660.08, 1000.0], ["TopMetal1", 660.08, 1200.0], ["TopMetal1", 660.08, 1400.0], ["TopMetal1", 660.08, 1600.0], ["TopMetal1", 760.08, 200.0], ["TopMetal1", 760.08, 400.0], ["TopMetal1", 760.08, 600.0], ["TopMetal1", 760.08, 800.0], ["TopMetal1", 760.08, 1000.0], ["TopMetal1", 760.08, 1200.0], ["TopMetal1", 760.08, 1400.0], ["TopMetal1", 760.08, 1600.0], ["TopMetal1", 860.08, 200.0], ["TopMetal1", 860.08, 400.0], ["TopMetal1", 860.08, 600.0], ["TopMetal1", 860.08, 800.0], ["TopMetal1", 860.08, 1000.0], ["TopMetal1", 860.08, 1200.0], ["TopMetal1", 860.08, 1400.0], ["TopMetal1", 860.08, 1600.0], ["TopMetal1", 960.08, 400.0], ["TopMetal1", 960.08, 600.0], ["TopMetal1", 960.08, 800.0], ["TopMetal1", 960.08, 1000.0], ["TopMetal1", 960.08, 1200.0], ["TopMetal1", 960.08, 1400.0], ["TopMetal1", 960.08, 1600.0], ["TopMetal1", 1060.08, 400.0], ["TopMetal1", 1060.08, 600.0], ["TopMetal1", 1060.08, 800.0], ["TopMetal1", 1060.08, 1000.0], ["TopMetal1", 1060.08, 1200.0], ["TopMetal1", 1060.08, 1400.0], ["TopMetal1", 1060.08, 1600.0], ["TopMetal1", 1160.08, 400.0], ["TopMetal1", 1160.08, 600.0], ["TopMetal1", 1160.08, 800.0], ["TopMetal1", 1160.08, 1000.0], ["TopMetal1", 1160.08, 1200.0], ["TopMetal1", 1160.08, 1400.0], ["TopMetal1", 1160.08, 1600.0], ["TopMetal1", 1260.08, 400.0], ["TopMetal1", 1260.08, 600.0], ["TopMetal1", 1260.08, 800.0], ["TopMetal1", 1260.08, 1000.0], ["TopMetal1", 1260.08, 1200.0], ["TopMetal1", 1260.08, 1400.0], ["TopMetal1", 1260.08, 1600.0], ["TopMetal1", 1360.08, 400.0], ["TopMetal1", 1360.08, 600.0], ["TopMetal1", 1360.08, 800.0], ["TopMetal1", 1360.08, 1000.0], ["TopMetal1", 1360.08, 1200.0], ["TopMetal1", 1360.08, 1400.0], ["TopMetal1", 1360.08, 1600.0], ["TopMetal1", 1460.08, 400.0], ["TopMetal1", 1460.08, 600.0], ["TopMetal1", 1460.08, 800.0], ["TopMetal1", 1460.08, 1000.0], ["TopMetal1", 1460.08, 1200.0], ["TopMetal1", 1460.08, 1400.0], ["TopMetal1", 1460.08, 1600.0], ["TopMetal1", 1560.08, 400.0], ["TopMetal1", 1560.08, 600.0], ["TopMetal1", 1560.08, 800.0], ["TopMetal1", 1560.08, 1000.0], ["TopMetal1", 1560.08, 1200.0], ["TopMetal1", 1560.08, 1400.0], ["TopMetal1", 1560.08, 1600.0], ["TopMetal1", 1660.08, 200.0], ["TopMetal1", 1660.08, 400.0], ["TopMetal1", 1660.08, 600.0], ["TopMetal1", 1660.08, 800.0], ["TopMetal1", 1660.08, 1000.0], ["TopMetal1", 1660.08, 1200.0], ["TopMetal1", 1660.08, 1400.0], ["TopMetal1", 1660.08, 1600.0], ["TopMetal1", 1760.08, 200.0], ["TopMetal1", 1760.08, 400.0], ["TopMetal1", 1760.08, 600.0], ["TopMetal1", 1760.08, 800.0], ["TopMetal1", 1760.08, 1000.0], ["TopMetal1", 1760.08, 1200.0], ["TopMetal1", 1760.08, 1400.0], ["TopMetal1", 1760.08, 1600.0], ["TopMetal1", 1860.08, 200.0], ["TopMetal1", 1860.08, 400.0], ["TopMetal1", 1860.08, 600.0], ["TopMetal1", 1860.08, 800.0], ["TopMetal1", 1860.08, 1000.0], ["TopMetal1", 1860.08, 1200.0], ["TopMetal1", 1860.08, 1400.0], ["TopMetal1", 1860.08, 1600.0], ["TopMetal1", 1960.08, 200.0], ["TopMetal1", 1960.08, 400.0], ["TopMetal1", 1960.08, 600.0], ["TopMetal1", 1960.08, 800.0], ["TopMetal1", 1960.08, 1000.0], ["TopMetal1", 1960.08, 1200.0], ["TopMetal1", 1960.08, 1400.0], ["TopMetal1", 1960.08, 1600.0], ["TopMetal1", 2060.08, 200.0], ["TopMetal1", 2060.08, 400.0], ["TopMetal1", 2060.08, 600.0], ["TopMetal1", 2060.08, 800.0], ["TopMetal1", 2060.08, 1000.0], ["TopMetal1", 2060.08, 1200.0], ["TopMetal1", 2060.08, 1400.0], ["TopMetal1", 2060.08, 1600.0], ["TopMetal1", 2160.08, 200.0], ["TopMetal1", 2160.08, 400.0], ["TopMetal1", 2160.08, 600.0], ["TopMetal1", 2160.08, 800.0], ["TopMetal1", 2160.08, 1000.0], ["TopMetal1", 2160.08, 1200.0], ["TopMetal1", 2160.08, 1400.0], ["TopMetal1", 2160.08, 1600.0], ["TopMetal1", 2260.08, 200.0], ["TopMetal1", 2260.08, 400.0], ["TopMetal1", 2260.08, 600.0], ["TopMetal1", 2260.08, 800.0], ["TopMetal1", 2260.08, 1000.0], ["TopMetal1", 2260.08, 1200.0], ["TopMetal1", 2260.08, 1400.0], ["TopMetal1", 2260.08, 1600.0], ["TopMetal1", 2360.08, 200.0], ["TopMetal1", 2360.08, 400.0], ["TopMetal1", 2360.08, 600.0], ["TopMetal1", 2360.08, 800.0], ["TopMetal1", 2360.08, 1000.0], ["TopMetal1", 2360.08, 1200.0], ["TopMetal1", 2360.08, 1400.0], ["TopMetal1", 2360.08, 1600.0], ["TopMetal1", 2460.08, 200.0], ["TopMetal1", 2460.08, 400.0], ["TopMetal1", 2460.08, 600.0], ["TopMetal1", 2460.08, 800.0], ["TopMetal1", 2460.08, 1000.0], ["TopMetal1", 2460.08, 1200.0], ["TopMetal1", 2460.08, 1400.0], ["TopMetal1", 2460.08, 1600.0]]
