@@ -10,10 +10,9 @@ the plan.
 Outline and pins
 ----------------
 
-The block is a 1.5:1 rectangle sized for 48% starting utilization, about
-2485 x 1659 um at the current netlist. The outline is fixed at RTL freeze,
-which has not been declared yet, so the figure can still move with the
-synthesized area.
+The block is a 1.5:1 rectangle sized for 48% starting utilization. At RTL
+freeze the synthesized cells take 592,140 um2 and the ten SRAMs 1,347,870 um2,
+which gives a die of 2487.84 x 1663.20 um. This outline is fixed from here on.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +34,8 @@ Monitor keep-out
 ----------------
 
 The chip's process and temperature monitor sits in a keep-out of about 6% of
-the outline, in the middle of the south edge (x 886 to 1599 um, y 0 to 367 um
-at the current outline). It holds no cells or macros of the block, and only
+the outline, in the middle of the south edge (x 887.04 to 1600.80 um, y 0 to
+366.66 um). It holds no cells or macros of the block, and only
 Metal5 wires of the block cross it. TopMetal1 straps stop at its edge.
 
 Power
@@ -118,10 +117,13 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 Hand-off views
 --------------
 
-The routed block, its abstract (LEF), its timing models (Liberty, one per
-corner), the netlist, the parasitics (SPEF) and the constraints are built by
-``make`` from the committed files. They are not built yet: the layout has not
-reached detailed routing.
+``make views VIEW_STAGE=11_eco VIEW_ROUTED=1`` builds the hand-off views of
+the routed block from the committed files into ``build/flow/views``: the
+abstract (LEF), a timing model for each of the slow, typical and fast corners
+(Liberty, each written in a session with that corner alone), the netlist, the
+parasitics (SPEF) and the constraints. ``make gds`` writes the merged GDS.
+The timing models are written from the constraints without the board's
+driving cell, so that its delay is not counted into every input arc.
 
 Planned change
 --------------
