@@ -31,3 +31,9 @@ groute-channel-340-pad3,2770616,global route on the tree,0.86,0.00,0.10,1,,21368
 groute-channel-340-mid-pad3,2770616,global route,0.45,0.00,0.10,45,,2103733,340 um store channel with the south area empty only to the middle of u_es3; ECO cells padded by 3 sites; tree stage stopped with a Tcl error in its SRAM feed loop; ECO opening 49.0%; rejected
 groute-channel-360-pad3,2770616,global route on the tree,0.83,0.00,0.10,6,,2140188,360 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; 1 edge before the tree; on the tree at strap columns x 1760 to 1910 um; GR setup +0.57; ECO opening 49.5%; not kept
 groute-channel-380-pad3,2770616,global route,0.57,0.00,0.10,3,,2102348,380 um store channel; south area empty to the east end of u_es3; ECO cells padded by 3 sites; tree stage failed its SRAM lead check (u_rbo0 0.700 ns); GR setup +0.64; ECO opening 49.3%; rejected
+route-first,0ac7055,sign-off,0.147,0.00,0.010,0,9,,first routed layout and first whole sign-off run; nine NW.b1 markers at row ends and a shift-mode reset bound failed (runs/first_route.rst)
+clock-feeds-stop,0075e0a,clock tree,,,,,,,tree stage stopped: u_pg_state.u_mem/A_CLK 0.281 ns behind the fab_clk registers; its feed's wire hung on a tree delay buffer and made that subtree 0.45 ns late (fab_clk skew 0.773 ns)
+route-feeds,97495f0,detailed route,-0.389,,0.058,,0,,sign-off slack and electrical only; routed with 0 violations and 0 antennas; flow's extraction read the worst path at +0.133 ns; clkbuf_leaf_3_fab_clk at fanout 9
+eco-setup,4a60eb1,routed timing repair,,,,,0,,sign-off slack passed; capacitance 8 generator flops at 310 to 321 fF against 300 fF; flow's extraction +0.613 ns setup and +0.073 ns hold after one round
+eco-design,4a60eb1,routed timing repair,0.388,0.00,0.064,,0,,one round of capacitance repair at a 12% margin before the timing repair; two new buffers at 320 and 324 fF; not committed
+eco-final,e8ed675,routed timing repair,0.388,0.00,0.064,,0,,two rounds of capacitance repair; sign-off slack 39 of 39 and electrical 19 of 19 passed
