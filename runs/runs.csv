@@ -37,3 +37,4 @@ route-feeds,97495f0,detailed route,-0.389,,0.058,,0,,sign-off slack and electric
 eco-setup,4a60eb1,routed timing repair,,,,,0,,sign-off slack passed; capacitance 8 generator flops at 310 to 321 fF against 300 fF; flow's extraction +0.613 ns setup and +0.073 ns hold after one round
 eco-design,4a60eb1,routed timing repair,0.388,0.00,0.064,,0,,one round of capacitance repair at a 12% margin before the timing repair; two new buffers at 320 and 324 fF; not committed
 eco-final,e8ed675,routed timing repair,0.388,0.00,0.064,,0,,two rounds of capacitance repair; sign-off slack 39 of 39 and electrical 19 of 19 passed
+signoff-full,b173129,sign-off,0.388,0.00,0.064,,0,801393,whole sign-off run of the frozen RTL on the layout of eco-final: SIGNOFF PASS with 29 checks passed; recorded in runs/signoff.csv
