@@ -2,7 +2,9 @@
 # tools/ names them; the Makefile uses SYNTHESIS, ROUTER, SIMULATOR and
 # EQUIVALENCE.
 
-THREADS ?= 4
+# The layout repeats exactly only at one thread count, so results are made
+# with 8 threads whatever the processors. CPUS pins the tools to processors.
+THREADS ?= 8
 CPUS ?= 0-3
 PIN := taskset -c $(CPUS)
 
