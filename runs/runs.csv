@@ -39,3 +39,4 @@ eco-design,4a60eb1,routed timing repair,0.388,0.00,0.064,,0,,one round of capaci
 eco-final,e8ed675,routed timing repair,0.388,0.00,0.064,,0,,two rounds of capacitance repair; sign-off slack 39 of 39 and electrical 19 of 19 passed
 signoff-full,b173129,sign-off,0.388,0.00,0.064,,0,801393,whole sign-off run of the frozen RTL on the layout of eco-final: SIGNOFF PASS with 29 checks passed; recorded in runs/signoff.csv
 rebuild-check,cc91c39,GDS,,,,,0,,fresh clone with an empty HOME: make eco gds on 7 processors at 8 threads in 5 min 16 s; 1_synth.v and 11_eco.def equal to those of eco-final (sha256 bda7a9b3... for the DEF)
+groute-final,cc91c39,global route,,,,5,,,global route before the tree on the signed-off placement: 5 gcell edges one track over adjusted capacity with free tracks beneath (u_es3 south-east corner and the u_es2/u_es3 gap); the stage gate fails
