@@ -7,6 +7,7 @@ module tb_mudbanker_sar;
   localparam int BLOCK_WORDS = 198;
   localparam int EGRESS_LEAD_BLOCKS = 10;
   localparam int DEFAULT_FP_WORD = FRAME_WORDS - EGRESS_LEAD_BLOCKS * BLOCK_WORDS - 4;
+  localparam int J0MOVE_LEAD = 14;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -201,6 +202,13 @@ module tb_mudbanker_sar;
   bit fp_moved;
   bit egress_cut_allowed;
   int egress_cuts;
+  int cuts_before_move;
+
+  // Block 0 of the frame that a moved tbo_fp starts, when the fabric side cannot have completed it
+  bit unwritten_after_cut;
+  bit unwritten_block0;
+  int unwritten_words;
+  int unwritten_wrong;
 
   // Sequencer wake-ups, once a block period
   event block_event;
@@ -260,6 +268,8 @@ module tb_mudbanker_sar;
         if (egress_cut_allowed) begin
           $display("egress frame cut after %0d words by the moved tbo_fp", egress_word);
           egress_cuts++;
+          unwritten_block0 = unwritten_after_cut;
+          unwritten_after_cut = 1'b0;
         end else begin
           fail($sformatf("tbo_j0 after %0d words of a frame", egress_word));
         end
@@ -272,6 +282,11 @@ module tb_mudbanker_sar;
     if (egress_word >= 0 && egress_word < FRAME_WORDS) begin
       receiver.words[0][egress_word] = tbo_data0;
       receiver.words[1][egress_word] = tbo_data1;
+      if (unwritten_block0 && egress_word >= column_word_of(0) && egress_word < column_word_of(15) + 12) begin
+        unwritten_words++;
+        if (tbo_data0 !== '1 || tbo_data1 !== '1) unwritten_wrong++;
+        if (egress_word == column_word_of(15) + 11) unwritten_block0 = 1'b0;
+      end
       egress_word++;
       if (egress_word == FRAME_WORDS) begin
         receiver.process_frame();
@@ -1040,25 +1055,27 @@ module tb_mudbanker_sar;
     receiver.excuse_until[egress_of[path]] = until_frame;
   endfunction
 
-  // Generator state of every path against its egress receiver. The generator
+  // Generator state of a path against its egress receiver. The generator
   // may already have justified in a frame that the receiver has not yet seen.
+  task automatic check_generator_state(int e, string what);
+    logic [31:0] data;
+    pg_state_t s;
+    int seen;
+    bit settled;
+    bit pointer_ok;
+    ahb_read(12'h800 + 12'(4 * e), data);
+    s = pg_state_t'(data);
+    seen = receiver.ptr[e];
+    settled = receiver.frame_number - receiver.last_change[e] >= 4;
+    pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
+                 (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
+                                               s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
+    if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || !pointer_ok)
+      fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
+  endtask
+
   task automatic check_generator_states(string what);
-    for (int e = 0; e < PATHS; e++) begin
-      logic [31:0] data;
-      pg_state_t s;
-      int seen;
-      bit settled;
-      bit pointer_ok;
-      ahb_read(12'h800 + 12'(4 * e), data);
-      s = pg_state_t'(data);
-      seen = receiver.ptr[e];
-      settled = receiver.frame_number - receiver.last_change[e] >= 4;
-      pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
-                   (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
-                                                 s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
-      if (s.force_ais || s.spare || !s.run || !s.aligned || s.ndf || s.ais || !pointer_ok)
-        fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
-    end
+    for (int e = 0; e < PATHS; e++) check_generator_state(e, what);
   endtask
 
   // Tests
@@ -1279,51 +1296,73 @@ module tb_mudbanker_sar;
     end
   endtask
 
+  // The pulse at the old place is left out, and the first pulse at the new
+  // place cuts the egress frame under way
+  function automatic void request_egress_move(int phase);
+    cuts_before_move = egress_cuts;
+    fp_move_to = DEFAULT_FP_WORD + phase;
+  endfunction
+
   // Returns the number of the first whole egress frame after the cut. The cut
   // moves J1 on every path and makes some paths underflow once, so that frame
   // and the next are excused.
-  task automatic move_egress_frame(int phase, output int first_frame);
-    int cuts;
+  task automatic wait_egress_cut(int phase, output int first_frame);
     int guard;
-    cuts = egress_cuts;
-    fp_move_to = DEFAULT_FP_WORD + phase;
     guard = 0;
-    while (egress_cuts == cuts && guard < 2 * FRAME_WORDS) begin
+    while (egress_cuts == cuts_before_move && guard < 2 * FRAME_WORDS) begin
       guard++;
       @(posedge line_clk);
     end
     first_frame = receiver.frame_number;
-    if (egress_cuts == cuts) fail($sformatf("tbo_fp moved to %0d words did not restart the egress frame", phase));
+    if (egress_cuts == cuts_before_move)
+      fail($sformatf("tbo_fp moved to %0d words did not restart the egress frame", phase));
     for (int p = 0; p < PATHS; p++) excuse(p, first_frame + 1);
     $display("tbo_fp moved to %0d words after its usual place, before egress frame %0d", phase, first_frame);
   endtask
 
   // Counts cleared once the paths have settled, generator visits followed
-  // against the model, then every path intact and in step with the generator
-  task automatic check_egress_phase(int phase, int settled_frame);
+  // against the model, then every path intact and in step with the generator.
+  // The next move, if any, is asked for as the last frame ends.
+  task automatic check_egress_phase(int phase, int settled_frame, int next_phase);
     int value;
+    string what;
+    what = $sformatf("phase %0d", phase);
     while (receiver.frame_number < settled_frame) @(block_event);
     read_register(REG_EGR_UNDERFLOW, value);
     $display("phase %0d: %0d underflows before egress frame %0d", phase, value, settled_frame);
     ahb_write(REG_EGR_UNDERFLOW, 32'h0);
     ahb_write(REG_STATUS, 32'h0C00);
     underflow_baseline = 0;
-    follow_until(settled_frame + 2);
+    follow_until(settled_frame + 2, what, next_phase);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, $sformatf("STATUS at phase %0d", phase));
-    check_egress_intact(settled_frame + 1, $sformatf("phase %0d", phase));
-    check_generator_states($sformatf("phase %0d", phase));
+    check_egress_intact(settled_frame + 1, what);
   endtask
 
   task automatic test_j0move();
     int phases[4] = '{200, 470, 740, 1010};
     int first_frame;
 
-    // The run starts at the first phase and moves tbo_fp on by a quarter of a row each time
+    // The run starts at 392 - J0MOVE_LEAD words, and the first move, back to 200 words, comes
+    // J0MOVE_LEAD words after the old frame started block 48 (word 9528). The new frame then needs
+    // block 0 while the generator is still producing it, so block 0 must go out as all-ones. The
+    // header number matches here, and only the completed-block count tells that it was not written.
+    unwritten_after_cut = 1'b1;
+    unwritten_words = 0;
+    unwritten_wrong = 0;
+    request_egress_move(phases[0]);
+    wait_egress_cut(phases[0], first_frame);
+    while (unwritten_block0) @(posedge line_clk);
+    unwritten_after_cut = 1'b0;
+    $display("block 0 after the cut: %0d of %0d words all-ones", unwritten_words - unwritten_wrong, unwritten_words);
+    if (unwritten_words != 192 || unwritten_wrong != 0)
+      fail($sformatf("block 0 of the frame started while it was produced: %0d of %0d words not all-ones",
+                     unwritten_wrong, unwritten_words));
+
+    // Then on by a quarter of a row each time
     foreach (phases[i]) begin
-      if (i == 0) first_frame = 2;
-      else move_egress_frame(phases[i], first_frame);
-      check_egress_phase(phases[i], first_frame + 1);
+      check_egress_phase(phases[i], first_frame + 1, (i < 3) ? phases[i + 1] : -1);
+      if (i < 3) wait_egress_cut(phases[i + 1], first_frame);
     end
     if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
 
@@ -1901,13 +1940,18 @@ module tb_mudbanker_sar;
     end
   endtask
 
-  // Follows the chosen paths from scratch until an egress frame has been received
-  task automatic follow_until(int egress_frame);
+  // Follows the chosen paths from scratch until an egress frame has been received.
+  // In the last frame, the reads that wait for a block's production also check the
+  // generator state of every path in turn. The state check must end before a move
+  // of tbo_fp reaches the generator, 270 words into the next frame, so the move is
+  // asked for only once every path has been checked.
+  task automatic follow_until(int egress_frame, string what, int next_phase);
     logic [31:0] data;
     int previous;
     int visits;
     int decisions;
     int misses;
+    int checked;
     visits = fill_visits;
     decisions = fill_decisions;
     misses = low_fill_misses;
@@ -1916,17 +1960,31 @@ module tb_mudbanker_sar;
       fill_lowest_known[fill_targets[i]] = 1'b0;
     end
     previous = -1;
+    checked = 0;
     while (receiver.frame_number < egress_frame) begin
       longint production_end;
       int block;
-      do ahb_read(12'h800, data); while (ahb_last_waits < 20);
+      do begin
+        if (receiver.frame_number == egress_frame - 1 && checked < PATHS) begin
+          check_generator_state(checked, what);
+          checked++;
+        end else begin
+          ahb_read(12'h800, data);
+        end
+        if (receiver.frame_number >= egress_frame && checked == PATHS && next_phase >= 0) begin
+          request_egress_move(next_phase);
+          next_phase = -1;
+        end
+      end while (ahb_last_waits < 20);
       production_end = fab_cycle;
       block = produced_block(egress_word);
       read_followed(block, production_end, previous >= 0 && (block - previous + CELLS) % CELLS != 1);
       previous = block;
     end
-    $display("generator visits followed: %0d, %0d block 16 decisions, low_fill differed at %0d",
-             fill_visits - visits, fill_decisions - decisions, low_fill_misses - misses);
+    $display("generator visits followed: %0d, %0d block 16 decisions, low_fill differed at %0d, %0d generator states checked in the last frame",
+             fill_visits - visits, fill_decisions - decisions, low_fill_misses - misses, checked);
+    for (int e = checked; e < PATHS; e++) check_generator_state(e, what);
+    if (next_phase >= 0) request_egress_move(next_phase);
     if (fill_decisions == decisions) fail("no block 16 decision followed");
   endtask
 
@@ -2052,8 +2110,8 @@ module tb_mudbanker_sar;
       end
       "resets": frames_to_run = 9;
       "j0move": begin
-        // tbo_fp comes 200 words later than in the other runs, and is later moved across a row
-        fp_word += 200;
+        // tbo_fp starts later than in the other runs and is moved back to 200 words late, then across a row
+        fp_word += 392 - J0MOVE_LEAD;
         frames_to_run = 24;
         for (int g = 0; g < GROUPS; g += 2) fill_targets.push_back(order_path(8 * g + g % 8));
       end
@@ -2153,6 +2211,11 @@ module tb_mudbanker_sar;
     fp_moved = 1'b0;
     egress_cut_allowed = 1'b0;
     egress_cuts = 0;
+    cuts_before_move = 0;
+    unwritten_after_cut = 1'b0;
+    unwritten_block0 = 1'b0;
+    unwritten_words = 0;
+    unwritten_wrong = 0;
     fp_seen_cycle = -100;
     egress_word = -1;
     egress_timing_checked = 1'b0;
