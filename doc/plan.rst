@@ -828,7 +828,11 @@ plusarg, and each stays well under 40 s.
 
 Most runs keep the egress frame pulse at one place against the ingress frame.
 The fill that a path reads at each visit depends on that phase, so
-``j0move`` runs at four phases spread across a row.
+``j0move`` runs at four phases spread across a row. In the last frame of each
+phase, the reads that wait for a block's production also read the generator
+state of every path in turn, and the next move of ``tbo_fp`` is asked for as
+that frame ends. The state check is then over before the move reaches the
+generator, 270 words into the next frame, and no move waits a frame.
 
 .. list-table::
    :header-rows: 1
@@ -868,14 +872,18 @@ The fill that a path reads at each visit depends on that phase, so
        next frame-start block. Defaults after the fabric reset, every cell
        with tag 0x007F discarded and counted, and every path back
    * - ``j0move``
-     - ``tbo_fp`` 200 words later than in most runs from the start, then
-       moved three times by a quarter of a row (to 470, 740 and 1010 words
-       late), and finally ``tbi_j0`` moved to mid-frame
-     - each move of ``tbo_fp`` cuts one egress frame. At each phase, once
-       the paths have settled, no underflow, every path intact and in step
-       with its ``PG_STATE``, and ``low_fill`` and the block 16 decisions of
-       six paths match the model at every visit. After the ``tbi_j0`` move,
-       every path back
+     - ``tbo_fp`` 378 words later than in most runs from the start. It is
+       moved back to 200 words late in the first egress frame, where it
+       lands 14 words after the old frame started block 48, then three
+       times by a quarter of a row (to 470, 740 and 1010 words late), and
+       finally ``tbi_j0`` is moved to mid-frame
+     - each move of ``tbo_fp`` cuts one egress frame. The frame that the
+       first move starts needs block 0 while the generator is still
+       producing it, and block 0 must go out as all-ones on every path. At
+       each phase, once the paths have settled, no underflow, every path
+       intact and in step with its ``PG_STATE``, and ``low_fill`` and the
+       block 16 decisions of six paths match the model at every visit.
+       After the ``tbi_j0`` move, every path back
    * - ``stall_under``
      - ``fo_ready`` low for 80 cycles in each block period
      - nothing lost, and every byte of each row block intact
@@ -911,14 +919,45 @@ The fill that a path reads at each visit depends on that phase, so
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs pass (sign-off bench run ``j0_fix2``). No run drives J1 ahead
-of H3 in a negatively justified block 16, or at byte 4 of a positively
-justified one (offset 782, which gives pointer 0). The model's self-check
-covers the rule for both, but the generator is seen to apply it only for a
-positive justification with J1 at byte 2, in ``j0move``.
+All twelve runs pass (sign-off run ``mut_sig``). No run drives J1 ahead of H3
+in a negatively justified block 16, or at byte 4 of a positively justified one
+(offset 782, which gives pointer 0). The model's self-check covers the rule for
+both. A probe in a copy of the RTL found no block 16 visit in ``j0move`` that
+finds J1 ahead of H3 and justifies, with or without the first ``tbo_fp`` move,
+so the generator's side of the rule is not checked by any run at present.
 
-The runs take 40 to 43 s of processor time in all, measured on a loaded
-machine, so the bench does not yet stay under 40 s. In ``j0move`` the
-generator state check after each phase takes longer than the 270 words from
-the frame pulse to the moved one, so each of the three moves waits a whole
-egress frame at the old phase.
+The runs take 29.0 s in all (sign-off run ``mut_sig``, against 34.7 s in run
+``mut_base`` before the last changes to ``j0move``), on a loaded machine.
+``j0move`` runs 17 egress frames instead of 22 and takes about 20% less
+processor time.
+
+Three survivors of the sign-off mutant draw change nothing that the ports
+show, so no run can catch them:
+
+* The clock pin of the gate of ingress bank 1, column 3, inverted. The column
+  register then loads at the falling edge of the cycle in which its read data
+  is offered. That data comes from the read capture register, which changes
+  only on a rising edge. The column's old bytes were last drained at least five
+  cycles before, and the new ones are drained only after column 15 has landed,
+  so a zero-delay simulation sees no difference. It is a timing fault. An
+  assertion on the gated clock would have to look inside the design, which the
+  bench may not do.
+* ``high_free`` of ingress bank 0 blind to the bank's own last beat. A read of
+  columns 8 to 15 into bank 0 that waits for that beat then issues one cycle
+  later. The other bank still holds 16 beats at that point, so ``fo_`` is not
+  affected, and the next group waits for its own bank in any case. Only an
+  overrun or a line-side hold in exactly that cycle would drop one group more,
+  which the drop rule also allows. ``stall_under`` reaches the condition once,
+  and its ``fo_`` and ``tbo_`` traces match the design's cycle for cycle.
+* ``align_repeat`` held at its start value. The mutant runs start every
+  register at all-ones, so it stays 1 and every visit loads the lane. The
+  design skips the load only for a path that is not running, whose block goes
+  out masked to all-ones anyway. From a start at zero, an underflow loses its
+  repeated cell and ``store`` fails.
+
+From some random starts (simulator seed 3 with random reset values),
+``workload``, ``j0move`` and ``stall_under`` fail at the first ``fab_clk``
+edge with ``fo_valid`` high in the fabric reset. The bench judges
+``fo_valid`` at that edge, before the reset has acted on it, and the same
+runs pass when that one edge is left out. The check is kept as it is, and
+the gate-level runs from random starts may meet it.
