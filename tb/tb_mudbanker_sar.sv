@@ -243,6 +243,82 @@ module tb_mudbanker_sar;
     end
   endfunction
 
+  // Paths that justify in block 16 and find a new J1 ahead of H3 in the same visit
+  int ahead_paths[$];
+  int ahead_frame[PATHS];
+  int ahead_pointer[PATHS];
+  int ahead_ndf_frame[PATHS];
+  int ahead_last_pointer[PATHS];
+  int ahead_positive;
+  int ahead_negative;
+  int ahead_wrap;
+
+  // The path's own SPE starts at an egress position: the byte carries the SPE
+  // number and the next six data bytes follow from it
+  function automatic bit spe_starts_at(int e, int position, pointer_action_t action);
+    logic [7:0] number;
+    int at;
+    number = receiver.frame_bytes[e][position];
+    at = position;
+    for (int i = 1; i <= 6; i++) begin
+      at++;
+      if (at == H3_POSITION && action != POINTER_DEC) at++;
+      if (at == STUFF_POSITION && action == POINTER_INC) at++;
+      if (receiver.frame_bytes[e][at] !== spe_byte(receiver.source_path[e], int'(number), i)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The visit must give window n's pointer, which the next frame sends with NDF
+  // and which no later NDF corrects
+  function automatic void watch_ahead_of_h3();
+    int frame;
+    frame = receiver.frame_number - 1;
+    foreach (ahead_paths[i]) begin
+      int e;
+      logic [7:0] h1;
+      logic [9:0] value;
+      pointer_action_t action;
+      e = ahead_paths[i];
+      h1 = receiver.frame_h1[e];
+      value = {h1[1:0], receiver.frame_h2[e]};
+      action = POINTER_KEEP;
+      if (h1 == 8'hFF) action = POINTER_AIS;
+      else if (h1[7:4] == 4'b1001) action = POINTER_NDF;
+      else if (value == (10'(ahead_last_pointer[e]) ^ I_BITS)) action = POINTER_INC;
+      else if (value == (10'(ahead_last_pointer[e]) ^ D_BITS)) action = POINTER_DEC;
+
+      if (ahead_ndf_frame[e] >= 0 && action == POINTER_NDF)
+        fail($sformatf("egress path %0d frame %0d: a second NDF, with %0d, after NDF %0d in frame %0d", e, frame,
+                       value, ahead_pointer[e], ahead_ndf_frame[e]));
+      if (ahead_frame[e] >= 0 && ahead_ndf_frame[e] < 0) begin
+        if (action != POINTER_NDF || value != 10'(ahead_pointer[e]))
+          fail($sformatf("egress path %0d frame %0d: H1 H2 %02h %02h after J1 ahead of H3, the model gives NDF %0d",
+                         e, frame, h1, receiver.frame_h2[e], ahead_pointer[e]));
+        else
+          $display("egress path %0d frame %0d: NDF %0d", e, frame, value);
+        ahead_ndf_frame[e] = frame;
+      end
+
+      if (ahead_frame[e] < 0 && (action == POINTER_INC || action == POINTER_DEC)) begin
+        for (int position = 256; position < H3_POSITION; position++) begin
+          if (position + 522 != ahead_last_pointer[e] && spe_starts_at(e, position, action)) begin
+            ahead_frame[e] = frame;
+            ahead_pointer[e] = j1_pointer(position, action);
+            if (action == POINTER_DEC) ahead_negative++;
+            else if (position == H3_POSITION - 1) ahead_wrap++;
+            else ahead_positive++;
+            $display("egress path %0d frame %0d: %s justification from pointer %0d, new J1 at byte %0d of block 16 (offset %0d)",
+                     e, frame, (action == POINTER_INC) ? "positive" : "negative", ahead_last_pointer[e],
+                     position - 256, position + 522);
+            break;
+          end
+        end
+      end
+      ahead_last_pointer[e] = receiver.ptr[e];
+    end
+  endfunction
+
   function automatic int blocks_complete_before(int word);
     int count;
     count = 0;
@@ -290,6 +366,7 @@ module tb_mudbanker_sar;
       egress_word++;
       if (egress_word == FRAME_WORDS) begin
         receiver.process_frame();
+        watch_ahead_of_h3();
         if (repeat_egress >= 0) find_repeats();
         egress_frames++;
       end
@@ -1160,6 +1237,24 @@ module tb_mudbanker_sar;
                        receiver.justifications[e]));
     end
     if (low_fill_misses > 0) fail($sformatf("low_fill differed from the model at %0d visits", low_fill_misses));
+
+    // Justified block 16 visits that found a new J1 ahead of H3
+    $display("block 16 justified with a new J1 ahead of H3: %0d positive, %0d positive from offset 782, %0d negative",
+             ahead_positive, ahead_wrap, ahead_negative);
+    if (ahead_positive == 0 || ahead_wrap == 0 || ahead_negative == 0)
+      fail("a justified block 16 with a new J1 ahead of H3 was not reached in every direction");
+    foreach (ahead_paths[i]) begin
+      int e;
+      e = ahead_paths[i];
+      if (ahead_frame[e] < 0)
+        fail($sformatf("egress path %0d: no justified block 16 found a new J1 ahead of H3", e));
+      else if (ahead_ndf_frame[e] < 0 || receiver.last_good_frame[e] <= ahead_ndf_frame[e] ||
+               receiver.last_good_frame[e] < receiver.frame_number - 2 || receiver.bad[e] + receiver.protocol[e] +
+               receiver.relocks[e] + receiver.seq_skips[e] != 0)
+        fail($sformatf("egress path %0d: after NDF in frame %0d, good %0d bad %0d protocol %0d relocks %0d skips %0d last good frame %0d",
+                       e, ahead_ndf_frame[e], receiver.good[e], receiver.bad[e], receiver.protocol[e],
+                       receiver.relocks[e], receiver.seq_skips[e], receiver.last_good_frame[e]));
+    end
   endtask
 
   task automatic test_alarms();
@@ -1873,6 +1968,50 @@ module tb_mudbanker_sar;
     if (block == 16 || !state_in.run) fill_lowest_known[e] = 1'b1;
   endfunction
 
+  // A path at rate takes an ingress pointer move now, and an NDF in the frame
+  // before its egress block 16 justifies, with J1 at one of the first bytes of
+  // that block. The egress path changed its pointer last in frame last_change,
+  // so it justifies four frames later, and at this run's egress phase that
+  // block 16 carries window m-1 of the ingress frames. The lag from an ingress
+  // offset to an egress one is taken from the two pointers, after the move.
+  function automatic bit plan_ahead_of_h3(int e, event_kind_t move, int byte_index);
+    int source_path;
+    int frame;
+    int moved;
+    int lag;
+    int value;
+    source_path = receiver.source_path[e];
+    frame = receiver.last_change[e] + 3;
+    if (!receiver.locked[e] || receiver.in_ais[e] || frame <= source.frames_built) return 1'b0;
+    moved = (source.tx_ptr[source_path] + ((move == EV_INC) ? 1 : SPE_BYTES - 1)) % SPE_BYTES;
+    lag = (receiver.ptr[e] - moved + SPE_BYTES) % SPE_BYTES;
+    value = 778 + byte_index - lag;
+    if (value < 0) return 1'b0;
+    source.add_event(source_path, source.frames_built, move);
+    source.add_event(source_path, frame, EV_NDF, value);
+    excuse(source_path, frame + 2);
+    ahead_paths.push_back(e);
+    $display("egress path %0d (from %0d): ingress %s in frame %0d, NDF %0d in frame %0d for J1 at byte %0d of block 16",
+             e, source_path, (move == EV_INC) ? "increment" : "decrement", source.frames_built, value, frame,
+             byte_index);
+    return 1'b1;
+  endfunction
+
+  // Three paths at 24 and two at 40, once the receiver has the NDF that follows their start
+  int ahead_raising[$];
+  int ahead_lowering[$];
+
+  function automatic void plan_ahead_paths();
+    int ahead_bytes[3] = '{2, 4, 0};
+    int planned;
+    planned = 0;
+    for (int i = 0; i < ahead_raising.size() && planned < 3; i++)
+      if (plan_ahead_of_h3(ahead_raising[i], EV_INC, ahead_bytes[planned])) planned++;
+    planned = 0;
+    for (int i = 0; i < ahead_lowering.size() && planned < 2; i++)
+      if (plan_ahead_of_h3(ahead_lowering[i], EV_DEC, ahead_bytes[planned])) planned++;
+  endfunction
+
   // Paths whose cells land before their visit in some blocks of a frame and after it in others. Those
   // that read higher in block 16 than elsewhere come first, then those with no visit too close to tell.
   task automatic choose_fill_targets();
@@ -1912,6 +2051,10 @@ module tb_mudbanker_sar;
       fill_event[lowering[i]] = source.frames_built;
       source.add_event(receiver.source_path[lowering[i]], source.frames_built, EV_DEC);
     end
+    // The paths left are kept for justifications with J1 found ahead of H3
+    for (int i = 3; i < raising.size(); i++) ahead_raising.push_back(raising[i]);
+    for (int i = lowered; i < lowering.size(); i++) ahead_lowering.push_back(lowering[i]);
+
     foreach (fill_targets[i]) begin
       int e;
       e = fill_targets[i];
@@ -1997,10 +2140,12 @@ module tb_mudbanker_sar;
     int previous;
     int index;
     bit chosen;
+    bit ahead_planned;
     bit baseline_taken;
     previous = -1;
     index = 0;
     chosen = 1'b0;
+    ahead_planned = 1'b0;
     baseline_taken = 1'b0;
     while (frames_started <= frames_to_run) begin
       bit held;
@@ -2015,6 +2160,10 @@ module tb_mudbanker_sar;
       if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
         choose_fill_targets();
         chosen = 1'b1;
+      end
+      if (chosen && !ahead_planned && receiver.frame_number >= 2) begin
+        plan_ahead_paths();
+        ahead_planned = 1'b1;
       end
       if (!baseline_taken && frames_started == 1 && word_index >= 40 * BLOCK_WORDS) begin
         read_register(REG_EGR_UNDERFLOW, underflow_baseline);
@@ -2033,7 +2182,7 @@ module tb_mudbanker_sar;
       "justify": begin
         int pointers[10] = '{782, 0, 782, 0, 9, 10, 521, 522, 777, 778};
         event_frame = 2;
-        frames_to_run = 7;
+        frames_to_run = 9;
         for (int p = 0; p < 10; p++) start_ptr[p] = pointers[p];
         // The egress frame pulse comes 100 words later than in the other runs, which puts the cells of
         // several paths before their generator visit in some blocks of a frame and after it in others
@@ -2286,12 +2435,18 @@ module tb_mudbanker_sar;
       fill_justified[p] = 0;
       fill_justified_frame[p] = -1;
       fill_event[p] = -1;
+      ahead_frame[p] = -1;
+      ahead_ndf_frame[p] = -1;
+      ahead_last_pointer[p] = -1;
     end
     fill_visits = 0;
     fill_unsure = 0;
     fill_decisions = 0;
     fill_earlier_cases = 0;
     low_fill_misses = 0;
+    ahead_positive = 0;
+    ahead_negative = 0;
+    ahead_wrap = 0;
     for (int p = 0; p < PATHS; p++) receiver.source_path[egress_of[p]] = p;
 
     plan_test();
