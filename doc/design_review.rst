@@ -243,9 +243,9 @@ These faults of the plan were found by runs of the testbench, not by reading.
        path 37 had no good SPE for four frames after the ingress J0 move.
      - The found offset takes the same step as the justification (782 up
        gives 0).
-     - ``j0move`` (positive justification with J1 at byte 2), and the
-       model's self-check of the rule. No run reaches the negative case or
-       the wrap from 782.
+     - ``justify``, where five paths justify with a new J1 at byte 0, 2 or
+       4 of block 16 (positive, negative, and 782 up to 0) and must send one
+       NDF with the model's pointer. The model's self-check of the rule.
    * - DR-28
      - A sender that is reset between the two beats of a cell leaves a lone
        first beat. The egress port takes the next first beat as a new cell,

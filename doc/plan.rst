@@ -857,7 +857,8 @@ generator, 270 words into the next frame, and no move waits a frame.
        of the four paths is timed from the block's production and followed
        through ``PG_STATE``, and ``low_fill`` and every block 16 decision
        must match the model. At least one justification must turn on a
-       reading taken before block 16
+       reading taken before block 16. Five more paths justify in block 16
+       and find a new J1 ahead of H3 in the same visit (see below)
    * - ``alarms``
      - NDF, new and invalid pointers, AIS and LOP sequences
      - interpreter state in every frame, and recovery
@@ -916,20 +917,89 @@ generator, 270 words into the next frame, and no move waits a frame.
      - path AIS for about three blocks, the path recentres and sends its own
        bytes again, the sticky bit is set, and no further underflow
 
+J1 ahead of H3 in a justified block 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of Pointer generation for J1 found ahead of H3 needs a visit that
+justifies and finds a J1 that the pointer does not predict. Neither happens
+on its own in steady traffic, so ``justify`` sets it up on five paths that are
+not followed. Each takes an ingress increment (paths at a lowest fill of 24)
+or decrement (paths at 40) in ingress frame 2. Its egress pointer last changed with
+the NDF after its start, so its egress side can justify only four frames
+later. At this run's egress phase, block 16 of egress frame ``m`` carries
+ingress window ``m-1``, so the path gets an NDF in ingress frame ``m-1``. Its
+offset is chosen from the ingress and egress pointers so that the new J1
+lands at byte 0, 2 or 4 of the egress block 16. For example, egress path 22 (from 47) reads 90
+at egress and 658 at ingress after the increment, so the lag is 215 and NDF
+565 puts J1 at offset 780.
+
+The bench finds the J1 in the egress bytes of block 16, and the next frame
+must send NDF with the model's ``j1_pointer``. After that no further NDF may
+come, and the path must deliver good SPEs to the end. The run prints each
+case and fails unless all three kinds are reached. Sign-off run
+``dr27_sig`` gave these, in egress frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Egress path
+     - Justification
+     - J1 found
+     - NDF sent
+   * - 22
+     - positive, frame 5
+     - byte 2, offset 780
+     - 781
+   * - 54
+     - positive, frame 5
+     - byte 4, offset 782
+     - 0
+   * - 62
+     - positive, frame 5
+     - byte 0, offset 778
+     - 779
+   * - 1
+     - negative, frame 4
+     - byte 2, offset 780
+     - 779
+   * - 3
+     - negative, frame 5
+     - byte 4, offset 782
+     - 781
+
+With the generator from before the fix, in a copy of the project outside the
+repository, every path sends the found offset instead (780 where 781 is due,
+782 where 0 is due) and a second NDF a frame later, and the run fails:
+
+::
+
+  CHECK FAILED at 884.842 us: egress path 22 frame 6: H1 H2 93 0c after J1 ahead of H3, the model gives NDF 781
+  CHECK FAILED at 884.842 us: egress path 54 frame 6: H1 H2 93 0e after J1 ahead of H3, the model gives NDF 0
+  CHECK FAILED at 1009.841 us: egress path 22 frame 7: a second NDF, with 781, after NDF 781 in frame 6
+
+The last line names the model's value, not the 780 that frame 6 carried.
+
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs pass (sign-off run ``mut_sig``). No run drives J1 ahead of H3
-in a negatively justified block 16, or at byte 4 of a positively justified one
-(offset 782, which gives pointer 0). The model's self-check covers the rule for
-both. A probe in a copy of the RTL found no block 16 visit in ``j0move`` that
-finds J1 ahead of H3 and justifies, with or without the first ``tbo_fp`` move,
-so the generator's side of the rule is not checked by any run at present.
+All twelve runs pass (sign-off run ``dr27_sig``). The frame of the NDF in
+``justify`` depends on the egress phase and on where the paths start, so a
+change to either can move the visit away from block 16. The run then fails,
+because it must reach each kind of case. The new J1 always comes from an
+ingress NDF. No run reaches the way ``j0move`` first met the rule, an
+underflow after the ingress J0 move followed by a justified block 16 that
+finds the shifted J1. A probe run of the bench moved the J1 of every
+path to block 16 of the frame after that move, and then no path justified
+there, because its NDF after the last ``tbo_fp`` move had come a frame later
+and its ``age`` was still below 3.
 
-The runs take 29.0 s in all (sign-off run ``mut_sig``, against 34.7 s in run
-``mut_base`` before the last changes to ``j0move``), on a loaded machine.
-``j0move`` runs 17 egress frames instead of 22 and takes about 20% less
-processor time.
+The runs take 29.7 s of processor time in all (sign-off run ``dr27_bench``,
+against 29.0 s in run ``mut_sig``). Run ``dr27_sig`` read 37.7 s while other
+jobs shared the machine, with every run slower by a quarter or more.
+``justify`` runs nine frames instead of seven, so that the paths deliver good
+SPEs after their NDF.
+``j0move`` runs 17 egress frames instead of 22 (against run ``mut_base``) and
+takes about 20% less processor time.
 
 Three survivors of the sign-off mutant draw change nothing that the ports
 show, so no run can catch them:
