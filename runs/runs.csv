@@ -42,3 +42,5 @@ rebuild-check,cc91c39,GDS,,,,,0,,fresh clone with an empty HOME: make eco gds on
 groute-final,cc91c39,global route,,,,5,,,global route before the tree on the signed-off placement: 5 gcell edges one track over adjusted capacity with free tracks beneath (u_es3 south-east corner and the u_es2/u_es3 gap); the stage gate fails
 mut-sig,7efc7fd,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants with the j0move all-ones check: bench 29.0 s (34.7 s before); mutants 29 of 30 and 18 of 20; survivors 12 93 94
 gatesim-bench3,3889c53,testbench,,,,,,,sign-off bench and gatesim with the new j0move on the signed-off netlists: 16 of 16 and 24 of 24
+dr27-bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead of H3 in a justified block 16 (positive, negative, wrap): 16 of 16, 29.7 s
+dr27-sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
