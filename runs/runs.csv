@@ -40,7 +40,7 @@ eco-final,e8ed675,routed timing repair,0.388,0.00,0.064,,0,,two rounds of capaci
 signoff-full,b173129,sign-off,0.388,0.00,0.064,,0,801393,whole sign-off run of the frozen RTL on the layout of eco-final: SIGNOFF PASS with 29 checks passed; recorded in runs/signoff.csv
 rebuild-check,cc91c39,GDS,,,,,0,,fresh clone with an empty HOME: make eco gds on 7 processors at 8 threads in 5 min 16 s; 1_synth.v and 11_eco.def equal to those of eco-final (sha256 bda7a9b3... for the DEF)
 groute-final,cc91c39,global route,,,,5,,,global route before the tree on the signed-off placement: 5 gcell edges one track over adjusted capacity with free tracks beneath (u_es3 south-east corner and the u_es2/u_es3 gap); the stage gate fails
-mut-sig,7efc7fd,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants with the j0move all-ones check: bench 29.0 s (34.7 s before); mutants 29 of 30 and 18 of 20; survivors 12 93 94
+mut_sig,7efc7fd,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants with the j0move all-ones check: bench 29.0 s (34.7 s before); mutants 29 of 30 and 18 of 20; survivors 12 93 94
 gatesim-bench3,3889c53,testbench,,,,,,,sign-off bench and gatesim with the new j0move on the signed-off netlists: 16 of 16 and 24 of 24
-dr27-bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead of H3 in a justified block 16 (positive, negative, wrap): 16 of 16, 29.7 s
-dr27-sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
+dr27_bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead of H3 in a justified block 16 (positive, negative, wrap): 16 of 16, 29.7 s
+dr27_sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
