@@ -44,3 +44,4 @@ mut_sig,7efc7fd,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants with
 gatesim-bench3,3889c53,testbench,,,,,,,sign-off bench and gatesim with the new j0move on the signed-off netlists: 16 of 16 and 24 of 24
 dr27_bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead of H3 in a justified block 16 (positive, negative, wrap): 16 of 16, 29.7 s
 dr27_sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
+gatesim-bench4,f156e17,testbench,,,,,,,sign-off bench and gatesim with the DR-27 scenario in justify on the signed-off netlists: 16 of 16 and 24 of 24
