@@ -45,3 +45,4 @@ gatesim-bench3,3889c53,testbench,,,,,,,sign-off bench and gatesim with the new j
 dr27_bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead of H3 in a justified block 16 (positive, negative, wrap): 16 of 16, 29.7 s
 dr27_sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
 gatesim-bench4,f156e17,testbench,,,,,,,sign-off bench and gatesim with the DR-27 scenario in justify on the signed-off netlists: 16 of 16 and 24 of 24
+make-signoff,134ec35,sign-off,0.388,0.00,0.064,,0,801393,make signoff in a fresh clone with an empty HOME: flow, GDS, views, own checks and the whole sign-off run; SIGNOFF PASS with record 18 of 18 equal; 67 min on 8 processors
