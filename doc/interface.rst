@@ -287,6 +287,11 @@ positions left when a block is due) repeats the last stored cell and counts in
 read) counts in ``EGR_OVERFLOW_COUNT``, recentres the store and makes the path
 find J1 again.
 
+The ECO revision repeats no cell. An underflow counts as before, sets
+``EGR_REFILL`` and sends path AIS. The path is not read again until its store
+holds three cells, when it recentres and finds J1 again as after an overflow
+(Mudbanker-SAR plan, section ECO provisions).
+
 AHB-Lite slave
 --------------
 
@@ -374,8 +379,9 @@ the fabric side is initializing, window accesses wait until it is done.
      - ``EGR_OVERFLOW``
      - an egress store overflowed (sticky)
    * - 12
-     - reserved
-     - reads zero (kept for a later revision)
+     - reserved, ``EGR_REFILL`` in the ECO revision
+     - reads zero. In the ECO revision: a path was held in path AIS after an
+       underflow until its store refilled (sticky)
 
 Writing any value to a count register clears it. A count that saturates stays
 at 0xFFFF until cleared.
@@ -458,7 +464,8 @@ Generator state
      - AHB
      - 0
    * - 30
-     - spare, kept for a later revision; reads as written
+     - spare, kept for a later revision; reads as written. In the ECO
+       revision ``refill``: the path underflowed and waits for three cells
      - generator
      - 0
    * - 29:20

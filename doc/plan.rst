@@ -807,12 +807,51 @@ flag, reads 24 at its next visit and goes on reading, so it alternates 8 and
 had added 16 positions, at least 32 frames (4 ms), and for ever if
 justification stopped during AIS.
 
+ECO revision
+~~~~~~~~~~~~
+
+In the ECO revision ``PG_STATE`` bit 30 is ``refill``, owned by the generator
+with a default of 0, and ``STATUS`` bit 12 is ``EGR_REFILL``. The rows of the
+per-visit table in Pointer generation change as below. The overflow row comes
+first as before, and also clears ``refill``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - ``refill`` and ``(wc - rd_count) mod 16 >= 3``
+     - recentre as after an overflow, without counting it: ``rd_count = wc -
+       3``, ``rd_offset = 8``, ``aligned = 0``, ``refill = 0``, ``low_fill =
+       63``, and the path is read in this visit
+   * - ``refill`` and fewer than three cells
+     - nothing is read, and the read position stays
+   * - ``run``, not ``refill``, and ``f < 18``
+     - underflow: count it in ``EGR_UNDERFLOW_COUNT`` and ``STATUS`` bit 10,
+       set ``refill`` and ``STATUS`` bit 12. Nothing is read, and the read
+       position stays
+
+A visit with ``refill`` set before or after it sends path AIS, so the byte
+mask and H1 and H2 are all-ones from the underflowed visit until the
+recentre. The recentre clears ``aligned``, so the path goes on sending path
+AIS until the lane finds J1 again, and then sends the new pointer with NDF,
+as after an overflow. Visits with ``refill`` set keep ``ais``, ``ndf``,
+``ptr`` and ``age`` as they are, make no justification, and leave
+``low_fill`` alone. No path block is ever repeated in this revision.
+
+A path at 24 positions that loses a cell reads 8 at its next visit and sets
+``refill``. Cells go on arriving one a block, so two visits later it holds
+three cells past the read position and recentres at 40 positions. That is
+three path blocks of path AIS from the refill, and then path AIS until J1 comes
+round, at most one frame.
+
 The change is about 90 gates and five flops, the read hold included, within
 the 300 cells that may be added or moved with macros, pins, clock tree and
-grid frozen. Its test is a directed run that drops one cell of a path running
-at 24 positions and checks that the path sends path AIS for about three
-blocks, recentres and sends its own bytes again, with the sticky bit set and
-no further underflow.
+grid frozen. Its test is the directed run ``eco_recentre``, which drops one
+cell of a path running at 24 positions and checks the sequence above against
+the reference model: path AIS from the underflowed visit, the recentre, NDF
+with the model's pointer and the path's own bytes again, one underflow
+counted, ``EGR_REFILL`` set and no further underflow.
 
 Verification
 ------------
