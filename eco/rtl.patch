@@ -1,0 +1,155 @@
+ECO revision of the egress pointer generator. After an underflow a path sends
+path AIS and stops reading until its store holds three cells, then recentres as
+after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflow.
+
+--- a/rtl/ptr_generator.sv
++++ b/rtl/ptr_generator.sv
+@@ -510,7 +510,7 @@
+   assign state_ais       = fetch_state[6];
+   assign state_low_fill  = fetch_state[5:0];
+ 
+-  // Fill in cells, recentred on overflow
++  // Fill in cells, recentred on overflow and at the end of a refill
+   logic [3:0] stored_cells;
+   logic       overflow;
+   logic [3:0] read_count;
+@@ -523,15 +523,28 @@
+   logic centre;
+   assign stored_cells = fetch_write_count - state_count;
+   assign overflow     = stored_cells > 4'd4;
+-  assign centre       = overflow || (!state_run && stored_cells >= 4'd3);
++  assign centre       = overflow || ((!state_run || state_spare) && stored_cells >= 4'd3);
+   assign read_count   = centre ? fetch_write_count - 4'd3 : state_count;
+   assign read_offset  = centre ? 4'd8 : state_offset;
+   assign cells        = centre ? 3'd3 : stored_cells[2:0];
+   assign run_next     = state_run || (cells >= 3'd3);
+ 
++  // Refill after an underflow, in PG_STATE bit 30. The read position holds
++  // until three cells are stored, then the path recentres. That recentre goes
++  // down the pipeline as carry_overflow, so it clears aligned and low_fill as
++  // an overflow does, but only a true overflow is counted. The spare bits
++  // carry the flag as it stands after the visit.
++  logic refill_wait;
++  logic refill_next;
++  logic recentre;
++
++  assign refill_wait = state_spare && !centre;
++  assign refill_next = underflow || refill_wait;
++  assign recentre    = overflow || (state_spare && centre);
++
+   // Fewer than 18 stored positions
+-  assign underflow = run_next && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
+-  assign read_now  = run_next && !underflow;
++  assign underflow = run_next && !state_spare && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
++  assign read_now  = run_next && !underflow && !refill_wait;
+ 
+   // Read plan, with one word of every cell in each store SRAM
+   logic [1:0]      first_word;
+@@ -568,13 +581,7 @@
+ 
+   always_comb begin
+     for (int i = 0; i < 4; i++) begin
+-      if (underflow) begin
+-        // Repeat the last cell read, whole, in the first cycle
+-        read_a_en[i]   = 1'b1;
+-        read_a_cell[i] = 2'd3;
+-        read_b_en[i]   = 1'b0;
+-        read_b_cell[i] = 2'd0;
+-      end else if (2'(i) == side_store) begin
++      if (2'(i) == side_store) begin
+         read_a_en[i]   = 1'b0;
+         read_a_cell[i] = 2'd0;
+         read_b_en[i]   = read_now;
+@@ -702,11 +709,11 @@
+       carry_read        <= read_now;
+       carry_repeat      <= underflow;
+       carry_run         <= run_next;
+-      carry_overflow    <= overflow;
++      carry_overflow    <= recentre;
+       carry_side_store  <= side_store;
+       carry_from_second <= underflow ? 6'd0 : from_second;
+       carry_force_ais   <= state_force_ais;
+-      carry_spare       <= state_spare;
++      carry_spare       <= refill_next;
+       carry_pointer     <= state_pointer;
+       carry_age         <= state_age;
+       carry_aligned     <= state_aligned;
+@@ -719,7 +726,8 @@
+ 
+   // Fill in stored positions, -15 to 64, and the lowest of the frame. A
+   // restart or an overflow drops the readings taken before it, and block 16
+-  // judges the frame and starts the next one.
++  // judges the frame and starts the next one. A refill keeps low_fill as it
++  // is, because the recentre at its end starts it again.
+   logic signed [7:0] fill;
+   logic [5:0]        fill_limited;
+   logic [5:0]        low_fill_before;
+@@ -741,7 +749,8 @@
+ 
+   assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
+   assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
+-  assign low_fill_next   = (block16 || carry_idle || carry_overflow) ? LOW_FILL_START : lowest_fill;
++  assign low_fill_next   = carry_spare ? carry_low_fill
++                         : ((block16 || carry_idle || carry_overflow) ? LOW_FILL_START : lowest_fill);
+   assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
+ 
+   // Pointer after a justification, and where J1 belongs for each candidate
+@@ -849,7 +858,7 @@
+   // again and sends NDF once the force is cleared.
+   assign ais_next     = align_read ? side_byte[0][0] : align_ais;
+   assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
+-  assign path_ais     = align_force_ais || ais_next || !align_run || !aligned_kept;
++  assign path_ais     = align_force_ais || ais_next || !align_run || !aligned_kept || align_spare;
+ 
+   // Pointer word of block 16
+   logic       pointer_turn;
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
+@@ -168,13 +168,14 @@
+   assign overflow_next  = count_step(overflow_count, {6'd0, egr_overflow_inc}, write_overflow);
+   assign side_wait_next = count_step(side_wait_count, {6'd0, side_wait_inc}, write_side_wait);
+ 
+-  // Sticky status bits 11:8, written 1 clears. An event in the same cycle wins.
+-  logic [3:0] sticky;
+-  logic [3:0] sticky_set;
+-  logic [3:0] sticky_next;
++  // Sticky status bits 12:8, written 1 clears. An event in the same cycle wins.
++  // Every counted underflow starts a refill, so its pulse also sets EGR_REFILL.
++  logic [4:0] sticky;
++  logic [4:0] sticky_set;
++  logic [4:0] sticky_next;
+ 
+-  assign sticky_set  = {egr_overflow_inc, egr_underflow_inc, egr_discard_inc, ing_drop_add != 7'd0};
+-  assign sticky_next = (sticky & ~(write_status ? ahb_hwdata[11:8] : 4'd0)) | sticky_set;
++  assign sticky_set  = {egr_underflow_inc, egr_overflow_inc, egr_underflow_inc, egr_discard_inc, ing_drop_add != 7'd0};
++  assign sticky_next = (sticky & ~(write_status ? ahb_hwdata[12:8] : 5'd0)) | sticky_set;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -183,7 +184,7 @@
+       underflow_count <= 16'd0;
+       overflow_count  <= 16'd0;
+       side_wait_count <= 16'd0;
+-      sticky          <= 4'd0;
++      sticky          <= 5'd0;
+     end else begin
+       drop_count      <= drop_next;
+       discard_count   <= discard_next;
+@@ -203,7 +204,7 @@
+     if (register_page) begin
+       case (ahb_haddr[9:2])
+         REG_ID:        register_value = CHIP_ID;
+-        REG_STATUS:    register_value = {20'd0, sticky_next, 6'd0, ing_locked, init_done};
++        REG_STATUS:    register_value = {19'd0, sticky_next, 6'd0, ing_locked, init_done};
+         REG_DROP:      register_value = {16'd0, drop_next};
+         REG_DISCARD:   register_value = {16'd0, discard_next};
+         REG_UNDERFLOW: register_value = {16'd0, underflow_next};
+@@ -223,7 +224,7 @@
+     if (taken_register_page) begin
+       case (taken_number)
+         REG_ID:        release_value = CHIP_ID;
+-        REG_STATUS:    release_value = {20'd0, sticky, 6'd0, ing_locked, init_done};
++        REG_STATUS:    release_value = {19'd0, sticky, 6'd0, ing_locked, init_done};
+         REG_DROP:      release_value = {16'd0, drop_count};
+         REG_DISCARD:   release_value = {16'd0, discard_count};
+         REG_UNDERFLOW: release_value = {16'd0, underflow_count};
