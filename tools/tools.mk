@@ -35,3 +35,7 @@ EQUIVALENCE_WALL_S ?= 3000
 
 # The router's own repair of a routed design (flow/eco.tcl)
 export ROUTER_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
+# The router's netlist change, which finds the edit between two synthesized
+# netlists (flow/eco_edit.tcl)
+export ROUTER_NETLIST_UPDATE := tools/hooks/netlist_update.tcl
