@@ -9,7 +9,8 @@ include tools/tools.mk
 include flow/kit.mk
 include flow/settings/synth.mk
 
-FLOW := build/flow
+BASE_FLOW := build/flow
+FLOW := $(BASE_FLOW)
 FINAL_STAGE := 11_eco
 export FLOW_DIR = $(FLOW)
 LOGS := $(FLOW)/logs
@@ -178,8 +179,8 @@ flow-ci:
 
 # ---------------------------------------------------------------------------
 # Sign-off: the routed design to GDS with its views, the project's own checks
-# on it, then the whole sign-off run. Every check runs even when one before it
-# fails, and the target fails if any did.
+# on it, then the whole sign-off run, and the same for the ECO revision. Every
+# check runs even when one before it fails, and the target fails if any did.
 
 OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
 
@@ -195,6 +196,92 @@ signoff:
 	done; \
 	echo "== sign-off"; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO revision. The frozen sources with the patches of eco/ applied to a copy,
+# synthesized alone, then the edit between the two synthesized netlists
+# carried out on the signed-off routed design.
+
+ECO := build/eco
+ECO_FLOW := $(ECO)/flow
+ECO_STAGE := 12_eco_revision
+ECO_SIGNOFF_CONFIG := signoff/mudbanker_sar_eco.toml
+ECO_RTL_FILES := $(addprefix $(ECO)/,$(RTL_FILES))
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+
+# A make that works on the ECO flow's folder (FLOW) uses the database as it
+# stands, so these rules exist only in the top-level make
+ifeq ($(FLOW),$(BASE_FLOW))
+$(ECO)/sources.stamp: FORCE
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@flow/stamp.sh $@ rtl model tb $(ECO_PATCHES)
+
+$(ECO)/sources.done: $(ECO)/sources.stamp
+	@echo "ECO sources"
+	@rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tb
+	@cp -r rtl model tb $(ECO)/
+	@for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO) -i $(CURDIR)/$$patch || exit 1; done
+	@touch $@
+
+$(ECO_FLOW)/1_synth.v: $(ECO)/sources.done FORCE
+	@$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+$(ECO_FLOW)/eco_edit.stamp: $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v FORCE
+	@flow/stamp.sh $@ $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v flow/common.tcl flow/eco_edit.tcl $(ROUTER_NETLIST_UPDATE) flow/kit.mk tools/tools.mk \
+	  -- "$(ROUTER_VERSION)"
+
+$(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
+	@echo "ECO edit"
+	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_NETLIST=$(BASE_FLOW)/1_synth.v ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
+	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$@ \
+	  $(ROUTER) flow/eco_edit.tcl >$(ECO_FLOW)/logs/eco_edit.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_edit.log; rm -f $@; exit 1; }
+	@grep "^eco edit" $(ECO_FLOW)/logs/eco_edit.log
+
+$(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
+	@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt \
+	  flow/common.tcl flow/eco_revision.tcl flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
+	  $(ROUTER_ROUTED_REPAIR) constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)"
+
+$(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
+	@echo "ECO revision"
+	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
+	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt \
+	  $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }
+	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log
+	@grep -E "^eco: [0-9]+ cells|^router check" $(ECO_FLOW)/logs/$(ECO_STAGE).log
+
+endif
+
+ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) FINAL_STAGE=$(ECO_STAGE) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+
+.PHONY: eco-sources eco-synth eco-revision eco-gds eco-views eco-bench eco-signoff
+eco-sources: $(ECO)/sources.done
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-revision: $(ECO_FLOW)/$(ECO_STAGE).odb
+eco-gds: $(ECO_FLOW)/$(ECO_STAGE).odb
+	@$(ECO_MAKE) gds
+eco-views: $(ECO_FLOW)/$(ECO_STAGE).odb
+	@$(ECO_MAKE) views VIEW_STAGE=$(ECO_STAGE) VIEW_ROUTED=1
+
+# The testbench of the ECO revision, by sign-off
+eco-bench: $(ECO)/sources.done
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
+
+# The ECO revision to GDS with its views, the own checks on it, and its
+# sign-off run. New flops may take a clock leaf up to the fanout limit.
+eco-signoff:
+	$(MAKE) eco-revision
+	$(MAKE) eco-gds
+	$(MAKE) eco-views
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check (ECO revision)"; \
+	  $(ECO_MAKE) $$check LAYOUT_STAGE=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) NETLIST_STAGE=$(ECO_STAGE) CHECK_LEAF_SINKS=8 || status=1; \
+	done; \
+	echo "== sign-off (ECO revision)"; \
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,33 @@
+# Functional ECO settings
+
+# Cells that the layout flow adds between a driver and its loads, and may take
+# from the synthesized netlist into its own buffer chains. A driver is judged
+# by the first other cell behind them.
+set buffer_masters {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*}
+
+# Where the edit wants an inverted signal that the routed design does not
+# have, this cell makes it
+set eco_inverter sg13g2_inv_1
+
+# A new cell starts at the middle of its neighbours on nets of this fanout or
+# less, so that a wide net does not pull it away
+set eco_neighbour_fanout 12
+
+# Sinks on a clock leaf once new flops have joined it, one below the Liberty
+# fanout limit of 8. The tree left two places on each leaf for them.
+set eco_leaf_sinks 7
+
+# How far the placer may move a new cell from its start, in um
+set eco_max_displacement 60
+
+# The edit is repaired on the extracted wires where it leaves less slack than
+# these, on the flow's own extraction. The base layout read +0.62 ns and
+# +0.07 ns there (run eco-final), and sign-off 0.23 ns less setup, so setup
+# aims 0.3 ns above zero.
+set eco_revision_setup_floor 0.3
+set eco_revision_hold_floor 0.05
+set eco_revision_rounds 3
+
+# Levels of logic that may be made again where the repairs took out a driver
+# that the edit names
+set eco_remake_depth 3
