@@ -1,6 +1,6 @@
 Testbench and reference model of the ECO revision, in which an underflow sends path AIS and holds the read
-position until the store holds three cells, then recentres. The patch adds the run eco_recentre and moves the
-store, ahb_inflight and j0move expectations from the repeated cell and the spare bit to refill and EGR_REFILL.
+position until the store holds three cells, then recentres, with the new run eco_recentre and the store,
+ahb_inflight and j0move expectations moved from the repeated cell and the spare bit to refill and EGR_REFILL.
 
 diff --git a/model/sar_model_check.sv b/model/sar_model_check.sv
 index 4509a77..b5bb55b 100644
