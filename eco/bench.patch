@@ -1,6 +1,8 @@
 Testbench and reference model of the ECO revision, in which an underflow sends path AIS and holds the read
 position until the store holds three cells, then recentres, with the new run eco_recentre and the store,
 ahb_inflight and j0move expectations moved from the repeated cell and the spare bit to refill and EGR_REFILL.
+A run may name a second test (+then=offset15), which starts after both resets and a restart of the clocks
+in the phase of a fresh run, so collision and offset15 share one run and the revision keeps to twelve.
 
 diff --git a/model/sar_model_check.sv b/model/sar_model_check.sv
 index 4509a77..b5bb55b 100644
@@ -360,10 +362,79 @@ index 80b7b6c..13c7374 100644
    function automatic int order_path(int order);
      int group;
 diff --git a/tb/tb_mudbanker_sar.sv b/tb/tb_mudbanker_sar.sv
-index 5b02683..927c96f 100644
+index 5b02683..8d87500 100644
 --- a/tb/tb_mudbanker_sar.sv
 +++ b/tb/tb_mudbanker_sar.sv
-@@ -243,6 +243,27 @@ module tb_mudbanker_sar;
+@@ -24,19 +24,41 @@ module tb_mudbanker_sar;
+   logic fab_clk;
+   logic line_clk;
+ 
+-  initial begin
+-    fab_period = 8.333;
+-    void'($value$plusargs("period_ns=%f", fab_period));
++  // A run that carries two tests stops the clocks between them and starts
++  // them again in the phase of a fresh run. A clock loop whose start number
++  // is no longer current ends at its next wake-up without an edge.
++  int clock_start;
++
++  task automatic run_fab_clock(int start);
+     fab_clk = 1'b0;
+-    forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+-  end
++    while (start == clock_start) begin
++      #(fab_period / 2.0);
++      if (start == clock_start) fab_clk = ~fab_clk;
++    end
++  endtask
+ 
+-  initial begin
+-    line_period = 12.86;
++  task automatic run_line_clock(int start);
+     line_clk = 1'b0;
+     #3.1;
+-    forever #(line_period / 2.0) line_clk = ~line_clk;
+-  end
++    while (start == clock_start) begin
++      #(line_period / 2.0);
++      if (start == clock_start) line_clk = ~line_clk;
++    end
++  endtask
++
++  task automatic start_clocks();
++    clock_start++;
++    fork
++      run_fab_clock(clock_start);
++      run_line_clock(clock_start);
++    join_none
++  endtask
++
++  task automatic stop_clocks();
++    clock_start++;
++    fab_clk = 1'b0;
++    line_clk = 1'b0;
++  endtask
+ 
+   // Design under test
+   logic        line_rst_n;
+@@ -156,6 +178,8 @@ module tb_mudbanker_sar;
+ 
+   // Test state
+   string test_name;
++  int test_count;
++  realtime test_start;
+   int failures;
+   int frames_to_run;
+   int event_frame;
+@@ -172,7 +196,7 @@ module tb_mudbanker_sar;
+ 
+   function automatic void fail(string what);
+     failures++;
+-    if (failures <= 40) $display("CHECK FAILED at %0.3f us: %s", $realtime / 1000.0, what);
++    if (failures <= 40) $display("CHECK FAILED at %0.3f us: %s", ($realtime - test_start) / 1000.0, what);
+   endfunction
+ 
+   function automatic logic [15:0] conn_tag_of(int path, bit alternate);
+@@ -243,6 +267,27 @@ module tb_mudbanker_sar;
      end
    endfunction
  
@@ -391,7 +462,7 @@ index 5b02683..927c96f 100644
    // Paths that justify in block 16 and find a new J1 ahead of H3 in the same visit
    int ahead_paths[$];
    int ahead_frame[PATHS];
-@@ -367,6 +388,7 @@ module tb_mudbanker_sar;
+@@ -367,6 +412,7 @@ module tb_mudbanker_sar;
        if (egress_word == FRAME_WORDS) begin
          receiver.process_frame();
          watch_ahead_of_h3();
@@ -399,7 +470,7 @@ index 5b02683..927c96f 100644
          if (repeat_egress >= 0) find_repeats();
          egress_frames++;
        end
-@@ -715,7 +737,11 @@ module tb_mudbanker_sar;
+@@ -715,7 +761,11 @@ module tb_mudbanker_sar;
        if (last_cell_frame == event_frame && tag[15:10] == 6'd15) cell15_index[egress] = cells_to[egress];
        cells_to[egress]++;
      end
@@ -412,7 +483,7 @@ index 5b02683..927c96f 100644
        held_queue.push_back(c);
        held_count[egress]++;
        if (held_count[egress] == hold_cells[egress]) begin
-@@ -823,6 +849,9 @@ module tb_mudbanker_sar;
+@@ -823,6 +873,9 @@ module tb_mudbanker_sar;
      if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
        if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
        if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
@@ -422,7 +493,7 @@ index 5b02683..927c96f 100644
          delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
          delivered[fi_cell.tag[22:16]]++;
        end
-@@ -1066,9 +1095,10 @@ module tb_mudbanker_sar;
+@@ -1066,9 +1119,10 @@ module tb_mudbanker_sar;
      if (underflow_baseline > PATHS) fail($sformatf("%0d underflows at the start", underflow_baseline));
    endtask
  
@@ -434,7 +505,7 @@ index 5b02683..927c96f 100644
      check_read(REG_STATUS, expected, 32'h00001F03, what);
    endtask
  
-@@ -1147,7 +1177,7 @@ module tb_mudbanker_sar;
+@@ -1147,7 +1201,7 @@ module tb_mudbanker_sar;
      pointer_ok = (s.ptr == 10'(seen) && (!settled || s.age == 2'd3)) ||
                   (settled && s.age == 2'd0 && (s.ptr == 10'((seen + 1) % SPE_BYTES) ||
                                                 s.ptr == 10'((seen + SPE_BYTES - 1) % SPE_BYTES)));
@@ -443,7 +514,7 @@ index 5b02683..927c96f 100644
        fail($sformatf("%s: PG_STATE[%0d] reads %08h, egress pointer %0d", what, e, data, seen));
    endtask
  
-@@ -1426,7 +1456,7 @@ module tb_mudbanker_sar;
+@@ -1426,7 +1480,7 @@ module tb_mudbanker_sar;
      read_register(REG_EGR_UNDERFLOW, value);
      $display("phase %0d: %0d underflows before egress frame %0d", phase, value, settled_frame);
      ahb_write(REG_EGR_UNDERFLOW, 32'h0);
@@ -452,7 +523,7 @@ index 5b02683..927c96f 100644
      underflow_baseline = 0;
      follow_until(settled_frame + 2, what, next_phase);
      check_counters(0, 0, 0, 0);
-@@ -1526,13 +1556,14 @@ module tb_mudbanker_sar;
+@@ -1526,13 +1580,14 @@ module tb_mudbanker_sar;
      if (overflow != 1) fail($sformatf("EGR_OVERFLOW_COUNT %0d after one burst of six cells", overflow));
      underflow -= underflow_baseline;
  
@@ -472,7 +543,7 @@ index 5b02683..927c96f 100644
      ahb_write(REG_EGR_UNDERFLOW, 32'h0);
      ahb_write(REG_EGR_OVERFLOW, 32'h0);
      underflow_baseline = 0;
-@@ -1542,9 +1573,9 @@ module tb_mudbanker_sar;
+@@ -1542,9 +1597,9 @@ module tb_mudbanker_sar;
      check_counters(0, 0, 0, 0);
      check_status(32'h3, "STATUS after recovery");
  
@@ -485,7 +556,7 @@ index 5b02683..927c96f 100644
        fail($sformatf("%0d output blocks repeat a stored cell after %0d underflows", repeat_blocks, underflow));
      check_egress_intact(receiver.frame_number - 2, "store, other paths");
      for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
-@@ -1587,7 +1618,7 @@ module tb_mudbanker_sar;
+@@ -1587,7 +1642,7 @@ module tb_mudbanker_sar;
        fail($sformatf("EGR_OVERFLOW_COUNT %0d after %0d extra cells for one path", overflow, extra));
      ahb_read(REG_STATUS, status);
      if (status[11] !== 1'b1) fail("STATUS EGR_OVERFLOW not set by the overloaded path");
@@ -494,7 +565,7 @@ index 5b02683..927c96f 100644
      ahb_write(REG_EGR_OVERFLOW, 32'h0);
      ahb_write(REG_EGR_UNDERFLOW, 32'h0);
      underflow_baseline = 0;
-@@ -1626,7 +1657,9 @@ module tb_mudbanker_sar;
+@@ -1626,7 +1681,9 @@ module tb_mudbanker_sar;
      int most_waits;
      int least_waits;
  
@@ -505,7 +576,7 @@ index 5b02683..927c96f 100644
      most_waits = 0;
      least_waits = 1000;
      for (int p = 0; p < 24; p++) begin
-@@ -1639,7 +1672,7 @@ module tb_mudbanker_sar;
+@@ -1639,7 +1696,7 @@ module tb_mudbanker_sar;
      end
      $display("60 generator state writes to path 5 took %0d to %0d wait states", least_waits, most_waits);
      if (most_waits == least_waits) fail("no generator state write was held by the generator");
@@ -514,7 +585,7 @@ index 5b02683..927c96f 100644
      forced_frame = receiver.frame_number;
      for (int e = 0; e < 24; e++) excuse_egress(e, forced_frame + 3);
  
-@@ -1648,11 +1681,13 @@ module tb_mudbanker_sar;
+@@ -1648,11 +1705,13 @@ module tb_mudbanker_sar;
      for (int e = 0; e < 24; e++) begin
        if (!receiver.all_ones[e]) fail($sformatf("egress path %0d not all-ones with force_ais set", e));
      end
@@ -529,7 +600,7 @@ index 5b02683..927c96f 100644
  
      // One connection tag written over and over while block 16 passes through the interpreter
      target = order_path(44);
-@@ -1692,7 +1727,7 @@ module tb_mudbanker_sar;
+@@ -1692,7 +1751,7 @@ module tb_mudbanker_sar;
  
      wait_frame(frames_to_run);
      repeat (1500) @(posedge fab_clk);
@@ -538,7 +609,7 @@ index 5b02683..927c96f 100644
      check_counters(0, 0, 0, 0);
      check_egress_intact(receiver.frame_number - 2, "after AHB writes in flight");
      for (int e = 0; e < 24; e++) begin
-@@ -1847,6 +1882,8 @@ module tb_mudbanker_sar;
+@@ -1847,6 +1906,8 @@ module tb_mudbanker_sar;
    int level_blocks[PATHS];
    int level_unsure[PATHS];
    int level_block16[PATHS];
@@ -547,7 +618,7 @@ index 5b02683..927c96f 100644
  
    function automatic void classify_visits(int block, longint production_end, int index);
      for (int e = 0; e < PATHS; e++) begin
-@@ -1865,6 +1902,8 @@ module tb_mudbanker_sar;
+@@ -1865,6 +1926,8 @@ module tb_mudbanker_sar;
          continue;
        end
        level = cells - index - level_start[e];
@@ -556,7 +627,7 @@ index 5b02683..927c96f 100644
        if (level < level_low[e]) level_low[e] = level;
        if (level > level_high[e]) level_high[e] = level;
        if (cells_by(e, visit - VISIT_MARGIN) != cells_by(e, visit + VISIT_MARGIN)) level_unsure[e]++;
-@@ -2173,6 +2212,284 @@ module tb_mudbanker_sar;
+@@ -2173,6 +2236,284 @@ module tb_mudbanker_sar;
      end
    endtask
  
@@ -841,7 +912,7 @@ index 5b02683..927c96f 100644
    // Scripts
    task automatic plan_test();
      frames_to_run = 6;
-@@ -2282,6 +2599,12 @@ module tb_mudbanker_sar;
+@@ -2282,6 +2623,12 @@ module tb_mudbanker_sar;
          for (int i = 0; i < 17; i++) sweep_base[i] = 17 * i;
          collision_sweep = 1'b1;
        end
@@ -854,7 +925,63 @@ index 5b02683..927c96f 100644
        "offset15": begin
          event_frame = 2;
          frames_to_run = 5;
-@@ -2395,6 +2718,14 @@ module tb_mudbanker_sar;
+@@ -2305,21 +2652,49 @@ module tb_mudbanker_sar;
+     endcase
+   endtask
+ 
+-  // Watchdog
+-  initial begin
++  // Watchdog of one test, which a later test makes void
++  task automatic watch_test(int number);
+     #50us;
+     wait (frames_to_run > 0);
+     #(real'(frames_to_run + 3) * 125000.0);
++    if (number != test_count) return;
+     $display("BENCH FAIL watchdog after %0d frames started, %0d cells checked", frames_started, sb_checked);
+     $finish;
+-  end
++  endtask
+ 
+-  initial begin
+-    int total;
++  // Both resets asserted with the ports idle, then the clocks stopped
++  task automatic reset_between_tests();
++    fi_high_expected = 1'b0;
++    egress_timing_checked = 1'b0;
++    egress_word = -1;
++    source_running = 1'b0;
++    source_armed = 1'b0;
++    fp_running = 1'b0;
++    stall_length = 0;
++    hold_ready_cycles = 0;
++    inject_every = 0;
++    fi_state = 0;
++    loop_queue.delete();
++    held_queue.delete();
++    extra_queue.delete();
++    line_rst_n = 1'b0;
++    fab_rst_n = 1'b0;
++    repeat (16) @(posedge line_clk);
++    stop_clocks();
++    #100;
++  endtask
++
++  // One test from the state of a fresh run
++  task automatic run_test(output int total);
++    test_count++;
++    test_start = $realtime;
++    fork
++      watch_test(test_count);
++    join_none
++    start_clocks();
+ 
+     failures = 0;
+     frames_to_run = 0;
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+     $display("test %s, fabric clock %0.3f ns", test_name, fab_period);
+ 
+     // Idle ports
+@@ -2395,6 +2770,14 @@ module tb_mudbanker_sar;
      repeat_egress = -1;
      repeat_blocks = 0;
      repeat_cell = -1;
@@ -869,7 +996,38 @@ index 5b02683..927c96f 100644
      forwarded = 0;
      collision_sweep = 1'b0;
      fo_in_cell = 1'b0;
-@@ -2427,6 +2758,8 @@ module tb_mudbanker_sar;
+@@ -2406,6 +2789,30 @@ module tb_mudbanker_sar;
+     fi_high_expected = 1'b0;
+     fi_low_seen = 0;
+ 
++    // Left behind by an earlier test
++    event_frame = 0;
++    underflow_baseline = 0;
++    ahb_last_waits = 0;
++    ahb_last_address_waits = 0;
++    line_frame = null;
++    frames.delete();
++    preload.delete();
++    repeat_cells.delete();
++    eco_blocks.delete();
++    eco_ndf_pointer = '0;
++    ahead_paths.delete();
++    ahead_raising.delete();
++    ahead_lowering.delete();
++    loop_queue.delete();
++    held_queue.delete();
++    extra_queue.delete();
++    fi_cell = '{default: '0};
++    offset_paths.delete();
++    moved_paths.delete();
++    fill_targets.delete();
++    fo_first_data = '0;
++    fo_first_tag = '0;
++
+     source = new();
+     ingress = new();
+     receiver = new();
+@@ -2427,6 +2834,8 @@ module tb_mudbanker_sar;
        order_of[order_path(p)] = p;
        scripted_source[p] = 1'b0;
        level_blocks[p] = -1;
@@ -878,7 +1036,24 @@ index 5b02683..927c96f 100644
        level_unsure[p] = 0;
        fill_known[p] = 1'b0;
        fill_lowest[p] = 63;
-@@ -2456,7 +2789,7 @@ module tb_mudbanker_sar;
+@@ -2438,6 +2847,16 @@ module tb_mudbanker_sar;
+       ahead_frame[p] = -1;
+       ahead_ndf_frame[p] = -1;
+       ahead_last_pointer[p] = -1;
++      ahead_pointer[p] = 0;
++      moved_offset[p] = 0;
++      pre_write_state[p] = '0;
++      delivered_tags[p].delete();
++      foreach (delivered_cycle[p][i]) delivered_cycle[p][i] = 0;
++      level_start[p] = 0;
++      level_low[p] = 0;
++      level_high[p] = 0;
++      level_block16[p] = 0;
++      fill_before[p] = '0;
+     end
+     fill_visits = 0;
+     fill_unsure = 0;
+@@ -2456,7 +2875,7 @@ module tb_mudbanker_sar;
      underflow_baseline = 0;
      if (test_name == "offset15") move_read_offsets();
      if (test_name == "justify") follow_generator();
@@ -887,7 +1062,7 @@ index 5b02683..927c96f 100644
      case (test_name)
        "workload": test_workload();
        "justify": test_justify();
-@@ -2470,6 +2803,7 @@ module tb_mudbanker_sar;
+@@ -2470,6 +2889,7 @@ module tb_mudbanker_sar;
        "ahb_inflight": test_ahb_inflight();
        "collision": test_collision();
        "offset15": test_offset15();
@@ -895,16 +1070,35 @@ index 5b02683..927c96f 100644
        default: ;
      endcase
  
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 01ba094..d601d88 100755
---- a/tests/run_bench.sh
-+++ b/tests/run_bench.sh
-@@ -28,7 +28,7 @@ for model in "${kit_models[@]}"; do
- done
- 
- period_ns=8.333
--tests=(workload justify alarms resets j0move stall_under stall_over store paths96 ahb_inflight collision offset15)
-+tests=(workload justify alarms resets j0move stall_under stall_over store paths96 ahb_inflight collision offset15 eco_recentre)
- if [ $# -gt 0 ]; then
-   tests=("$@")
- fi
+@@ -2480,7 +2900,30 @@ module tb_mudbanker_sar;
+     total = failures + receiver.errors + receiver.overhead_errors + source.errors;
+     $display("test %s: %0d cells checked, %0d dropped, %0d egress frames, %0d good SPEs, %0d excused, %0d failures",
+              test_name, sb_checked, sb_dropped, egress_frames, sum_good(), sum_excused(), total);
+-    if (total == 0) $display("BENCH PASS");
++  endtask
++
++  // A second test (+then=NAME) follows the first after a full reset
++  initial begin
++    string second;
++    int first_total;
++    int second_total;
++
++    fab_period = 8.333;
++    void'($value$plusargs("period_ns=%f", fab_period));
++    line_period = 12.86;
++    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    run_test(first_total);
++
++    second_total = 0;
++    if ($value$plusargs("then=%s", second)) begin
++      failures = 0;
++      reset_between_tests();
++      first_total += failures;
++      test_name = second;
++      run_test(second_total);
++    end
++
++    if (first_total + second_total == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL");
+     $finish;
+   end

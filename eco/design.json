@@ -65,8 +65,7 @@
       "+test=store",
       "+test=paths96",
       "+test=ahb_inflight",
-      "+test=collision",
-      "+test=offset15",
+      "+test=collision +then=offset15",
       "+test=eco_recentre"
     ]
   },
