@@ -216,12 +216,14 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ifeq ($(FLOW),$(BASE_FLOW))
 $(ECO)/sources.stamp: FORCE
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@flow/stamp.sh $@ rtl model tb $(ECO_PATCHES)
+	@flow/stamp.sh $@ rtl model tb tests/run_bench.sh $(ECO_PATCHES)
 
 $(ECO)/sources.done: $(ECO)/sources.stamp
 	@echo "ECO sources"
-	@rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tb
+	@rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tb $(ECO)/tests
+	@mkdir -p $(ECO)/tests
 	@cp -r rtl model tb $(ECO)/
+	@cp tests/run_bench.sh $(ECO)/tests/
 	@for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO) -i $(CURDIR)/$$patch || exit 1; done
 	@touch $@
 

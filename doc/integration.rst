@@ -125,11 +125,15 @@ parasitics (SPEF) and the constraints. ``make gds`` writes the merged GDS.
 The timing models are written from the constraints without the board's
 driving cell, so that its delay is not counted into every input arc.
 
-Planned change
---------------
+ECO revision
+------------
 
-One functional change is planned after netlist freeze: after an elastic store
-underflow, the path is forced to path AIS until its store refills to the
-centre, and a sticky status bit (``STATUS`` bit 12) is set. It changes no
-port, no register address and no macro, pin, clock tree or grid, and adds or
-moves at most 300 cells. Both revisions will be handed over.
+Both revisions are handed over. The ECO revision forces path AIS after an
+elastic store underflow until the store has refilled, and sets ``STATUS``
+bit 12 (``EGR_REFILL``). It changes no port, no register address, no macro,
+pin, clock tree or grid, so its abstract has the base revision's outline and
+pins. ``make
+eco-gds`` and ``make eco-views`` write its GDS and views into
+``build/eco/flow`` and ``build/eco/flow/views``, in the same form as the base
+revision's. Software that reads ``PG_STATE`` bit 30 must take it as the
+``refill`` flag in this revision.

@@ -200,7 +200,18 @@ proc driver_net_exact {driver} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       flow_fail "the routed design has no port $driver"
     }
-    return [$bterm getNet]
+
+    # Every input port has a buffer of its own, and new loads go behind it
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [added_by_flow [[lindex $loads 0] getInst]]} {
+      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+    return $net
   }
   set slash [string last / $driver]
   set name [string range $driver 0 [expr {$slash - 1}]]
@@ -376,7 +387,9 @@ foreach entry $edit {
 # A signal whose every load moves to one new cell: that cell takes over the
 # routed net, with the buffers that the repairs gave it, and the old driver
 # gets a net of its own. Moving each load on its own would put them all on
-# the new cell's output and undo that buffering.
+# the new cell's output and undo that buffering. It would also leave the old
+# signal on logic that the repairs restructured from the frozen netlist,
+# which reads it in place of the cells that the edit moves.
 set frozen_loads {}
 dict for {cell entry} $base_cells {
   foreach {pin driver} [lindex $entry 1] {
@@ -415,11 +428,11 @@ dict for {old group} $groups {
   if {[llength $news] == 1 && ![string match "port:*" $old] && ([dict exists $added_names [driver_cell $new]] || [dict exists $remastered [driver_cell $new]])
       && [dict exists $frozen_loads $old] && [llength [dict get $frozen_loads $old]] == [llength $group] / 3} {
     set net [driver_net_exact $old]
-    set moved [lsort [lmap {name pin new} $group {list "$name/$pin"}]]
-    if {$net ne "NULL" && [routed_root $net] eq [list $old 0] && [lsort [routed_loads $net]] eq [lsort [join $moved]]} {
+    set scan_loads [lsearch -all -inline -glob [routed_loads $net] */SCD]
+    if {$net ne "NULL" && [routed_root $net] eq [list $old 0] && [llength $scan_loads] == 0} {
       set take 1
     } elseif {$net ne "NULL"} {
-      puts "eco: the net of $old keeps its loads apart: [routed_root $net], routed loads [lsort [routed_loads $net]], moved [lsort [join $moved]]"
+      puts "eco: the net of $old cannot be taken over: root [routed_root $net], scan loads $scan_loads"
     }
   } elseif {[llength $news] == 1 && [dict exists $added_names [driver_cell $new]]} {
     puts "eco: the loads of $old move one by one: [expr {[llength $group] / 3}] of [expr {[dict exists $frozen_loads $old] ? [llength [dict get $frozen_loads $old]] : 0}]"
@@ -522,8 +535,139 @@ foreach {name pin new} $moves {
   connect_pin [find_inst $name] $pin $new
 }
 
+set edited_pins {}
+foreach {name pin new} $moves {
+  dict set edited_pins "$name/$pin" 1
+}
+foreach entry $edit {
+  switch [lindex $entry 0] {
+    pin {
+      dict set edited_pins "[lindex $entry 1]/[lindex $entry 2]" 1
+    }
+    remove -
+    master -
+    add {
+      dict set edited_pins "[lindex $entry 1]/*" 1
+    }
+  }
+}
+
+# Logic that the repairs rebuilt from cells of the frozen netlist is unknown
+# to the edit. Where it reads a signal that the edit changed, or the output of
+# a cell that the edit changed, it may still give the old function, so every
+# frozen cell's input that it drives goes back to the frozen netlist's driver,
+# which is made again where the repairs took it out. The rebuilt logic then
+# drives nothing and goes below.
+proc is_rebuilt {inst} {
+  if {[dict exists $::base_cells [$inst getName]] || [lsearch -exact $::new_cells $inst] >= 0} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[is_buffer $master] || [string match "sg13g2_tie*" $master] || $master eq $::lockup_cell || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs > 0 && $outputs > 0}]
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+set edited_cells {}
+foreach {name pin new} $moves {
+  dict set edited_cells $name 1
+}
+foreach name $remade_cells {
+  dict set edited_cells $name 1
+}
+foreach entry $edit {
+  if {[lindex $entry 0] in {remove master}} {
+    dict set edited_cells [lindex $entry 1] 1
+  }
+}
+set queue {}
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend queue $net
+  }
+}
+dict for {name flag} $edited_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend queue {*}[output_nets $inst]
+  }
+}
+
+# Rebuilt logic downstream of those nets, through buffers and other rebuilt
+# logic, and the frozen cells' inputs that it drives
+set stale {}
+set stale_pins {}
+set seen {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer [[$inst getMaster] getName]] && ![dict exists $base_cells [$inst getName]]} {
+      lappend queue {*}[output_nets $inst]
+    } elseif {[is_rebuilt $inst]} {
+      dict set stale [$inst getName] 1
+      lappend queue {*}[output_nets $inst]
+    } elseif {[dict size $stale] && [dict exists $base_cells [$inst getName]]} {
+      set root [routed_root $net]
+      set root_cell [driver_cell [lindex $root 0]]
+      if {[dict exists $stale $root_cell]} {
+        dict set stale_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+}
+# A cell whose inputs the repairs swapped keeps the frozen order on none of
+# them, so every input of such a cell that the edit leaves alone goes back
+set restored 0
+set stale_cells {}
+foreach load [dict keys $stale_pins] {
+  dict set stale_cells [string range $load 0 [expr {[string last / $load] - 1}]] 1
+}
+foreach name [dict keys $stale_cells] {
+  if {[dict exists $edited_pins "$name/*"]} continue
+  set inst [find_inst $name]
+  if {[[$inst getMaster] isBlock]} continue
+  foreach {pin driver} [lindex [dict get $base_cells $name] 1] {
+    if {[dict exists $edited_pins "$name/$pin"]} continue
+    set driver_name [driver_cell $driver]
+    if {[dict exists $base_cells $driver_name] && [string match "sg13g2_tie*" [lindex [dict get $base_cells $driver_name] 0]]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [routed_root [$iterm getNet]] eq [frozen_root $driver]} continue
+    connect_pin $inst $pin $driver
+    incr restored
+  }
+}
+puts "eco: [dict size $stale] cells of rebuilt logic read what the edit changed; $restored frozen inputs that they drove go back to their frozen drivers"
+if {[llength $remade_cells]} {
+  puts "eco: made again as the frozen netlist has them: $remade_cells"
+}
+
 # Cells that the edit takes out, the old cells of a changed function, and the
-# buffers behind them go once nothing reads them. Logic that the repairs made
+# buffers and rebuilt logic behind them go once nothing reads them. Logic that the repairs made
 # from the frozen netlist may still read such a cell, and then it stays.
 set removable {}
 foreach entry $edit {
@@ -532,14 +676,16 @@ foreach entry $edit {
   }
 }
 proc drives_nothing {inst} {
+  set outputs 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
+    incr outputs
     set net [$iterm getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       return 0
     }
   }
-  return 1
+  return [expr {$outputs > 0}]
 }
 set removed 0
 set idle 1
@@ -550,8 +696,9 @@ while {$idle} {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [added_by_flow [$iterm getInst]]} {
-        lappend candidates [[$iterm getInst] getName]
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![dict exists $base_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0 && ![string match "clkbuf*" [$inst getName]] && ![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+        lappend candidates [$inst getName]
       }
     }
   }
@@ -769,9 +916,6 @@ while {[gets $base_report line] >= 0} {
 close $base_report
 close $chain_report
 
-if {[llength $remade_cells]} {
-  puts "eco: made again as the frozen netlist has them: $remade_cells"
-}
 puts "eco: [expr {[llength $new_cells] - [llength $changed_cells]}] cells added ([llength $new_flops] flops), [llength $changed_cells] changed, $removed removed, [dict size $touched] nets touched"
 
 # Only the new cells move: the rest is locked while the placer makes room
@@ -833,13 +977,16 @@ extracted_timing 12_eco_revision_edit
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: after the edit setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+# The repairs size cells and swap their pins, and add no cells but the
+# buffers that slew, capacitance and fanout need, so that the change keeps
+# within the cells that the ECO may add or move
 set round 0
 while {($setup_slack < $eco_revision_setup_floor || $hold_slack < $eco_revision_hold_floor) && [incr round] <= $eco_revision_rounds} {
   set before [cell_masters]
   global_route -start_incremental
   repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
   if {$setup_slack < $eco_revision_setup_floor} {
-    repair_timing -setup -setup_margin $eco_revision_setup_floor
+    repair_timing -setup -setup_margin $eco_revision_setup_floor -sequence $eco_revision_setup_moves
   }
   if {$hold_slack < $eco_revision_hold_floor} {
     repair_timing -hold -hold_margin $eco_revision_hold_floor

@@ -14,7 +14,8 @@ gds = "build/eco/flow/mudbanker_sar.gds"
 start = "build/flow/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-reason = "macros, pins, clock tree and grid stay as signed off in the base revision; new flops join existing clock leaves"
+except = ["u_ahb_regs.sticky[4]$_DFF_PP0_"]
+reason = "macros, pins, clock tree and grid stay as signed off in the base revision; the one new flop (STATUS bit 12, EGR_REFILL) joins an existing clock leaf"
 
 # At most 300 cells added or moved
 [[goal]]

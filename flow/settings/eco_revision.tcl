@@ -22,12 +22,18 @@ set eco_max_displacement 60
 
 # The edit is repaired on the extracted wires where it leaves less slack than
 # these, on the flow's own extraction. The base layout read +0.62 ns and
-# +0.07 ns there (run eco-final), and sign-off 0.23 ns less setup, so setup
-# aims 0.3 ns above zero.
-set eco_revision_setup_floor 0.3
+# +0.07 ns there (run eco-final). Sign-off read the base 0.23 ns below the
+# flow, and a first ECO layout 0.36 ns below it (+0.335 against -0.026 ns on
+# u_es0.rd_data[16] to u_ptr_generator.write_offset[2], through the new
+# path AIS term), so setup aims at the base stage's own margin.
+set eco_revision_setup_floor 0.6
 set eco_revision_hold_floor 0.05
 set eco_revision_rounds 3
 
 # Levels of logic that may be made again where the repairs took out a driver
 # that the edit names
-set eco_remake_depth 3
+set eco_remake_depth 8
+
+# Setup repair of the edit sizes cells and swaps pins only. With buffering
+# too it reached the same slack with 542 cells added (run eco-try-buffers).
+set eco_revision_setup_moves {size swap}
