@@ -161,12 +161,13 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 	@echo $(REPORTS)/$(PICTURE_STAGE).png $(REPORTS)/$(PICTURE_STAGE)_small.png
 
 # ---------------------------------------------------------------------------
-# CI: sign-off's checks of the sources, then the flow through global
-# placement and scan stitch with its checks
+# CI: sign-off's checks of the sources, the ECO revision's bench, then the
+# flow through global placement and scan stitch with its checks
 
 .PHONY: ci flow-ci
 ci:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-bench
 	$(MAKE) flow-ci
 
 flow-ci:

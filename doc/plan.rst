@@ -835,15 +835,16 @@ A visit with ``refill`` set before or after it sends path AIS, so the byte
 mask and H1 and H2 are all-ones from the underflowed visit until the
 recentre. The recentre clears ``aligned``, so the path goes on sending path
 AIS until the lane finds J1 again, and then sends the new pointer with NDF,
-as after an overflow. Visits with ``refill`` set keep ``ais``, ``ndf``,
-``ptr`` and ``age`` as they are, make no justification, and leave
-``low_fill`` alone. No path block is ever repeated in this revision.
+as after an overflow. Visits with ``refill`` set before or after them (the
+underflowed visit included) keep ``ais``, ``ndf``, ``ptr`` and ``age`` as
+they are, make no justification, and leave ``low_fill`` alone. No path block
+is ever repeated in this revision.
 
 A path at 24 positions that loses a cell reads 8 at its next visit and sets
-``refill``. Cells go on arriving one a block, so two visits later it holds
-three cells past the read position and recentres at 40 positions. That is
-three path blocks of path AIS from the refill, and then path AIS until J1 comes
-round, at most one frame.
+``refill``. Cells go on arriving about one a block, so within two visits it
+holds three cells past the read position and recentres at 40 positions. That
+is two or three path blocks of path AIS from the refill, and then path AIS
+until J1 comes round, at most one frame.
 
 The change is about 90 gates and five flops, the read hold included, within
 the 300 cells that may be added or moved with macros, pins, clock tree and
@@ -852,6 +853,40 @@ cell of a path running at 24 positions and checks the sequence above against
 the reference model: path AIS from the underflowed visit, the recentre, NDF
 with the model's pointer and the path's own bytes again, one underflow
 counted, ``EGR_REFILL`` set and no further underflow.
+
+ECO flow
+~~~~~~~~
+
+The RTL and testbench of the ECO revision are patches in ``eco/``, which make
+applies to a copy of the frozen sources in ``build/eco``. The frozen RTL,
+scripts and database stay as they are. The change is carried out on the
+signed-off routed design in two steps.
+
+1. Both revisions' RTL is synthesized alone with the frozen script. The
+   router's netlist change then finds the smallest edit that takes the frozen
+   synthesized netlist to the new one: cells added and removed, cells of a
+   new function, and inputs that move. Each connection is written as the pin
+   that drives it.
+2. The edit is carried out on the routed design by our own script. A driver
+   is matched by function, as the first cell behind any buffers and
+   inverters with its number of inversions, because the repairs put buffer
+   chains between most drivers and their loads and take some synthesized
+   inverters into them. Where every load of a signal moves to one new cell,
+   that cell takes over the routed net with its buffers. Logic that the
+   repairs rebuilt from synthesized cells is unknown to the edit, so where it
+   reads what the edit changed, the frozen cells' inputs that it drives go
+   back to their synthesized drivers, which are made again where the repairs
+   took them out. New flops become scan flops, join the nearest clock leaf
+   of their clock with room (at most 7 sinks) and go into the scan chain
+   after the nearest flop of the same clock. New cells are placed beside
+   their neighbours with every other cell locked, the touched nets are
+   routed again, and setup is repaired on extracted wires by sizing cells and
+   swapping pins only.
+
+Sign-off of the ECO revision has its own configuration with the same limits.
+Its frozen table holds ports, pins, outline, clock tree and the TopMetal1
+grid to the base layout, with the one new flop as the clock tree's exception,
+and a goal holds the cells added and moved to 300.
 
 Verification
 ------------
@@ -951,10 +986,19 @@ generator, 270 words into the next frame, and no move waits a frame.
        every path
      - paths at offset 15 read through to byte 0 of cell 17, and nothing lost
    * - ``eco_recentre``
-     - planned for the ECO revision. One cell of a path running at 24
-       positions is dropped
-     - path AIS for about three blocks, the path recentres and sends its own
-       bytes again, the sticky bit is set, and no further underflow
+     - ECO revision only. One cell of a path running at a lowest fill of 24
+       is dropped at the loopback
+     - path AIS from the underflowed visit, the recentre at three cells, NDF
+       with the model's pointer and the path's own bytes again, one underflow
+       counted, ``EGR_REFILL`` set and cleared by a write, and no further
+       underflow
+
+The sign-off command takes at most twelve runs, so the ECO revision's bench
+runs ``collision`` and then ``offset15`` in one run (``+then=offset15``),
+with both resets and the clocks restarted between them, and each gives the
+same checks as alone. Its other runs are those above, with the expectations
+of ``store``, ``ahb_inflight`` and ``j0move`` moved from the repeated cell and
+the spare bit to ``refill`` and ``EGR_REFILL``.
 
 J1 ahead of H3 in a justified block 16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
