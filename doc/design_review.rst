@@ -201,9 +201,11 @@ listed with the run that shows it, and where it failed, the fix follows.
      - The ECO sets its flag on an underflow, but reading goes on below the
        centre, so a path that lost one cell at 24 positions alternates 8 and
        24 and stays in AIS for 32 frames or more.
-     - Not built yet. The plan's ECO provisions now hold the read position
-       while the flag is set and recentre at three cells.
-     - ``eco_recentre``, planned for the ECO revision
+     - Built in the ECO revision. The read position holds while the flag
+       (``refill``) is set, and the path recentres at three cells as after
+       an overflow.
+     - ``eco_recentre`` in the ECO revision's bench, which also fails on the
+       base RTL (a repeated cell, no refill and no ``EGR_REFILL``)
    * - DR-25
      - A line reset alone held the fabric ports, so a cell with its first
        beat taken could lose its second beat, and the far end would join
@@ -255,6 +257,43 @@ These faults of the plan were found by runs of the testbench, not by reading.
      - Open. Seen by reasoning only; no run drives a lone first beat into a
        full store.
      - none yet
+
+Found while building the ECO revision
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-29
+     - The ECO edit is found on the two synthesized netlists, but the layout
+       repairs had rebuilt some synthesized cells into logic of their own
+       (``remap`` cells), which reads the signals of the path AIS term
+       directly. Carried out as it stood, the edit left that logic on the
+       old term, and 37 generator registers' next states differed from the
+       ECO synthesis (run ``eco-first``).
+     - The ECO step finds rebuilt logic that reads what the edit changed and
+       gives the frozen cells' inputs that it drives back to their
+       synthesized drivers, remade where the repairs took them out, and
+       restores every input of such a cell, since the repairs may have
+       swapped them. Where all loads of a signal move to one new cell, that
+       cell takes over the routed net.
+     - sign-off's equivalence and RTL checks of the ECO revision
+   * - DR-30
+     - The edit grafts the refill terms onto the generator's fetch stage and
+       path AIS term, 4 to 5 levels deeper than before, so the read plan to
+       ``u_es3`` missed setup by 5.1 ns on the flow's extraction. A repair
+       with buffering met it with 542 cells added, over the 300 that the ECO
+       may add or move.
+     - Setup is repaired on the extracted wires by sizing cells and swapping
+       pins only. The only cells that the repair adds are the buffers that
+       slew and fanout need (10 in run ``eco-revision``).
+     - sign-off's slack and frozen checks and the cell goal of the ECO
+       revision
 
 Minor findings
 --------------
