@@ -46,3 +46,8 @@ dr27_bench,cbea490,testbench,,,,,,,sign-off bench with justify reaching J1 ahead
 dr27_sig,e007c02,testbench,,,,,,,sign-off lock/design/bench/coverage/mutants: all pass; 98.2% lines, 96.6% branches; mutants 29 of 30 and 18 of 20; bench 37.7 s on a loaded machine
 gatesim-bench4,f156e17,testbench,,,,,,,sign-off bench and gatesim with the DR-27 scenario in justify on the signed-off netlists: 16 of 16 and 24 of 24
 make-signoff,134ec35,sign-off,0.388,0.00,0.064,,0,801393,make signoff in a fresh clone with an empty HOME: flow, GDS, views, own checks and the whole sign-off run; SIGNOFF PASS with record 18 of 18 equal; 67 min on 8 processors
+eco-first,52759ab,sign-off,-0.026,-0.026,,,,,ECO revision's first whole sign-off run (scripts not yet committed): failed design (13 bench runs; at most 12); slack -0.026 ns at u_ptr_generator.write_offset[2]; equiv and rtl (37 generator registers differ: rebuilt logic left on the old path AIS term); stopped before drc (runs/eco_revision.rst)
+eco-try-buffers,52759ab,ECO revision,0.377,0.00,0.064,,0,,trial on scripts not yet committed: setup repair with buffering at a 0.6 ns margin; sign-off slack and frozen passed but 542 cells added and 104 moved
+eco-try-confined,52759ab,ECO revision,0.171,,0.073,,0,,trial on scripts not yet committed: the same repair with every cell held but the edit's and its neighbours'; flow's extraction only; not judged by sign-off
+eco-try-sizing,52759ab,ECO revision,0.173,0.00,0.064,,0,,trial on scripts not yet committed: setup repair by sizing and pin swaps only; 87 cells added and 16 moved; equiv then still failed on 21 registers before rebuilt logic was restored
+eco-signoff-2,1a35a4b,sign-off,0.088,0.00,0.063,,0,802199,whole sign-off run of the ECO layout of make eco-revision (commit 9ffe490 scripts): 30 checks passed; record failed because the cell goal's figure was not yet recorded; eco_cells_changed 125
