@@ -115,4 +115,76 @@ passed: layout (ECO opening 48.7%, keep-out 6.3%), clock trees (``fab_clk``
 insertion 1.763 ns, skew 0.244 ns at slow), the scan shift through 8 chains
 of 8,286 flops and the reset check.
 
-SIGNOFF_RESULT
+A fresh clone of commit 066cdf4 with an empty HOME rebuilt both layouts
+with ``make eco-revision``, and its ECO DEF equals the one judged below byte
+for byte (run ``eco-rebuild-check``).
+
+Whole sign-off run
+------------------
+
+The first whole run of this layout (``eco-signoff-2``) passed 30 checks and
+failed only ``record``, since the goal's figure ``eco_cells_changed`` had not
+been recorded. The figures were recorded with ``--only`` runs on the same
+layout (``--record``), and run ``eco-signoff`` (``signoff run
+signoff/mudbanker_sar_eco.toml`` on commit 066cdf4, 56 minutes on eight
+processors) ended in SIGNOFF PASS. Its summary lines, notes and the
+figures that decide the ECO:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  equiv        6 of 6 items passed, 227 s
+   PASS  bench        16 of 16 items passed, 235 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        39 of 39 items passed, 355 s
+   PASS  coverage     3 of 3 items passed, 410 s
+   PASS  frozen       7 of 7 items passed, 427 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  routing      6 of 6 items passed, 920 s
+   PASS  lvs          12 of 12 items passed, 1436 s
+   PASS  rtl          6 of 6 items passed, 1598 s
+   PASS  ir           2 of 2 items passed, 2066 s
+   PASS  gatesim      24 of 24 items passed, 2136 s
+   PASS  mutants      2 of 2 items passed, 2482 s
+   PASS  drc          3 of 3 items passed, 3372 s
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mudbanker_sar_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``signoff-full``)
+     - ECO (``eco-signoff``)
+   * - setup slack, func slow
+     - +0.388 ns
+     - +0.088 ns
+   * - hold slack, fast
+     - +0.064 ns
+     - +0.063 ns
+   * - cells added, moved, removed, resized
+     -
+     - 111, 14, 56, 60 (goal: added and moved at most 300)
+   * - synthesized cells
+     - 27,749
+     - 27,781
+   * - placed cell area
+     - 801,393 um2
+     - 802,199 um2
+   * - power on the workload
+     - 69.7 mW
+     - 69.7 mW
+   * - static IR drop, VDD and VSS
+     - 0.21%, 0.11%
+     - 0.21%, 0.11%
+   * - coverage, lines and branches
+     - 98.2%, 96.6% (run ``dr27_sig``)
+     - 98.2%, 96.6%
+   * - mutants caught
+     - 29 of 30, 18 of 20 (run ``dr27_sig``)
+     - 29 of 30, 18 of 20
+
+Unchecked here: the DRC deck's density rules, as in the base revision, and
+the ECO cases that ``eco_recentre`` does not reach (listed in the README).

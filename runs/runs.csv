@@ -51,3 +51,5 @@ eco-try-buffers,52759ab,ECO revision,0.377,0.00,0.064,,0,,trial on scripts not y
 eco-try-confined,52759ab,ECO revision,0.171,,0.073,,0,,trial on scripts not yet committed: the same repair with every cell held but the edit's and its neighbours'; flow's extraction only; not judged by sign-off
 eco-try-sizing,52759ab,ECO revision,0.173,0.00,0.064,,0,,trial on scripts not yet committed: setup repair by sizing and pin swaps only; 87 cells added and 16 moved; equiv then still failed on 21 registers before rebuilt logic was restored
 eco-signoff-2,1a35a4b,sign-off,0.088,0.00,0.063,,0,802199,whole sign-off run of the ECO layout of make eco-revision (commit 9ffe490 scripts): 30 checks passed; record failed because the cell goal's figure was not yet recorded; eco_cells_changed 125
+eco-rebuild-check,066cdf4,ECO revision,,,,,0,,fresh clone with an empty HOME: make eco-revision on 7 processors at 8 threads rebuilt the base layout and the ECO layout; 11_eco.def and 12_eco_revision.def equal to those of eco-signoff (sha256 09153598... for the ECO DEF)
+eco-signoff,066cdf4,sign-off,0.088,0.00,0.063,,0,802199,whole sign-off run of the ECO revision on the layout of make eco-revision: SIGNOFF PASS with 31 checks passed and record 19 of 19; 111 cells added and 14 moved (goal 300); 56 minutes on 8 processors
