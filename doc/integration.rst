@@ -47,7 +47,9 @@ straps as running every 200 um, and the block's sign-off feeds the grid at the
 crossings of those straps with the block's TopMetal1. The chip must drop its
 TopMetal2 to TopMetal1 vias at those crossings. The static IR drop limit is 2%
 per rail, and it is shared between the chip's grid and the block's, since the
-drops add.
+drops add. The block takes 1% per rail, from the feed points to its cells,
+and the chip's grid must keep its own drop down to the feed points within the
+other 1%.
 
 Clocks and resets
 -----------------

@@ -779,7 +779,11 @@ edge, so that no strap's via stack stands beside a store macro's edge, where
 the routes into the store channel turn. TopMetal2
 belongs to the chip. We take the chip's TopMetal2 straps as every 200 um, and
 give sign-off their crossings with our TopMetal1 as the feed points. Static IR
-drop is at most 2% per rail at the workload's power.
+drop is at most 2% per rail at the workload's power, from the chip's supply
+to the cells. The drops of the chip's grid and of the block add, so the limit
+is shared: the chip's grid down to our feed points takes 1% per rail, and the
+block takes the other 1% from the feed points to its cells, which is what our
+sign-off measures.
 
 ECO provisions
 --------------
