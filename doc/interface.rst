@@ -288,9 +288,12 @@ read) counts in ``EGR_OVERFLOW_COUNT``, recentres the store and makes the path
 find J1 again.
 
 The ECO revision repeats no cell. An underflow counts as before, sets
-``EGR_REFILL`` and sends path AIS. The path is not read again until its store
-holds three cells, when it recentres and finds J1 again as after an overflow
-(Mudbanker-SAR plan, section ECO provisions).
+``EGR_REFILL`` and sends path AIS, and the cells still stored are dropped.
+The path is not read again until three new cells are stored, when it
+recentres and finds J1 again as after an overflow (Mudbanker-SAR plan,
+section ECO revision). ``EGR_UNDERFLOW_COUNT`` then counts refills, one for
+each underflowed visit, where the base revision counts repeated path
+blocks.
 
 AHB-Lite slave
 --------------
@@ -331,7 +334,8 @@ the fabric side is initializing, window accesses wait until it is done.
    * - 0x010
      - ``EGR_UNDERFLOW_COUNT``
      - RO, write clears
-     - egress path blocks repeated on underflow, 16 bits, saturating
+     - egress path blocks repeated on underflow (refills in the ECO
+       revision), 16 bits, saturating
    * - 0x014
      - ``EGR_OVERFLOW_COUNT``
      - RO, write clears
@@ -384,7 +388,11 @@ the fabric side is initializing, window accesses wait until it is done.
        underflow until its store refilled (sticky)
 
 Writing any value to a count register clears it. A count that saturates stays
-at 0xFFFF until cleared.
+at 0xFFFF until cleared. Where a clearing write and an event meet, the event
+is kept: a count written in the cycle that it steps reads the step (1, or
+the number of cells dropped) afterwards, and a sticky bit cleared in the
+cycle that it is set reads 1. The same holds for ``EGR_REFILL`` in the ECO
+revision, so no event is lost to a clear.
 
 Interpreter state
 ~~~~~~~~~~~~~~~~~
@@ -465,7 +473,8 @@ Generator state
      - 0
    * - 30
      - spare, kept for a later revision; reads as written. In the ECO
-       revision ``refill``: the path underflowed and waits for three cells
+       revision ``refill``: the path underflowed and waits for three new
+       cells. There AHB writes leave this bit as it is
      - generator
      - 0
    * - 29:20

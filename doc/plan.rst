@@ -833,26 +833,41 @@ first as before, and also clears ``refill``.
    * - ``run``, not ``refill``, and ``f < 18``
      - underflow: count it in ``EGR_UNDERFLOW_COUNT`` and ``STATUS`` bit 10,
        set ``refill`` and ``STATUS`` bit 12. Nothing is read, and the read
-       position stays
+       position moves to the write count (``rd_count = wc``, ``rd_offset =
+       0``), so the refill counts only cells written after the underflow
 
 A visit with ``refill`` set before or after it sends path AIS, so the byte
 mask and H1 and H2 are all-ones from the underflowed visit until the
 recentre. The recentre clears ``aligned``, so the path goes on sending path
 AIS until the lane finds J1 again, and then sends the new pointer with NDF,
-as after an overflow. Visits with ``refill`` set before or after them (the
-underflowed visit included) keep ``ais``, ``ndf``, ``ptr`` and ``age`` as
-they are, make no justification, and leave ``low_fill`` alone. No path block
-is ever repeated in this revision.
+as after an overflow. Visits that end with ``refill`` set (the underflowed
+visit and the waiting ones) keep ``ais``, ``ndf``, ``ptr`` and ``age`` as
+they are, make no justification, and leave ``low_fill`` alone. The
+recentring visit restarts ``low_fill`` at 63, as an overflow does. No path
+block is ever repeated in this revision.
+
+Moving the read position to the write count matters at high read offsets.
+A path at ``rd_offset`` 15 that loses cell c+2 reads 17 at its next visit,
+with byte 15 of cell c and all of c+1 still unread. Had the position stayed,
+the recentre at three cells would start at c, and the first visit after it,
+with J1 tracking back on, could take a J1 from c+1 and send NDF for an SPE
+that lacks c+2. From the write count, every byte read after the refill was
+written after the gap.
 
 A path at 24 positions that loses a cell reads 8 at its next visit and sets
-``refill``. Cells go on arriving about one a block, so within two visits it
-holds three cells past the read position and recentres at 40 positions. That
-is two or three path blocks of path AIS from the refill, and then path AIS
-until J1 comes round, at most one frame.
+``refill``. Cells go on arriving about one a block, so within three visits
+it holds three new cells and recentres at 40 positions. That is a few path
+blocks of path AIS from the refill, and then path AIS until J1 comes round,
+so a refill lasts about one frame and three blocks.
 
-The change is about 90 gates and five flops, the read hold included, within
-the 300 cells that may be added or moved with macros, pins, clock tree and
-grid frozen. Its test is the directed run ``eco_recentre``, which drops one
+An overflow during a refill (five new cells before a visit) takes the
+overflow row, which counts it and clears ``refill``. Only the generator
+writes ``refill``: AHB writes to ``PG_STATE`` leave bit 30 as it is, so a
+read-modify-write of ``force_ais``, in the same byte, cannot end a refill.
+
+The change is about 90 gates and one flop (``STATUS`` bit 12), since the
+flag itself lives in the state SRAM. It stays within the 300 cells that may
+be added or moved with macros, pins, clock tree and grid frozen. Its test is the directed run ``eco_recentre``, which drops one
 cell of a path running at 24 positions and checks the sequence above against
 the reference model: path AIS from the underflowed visit, the recentre, NDF
 with the model's pointer and the path's own bytes again, one underflow
