@@ -264,7 +264,9 @@ waits at full load. A cell whose tag bits 22:16 name a path of 96 or above is
 accepted, discarded and counted in ``EGR_DISCARD_COUNT``. A first beat must be
 followed by a beat with ``fi_last`` high. A beat with ``fi_last`` low always
 starts a new cell, so a first beat that is not followed by its second (after
-a reset of the sender) is overwritten by the next cell and never stored. The tag bits other than 22:16 and
+a reset of the sender) is dropped. It changes no stored cell and no count,
+even when the path's store is full, and the next cell is taken as any other
+(a fifth unread cell is an overflow). The tag bits other than 22:16 and
 9:2 are ignored at egress.
 
 Egress paths
