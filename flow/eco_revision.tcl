@@ -9,6 +9,7 @@ source flow/settings/route.tcl
 source flow/settings/scan.tcl
 source flow/settings/eco.tcl
 source flow/settings/eco_revision.tcl
+source flow/clock_source.tcl
 
 read_kit
 read_db [setting ECO_BASE_DB]
@@ -815,6 +816,9 @@ proc chain_successor {flop} {
   return ""
 }
 
+set synthesized_clocks [synth_clock_sources [setting ECO_NETLIST] [lmap flop $new_flops {$flop getName}]]
+set clock_lines {}
+set clock_mismatches 0
 set joined {}
 foreach flop $new_flops {
   set clock_pin [$flop findITerm CLK]
@@ -844,6 +848,15 @@ foreach flop $new_flops {
   touch $leaf
   dict incr joined [$leaf getName]
 
+  # The leaf must hang on the gate or port that the synthesized netlist
+  # clocks the flop from
+  lassign [clock_leaf_line $flop $leaf [dict get $synthesized_clocks [plain_name [$flop getName]]]] same line
+  puts "eco clock: $line"
+  lappend clock_lines $line
+  if {!$same} {
+    incr clock_mismatches
+  }
+
   set enable [[$best findITerm SCE] getNet]
   [$flop findITerm SCE] connect $enable
   touch $enable
@@ -858,6 +871,15 @@ foreach flop $new_flops {
   touch $chain_net
   touch [$q getNet]
   puts "eco: [$flop getName] on leaf [$leaf getName], in the chain after [$best getName]"
+}
+
+set clock_report [open $report_dir/eco_clock_leaves.txt w]
+foreach line $clock_lines {
+  puts $clock_report $line
+}
+close $clock_report
+if {$clock_mismatches} {
+  flow_fail "$clock_mismatches new flops joined a clock leaf of another source, see $report_dir/eco_clock_leaves.txt"
 }
 
 # The chains as they now run, for the scan shift check of the netlist
