@@ -23,7 +23,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 .PHONY: help
 help:
 	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | equiv | netlist-checks | flow-ci | ci"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | equiv | netlist-checks | flow-ci | ci"
 	@echo "views:  make views VIEW_STAGE=10_route VIEW_ROUTED=1"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
@@ -124,6 +124,31 @@ check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
 	@if CHECK_DEF=$(FLOW)/check_layout_flipped.def $(ROUTER) scripts/check_layout.tcl >$(LOGS)/check_layout_selftest.log 2>&1; then \
 	  echo "check-layout passed a flipped macro"; exit 1; fi
 	@grep "LAYOUT FAIL" $(LOGS)/check_layout_selftest.log
+
+# Macros and the supply wiring on Metal1, Metal5 and TopMetal1 against the
+# base layout. Sign-off's frozen table cannot hold Metal5, which also carries
+# signals, nor the macros.
+FROZEN_BASE_DB := $(BASE_FLOW)/11_eco.odb
+
+.PHONY: check-frozen check-frozen-selftest
+$(FLOW)/frozen_base.txt: $(FROZEN_BASE_DB) scripts/check_frozen.tcl
+	@CHECK_DB=$(FROZEN_BASE_DB) CHECK_FROZEN_LIST=$@ $(ROUTER) scripts/check_frozen.tcl >$(LOGS)/check_frozen_base.log 2>&1 || { tail -5 $(LOGS)/check_frozen_base.log; rm -f $@; exit 1; }
+
+check-frozen: $(FLOW)/$(LAYOUT_STAGE).odb $(FLOW)/frozen_base.txt
+	@CHECK_DB=$(FLOW)/$(LAYOUT_STAGE).odb CHECK_FROZEN_LIST=$(FLOW)/frozen.txt CHECK_FROZEN_BASE=$(FLOW)/frozen_base.txt \
+	  $(ROUTER) scripts/check_frozen.tcl >$(LOGS)/check_frozen.log 2>&1; \
+	  status=$$?; grep -E "^FROZEN" $(LOGS)/check_frozen.log; exit $$status
+
+# The check must reject a moved macro and a missing Metal5 strap
+check-frozen-selftest: $(FLOW)/$(LAYOUT_STAGE).odb $(FLOW)/frozen_base.txt
+	@for case in CHECK_MOVE_MACRO=u_es2.u_mem "CHECK_DROP_SUPPLY=VDD Metal5"; do \
+	  env "$$case" CHECK_DB=$(FLOW)/$(LAYOUT_STAGE).odb CHECK_BROKEN_DB=$(FLOW)/check_frozen_broken.odb \
+	    $(ROUTER) scripts/check_frozen_break.tcl >$(LOGS)/check_frozen_break.log 2>&1 || { tail -5 $(LOGS)/check_frozen_break.log; exit 1; }; \
+	  if CHECK_DB=$(FLOW)/check_frozen_broken.odb CHECK_FROZEN_LIST=$(FLOW)/frozen_broken.txt CHECK_FROZEN_BASE=$(FLOW)/frozen_base.txt \
+	    $(ROUTER) scripts/check_frozen.tcl >$(LOGS)/check_frozen_selftest.log 2>&1; then \
+	    echo "check-frozen passed a layout with $$case"; exit 1; fi; \
+	  grep "FROZEN FAIL" $(LOGS)/check_frozen_selftest.log; \
+	done
 
 # Clock trees: insertion delay and skew per clock and corner, SRAM clock
 # lead and leaf sinks
@@ -243,17 +268,17 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 	@grep "^eco edit" $(ECO_FLOW)/logs/eco_edit.log
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
-	@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt \
-	  flow/common.tcl flow/eco_revision.tcl flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
+	@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
+	  flow/common.tcl flow/eco_revision.tcl flow/clock_source.tcl flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  $(ROUTER_ROUTED_REPAIR) constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)"
 
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	@echo "ECO revision"
 	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
-	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt \
+	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
 	  $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }
 	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log
-	@grep -E "^eco: [0-9]+ cells|^router check" $(ECO_FLOW)/logs/$(ECO_STAGE).log
+	@grep -E "^eco: [0-9]+ cells|^eco clock|^router check" $(ECO_FLOW)/logs/$(ECO_STAGE).log
 
 endif
 
@@ -274,12 +299,14 @@ eco-bench: $(ECO)/sources.done
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest
+
 eco-signoff:
 	$(MAKE) eco-revision
 	$(MAKE) eco-gds
 	$(MAKE) eco-views
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS); do \
 	  echo "== $$check (ECO revision)"; \
 	  $(ECO_MAKE) $$check LAYOUT_STAGE=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) NETLIST_STAGE=$(ECO_STAGE) CHECK_LEAF_SINKS=8 || status=1; \
 	done; \
