@@ -24,19 +24,25 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 help:
 	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
 	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | equiv | netlist-checks | flow-ci | ci"
-	@echo "views:  make views VIEW_STAGE=10_route VIEW_ROUTED=1"
+	@echo "views:  make views | eco-views | handoff (both revisions with a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
 
 # ---------------------------------------------------------------------------
 # Layout flow. Each stage starts from the checkpoint before it and runs again
-# only when the content of its inputs changes (flow/stamp.sh).
+# only when the content of its inputs changes (flow/stamp.sh). The stamps are
+# written under make -n as well, so that a dry run lists only the stages that
+# would really run.
+
+ifneq (,$(findstring n,$(firstword -$(MAKEFLAGS))))
+export STAMP_DRY_RUN := 1
+endif
 
 $(FLOW) $(LOGS) $(REPORTS):
 	@mkdir -p $@
 
 $(FLOW)/1_synth.stamp: FORCE | $(FLOW)
-	@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) constraints/crossings.sdc flow/settings/synth.mk flow/kit.mk $(KIT_FILES) \
+	+@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) constraints/crossings.sdc flow/settings/synth.mk flow/kit.mk $(KIT_FILES) \
 	  -- "$(SYNTH_PARAMETERS)" "$(SYNTHESIS_VERSION)"
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp | $(LOGS) $(REPORTS)
@@ -49,7 +55,7 @@ $(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp | $(LOGS) $(REPORTS)
 # stage name, script, settings, checkpoint it starts from
 define layout_stage
 $(FLOW)/$(1).stamp: $(FLOW)/$(4) FORCE | $(FLOW)
-	@flow/stamp.sh $$@ $(FLOW)/$(4) flow/common.tcl flow/$(2).tcl $(3) constraints flow/kit.mk $(KIT_FILES) tools/tools.mk \
+	+@flow/stamp.sh $$@ $(FLOW)/$(4) flow/common.tcl flow/$(2).tcl $(3) constraints flow/kit.mk $(KIT_FILES) tools/tools.mk \
 	  -- "$(ROUTER_VERSION)"
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).stamp | $(LOGS) $(REPORTS)
@@ -78,6 +84,9 @@ global-route: $(FLOW)/8_global_route.odb
 clock-tree: $(FLOW)/9_clock_tree.odb
 route: $(FLOW)/10_route.odb
 eco: $(FLOW)/11_eco.odb
+
+# Hand-off views (abstract, timing models, netlist, parasitics, constraints)
+include flow/views.mk
 
 # GDS of the final design, each cell and macro from its own layout
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -216,8 +225,8 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 # stands, so these rules exist only in the top-level make
 ifeq ($(FLOW),$(BASE_FLOW))
 $(ECO)/sources.stamp: FORCE
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@flow/stamp.sh $@ rtl model tb tests/run_bench.sh $(ECO_PATCHES)
+	+@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	+@flow/stamp.sh $@ rtl model tb tests/run_bench.sh $(ECO_PATCHES)
 
 $(ECO)/sources.done: $(ECO)/sources.stamp
 	@echo "ECO sources"
@@ -232,7 +241,7 @@ $(ECO_FLOW)/1_synth.v: $(ECO)/sources.done FORCE
 	@$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" synth
 
 $(ECO_FLOW)/eco_edit.stamp: $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v FORCE
-	@flow/stamp.sh $@ $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v flow/common.tcl flow/eco_edit.tcl $(ROUTER_NETLIST_UPDATE) flow/kit.mk tools/tools.mk \
+	+@flow/stamp.sh $@ $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v flow/common.tcl flow/eco_edit.tcl $(ROUTER_NETLIST_UPDATE) flow/kit.mk tools/tools.mk \
 	  -- "$(ROUTER_VERSION)"
 
 $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
@@ -243,7 +252,7 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 	@grep "^eco edit" $(ECO_FLOW)/logs/eco_edit.log
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
-	@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt \
+	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt \
 	  flow/common.tcl flow/eco_revision.tcl flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  $(ROUTER_ROUTED_REPAIR) constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)"
 
@@ -255,6 +264,14 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log
 	@grep -E "^eco: [0-9]+ cells|^router check" $(ECO_FLOW)/logs/$(ECO_STAGE).log
 
+# The ECO flow's own make decides whether its GDS and views are due. Marked
+# as recursive, so that make -n shows what it would run.
+$(ECO_FLOW)/mudbanker_sar.gds: $(ECO_FLOW)/$(ECO_STAGE).odb FORCE
+	+@$(ECO_MAKE) gds
+
+$(addprefix $(ECO_FLOW)/views/,$(VIEW_FILES)) &: $(ECO_FLOW)/$(ECO_STAGE).odb FORCE
+	+@$(ECO_MAKE) views VIEW_STAGE=$(ECO_STAGE) VIEW_ROUTED=1
+
 endif
 
 ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) FINAL_STAGE=$(ECO_STAGE) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
@@ -263,10 +280,8 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) FINAL_STAGE=$(ECO_STAGE
 eco-sources: $(ECO)/sources.done
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-revision: $(ECO_FLOW)/$(ECO_STAGE).odb
-eco-gds: $(ECO_FLOW)/$(ECO_STAGE).odb
-	@$(ECO_MAKE) gds
-eco-views: $(ECO_FLOW)/$(ECO_STAGE).odb
-	@$(ECO_MAKE) views VIEW_STAGE=$(ECO_STAGE) VIEW_ROUTED=1
+eco-gds: $(ECO_FLOW)/mudbanker_sar.gds
+eco-views: $(addprefix $(ECO_FLOW)/views/,$(VIEW_FILES))
 
 # The testbench of the ECO revision, by sign-off
 eco-bench: $(ECO)/sources.done
@@ -288,6 +303,30 @@ eco-signoff:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Hand-off of both revisions to the chip: the GDS and views of each routed
+# design, copied into one folder with a manifest. The layouts are built only
+# where their stamps call for it.
+
+HANDOFF := build/handoff
+HANDOFF_REVISIONS := base eco
+handoff_flow_base := $(BASE_FLOW)
+handoff_flow_eco := $(ECO_FLOW)
+HANDOFF_FILES := $(foreach r,$(HANDOFF_REVISIONS),$(HANDOFF)/$(r)/mudbanker_sar.gds $(addprefix $(HANDOFF)/$(r)/,$(VIEW_FILES)))
+
+define handoff_copy
+$(HANDOFF)/$(1)/mudbanker_sar.gds: $(handoff_flow_$(1))/mudbanker_sar.gds
+	@mkdir -p $$(@D) && cp -p $$< $$@
+
+$(HANDOFF)/$(1)/%: $(handoff_flow_$(1))/views/%
+	@mkdir -p $$(@D) && cp -p $$< $$@
+endef
+$(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_copy,$(r))))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
+
+# ---------------------------------------------------------------------------
 
 .PHONY: clean-flow
 clean-flow:
@@ -307,8 +346,3 @@ netlist-reset: $(FLOW)/$(NETLIST_STAGE).odb
 	@SIMULATOR="$(SIMULATOR)" NETLIST=$(FLOW)/$(NETLIST_STAGE).v tests/netlist/reset_x
 
 netlist-checks: netlist-scan netlist-reset
-
-# ---------------------------------------------------------------------------
-# Hand-off views (abstract, timing models, netlist, parasitics, constraints)
-
-include flow/views.mk

@@ -18,6 +18,10 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     done
   elif [ -f "$1" ]; then
     sha256sum "$1" >>"$list"
+  elif [ "${STAMP_DRY_RUN:-0}" = 1 ]; then
+    # A dry run lists the input's own stage, which runs first in a real one
+    echo "stamp: $1 not built yet, $stamp follows it"
+    exit 0
   else
     echo "stamp: missing input $1" >&2
     exit 1

@@ -1,7 +1,7 @@
-# Hand-off views of one corner: the timing model, and with the slow corner
-# also the abstract, the netlist, the constraints and the parasitics. Each
-# corner runs in a session of its own, because with several corners loaded
-# the fast model takes the slow clock-to-output delays.
+# Hand-off views of one corner: the timing model and the parasitics, and with
+# the slow corner also the abstract and the netlist. Each corner runs in a
+# session of its own, because with several corners loaded the fast model
+# takes the slow clock-to-output delays.
 
 source flow/common.tcl
 
@@ -20,23 +20,9 @@ foreach lib [setting VIEW_MACRO_LIBS] {
   read_liberty $lib
 }
 read_db $flow_dir/$stage.odb
-
-# The constraints without the board's driving cell, whose delay the model
-# would otherwise count into every input arc
-set view_sdc $view_dir/mudbanker_sar.views.sdc
-set source [open constraints/func.sdc]
-set sink [open $view_sdc w]
-while {[gets $source line] >= 0} {
-  if {[string match "set_driving_cell *" $line]} continue
-  puts $sink $line
-}
-close $source
-close $sink
-
-set ::clock_tree_built 1
-read_sdc $view_sdc
 source [setting KIT_RC_SCRIPT]
 
+# The rules hold one model, so every corner gets the same wires
 if {[setting VIEW_ROUTED]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [setting VIEW_RC_RULES]
@@ -46,10 +32,26 @@ if {[setting VIEW_ROUTED]} {
   estimate_parasitics -placement
 }
 
+# The functional constraints without the board's driving cell, whose delay
+# the model would otherwise count into every input arc
+set view_sdc $flow_dir/views.$corner.sdc
+set sink [open $view_sdc w]
+foreach file {constraints/func.sdc constraints/func_scan.sdc} {
+  set source [open $file]
+  while {[gets $source line] >= 0} {
+    if {[string match "set_driving_cell *" $line]} continue
+    puts $sink $line
+  }
+  close $source
+}
+close $sink
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
 write_timing_model -library_name mudbanker_sar_$corner $view_dir/mudbanker_sar.$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/mudbanker_sar.lef
   write_verilog $view_dir/mudbanker_sar.v
-  write_sdc $view_dir/mudbanker_sar.sdc
 }
