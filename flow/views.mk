@@ -13,6 +13,12 @@ view_macro_libs_slow := $(KIT_MACRO_LIBS_SLOW)
 view_macro_libs_typical := $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 view_macro_libs_fast := $(KIT_MACRO_LIBS_FAST)
 
+# Capacitance against the extracted nominal, as sign-off times the kit's
+# corners (max RC at slow, min RC at fast)
+view_cap_scale_slow := 1.12
+view_cap_scale_typical := 1
+view_cap_scale_fast := 0.88
+
 view_mode_sdc_func := constraints/func.sdc constraints/func_scan.sdc
 view_mode_sdc_shift := constraints/shift.sdc
 
@@ -27,14 +33,14 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 # so a dry run shows only the sessions that would really run.
 $(VIEWS)/views.stamp: $(FLOW)/$(VIEW_STAGE).odb FORCE
 	+@flow/stamp.sh $@ $(FLOW)/$(VIEW_STAGE).odb flow/common.tcl flow/views.tcl flow/view_mode.tcl constraints flow/kit.mk $(KIT_FILES) \
-	  $(view_cell_lib_typical) $(view_macro_libs_typical) tools/tools.mk -- "$(VIEW_STAGE)" "$(VIEW_ROUTED)" "$(ROUTER_VERSION)"
+	  $(view_cell_lib_typical) $(view_macro_libs_typical) tools/tools.mk -- "$(VIEW_STAGE)" "$(VIEW_ROUTED)" "$(foreach c,$(VIEW_CORNERS),$(view_cap_scale_$(c)))" "$(ROUTER_VERSION)"
 
 view_session = VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEWS) VIEW_ROUTED=$(VIEW_ROUTED) VIEW_RC_RULES=$(KIT_RC_RULES)
 
 $(VIEWS)/mudbanker_sar.%.lib $(VIEWS)/mudbanker_sar.%.spef: $(VIEWS)/views.stamp | $(LOGS)
 	@echo "views, $* corner"
 	@rm -f $(VIEWS)/mudbanker_sar.$*.spef
-	@$(view_session) VIEW_CORNER=$* VIEW_CELL_LIB=$(view_cell_lib_$*) VIEW_MACRO_LIBS="$(view_macro_libs_$*)" \
+	@$(view_session) VIEW_CORNER=$* VIEW_CAP_SCALE=$(view_cap_scale_$*) VIEW_CELL_LIB=$(view_cell_lib_$*) VIEW_MACRO_LIBS="$(view_macro_libs_$*)" \
 	  $(ROUTER) flow/views.tcl >$(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; rm -f $(VIEWS)/mudbanker_sar.$*.lib; exit 1; }
 	@test -s $(VIEWS)/mudbanker_sar.$*.lib || { echo "views: no timing model in $(LOGS)/views_$*.log"; exit 1; }
 	@test $(VIEW_ROUTED) != 1 || test -s $(VIEWS)/mudbanker_sar.$*.spef || { echo "views: no parasitics in $(LOGS)/views_$*.log"; exit 1; }

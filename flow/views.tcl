@@ -22,12 +22,26 @@ foreach lib [setting VIEW_MACRO_LIBS] {
 read_db $flow_dir/$stage.odb
 source [setting KIT_RC_SCRIPT]
 
-# The rules hold one model, so every corner gets the same wires
+# The rules hold only the nominal model. Each corner's capacitance is scaled
+# through the SPEF's unit, as sign-off times the corners.
 if {[setting VIEW_ROUTED]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [setting VIEW_RC_RULES]
-  write_spef $view_dir/mudbanker_sar.$corner.spef
-  read_spef $view_dir/mudbanker_sar.$corner.spef
+  set spef $view_dir/mudbanker_sar.$corner.spef
+  write_spef $spef
+
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [setting VIEW_CAP_SCALE] PF" text]} {
+    flow_fail "no capacitance unit of 1 PF in $spef"
+  }
+  set stream [open $spef w]
+  puts -nonewline $stream $text
+  close $stream
+  unset text
+
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
