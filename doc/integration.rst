@@ -117,13 +117,80 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 Hand-off views
 --------------
 
-``make views VIEW_STAGE=11_eco VIEW_ROUTED=1`` builds the hand-off views of
-the routed block from the committed files into ``build/flow/views``: the
-abstract (LEF), a timing model for each of the slow, typical and fast corners
-(Liberty, each written in a session with that corner alone), the netlist, the
-parasitics (SPEF) and the constraints. ``make gds`` writes the merged GDS.
-The timing models are written from the constraints without the board's
-driving cell, so that its delay is not counted into every input arc.
+``make handoff`` builds both revisions from the committed files and copies
+what the chip needs into ``build/handoff/base`` and ``build/handoff/eco``. A
+layout is built only where it is missing or its inputs have changed, and the
+views are written again only when their stage, scripts or settings change.
+Each folder holds the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mudbanker_sar.gds``
+     - merged layout, each cell and macro from the kit's own GDS
+   * - ``mudbanker_sar.lef``
+     - abstract, every layer in use blocked over the die
+   * - ``mudbanker_sar.v``
+     - final netlist
+   * - ``mudbanker_sar.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing model of each corner
+   * - ``mudbanker_sar.slow.spef``, ``.typical.spef``, ``.fast.spef``
+     - parasitics of the routed wires at each corner
+   * - ``mudbanker_sar.func.sdc``, ``mudbanker_sar.shift.sdc``
+     - constraints of the functional mode (with the scan constraints) and of
+       scan shift
+
+``build/handoff/MANIFEST.tsv`` lists the revision, the commit, the name, the
+size and the SHA-256 of every file, and is written by
+``scripts/handoff_manifest.py``. The commit carries ``-dirty`` when the
+working tree had changes. The GDS holds the time it was written, so its hash
+changes with every merge even when the layout does not.
+
+Each timing model is written in a session with its corner alone, because with
+several corners loaded the fast model takes the slow clock-to-output delays.
+The models are written from the functional constraints without the board's
+driving cell, so that its delay is not counted into every input arc. The mode
+SDCs keep the driving cell and the output load, as the block was signed off
+with them. Their port budgets refer to one register clock pin near the mean
+clock arrival of the routed tree at the slow corner, so they read as plain SDC.
+
+The kit's extraction rules hold a single nominal model. Sign-off times the
+slow corner with the extracted capacitance raised by 12% and the fast corner
+with it lowered by 12%, and the views do the same through the capacitance unit
+of each SPEF (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast). A reader
+that ignores the unit gets nominal capacitance at every corner. Resistance is
+not scaled. The wires themselves are the same in the three files, apart from
+rounding in the extraction, which reads the corner's library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Capacitance unit
+     - Total capacitance (base revision)
+     - Total resistance (base revision)
+   * - slow
+     - 1.12 pF
+     - 669.52 pF
+     - 2.434 MOhm
+   * - typical
+     - 1 pF
+     - 597.78 pF
+     - 2.434 MOhm
+   * - fast
+     - 0.88 pF
+     - 526.05 pF
+     - 2.434 MOhm
+
+The spread moves the base revision's slow model's output delays by 22 to 200
+ps (73 ps on average) and the fast model's by -10 to -83 ps (-29 ps on
+average), against models written on nominal capacitance.
+
+``make views`` and ``make eco-views`` write the same views into
+``build/flow/views`` and ``build/eco/flow/views``, and ``make gds`` and
+``make eco-gds`` the GDS into ``build/flow`` and ``build/eco/flow``.
 
 ECO revision
 ------------
@@ -132,8 +199,6 @@ Both revisions are handed over. The ECO revision forces path AIS after an
 elastic store underflow until the store has refilled, and sets ``STATUS``
 bit 12 (``EGR_REFILL``). It changes no port, no register address, no macro,
 pin, clock tree or grid, so its abstract has the base revision's outline and
-pins. ``make
-eco-gds`` and ``make eco-views`` write its GDS and views into
-``build/eco/flow`` and ``build/eco/flow/views``, in the same form as the base
-revision's. Software that reads ``PG_STATE`` bit 30 must take it as the
+pins. Its GDS and views are in ``build/handoff/eco``, in the same form as the
+base revision's. Software that reads ``PG_STATE`` bit 30 must take it as the
 ``refill`` flag in this revision.
