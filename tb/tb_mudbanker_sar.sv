@@ -337,7 +337,7 @@ module tb_mudbanker_sar;
       egress_cut_allowed = fp_moved;
       fp_moved = 1'b0;
     end
-    if (tbo_j0 === 1'b1) begin
+    if (tbo_j0 === 1'b1 && ports_armed) begin
       if (egress_timing_checked && (line_cycle - fp_seen_cycle - 4) % FRAME_WORDS != 0)
         fail($sformatf("tbo_j0 %0d cycles after tbo_fp", line_cycle - fp_seen_cycle));
       if (egress_timing_checked && egress_word >= 0 && egress_word < FRAME_WORDS) begin
@@ -740,6 +740,9 @@ module tb_mudbanker_sar;
     end
   endfunction
 
+  // Port checks and monitors start with the first reset assertion
+  bit ports_armed;
+
   // fo_ monitor state
   int fi_low_cycles;
   bit fi_high_expected;
@@ -754,11 +757,11 @@ module tb_mudbanker_sar;
 
   // A beat that is offered stays until it is taken, and a cell is never cut off after its first beat.
   // Only a fabric reset may end a cell early.
-  fo_offer_held: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+  fo_offer_held: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1 || !ports_armed)
                                   fo_valid === 1'b1 && fo_ready !== 1'b1 |=>
                                   fo_valid === 1'b1 && $stable(fo_data) && $stable(fo_tag) && $stable(fo_last))
     else fail("fo_ beat changed or withdrawn before it was taken");
-  fo_cell_whole: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+  fo_cell_whole: assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1 || !ports_armed)
                                   fo_valid === 1'b1 && fo_ready === 1'b1 && fo_last === 1'b0 |=> fo_valid === 1'b1)
     else fail("fo_valid fell between the beats of a cell");
 
@@ -787,7 +790,7 @@ module tb_mudbanker_sar;
     end
 
     // fo_ monitor
-    if (!fab_rst_n) begin
+    if (!fab_rst_n || !ports_armed) begin
       fo_in_cell = 1'b0;
     end else begin
       if (fo_valid === 1'b1 && fo_ready === 1'b1) begin
@@ -1004,6 +1007,17 @@ module tb_mudbanker_sar;
 
   task automatic bring_up();
     logic [31:0] data;
+
+    // Before the first assertion the design is unpowered and its state is
+    // unknown, not in reset, so the rules on ports in reset start there. Both
+    // resets are released for a few edges and then asserted between clock
+    // edges, which every flop's clear sees as an edge whatever its start value.
+    repeat (3) @(posedge line_clk);
+    @(negedge fab_clk);
+    line_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    ports_armed = 1'b1;
+
     repeat (6) @(posedge line_clk);
     line_rst_n <= 1'b1;
 
@@ -2323,8 +2337,8 @@ module tb_mudbanker_sar;
     $display("test %s, fabric clock %0.3f ns", test_name, fab_period);
 
     // Idle ports
-    line_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+    line_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -2345,6 +2359,7 @@ module tb_mudbanker_sar;
     ahb_hwdata = '0;
 
     // Bench state
+    ports_armed = 1'b0;
     source_running = 1'b0;
     source_armed = 1'b0;
     fp_running = 1'b0;
