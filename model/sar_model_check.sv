@@ -11,6 +11,41 @@ module sar_model_check;
     if (failures <= 20) $display("MODEL CHECK FAILED: %s", what);
   endfunction
 
+  // Egress stores with a lone first beat into a full store, then a fifth cell
+  task automatic check_stores();
+    sar_egress_stores stores;
+    logic [127:0] kept[4];
+    stores = new();
+    for (int c = 0; c < 4; c++) begin
+      kept[c] = {32'(c), 32'h0, 32'(c), 32'h1};
+      stores.take(kept[c][127:64], {9'h0, 7'd5, 16'h0}, 1'b0);
+      stores.take(kept[c][63:0], {9'h0, 7'd5, 16'h0}, 1'b1);
+    end
+    stores.take(64'hFEED_0001_FEED_0001, {9'h0, 7'd6, 16'h0}, 1'b0);
+    stores.take(64'hFEED_0002_FEED_0002, {9'h0, 7'd6, 16'h0}, 1'b1);
+    stores.take(64'hDEAD_BEEF_DEAD_BEEF, {9'h0, 7'd5, 6'd3, 8'h01, 2'b00}, 1'b0);
+    stores.take(64'h1111_2222_3333_4444, {9'h0, 7'd100, 16'h0}, 1'b0);
+    stores.take(64'h5555_6666_7777_8888, {9'h0, 7'd100, 16'h0}, 1'b1);
+    stores.take(64'hDEAD_BEEF_DEAD_BEEF, {9'h0, 7'd5, 16'h0}, 1'b0);
+    for (int c = 0; c < 4; c++) begin
+      if (stores.cell_back(5, 4 - c) !== kept[c] || stores.sides[5][c] !== 8'h0)
+        fail($sformatf("cell %0d of a full store changed by a lone first beat", c));
+    end
+    if (stores.write_count[5] != 4'd4 || stores.write_count[6] != 4'd1)
+      fail($sformatf("write counts %0d and %0d after a lone first beat", stores.write_count[5], stores.write_count[6]));
+    if (stores.visit(5, 4'd0)) fail("a full store with a lone first beat counted an overflow");
+    if (stores.discards != 1) fail($sformatf("%0d discards after one cell for path 100", stores.discards));
+    if (stores.lone_beats != 1) fail($sformatf("%0d lone first beats after one", stores.lone_beats));
+    stores.take(64'hCAFE_0001_CAFE_0001, {9'h0, 7'd5, 16'h0}, 1'b0);
+    stores.take(64'hCAFE_0002_CAFE_0002, {9'h0, 7'd5, 16'h0}, 1'b1);
+    if (stores.lone_beats != 2) fail("a first beat followed by a new cell was not dropped");
+    if (!stores.visit(5, 4'd0) || stores.overflows != 1 || stores.discards != 1)
+      fail($sformatf("a fifth unread cell gave %0d overflows and %0d discards", stores.overflows, stores.discards));
+    if (stores.cell_back(5, 1) !== {64'hCAFE_0001_CAFE_0001, 64'hCAFE_0002_CAFE_0002} ||
+        stores.cell_back(5, 4) !== kept[1])
+      fail("the fifth cell did not take the oldest slot");
+  endtask
+
   // Pointer cases shared by both checks
   function automatic void script_common(sar_frame_source source, ref int base_ptr[PATHS], input int first);
     int start_ptr[16] = '{0, 782, 0, 782, 9, 10, 521, 522, 777, 778, 300, 700, 5, 600, 100, 250};
@@ -165,6 +200,8 @@ module sar_model_check;
       receiver.process_frame();
     end
     if (receiver.errors != 1) fail($sformatf("receiver found %0d errors in a frame with one bad byte", receiver.errors));
+
+    check_stores();
 
     // Generator rules on a path whose readings differ by a cell within a frame
     generator = pg_default();

@@ -1012,4 +1012,80 @@ package sar_model_pkg;
     endfunction
   endclass
 
+  // Egress cell port and the four-cell store of each path. A beat with
+  // fi_last low always starts a new cell, so a first beat whose second never
+  // comes is dropped: it changes no stored cell, no write count and no count.
+  class sar_egress_stores;
+    logic [127:0] cells[PATHS][4];
+    logic [7:0] sides[PATHS][4];
+    logic [3:0] write_count[PATHS];
+    bit first_waiting;
+    logic [63:0] first_data;
+    logic [31:0] first_tag;
+    int lone_beats;
+    int discards;
+    int overflows;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int p = 0; p < PATHS; p++) begin
+        write_count[p] = '0;
+        for (int s = 0; s < 4; s++) begin
+          cells[p][s] = 'x;
+          sides[p][s] = 'x;
+        end
+      end
+      first_waiting = 1'b0;
+      first_data = 'x;
+      first_tag = 'x;
+    endfunction
+
+    function void take(logic [63:0] data, logic [31:0] tag, bit last);
+      int path;
+      if (!last) begin
+        if (first_waiting) lone_beats++;
+        first_waiting = 1'b1;
+        first_data = data;
+        first_tag = tag;
+        return;
+      end
+
+      // A second beat on its own completes a cell whose first half is unknown
+      if (!first_waiting) begin
+        first_data = 'x;
+        first_tag = tag;
+      end
+      first_waiting = 1'b0;
+      path = int'(first_tag[22:16]);
+      if (path >= PATHS) begin
+        discards++;
+        return;
+      end
+
+      // A fifth unread cell takes the slot of the oldest
+      cells[path][write_count[path][1:0]] = {first_data, data};
+      sides[path][write_count[path][1:0]] = first_tag[9:2];
+      write_count[path]++;
+    endfunction
+
+    function int unread(int path, logic [3:0] rd_count);
+      return int'(4'(write_count[path] - rd_count));
+    endfunction
+
+    // A generator visit counts one overflow however many cells came past the fourth
+    function bit visit(int path, logic [3:0] rd_count);
+      if (unread(path, rd_count) <= 4) return 1'b0;
+      overflows++;
+      return 1'b1;
+    endfunction
+
+    // Cell n cells back from the write count, 1 to 4
+    function logic [127:0] cell_back(int path, int n);
+      return cells[path][2'(int'(write_count[path]) - n)];
+    endfunction
+  endclass
+
 endpackage

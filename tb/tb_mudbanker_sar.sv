@@ -652,6 +652,7 @@ module tb_mudbanker_sar;
     logic [63:0] beat1;
     logic [31:0] tag;
     longint ready_cycle;
+    bit lone;
   } fabric_cell_t;
 
   fabric_cell_t loop_queue[$];
@@ -705,6 +706,7 @@ module tb_mudbanker_sar;
     c.beat1 = beat1;
     c.tag = {tag[31:23] ^ 9'h155, 7'(egress), tag[15:0]};
     c.ready_cycle = fab_cycle + loop_delay;
+    c.lone = 1'b0;
     if (collision_sweep && egress < PATHS && sweep_base[egress] >= 0 && last_cell_frame >= 1) begin
       int step;
       step = (last_cell_frame - 1) * CELLS + int'(tag[15:10]);
@@ -735,10 +737,14 @@ module tb_mudbanker_sar;
       x.beat1 = {$urandom, $urandom};
       x.tag = {9'h1A5, 7'(targets[injected % 4]), 6'(injected % 49), 8'hFF, 2'b00};
       x.ready_cycle = fab_cycle;
+      x.lone = 1'b0;
       extra_queue.push_back(x);
       injected++;
     end
   endfunction
+
+  // Egress stores as the interface gives them, fed with every beat taken at fi_
+  sar_egress_stores stores;
 
   // Port checks and monitors start with the first reset assertion
   bit ports_armed;
@@ -823,13 +829,15 @@ module tb_mudbanker_sar;
     end
 
     // fi_ driver
+    if (fab_rst_n !== 1'b1) stores.clear();
+    else if (fi_valid === 1'b1 && fi_ready === 1'b1) stores.take(fi_data, fi_tag, fi_last);
     if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
       if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
       if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
         delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
         delivered[fi_cell.tag[22:16]]++;
       end
-      fi_state = (fi_state == 1) ? 2 : 0;
+      fi_state = (fi_state == 1 && !fi_cell.lone) ? 2 : 0;
     end
     // The first cell that is due goes next, so a delayed path holds up no other
     if (fi_state == 0) begin
@@ -1563,6 +1571,7 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "store, other paths");
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
     overload_store();
+    lone_first_beats();
   endtask
 
   // Ingress path 61 set to the egress path of path 60 for ten blocks, as when software moves a
@@ -1613,6 +1622,161 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "overload, other paths");
     check_egress_recovered(kept, receiver.frame_number - 2, "overloaded egress path");
     check_egress_recovered(moved, receiver.frame_number - 2, "egress path left without cells");
+  endtask
+
+  // Lone first beats (design review DR-28). Two paths have their read position
+  // set back by AHB to byte 0 of the fourth cell before the write count, so
+  // each store holds exactly four unread cells and the next write slot is the
+  // oldest, with all of it still to be read. Each then gets a lone first beat,
+  // as a sender reset between the two beats of a cell leaves it. The first
+  // path is read before any further cell comes, and the second gets a
+  // complete fifth cell before its visit, which is one overflow.
+  localparam logic [63:0] LONE_BEAT = 64'hD2_8D_28_D2_8D_28_D2_8D;
+  localparam logic [127:0] FIFTH_CELL = 128'h5F_5F_5F_5F_5F_5F_5F_5F_F5_F5_F5_F5_F5_F5_F5_F5;
+
+  function automatic fabric_cell_t lone_cell(int e, logic [63:0] beat0, logic [63:0] beat1, bit lone);
+    fabric_cell_t c;
+    c.beat0 = beat0;
+    c.beat1 = beat1;
+    c.tag = {9'h0, 7'(e), 6'd0, 8'h00, 2'b00};
+    c.ready_cycle = fab_cycle;
+    c.lone = lone;
+    return c;
+  endfunction
+
+  // Output blocks of a path in the frame just received that carry a whole
+  // cell, and places where the lone beat's bytes appear
+  function automatic void scan_lone(int e, logic [127:0] expected, inout int whole, inout int lone);
+    for (int k = 0; k < CELLS; k++) begin
+      logic [127:0] block;
+      logic [127:0] mask;
+      mask = (k == 16) ? {120'hFFFFFF_FFFFFFFF_FFFFFFFF_FFFFFFFF, 8'h00} : '1;
+      for (int i = 0; i < 16; i++) begin
+        int position;
+        position = (k == 16 && i >= 5) ? 16 * k + i + 1 : 16 * k + i;
+        block[127 - 8 * i -: 8] = (position < POSITIONS) ? receiver.frame_bytes[e][position] : 8'h00;
+      end
+      if ((block & mask) == (expected & mask)) whole++;
+      if (block[127:64] == LONE_BEAT && block[63:0] == expected[63:0])
+        fail($sformatf("egress path %0d block %0d carries the lone first beat %016h and bytes 8 to 15 of the oldest cell, the model keeps the cell %032h",
+                       e, k, LONE_BEAT, expected));
+    end
+    for (int q = 0; q + 8 <= POSITIONS; q++) begin
+      logic [63:0] bytes;
+      for (int i = 0; i < 8; i++) bytes[63 - 8 * i -: 8] = receiver.frame_bytes[e][q + i];
+      if (bytes == LONE_BEAT) lone++;
+    end
+  endfunction
+
+  task automatic lone_first_beats();
+    int source_paths[2] = '{70, 80};
+    int lone_path[2];
+    pg_state_t set_back[2];
+    pg_state_t after[2];
+    logic [127:0] oldest[2];
+    logic [3:0] fifth_count;
+    int overflows_before;
+    int discards_before;
+    int lone_before;
+    int whole[2];
+    int lone[2];
+    int frame;
+    int value;
+    logic [31:0] data;
+    longint start;
+
+    // Cells of both paths held from here on
+    foreach (source_paths[i]) begin
+      lone_path[i] = egress_of[source_paths[i]];
+      excuse(source_paths[i], frames_to_run + 8);
+      hold_cells[lone_path[i]] = 1000;
+      hold_from_frame[lone_path[i]] = 0;
+    end
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    ahb_write(REG_EGR_DISCARD, 32'h0);
+    underflow_baseline = 0;
+    overflows_before = stores.overflows;
+    discards_before = stores.discards;
+    lone_before = stores.lone_beats;
+    repeat (40) @(posedge fab_clk);
+
+    // The visit that follows must not be in block 16, where H3 is read
+    wait_generator_idle();
+    if (produced_block(egress_word) == 15) wait_generator_idle();
+    start = fab_cycle;
+    foreach (lone_path[i]) begin
+      int e;
+      e = lone_path[i];
+      ahb_read(12'h800 + 12'(4 * e), data);
+      set_back[i] = pg_state_t'(data);
+      if (!set_back[i].run || !set_back[i].aligned || stores.unread(e, set_back[i].rd_count) > 3)
+        fail($sformatf("PG_STATE[%0d] reads %08h with write count %0d before it is set back", e, data,
+                       stores.write_count[e]));
+      set_back[i].rd_count = stores.write_count[e] - 4'd4;
+      set_back[i].rd_offset = 4'd0;
+      ahb_write(12'h800 + 12'(4 * e), 32'(set_back[i]));
+      oldest[i] = stores.cell_back(e, 4);
+    end
+
+    // Lone beat of the first path, then lone beat and fifth cell of the second
+    loop_queue.push_front(lone_cell(lone_path[1], FIFTH_CELL[127:64], FIFTH_CELL[63:0], 1'b0));
+    loop_queue.push_front(lone_cell(lone_path[1], LONE_BEAT, '0, 1'b1));
+    loop_queue.push_front(lone_cell(lone_path[0], LONE_BEAT, '0, 1'b1));
+    fifth_count = stores.write_count[lone_path[1]] + 4'd1;
+    while (stores.write_count[lone_path[1]] != fifth_count && fab_cycle - start < 100) @(posedge fab_clk);
+    $display("lone first beats: egress paths %0d and %0d set back to cells %0d and %0d, beats in after %0d cycles",
+             lone_path[0], lone_path[1], set_back[0].rd_count, set_back[1].rd_count, fab_cycle - start);
+    if (fab_cycle - start > 70) fail("lone first beats ran into the production of a block");
+    if (stores.lone_beats - lone_before != 2) fail($sformatf("%0d lone first beats taken, expected 2",
+                                                             stores.lone_beats - lone_before));
+
+    // One visit of each path
+    wait_generator_idle();
+    foreach (lone_path[i]) begin
+      int e;
+      bit overflow;
+      e = lone_path[i];
+      overflow = stores.visit(e, set_back[i].rd_count);
+      ahb_read(12'h800 + 12'(4 * e), data);
+      after[i] = pg_state_t'(data);
+      if (!overflow && (after[i].rd_count != set_back[i].rd_count + 4'd1 || after[i].rd_offset != 4'd0))
+        fail($sformatf("PG_STATE[%0d] reads %08h after a visit to a full store at cell %0d", e, data,
+                       set_back[i].rd_count));
+      if (overflow && (after[i].rd_count != stores.write_count[e] - 4'd2 || after[i].rd_offset != 4'd8))
+        fail($sformatf("PG_STATE[%0d] reads %08h after a visit to a fifth cell, write count %0d", e, data,
+                       stores.write_count[e]));
+    end
+    read_register(REG_EGR_OVERFLOW, value);
+    if (value != stores.overflows - overflows_before)
+      fail($sformatf("lone first beats: EGR_OVERFLOW_COUNT %0d, the model gives %0d", value,
+                     stores.overflows - overflows_before));
+    read_register(REG_EGR_DISCARD, value);
+    if (value != stores.discards - discards_before)
+      fail($sformatf("lone first beats: EGR_DISCARD_COUNT %0d, the model gives %0d", value,
+                     stores.discards - discards_before));
+    read_register(REG_EGR_UNDERFLOW, value);
+    if (value != 0) fail($sformatf("lone first beats: EGR_UNDERFLOW_COUNT %0d", value));
+
+    // Output bytes of the next two frames
+    frame = receiver.frame_number;
+    foreach (lone_path[i]) begin
+      whole[i] = 0;
+      lone[i] = 0;
+    end
+    while (receiver.frame_number < frame + 2) begin
+      int seen;
+      seen = receiver.frame_number;
+      while (receiver.frame_number == seen) @(posedge line_clk);
+      foreach (lone_path[i]) scan_lone(lone_path[i], oldest[i], whole[i], lone[i]);
+    end
+    $display("lone first beats: egress path %0d sent its oldest cell whole %0d times, lone beat bytes %0d and %0d times",
+             lone_path[0], whole[0], lone[0], lone[1]);
+    if (whole[0] != 1) fail($sformatf("egress path %0d sent its oldest stored cell whole %0d times after the lone first beat",
+                                      lone_path[0], whole[0]));
+    foreach (lone_path[i]) begin
+      if (lone[i] != 0) fail($sformatf("egress path %0d sent the bytes of a lone first beat", lone_path[i]));
+    end
   endtask
 
   task automatic test_paths96();
@@ -2360,6 +2524,7 @@ module tb_mudbanker_sar;
 
     // Bench state
     ports_armed = 1'b0;
+    stores = new();
     source_running = 1'b0;
     source_armed = 1'b0;
     fp_running = 1'b0;
