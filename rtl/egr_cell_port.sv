@@ -1,9 +1,10 @@
-// Egress cell port. Every fi_ beat is taken into a register and turned into
-// four store writes one cycle later: the beat's two data words go to cell slot
-// write_count mod 4 of its path, and the side byte from the tag goes under its
-// byte mask into the side word in the other two stores. The 96 write counts are
-// flops that step with the second beat, and after a fabric reset the port
-// clears every side word before fi_ready rises.
+// Egress cell port. A first beat is only held, and the second beat writes the
+// whole cell in two cycles into cell slot write_count mod 4 of its path: the
+// first beat's words with the side byte into the side word of the other two
+// stores, then the second beat's words the other way round. A first beat that no
+// second beat follows is never written. The 96 write counts are flops that step
+// as the second half is announced, and after a fabric reset the port clears
+// every side word before fi_ready rises.
 module egr_cell_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,46 +50,73 @@ module egr_cell_port (
 
   localparam int PATHS = 96;
 
-  // Input beat register
+  // First beat, held until its second beat
   logic        accept;
-  logic        beat_valid;
-  logic        beat_last;
-  logic [6:0]  beat_path;
-  logic [7:0]  beat_side;
-  logic [63:0] beat_data;
-  logic        beat_clk;
+  logic        accept_first;
+  logic        accept_second;
+  logic        first_held;
+  logic [63:0] first_data;
+  logic        first_clk;
 
-  assign accept = fi_valid & fi_ready;
+  assign accept        = fi_valid & fi_ready;
+  assign accept_first  = accept & ~fi_last;
+  assign accept_second = accept & fi_last;
 
-  clock_gate u_beat_gate (
+  clock_gate u_first_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (accept_first),
     .scan_en   (scan_en),
-    .gated_clk (beat_clk)
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_data <= fi_data;
+  end
+
+  // A second beat with no first beat held is dropped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_held <= 1'b0;
+    end else if (accept) begin
+      first_held <= ~fi_last;
+    end
+  end
+
+  // Second beat register. It holds through the second half, because the next
+  // second beat is taken two cycles later at the earliest.
+  logic        cell_valid;
+  logic [6:0]  cell_path;
+  logic [7:0]  cell_side;
+  logic [63:0] cell_data;
+  logic        cell_clk;
+
+  clock_gate u_cell_gate (
+    .clk       (clk),
+    .enable    (accept_second),
+    .scan_en   (scan_en),
+    .gated_clk (cell_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
+      cell_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      cell_valid <= accept_second & first_held;
     end
   end
 
-  always_ff @(posedge beat_clk or negedge rst_n) begin
+  always_ff @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_last <= 1'b0;
-      beat_path <= 7'd0;
+      cell_path <= 7'd0;
     end else begin
-      beat_last <= fi_last;
-      beat_path <= fi_tag[22:16];
+      cell_path <= fi_tag[22:16];
     end
   end
 
   // The side byte is tag bits 9:2 as they stand: justification, J1, J1 byte, AIS
-  always_ff @(posedge beat_clk) begin
-    beat_side <= fi_tag[9:2];
-    beat_data <= fi_data;
+  always_ff @(posedge cell_clk) begin
+    cell_side <= fi_tag[9:2];
+    cell_data <= fi_data;
   end
 
   // Side word clearing
@@ -121,22 +149,34 @@ module egr_cell_port (
 
   // Write counts
   logic [3:0] write_count [PATHS];
-  logic [1:0] beat_slot;
-  logic       beat_keep;
-  logic       beat_write;
+  logic [1:0] cell_slot;
+  logic       cell_keep;
+  logic       first_half;
+  logic       second_half;
 
-  assign beat_keep  = ~(beat_path[6] & beat_path[5]);
-  assign beat_write = beat_valid & beat_keep;
+  assign cell_keep  = ~(cell_path[6] & cell_path[5]);
+  assign first_half = cell_valid & cell_keep;
 
   always_comb begin
-    beat_slot = 2'd0;
+    cell_slot = 2'd0;
     for (int p = 0; p < PATHS; p++) begin
-      if (beat_path == 7'(p)) begin
-        beat_slot = write_count[p][1:0];
+      if (cell_path == 7'(p)) begin
+        cell_slot = write_count[p][1:0];
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_half <= 1'b0;
+    end else begin
+      second_half <= first_half;
+    end
+  end
+
+  // The count steps as the second half is announced, a cycle before it is
+  // written, so the count that wc_count shows in a cycle is the slot of that
+  // cycle's write. The generator's collision checks depend on this.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < PATHS; p++) begin
@@ -144,7 +184,7 @@ module egr_cell_port (
       end
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        if (beat_valid && beat_last && beat_path == 7'(p)) begin
+        if (second_half && cell_path == 7'(p)) begin
           write_count[p] <= write_count[p] + 4'd1;
         end
       end
@@ -168,7 +208,7 @@ module egr_cell_port (
     if (!rst_n) begin
       discard_inc <= 1'b0;
     end else begin
-      discard_inc <= beat_valid & beat_last & ~beat_keep;
+      discard_inc <= cell_valid & ~cell_keep;
     end
   end
 
@@ -178,8 +218,8 @@ module egr_cell_port (
       side_next_en   = 4'b1111;
       side_next_path = init_path;
     end else begin
-      side_next_en   = beat_last ? {2'b00, {2{beat_write}}} : {{2{beat_write}}, 2'b00};
-      side_next_path = beat_path;
+      side_next_en   = second_half ? 4'b0011 : {{2{first_half}}, 2'b00};
+      side_next_path = cell_path;
     end
   end
 
@@ -198,11 +238,11 @@ module egr_cell_port (
   logic [3:0]  low_bytes;
   logic [3:0]  high_bytes;
 
-  assign write_next = init_active | beat_write;
-  assign cell_addr  = {beat_path, beat_slot};
-  assign side_addr  = init_active ? {2'b11, init_path} : {2'b11, beat_path};
-  assign side_bytes = init_active ? 4'b1111 : 4'b0001 << beat_slot;
-  assign side_word  = init_active ? 64'd0 : {8{beat_side}};
+  assign write_next = init_active | first_half | second_half;
+  assign cell_addr  = {cell_path, cell_slot};
+  assign side_addr  = init_active ? {2'b11, init_path} : {2'b11, cell_path};
+  assign side_bytes = init_active ? 4'b1111 : 4'b0001 << cell_slot;
+  assign side_word  = init_active ? 64'd0 : {8{cell_side}};
 
   clock_gate u_write_gate (
     .clk       (clk),
@@ -219,18 +259,18 @@ module egr_cell_port (
     end
   end
 
-  // First beat in u_es0 and u_es1, second beat in u_es2 and u_es3
+  // First half in u_es0 and u_es1, second half in u_es2 and u_es3
   always_ff @(posedge write_clk) begin
-    if (beat_last || init_active) begin
+    if (second_half || init_active) begin
       low_addr   <= side_addr;
       low_data   <= side_word;
       low_bytes  <= side_bytes;
       high_addr  <= init_active ? side_addr : cell_addr;
-      high_data  <= init_active ? 64'd0 : beat_data;
+      high_data  <= init_active ? 64'd0 : cell_data;
       high_bytes <= 4'b1111;
     end else begin
       low_addr   <= cell_addr;
-      low_data   <= beat_data;
+      low_data   <= first_data;
       low_bytes  <= 4'b1111;
       high_addr  <= side_addr;
       high_data  <= side_word;
