@@ -266,7 +266,9 @@ followed by a beat with ``fi_last`` high. A beat with ``fi_last`` low always
 starts a new cell, so a first beat that is not followed by its second (after
 a reset of the sender) is dropped. It changes no stored cell and no count,
 even when the path's store is full, and the next cell is taken as any other
-(a fifth unread cell is an overflow). The tag bits other than 22:16 and
+(a fifth unread cell is an overflow). A beat with ``fi_last`` high that
+follows no first beat, as after a fabric reset between the two beats, is
+dropped in the same way. The tag bits other than 22:16 and
 9:2 are ignored at egress.
 
 Egress paths

@@ -375,14 +375,19 @@ register.
 egr_cell_port
 ~~~~~~~~~~~~~
 
-The cell port takes ``fi_`` beats into a register, writes them into the store
-of path ``fi_tag[22:16]`` at slot ``write_count mod 4`` with the side byte from
-the tag, and steps the path's write count after the second beat. The 96 write
-counts are flops, read by the generator. A count steps in the cycle in which
-the second beat is announced, one cycle before that beat is written, so the
-count that the generator reads in a cycle is the slot that a write in that
-cycle uses. A cell for path 96 or above is taken
-and discarded, and counted. After a fabric reset it clears the side words and
+The cell port takes ``fi_`` beats into a register and writes nothing until a
+cell is whole. It holds the first beat's data, and once the second beat has
+come it writes the cell into the store of path ``fi_tag[22:16]`` at slot
+``write_count mod 4`` in two halves on consecutive cycles, each with the side
+byte from the tag, and steps the path's write count. A first beat that is
+not followed by its second is replaced by the next first beat, so it never
+reaches a store, even a full one (design review DR-28). A second beat with no
+first beat held, which a fabric reset between the beats leaves, is dropped
+too. The 96 write counts are flops, read by the generator. A count steps in
+the cycle in which the second half is announced, one cycle before that half
+is written, so the count that the generator reads in a cycle is the slot that
+a write in that cycle uses. A cell for path 96 or above is taken and
+discarded, and counted. After a fabric reset it clears the side words and
 write counts before raising ``fi_ready``.
 
 ptr_generator
