@@ -1132,9 +1132,14 @@ show, so no run can catch them:
   out masked to all-ones anyway. From a start at zero, an underflow loses its
   repeated cell and ``store`` fails.
 
-From some random starts (simulator seed 3 with random reset values),
-``workload``, ``j0move`` and ``stall_under`` fail at the first ``fab_clk``
-edge with ``fo_valid`` high in the fabric reset. The bench judges
-``fo_valid`` at that edge, before the reset has acted on it, and the same
-runs pass when that one edge is left out. The check is kept as it is, and
-the gate-level runs from random starts may meet it.
+The port checks that hold ``fo_valid`` and ``fi_ready`` low in reset start
+at the reset's assertion. The bench begins with both resets released for
+three ``line_clk`` edges, with every port monitor off, and then asserts them.
+The flops clear asynchronously, but a simulation clears them only on an edge
+of the reset net. From a random start in which the synchronized reset is
+already low, no such edge comes, and ``fo_valid`` kept its random value until
+the first clock edge (seed 3 failed ``workload``, ``j0move`` and
+``stall_under`` there). Before the first assertion the block is in no defined
+state, so the rule, which concerns ports while their logic is in reset, is
+checked in full from the assertion on. From seeds 1 to 5 every run passes
+that check.
