@@ -1,6 +1,8 @@
 ECO revision of the egress pointer generator. After an underflow a path sends
-path AIS and stops reading until its store holds three cells, then recentres as
-after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflow.
+path AIS, drops the cells still stored by moving its read position to the write
+count, and stops reading until three new cells are stored, then recentres as
+after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted
+underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
 
 --- a/rtl/ptr_generator.sv
 +++ b/rtl/ptr_generator.sv
@@ -13,7 +15,7 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
    logic [3:0] stored_cells;
    logic       overflow;
    logic [3:0] read_count;
-@@ -523,15 +523,28 @@
+@@ -523,15 +523,29 @@
    logic centre;
    assign stored_cells = fetch_write_count - state_count;
    assign overflow     = stored_cells > 4'd4;
@@ -24,11 +26,12 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
    assign cells        = centre ? 3'd3 : stored_cells[2:0];
    assign run_next     = state_run || (cells >= 3'd3);
  
-+  // Refill after an underflow, in PG_STATE bit 30. The read position holds
-+  // until three cells are stored, then the path recentres. That recentre goes
-+  // down the pipeline as carry_overflow, so it clears aligned and low_fill as
-+  // an overflow does, but only a true overflow is counted. The spare bits
-+  // carry the flag as it stands after the visit.
++  // Refill after an underflow, in PG_STATE bit 30. The underflowed visit
++  // moves the read position to the write count, and the path recentres once
++  // three new cells are stored. That recentre goes down the pipeline as
++  // carry_overflow, so it clears aligned and low_fill as an overflow does, but
++  // only a true overflow is counted. The spare bits carry the flag as it
++  // stands after the visit.
 +  logic refill_wait;
 +  logic refill_next;
 +  logic recentre;
@@ -45,7 +48,7 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
  
    // Read plan, with one word of every cell in each store SRAM
    logic [1:0]      first_word;
-@@ -568,13 +581,7 @@
+@@ -568,13 +582,7 @@
  
    always_comb begin
      for (int i = 0; i < 4; i++) begin
@@ -60,7 +63,15 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
          read_a_en[i]   = 1'b0;
          read_a_cell[i] = 2'd0;
          read_b_en[i]   = read_now;
-@@ -702,11 +709,11 @@
+@@ -696,17 +704,17 @@
+       carry_lane        <= fetch_lane;
+       carry_read_en     <= read_b_en;
+       carry_read_slot   <= read_b_slot;
+-      carry_count       <= read_count;
+-      carry_offset      <= read_offset;
++      carry_count       <= underflow ? fetch_write_count : read_count;
++      carry_offset      <= underflow ? 4'd0 : read_offset;
+       carry_cells       <= cells;
        carry_read        <= read_now;
        carry_repeat      <= underflow;
        carry_run         <= run_next;
@@ -74,7 +85,7 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
        carry_pointer     <= state_pointer;
        carry_age         <= state_age;
        carry_aligned     <= state_aligned;
-@@ -719,7 +726,8 @@
+@@ -719,7 +727,8 @@
  
    // Fill in stored positions, -15 to 64, and the lowest of the frame. A
    // restart or an overflow drops the readings taken before it, and block 16
@@ -84,7 +95,7 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
    logic signed [7:0] fill;
    logic [5:0]        fill_limited;
    logic [5:0]        low_fill_before;
-@@ -741,7 +749,8 @@
+@@ -741,7 +750,8 @@
  
    assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
    assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
@@ -94,7 +105,7 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
    assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
  
    // Pointer after a justification, and where J1 belongs for each candidate
-@@ -849,7 +858,7 @@
+@@ -849,7 +859,7 @@
    // again and sends NDF once the force is cleared.
    assign ais_next     = align_read ? side_byte[0][0] : align_ais;
    assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
@@ -153,3 +164,15 @@ after an overflow. STATUS bit 12 (EGR_REFILL) is set with every counted underflo
          REG_DROP:      release_value = {16'd0, drop_count};
          REG_DISCARD:   release_value = {16'd0, discard_count};
          REG_UNDERFLOW: release_value = {16'd0, underflow_count};
+@@ -286,7 +287,10 @@
+   assign pg_we    = taken_write;
+   assign pg_addr  = window_addr;
+   assign pg_wdata = window_wdata;
+-  assign pg_wmask = byte_mask(taken_lanes);
++
++  // PG_STATE bit 30 (refill) is masked off, because it shares byte 3 with
++  // force_ais and a read-modify-write of force_ais could otherwise end a refill.
++  assign pg_wmask = byte_mask(taken_lanes) & ~32'h4000_0000;
+ 
+   // Response. A window access waits for its answer, and any access taken in
+   // reset waits until the slave is out of it.
