@@ -63,15 +63,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
          read_a_en[i]   = 1'b0;
          read_a_cell[i] = 2'd0;
          read_b_en[i]   = read_now;
-@@ -696,17 +704,17 @@
-       carry_lane        <= fetch_lane;
-       carry_read_en     <= read_b_en;
-       carry_read_slot   <= read_b_slot;
--      carry_count       <= read_count;
--      carry_offset      <= read_offset;
-+      carry_count       <= underflow ? fetch_write_count : read_count;
-+      carry_offset      <= underflow ? 4'd0 : read_offset;
-       carry_cells       <= cells;
+@@ -702,11 +710,11 @@
        carry_read        <= read_now;
        carry_repeat      <= underflow;
        carry_run         <= run_next;
@@ -105,7 +97,21 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
  
    // Pointer after a justification, and where J1 belongs for each candidate
-@@ -849,7 +859,7 @@
+@@ -775,8 +785,11 @@
+       align_index          <= carry_index;
+       align_path           <= carry_path;
+       align_lane           <= carry_lane;
+-      align_count          <= carry_count;
+-      align_offset         <= carry_offset;
++      // An underflowed visit writes back the write count (read count plus
++      // cells stored) with offset 0. It is formed here from registers, so the
++      // fetch stage stays as it was.
++      align_count          <= carry_repeat ? carry_count + {1'b0, carry_cells} : carry_count;
++      align_offset         <= carry_repeat ? 4'd0 : carry_offset;
+       align_read           <= carry_read;
+       align_repeat         <= carry_repeat;
+       align_run            <= carry_run;
+@@ -849,7 +862,7 @@
    // again and sends NDF once the force is cleared.
    assign ais_next     = align_read ? side_byte[0][0] : align_ais;
    assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
