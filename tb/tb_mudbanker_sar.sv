@@ -1527,6 +1527,40 @@ module tb_mudbanker_sar;
     check_read(REG_STATUS, 32'h0, 32'h100, "ING_DROP after write one to clear");
     ahb_write(REG_ING_DROP, 32'h0);
     check_read(REG_ING_DROP, 32'h0, 32'hFFFF, "ING_DROP_COUNT after clearing");
+    stall_at_block16_margin();
+  endtask
+
+  // After the drops above, group 11 of every block goes into bank 0. Holding fo_ready low from the second beat
+  // of the 79th cell of block 16 stops the reader with the last beat of bank 0 still waiting, so group 11 is read
+  // as that beat leaves. For 89 cycles the design commits group 11 one cycle before the writer overruns the
+  // block, and 90 cycles drop the group. This is the design's own margin, above the 80 cycles of the plan, so it
+  // must be measured again whenever the ingress timing changes.
+  task automatic stall_at_block16_margin();
+    int frame;
+    int seen;
+    int dropped_before;
+    int value;
+    logic [31:0] status;
+
+    frame = frames_started + 1;
+    dropped_before = sb_dropped;
+    wait_block(frame, 10);
+    seen = 0;
+    while (seen < 78) begin
+      @(posedge fab_clk);
+      if (fo_valid === 1'b1 && fo_ready === 1'b1 && fo_last === 1'b1 && fo_tag[15:10] == 6'd16) seen++;
+    end
+    hold_second_beat = 1'b1;
+    wait (hold_ready_cycles > 0);
+    hold_ready_cycles += 89 - 60;
+
+    repeat (600) @(posedge fab_clk);
+    read_register(REG_ING_DROP, value);
+    $display("stall of 89 cycles in block 16 of frame %0d: ING_DROP_COUNT %0d", frame, value);
+    if (value != 0) fail($sformatf("a stall of 89 cycles in block 16 dropped %0d cells", value));
+    if (sb_dropped != dropped_before) fail("cells missing after a stall of 89 cycles in block 16");
+    ahb_read(REG_STATUS, status);
+    if (status[8] !== 1'b0) fail("STATUS ING_DROP set by a stall of 89 cycles in block 16");
   endtask
 
   task automatic test_store();
