@@ -987,8 +987,10 @@ generator, 270 words into the next frame, and no move waits a frame.
      - ``fo_ready`` low for 80 cycles in each block period
      - nothing lost, and every byte of each row block intact
    * - ``stall_over``
-     - ``fo_ready`` low for 130 cycles in each block period of one frame
-     - whole cells dropped and counted, and every path back
+     - ``fo_ready`` low for 130 cycles in each block period of one frame.
+       Later one stall of 89 cycles late in block 16
+     - whole cells dropped and counted, and every path back. The stall of
+       89 cycles loses nothing
    * - ``store``
      - six, two and one cells of three paths held back. Then ingress path 61
        is set to the egress path of path 60 for ten blocks and set back
@@ -1108,8 +1110,8 @@ SPEs after their NDF.
 ``j0move`` runs 17 egress frames instead of 22 (against run ``mut_base``) and
 takes about 20% less processor time.
 
-Three survivors of the sign-off mutant draw change nothing that the ports
-show, so no run can catch them:
+Two survivors of the sign-off mutant draw change nothing that the ports show,
+so no run can catch them:
 
 * The clock pin of the gate of ingress bank 1, column 3, inverted. The column
   register then loads at the falling edge of the cycle in which its read data
@@ -1119,18 +1121,25 @@ show, so no run can catch them:
   so a zero-delay simulation sees no difference. It is a timing fault. An
   assertion on the gated clock would have to look inside the design, which the
   bench may not do.
-* ``high_free`` of ingress bank 0 blind to the bank's own last beat. A read of
-  columns 8 to 15 into bank 0 that waits for that beat then issues one cycle
-  later. The other bank still holds 16 beats at that point, so ``fo_`` is not
-  affected, and the next group waits for its own bank in any case. Only an
-  overrun or a line-side hold in exactly that cycle would drop one group more,
-  which the drop rule also allows. ``stall_under`` reaches the condition once,
-  and its ``fo_`` and ``tbo_`` traces match the design's cycle for cycle.
 * ``align_repeat`` held at its start value. The mutant runs start every
   register at all-ones, so it stays 1 and every visit loads the lane. The
-  design skips the load only for a path that is not running, whose block goes
-  out masked to all-ones anyway. From a start at zero, an underflow loses its
-  repeated cell and ``store`` fails.
+  design skips the load only for a path that is not running. That visit's
+  block goes out with every byte masked to 0xFF, and the lane is loaded again
+  at the next visit whose block is used, so no port differs. The mutant runs
+  use no other start. From a start at zero, an underflow loses its repeated
+  cell and ``store`` fails.
+
+``high_free`` of ingress bank 0 blind to the bank's own last beat delays a read
+of columns 8 to 15 into bank 0 by one cycle, when that read waits for the
+beat. It shows only where it delays the last group of a block, and only if
+the design commits that group exactly one cycle before the writer overruns
+the block. ``stall_over`` therefore ends with one stall of 89 cycles from the
+second beat of the 79th cell of block 16. After the drops earlier in that run,
+group 11 goes into bank 0. The design keeps every cell, and the mutant drops
+group 11 (8 cells in ``ING_DROP_COUNT``). The 89 cycles are the design's
+measured margin at that place (90 cycles drop the group) and lie above the 80
+cycles derived above, so they must be measured again when the ingress timing
+changes.
 
 The port checks that hold ``fo_valid`` and ``fi_ready`` low in reset start
 at the reset's assertion. The bench begins with both resets released for
