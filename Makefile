@@ -202,6 +202,7 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 ci:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
+	$(MAKE) unit-benches
 	$(MAKE) flow-ci
 
 flow-ci:
@@ -265,13 +266,13 @@ $(ECO)/sources.done: $(ECO)/sources.stamp
 $(ECO_FLOW)/1_synth.v: $(ECO)/sources.done FORCE
 	@$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" synth
 
-$(ECO_FLOW)/eco_edit.stamp: $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v FORCE
-	+@flow/stamp.sh $@ $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v flow/common.tcl flow/eco_edit.tcl $(ROUTER_NETLIST_UPDATE) flow/kit.mk tools/tools.mk \
+$(ECO_FLOW)/eco_edit.stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/1_synth.v FORCE
+	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).v $(ECO_FLOW)/1_synth.v flow/common.tcl flow/eco_edit.tcl $(ROUTER_NETLIST_UPDATE) flow/kit.mk tools/tools.mk \
 	  -- "$(ROUTER_VERSION)"
 
 $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 	@echo "ECO edit"
-	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_NETLIST=$(BASE_FLOW)/1_synth.v ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
+	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_NETLIST=$(BASE_FLOW)/$(FINAL_STAGE).v ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
 	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$@ \
 	  $(ROUTER) flow/eco_edit.tcl >$(ECO_FLOW)/logs/eco_edit.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_edit.log; rm -f $@; exit 1; }
 	@grep "^eco edit" $(ECO_FLOW)/logs/eco_edit.log
@@ -311,6 +312,13 @@ eco-views: $(addprefix $(ECO_FLOW)/views/,$(VIEW_FILES))
 # The testbench of the ECO revision, by sign-off
 eco-bench: $(ECO)/sources.done
 	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
+
+# Unit bench of the AHB registers: an event against a clearing write in the
+# same cycle, in both revisions
+.PHONY: unit-benches
+unit-benches: $(ECO)/sources.done
+	tests/units/run_ahb_regs.sh base rtl/ahb_regs.sv
+	tests/units/run_ahb_regs.sh eco $(ECO)/rtl/ahb_regs.sv
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.

@@ -43,6 +43,101 @@ foreach {plain scan} $scan_flop_map {
   dict set scan_cells $scan 1
 }
 
+# The edit is found against the routed netlist, whose flops are scan flops.
+# The new netlist has none, so the edit changes every flop's kind, which the
+# layout keeps. Of such an entry only the inputs that get another driver are
+# carried out, as moves.
+proc driver_cell {driver} {
+  if {$driver eq "-" || [string match "port:*" $driver]} {
+    return ""
+  }
+  return [string range $driver 0 [expr {[string last / $driver] - 1}]]
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return "-"
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return "port:[$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return "-"
+}
+set kept_kinds 0
+set plain_edit {}
+foreach entry $edit {
+  lassign $entry kind name old new pins
+  if {$kind ne "master" || ![dict exists $scan_cells $old] || ![dict exists $scan_masters $new]} {
+    lappend plain_edit $entry
+    continue
+  }
+  incr kept_kinds
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_fail "the routed design has no flop $name"
+  }
+  foreach {pin driver} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      flow_fail "$name has no pin $pin"
+    }
+    set current [net_driver [$iterm getNet]]
+    if {$current ne $driver} {
+      lappend plain_edit [list pin $name $pin $current $driver]
+    }
+  }
+}
+
+# The scan outputs that the layout flow drove from the chains are tied low in
+# the new netlist, which has no chains. They stay as they are, and so do the
+# tie cells that the edit adds for them alone.
+set edit {}
+foreach entry $plain_edit {
+  set skip 0
+  foreach pattern $eco_inserted_ports {
+    if {[lindex $entry 0] eq "pin" && [string match "port:$pattern" [lindex $entry 1]]} {
+      set skip 1
+    }
+  }
+  if {!$skip} {
+    lappend edit $entry
+  }
+}
+set unused 1
+while {$unused} {
+  set unused 0
+  set read {}
+  foreach entry $edit {
+    switch [lindex $entry 0] {
+      add - master {
+        foreach {pin driver} [lindex $entry end] {
+          dict set read [driver_cell $driver] 1
+        }
+      }
+      pin {
+        dict set read [driver_cell [lindex $entry 4]] 1
+      }
+    }
+  }
+  set kept {}
+  foreach entry $edit {
+    if {[lindex $entry 0] eq "add" && ![dict exists $read [lindex $entry 1]]} {
+      set unused 1
+      continue
+    }
+    lappend kept $entry
+  }
+  set edit $kept
+}
+puts "eco: $kept_kinds flops keep their scan kind"
+
 # Nets whose pins change are routed again
 set touched {}
 proc touch {net} {
@@ -221,22 +316,6 @@ proc driver_net_exact {driver} {
     return [[[dict get $::remade_for $name] findITerm $pin] getNet]
   }
 
-  # The floorplan gave the synthesized tie cells new names and groups, so a
-  # constant gets a tie cell of its own
-  if {[$::block findInst $name] eq "NULL" && [dict exists $::tie_cells $pin]} {
-    set tie [odb::dbInst_create $::block [$::db findMaster [dict get $::tie_cells $pin]] "eco_tie_[incr ::eco_ties]"]
-    set net [odb::dbNet_create $::block "eco_tie_${::eco_ties}_$pin"]
-    [$tie findITerm $pin] connect $net
-    lappend ::new_cells $tie
-    return $net
-  }
-  if {[$::block findInst $name] eq "NULL"} {
-    set iterm [[remake $name] findITerm $pin]
-    if {$iterm eq "NULL"} {
-      flow_fail "$name has no pin $pin"
-    }
-    return [$iterm getNet]
-  }
   set inst [find_inst $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -250,39 +329,6 @@ proc driver_net_exact {driver} {
   return $net
 }
 set eco_nets 0
-set eco_ties 0
-set tie_cells {L_HI sg13g2_tiehi L_LO sg13g2_tielo}
-
-# A cell of the frozen netlist that the layout flow's repairs took out is made
-# again from its inputs there, down to a few levels
-proc remake {name} {
-  if {![dict exists $::base_cells $name]} {
-    flow_fail "the routed design has no cell $name"
-  }
-  if {[incr ::remake_depth] > $::eco_remake_depth} {
-    flow_fail "making $name again needs more than $::eco_remake_depth levels"
-  }
-  lassign [dict get $::base_cells $name] master pins
-  set cell [$::db findMaster $master]
-  if {$cell eq "NULL"} {
-    flow_fail "no cell $master for $name"
-  }
-  set inst [odb::dbInst_create $::block $cell $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect [odb::dbNet_create $::block "${name}_[[$iterm getMTerm] getName]"]
-    }
-  }
-  lappend ::new_cells $inst
-  lappend ::remade_cells $name
-  foreach {input driver} $pins {
-    connect_pin $inst $input $driver
-  }
-  incr ::remake_depth -1
-  return $inst
-}
-set remake_depth 0
-set remade_cells {}
 
 proc connect_pin {inst pin driver} {
   if {$inst eq "NULL"} {
@@ -301,13 +347,6 @@ proc connect_pin {inst pin driver} {
   }
 }
 
-proc driver_cell {driver} {
-  if {$driver eq "-" || [string match "port:*" $driver]} {
-    return ""
-  }
-  return [string range $driver 0 [expr {[string last / $driver] - 1}]]
-}
-
 set new_cells {}
 set new_flops {}
 set changed_cells {}
@@ -319,36 +358,34 @@ foreach entry $edit {
   }
 }
 
-# First the cells that the edit names and the repairs took out, made again as
-# the frozen netlist has them, so that the edit finds the state it starts from
-set named {}
+# Every cell that the edit names is in the routed design
 foreach entry $edit {
+  set names {}
   switch [lindex $entry 0] {
-    add -
-    master {
-      if {[lindex $entry 0] eq "master"} {
-        lappend named [lindex $entry 1]
-      }
+    add {
       foreach {pin driver} [lindex $entry end] {
-        lappend named [driver_cell $driver]
+        lappend names [driver_cell $driver]
+      }
+    }
+    master {
+      lappend names [lindex $entry 1]
+      foreach {pin driver} [lindex $entry end] {
+        lappend names [driver_cell $driver]
       }
     }
     pin {
-      lappend named [lindex $entry 1] [driver_cell [lindex $entry 4]]
+      lappend names [lindex $entry 1] [driver_cell [lindex $entry 4]]
     }
   }
-}
-foreach name [lsort -unique $named] {
-  if {$name eq "" || [dict exists $added_names $name]} continue
-  if {[dict exists $base_cells $name] && [string match "sg13g2_tie*" [lindex [dict get $base_cells $name] 0]]} continue
-  if {[$block findInst $name] eq "NULL"} {
-    remake $name
+  foreach name $names {
+    if {$name ne "" && ![dict exists $added_names $name] && [$block findInst $name] eq "NULL"} {
+      flow_fail "the routed design has no cell $name"
+    }
   }
 }
 
 # Inputs that move, found while the design is still in its frozen state. Each
-# is checked against the driver that the edit expects, and where the repair
-# swapped like pins, the pin that has that driver is taken.
+# is checked against the driver that the edit expects.
 set moves {}
 set remastered {}
 foreach entry $edit {
@@ -370,17 +407,7 @@ foreach entry $edit {
   }
   set wanted [frozen_root $old]
   if {[routed_root [$iterm getNet]] ne $wanted} {
-    set swapped ""
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal] && [routed_root [$other getNet]] eq $wanted} {
-        set swapped [[$other getMTerm] getName]
-      }
-    }
-    if {$swapped eq ""} {
-      flow_fail "$name/$pin is not driven by $old ($wanted) in the routed design, but by [routed_root [$iterm getNet]]"
-    }
-    puts "eco: $name/$pin was swapped with $swapped by the repair"
-    set pin $swapped
+    flow_fail "$name/$pin is not driven by $old ($wanted) in the routed design, but by [routed_root [$iterm getNet]]"
   }
   lappend moves $name $pin $old $new
 }
@@ -536,136 +563,6 @@ foreach {name pin new} $moves {
   connect_pin [find_inst $name] $pin $new
 }
 
-set edited_pins {}
-foreach {name pin new} $moves {
-  dict set edited_pins "$name/$pin" 1
-}
-foreach entry $edit {
-  switch [lindex $entry 0] {
-    pin {
-      dict set edited_pins "[lindex $entry 1]/[lindex $entry 2]" 1
-    }
-    remove -
-    master -
-    add {
-      dict set edited_pins "[lindex $entry 1]/*" 1
-    }
-  }
-}
-
-# Logic that the repairs rebuilt from cells of the frozen netlist is unknown
-# to the edit. Where it reads a signal that the edit changed, or the output of
-# a cell that the edit changed, it may still give the old function, so every
-# frozen cell's input that it drives goes back to the frozen netlist's driver,
-# which is made again where the repairs took it out. The rebuilt logic then
-# drives nothing and goes below.
-proc is_rebuilt {inst} {
-  if {[dict exists $::base_cells [$inst getName]] || [lsearch -exact $::new_cells $inst] >= 0} {
-    return 0
-  }
-  set master [[$inst getMaster] getName]
-  if {[is_buffer $master] || [string match "sg13g2_tie*" $master] || $master eq $::lockup_cell || [[$inst getMaster] isBlock]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs > 0 && $outputs > 0}]
-}
-
-proc output_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-set edited_cells {}
-foreach {name pin new} $moves {
-  dict set edited_cells $name 1
-}
-foreach name $remade_cells {
-  dict set edited_cells $name 1
-}
-foreach entry $edit {
-  if {[lindex $entry 0] in {remove master}} {
-    dict set edited_cells [lindex $entry 1] 1
-  }
-}
-set queue {}
-dict for {name net} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend queue $net
-  }
-}
-dict for {name flag} $edited_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend queue {*}[output_nets $inst]
-  }
-}
-
-# Rebuilt logic downstream of those nets, through buffers and other rebuilt
-# logic, and the frozen cells' inputs that it drives
-set stale {}
-set stale_pins {}
-set seen {}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer [[$inst getMaster] getName]] && ![dict exists $base_cells [$inst getName]]} {
-      lappend queue {*}[output_nets $inst]
-    } elseif {[is_rebuilt $inst]} {
-      dict set stale [$inst getName] 1
-      lappend queue {*}[output_nets $inst]
-    } elseif {[dict size $stale] && [dict exists $base_cells [$inst getName]]} {
-      set root [routed_root $net]
-      set root_cell [driver_cell [lindex $root 0]]
-      if {[dict exists $stale $root_cell]} {
-        dict set stale_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
-      }
-    }
-  }
-}
-# A cell whose inputs the repairs swapped keeps the frozen order on none of
-# them, so every input of such a cell that the edit leaves alone goes back
-set restored 0
-set stale_cells {}
-foreach load [dict keys $stale_pins] {
-  dict set stale_cells [string range $load 0 [expr {[string last / $load] - 1}]] 1
-}
-foreach name [dict keys $stale_cells] {
-  if {[dict exists $edited_pins "$name/*"]} continue
-  set inst [find_inst $name]
-  if {[[$inst getMaster] isBlock]} continue
-  foreach {pin driver} [lindex [dict get $base_cells $name] 1] {
-    if {[dict exists $edited_pins "$name/$pin"]} continue
-    set driver_name [driver_cell $driver]
-    if {[dict exists $base_cells $driver_name] && [string match "sg13g2_tie*" [lindex [dict get $base_cells $driver_name] 0]]} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [routed_root [$iterm getNet]] eq [frozen_root $driver]} continue
-    connect_pin $inst $pin $driver
-    incr restored
-  }
-}
-puts "eco: [dict size $stale] cells of rebuilt logic read what the edit changed; $restored frozen inputs that they drove go back to their frozen drivers"
-if {[llength $remade_cells]} {
-  puts "eco: made again as the frozen netlist has them: $remade_cells"
-}
 
 # Cells that the edit takes out, the old cells of a changed function, and the
 # buffers and rebuilt logic behind them go once nothing reads them. Logic that the repairs made
@@ -758,12 +655,17 @@ proc place_near_neighbours {inst} {
   $inst setLocation [lindex $xs $best] [lindex $ys $best]
   $inst setPlacementStatus PLACED
 }
-foreach round {1 2} {
+# A new cell whose neighbours are all new waits for a later round
+set unplaced [llength $new_cells]
+while {$unplaced} {
   foreach inst $new_cells {
-    if {$round == 1 || ![$inst isPlaced]} {
+    if {![$inst isPlaced]} {
       catch {place_near_neighbours $inst}
     }
   }
+  set left [llength [lmap inst $new_cells {expr {[$inst isPlaced] ? [continue] : $inst}}]]
+  if {$left == $unplaced} break
+  set unplaced $left
 }
 foreach inst $new_cells {
   if {![$inst isPlaced]} {
@@ -794,7 +696,7 @@ proc clock_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {[dict exists $::base_cells [$inst getName]]} {
+    if {![is_buffer [[$inst getMaster] getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]

@@ -58,6 +58,18 @@ set core_height [expr {ceil(($die_estimate - 2 * $m) / $row_height) * $row_heigh
 set core_width [expr {ceil(($a * $die_estimate - 2 * $m) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: die of %.2f x %.2f um at %.0f%% from the cells" $die_width $die_height [expr {100 * $start_utilization}]]
+
+# The frozen outline, whose core is on the site grid
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+      || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "frozen die $frozen_die puts the core off the site grid"
+  }
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \

@@ -7,8 +7,11 @@
 # above that gap.
 set eco_setup_margin 0.6
 
-# Hold at the fast corner, where sign-off takes 0.88 times the capacitance
-set eco_hold_margin 0.05
+# Hold at the fast corner, where sign-off takes 0.88 times the capacitance.
+# Sign-off also times the ports from the registers' mean clock arrival, which
+# read the fi_data inputs 0.04 ns tighter than the flow (run base-quick:
+# +0.018 ns there, +0.058 ns here), so the margin covers that too.
+set eco_hold_margin 0.09
 
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4

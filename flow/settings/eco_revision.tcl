@@ -30,10 +30,10 @@ set eco_revision_setup_floor 0.6
 set eco_revision_hold_floor 0.05
 set eco_revision_rounds 3
 
-# Levels of logic that may be made again where the repairs took out a driver
-# that the edit names
-set eco_remake_depth 8
-
 # Setup repair of the edit sizes cells and swaps pins only. With buffering
 # too it reached the same slack with 542 cells added (run eco-try-buffers).
 set eco_revision_setup_moves {size swap}
+
+# Ports that the layout flow drives from the scan chains, which the new
+# netlist ties low
+set eco_inserted_ports {scan_out*}

@@ -4,6 +4,10 @@
 set die_aspect 1.5
 set start_utilization 0.48
 
+# The outline was fixed at RTL freeze from that rule, and later RTL changes
+# keep it
+set frozen_die {2487.84 1663.20}
+
 # Die edge to core edge, room for the pins and the ends of the grid
 set core_margin 10.0
 
