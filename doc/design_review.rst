@@ -254,9 +254,15 @@ These faults of the plan were found by runs of the testbench, not by reading.
        as the interface says, but while the path's store is exactly full the
        lone beat is written into the slot being read and is not counted as
        an overflow.
-     - Open. Seen by reasoning only; no run drives a lone first beat into a
-       full store.
-     - none yet
+     - Fixed. The port holds a first beat and writes a cell only once its
+       second beat has come, so a lone first beat reaches no store. The
+       interface says that it is dropped with no count. Before the fix the
+       phase below failed: egress path 9 sent the lone beat with bytes 8 to
+       15 of the oldest cell in block 17, where the model keeps that cell.
+     - ``store``, last phase: a lone first beat into two exactly full
+       stores, one read before its next cell (no count, the oldest cell
+       sent whole) and one given a fifth cell (one overflow), checked
+       against the model
 
 Found while building the ECO revision
 -------------------------------------
@@ -276,12 +282,12 @@ Found while building the ECO revision
        directly. Carried out as it stood, the edit left that logic on the
        old term, and 37 generator registers' next states differed from the
        ECO synthesis (run ``eco-first``).
-     - The ECO step finds rebuilt logic that reads what the edit changed and
-       gives the frozen cells' inputs that it drives back to their
-       synthesized drivers, remade where the repairs took them out, and
-       restores every input of such a cell, since the repairs may have
-       swapped them. Where all loads of a signal move to one new cell, that
-       cell takes over the routed net.
+     - The ECO edit is found against the base revision's routed netlist, so
+       it names the repairs' own cells and no rebuilt logic is unknown to
+       it. The first fix gave the loads of such logic back to remade
+       synthesized drivers; on the base rebuilt for DR-28 it remade 52
+       synthesized cells, a cone that missed setup by 1.1 ns, and 445 cells
+       once the depth limit was raised, so it was replaced.
      - sign-off's equivalence and RTL checks of the ECO revision
    * - DR-30
      - The edit grafts the refill terms onto the generator's fetch stage and
@@ -294,6 +300,70 @@ Found while building the ECO revision
        slew and fanout need (10 in run ``eco-revision``).
      - sign-off's slack and frozen checks and the cell goal of the ECO
        revision
+
+Second review of the ECO revision
+---------------------------------
+
+A review by reading of the ECO rule (plan, section ECO revision) worked the
+cases below through the plan and the interface. Each got a directed run or
+an own check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-31
+     - A path at read offset 15 loses cell c+2 and sets ``refill`` with byte
+       15 of c and all of c+1 unread. The recentre at three cells started at
+       c, and the first visit after it, with J1 tracking back on, could take
+       a J1 from c+1 and send NDF for an SPE that lacks c+2.
+     - Fixed in the ECO revision. The underflowed visit moves the read
+       position to the write count with offset 0, so the refill counts and
+       reads only cells written after the gap.
+     - ``eco_offset15`` (a path at offset 15 loses one cell, one NDF with
+       the model's pointer, no J1 from before the gap); ``eco_recentre``
+       and ``eco_phase`` check the read position against the model
+   * - DR-32
+     - A clearing write to ``STATUS`` in the cycle in which an underflow
+       sets bit 12 had no stated outcome, nor had bit 10 or
+       ``EGR_UNDERFLOW_COUNT`` cleared as they step.
+     - Already handled by the design: an event wins over a clear in the
+       same cycle, and a count cleared as it steps reads the step. The
+       interface now says so, for both revisions.
+     - unit bench of ``ahb_regs`` (``make unit-benches``): each sticky bit
+       and the count with the clear one cycle before, in and after the
+       event, base and ECO sources; it fails on a copy where the clear wins
+   * - DR-33
+     - ``force_ais`` and ``refill`` share byte 3 of ``PG_STATE``, so a
+       read-modify-write of ``force_ais`` across a visit that sets
+       ``refill`` put it back to 0.
+     - Fixed in the ECO revision: AHB writes leave bit 30 as it is, and the
+       interface says so.
+     - ``eco_wait16`` (bit 30 written 1 on a running path and 0 on a path
+       in refill, and a stale read-modify-write of ``force_ais``, each with
+       no effect)
+   * - DR-34
+     - The ECO's frozen table holds ports, pins, outline, clock tree and
+       TopMetal1, but no check compared the macros or the Metal1 and Metal5
+       grid with the base layout.
+     - The project's frozen check compares every macro's master, place and
+       orientation, and every supply shape on Metal1, Metal5 and TopMetal1
+       with their vias, against the base layout.
+     - ``make check-frozen`` in ``make eco-signoff``, and its bad-input test
+       (a macro moved by 10 um, a Metal5 strap taken out)
+   * - DR-35
+     - A new flop put on the nearest leaf behind another clock gate would be
+       clocked only while that gate is open.
+     - Already handled: the ECO step takes only leaves of the flop's own
+       clock source. It now traces the chosen leaf and the synthesized clock
+       back to their gate or port, writes both, and stops where they differ.
+     - ECO step's report ``eco_clock_leaves.txt`` (``sticky[4]`` of
+       ``ahb_regs`` on a leaf of port ``fab_clk``, as synthesized); it
+       stopped on a netlist copy with the flop behind a lane's gate
 
 Minor findings
 --------------

@@ -886,26 +886,25 @@ applies to a copy of the frozen sources in ``build/eco``. The frozen RTL,
 scripts and database stay as they are. The change is carried out on the
 signed-off routed design in two steps.
 
-1. Both revisions' RTL is synthesized alone with the frozen script. The
-   router's netlist change then finds the smallest edit that takes the frozen
-   synthesized netlist to the new one: cells added and removed, cells of a
-   new function, and inputs that move. Each connection is written as the pin
-   that drives it.
-2. The edit is carried out on the routed design by our own script. A driver
-   is matched by function, as the first cell behind any buffers and
-   inverters with its number of inversions, because the repairs put buffer
-   chains between most drivers and their loads and take some synthesized
-   inverters into them. Where every load of a signal moves to one new cell,
-   that cell takes over the routed net with its buffers. Logic that the
-   repairs rebuilt from synthesized cells is unknown to the edit, so where it
-   reads what the edit changed, the frozen cells' inputs that it drives go
-   back to their synthesized drivers, which are made again where the repairs
-   took them out. New flops become scan flops, join the nearest clock leaf
-   of their clock with room (at most 7 sinks) and go into the scan chain
+1. The changed RTL is synthesized alone with the frozen script. The
+   router's netlist change then finds the smallest edit that takes the base
+   revision's routed netlist to the new synthesized one: cells added and
+   removed, cells of a new function, and inputs that move. Each connection
+   is written as the pin that drives it. Because the edit starts from the
+   routed netlist, it names the buffers and the logic that the layout
+   repairs made, and nothing in the routed design is unknown to it. The new
+   netlist has no scan, so the edit would change every flop to a plain one
+   and tie the scan outputs low. The layout keeps its scan flops and chains,
+   and only the inputs that get another driver are carried out.
+2. The edit is carried out on the routed design by our own script. Where
+   every load of a signal moves to one new cell, that cell takes over the
+   routed net with its buffers. A removed cell goes once nothing reads it.
+   New flops become scan flops, join the nearest clock leaf of their own
+   clock gate or port with room (at most 7 sinks) and go into the scan chain
    after the nearest flop of the same clock. New cells are placed beside
    their neighbours with every other cell locked, the touched nets are
-   routed again, and setup is repaired on extracted wires by sizing cells and
-   swapping pins only.
+   routed again, and setup is repaired on extracted wires by sizing cells
+   and swapping pins only.
 
 Sign-off of the ECO revision has its own configuration with the same limits.
 Its frozen table holds ports, pins, outline, clock tree and the TopMetal1
