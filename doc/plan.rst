@@ -711,6 +711,13 @@ Sizes and margins
      - 3 cycles (limit 4)
    * - fabric stall without loss
      - 80 cycles per block period
+   * - planned size, synthesized cells at ``ALIGN_LANES`` = 4
+     - 27,926 (27,749 at RTL freeze, 27,926 after the DR-28 fix). The
+       requirements' 31,000 is an estimate, corrected here. At the first
+       synthesis one to four lanes gave 24,815 to 30,286 cells,
+       about 1,950 a lane, and four lanes came nearest 31,000 (Aligner lanes
+       from the first synthesis, in the run records). Sign-off's ceiling is
+       62,000, twice the estimate
    * - macro area
      - 8 x 150,650 + 93,180 + 49,488 = 1,347,870 um2
    * - outline at 48% and 1.5:1
