@@ -218,6 +218,10 @@ flow-ci:
 # on it, then the whole sign-off run, and the same for the ECO revision. Every
 # check runs even when one before it fails, and the target fails if any did.
 
+# Extra options of the whole sign-off runs, for example --record to write
+# their figures into runs/signoff.csv, or --release
+SIGNOFF_FLAGS ?=
+
 OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
 
 .PHONY: signoff
@@ -231,7 +235,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check LAYOUT_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	done; \
 	echo "== sign-off"; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
@@ -334,7 +338,7 @@ eco-signoff:
 	  $(ECO_MAKE) $$check LAYOUT_STAGE=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) NETLIST_STAGE=$(ECO_STAGE) CHECK_LEAF_SINKS=8 || status=1; \
 	done; \
 	echo "== sign-off (ECO revision)"; \
-	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
