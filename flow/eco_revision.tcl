@@ -166,13 +166,6 @@ proc is_buffer {master} {
   return 0
 }
 
-proc added_by_flow {inst} {
-  if {[dict exists $::base_cells [$inst getName]]} {
-    return 0
-  }
-  return [is_buffer [[$inst getMaster] getName]]
-}
-
 # The root of a driver of the frozen netlist, as {driver inversions}
 proc frozen_root {driver} {
   set inversions 0
@@ -300,7 +293,7 @@ proc driver_net_exact {driver} {
     # Every input port has a buffer of its own, and new loads go behind it
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [added_by_flow [[lindex $loads 0] getInst]]} {
+    if {[llength $loads] == 1 && [is_buffer [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       foreach iterm [[[lindex $loads 0] getInst] getITerms] {
         if {[$iterm isOutputSignal]} {
           return [$iterm getNet]
@@ -525,6 +518,44 @@ foreach entry $edit {
   lassign $entry kind name old new pins
   foreach {pin driver} $pins {
     connect_pin [dict get $remade_for $name] $pin $driver
+  }
+}
+
+# A changed cell keeps its name in the new netlist, so its loads there read
+# the new function. The new cell takes over the old one's routed net, with
+# the loads that the edit moves elsewhere still on it for now, unless all of
+# them move to one new driver below.
+set redriven {}
+foreach {old new net} $redrives {
+  dict set redriven [driver_cell $old] 1
+}
+dict for {name inst} $remade_for {
+  if {[dict exists $redriven $name]} continue
+  set old_inst [find_inst $name]
+  foreach iterm [$old_inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set output [$inst findITerm [[$iterm getMTerm] getName]]
+    set fresh [$output getNet]
+    $output disconnect
+    set early_loads {}
+    if {$fresh ne "NULL"} {
+      set early_loads [$fresh getITerms]
+      foreach load $early_loads {
+        $load disconnect
+      }
+      odb::dbNet_destroy $fresh
+    }
+    $iterm disconnect
+    set own [odb::dbNet_create $block "${name}_eco_old_[[$iterm getMTerm] getName]"]
+    $iterm connect $own
+    $output connect $net
+    foreach load $early_loads {
+      $load connect $net
+    }
+    touch $own
+    touch $net
+    puts "eco: ${name}_eco takes over the net of $name/[[$iterm getMTerm] getName]"
   }
 }
 
