@@ -53,3 +53,10 @@ eco-try-sizing,52759ab,ECO revision,0.173,0.00,0.064,,0,,trial on scripts not ye
 eco-signoff-2,1a35a4b,sign-off,0.088,0.00,0.063,,0,802199,whole sign-off run of the ECO layout of make eco-revision (commit 9ffe490 scripts): 30 checks passed; record failed because the cell goal's figure was not yet recorded; eco_cells_changed 125
 eco-rebuild-check,066cdf4,ECO revision,,,,,0,,fresh clone with an empty HOME: make eco-revision on 7 processors at 8 threads rebuilt the base layout and the ECO layout; 11_eco.def and 12_eco_revision.def equal to those of eco-signoff (sha256 09153598... for the ECO DEF)
 eco-signoff,066cdf4,sign-off,0.088,0.00,0.063,,0,802199,whole sign-off run of the ECO revision on the layout of make eco-revision: SIGNOFF PASS with 31 checks passed and record 19 of 19; 111 cells added and 14 moved (goal 300); 56 minutes on 8 processors
+dr28-layout,c8fa8fd,routed timing,0.651,0.00,0.058,5,0,,base rebuilt after the DR-28 fix (27926 cells); the floorplan still sized the die from the cells; flow's extraction
+base-quick,c8fa8fd,sign-off (timing layout logic goals),0.428,0.00,0.018,,0,799840,sign-off --only on dr28-layout: die 4.141e6 um2 over the outline goal (die sized from the larger netlist); hold +0.018 ns on fi_data inputs to u_egr_cell_port.cell_data
+base-frozen-die,f248214,sign-off (timing goals),0.401,0.00,0.073,,0,,outline frozen at 2487.84 x 1663.20 um and routed hold margin 0.09 ns; scripts committed in f248214; sign-off --only timing,goals
+eco-remade,ed80435,ECO revision,-1.132,,0.058,,0,,edit on synthesized netlists with rebuilt logic restored: 42 rebuilt cells stale and 52 synthesized cells remade; align_side_store to write_j1_byte -1.13 ns after sizing repair; scripts not yet committed
+eco-remade-deep,ed80435,ECO revision,,,,,,,same with the remake depth raised to 16: 401 rebuilt cells stale and 445 cells added (limit 300); stopped
+eco-routed-edit,f248214,ECO revision,0.616,0.00,0.086,,0,,edit found against the routed netlist: 87 cells added; sign-off --only on it: equiv and rtl failed on 2 registers (loads of changed cells left on the old cells) and one port met logic unbuffered
+eco-routed-takeover,6fbcffe,ECO revision,0.601,0.00,0.086,,0,,changed cells take over their routed nets and port loads go behind the input buffer: sign-off equiv rtl electrical frozen pass (8351 registers); flow's extraction for WNS and hold
