@@ -202,6 +202,7 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 ci:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
+	$(MAKE) eco-bench-more
 	$(MAKE) flow-ci
 
 flow-ci:
@@ -311,6 +312,15 @@ eco-views: $(addprefix $(ECO_FLOW)/views/,$(VIEW_FILES))
 # The testbench of the ECO revision, by sign-off
 eco-bench: $(ECO)/sources.done
 	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
+
+# Runs of the ECO sources that the sign-off bench leaves out, because it takes
+# twelve runs within its time budget. Their expectations do not change with the
+# ECO revision.
+ECO_MORE_RUNS := justify alarms resets stall_under stall_over paths96 collision offset15
+
+.PHONY: eco-bench-more
+eco-bench-more: $(ECO)/sources.done
+	cd $(ECO) && $(PIN) tests/run_bench.sh $(ECO_MORE_RUNS)
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.

@@ -56,17 +56,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=justify",
-      "+test=alarms",
-      "+test=resets",
       "+test=j0move",
-      "+test=stall_under",
-      "+test=stall_over",
       "+test=store",
-      "+test=paths96",
       "+test=ahb_inflight",
-      "+test=collision +then=offset15",
-      "+test=eco_recentre"
+      "+test=eco_recentre",
+      "+test=eco_wait16",
+      "+test=eco_block16",
+      "+test=eco_overflow",
+      "+test=eco_phase",
+      "+test=eco_offset15"
     ]
   },
   "spec": "doc/plan.rst",
