@@ -313,10 +313,11 @@ eco-views: $(addprefix $(ECO_FLOW)/views/,$(VIEW_FILES))
 eco-bench: $(ECO)/sources.done
 	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
 
-# Runs of the ECO sources that the sign-off bench leaves out, because it takes
-# twelve runs within its time budget. Their expectations do not change with the
-# ECO revision.
-ECO_MORE_RUNS := justify alarms resets stall_under stall_over paths96 collision offset15
+# Runs of the ECO sources that the sign-off bench leaves out to stay within its
+# time budget. The base runs among them keep their expectations in the ECO
+# revision. eco_block16 and eco_phase repeat the refill of eco_recentre with the
+# underflow in block 16 and at another frame phase.
+ECO_MORE_RUNS := justify alarms resets stall_under stall_over paths96 collision offset15 eco_block16 eco_phase
 
 .PHONY: eco-bench-more
 eco-bench-more: $(ECO)/sources.done

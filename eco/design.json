@@ -61,9 +61,7 @@
       "+test=ahb_inflight",
       "+test=eco_recentre",
       "+test=eco_wait16",
-      "+test=eco_block16",
       "+test=eco_overflow",
-      "+test=eco_phase",
       "+test=eco_offset15"
     ]
   },
