@@ -56,6 +56,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=alarms",
       "+test=j0move",
       "+test=store",
       "+test=ahb_inflight",
