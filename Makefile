@@ -202,6 +202,7 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 ci:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
+	$(MAKE) eco-bench-more
 	$(MAKE) unit-benches
 	$(MAKE) flow-ci
 
@@ -323,6 +324,16 @@ eco-bench: $(ECO)/sources.done
 unit-benches: $(ECO)/sources.done
 	tests/units/run_ahb_regs.sh base rtl/ahb_regs.sv
 	tests/units/run_ahb_regs.sh eco $(ECO)/rtl/ahb_regs.sv
+
+# Runs of the ECO sources that the sign-off bench leaves out to stay within its
+# time budget. The base runs among them keep their expectations in the ECO
+# revision. eco_block16 and eco_phase repeat the refill of eco_recentre with the
+# underflow in block 16 and at another frame phase.
+ECO_MORE_RUNS := justify resets stall_under stall_over paths96 collision offset15 eco_block16 eco_phase
+
+.PHONY: eco-bench-more
+eco-bench-more: $(ECO)/sources.done
+	cd $(ECO) && $(PIN) tests/run_bench.sh $(ECO_MORE_RUNS)
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.
