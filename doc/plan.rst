@@ -999,10 +999,15 @@ generator, 270 words into the next frame, and no move waits a frame.
        89 cycles loses nothing
    * - ``store``
      - six, two and one cells of three paths held back. Then ingress path 61
-       is set to the egress path of path 60 for ten blocks and set back
+       is set to the egress path of path 60 for ten blocks and set back.
+       Last, two paths' stores are made exactly full (read positions set
+       back through AHB) and each gets a lone first beat, one read before
+       its next cell and one followed by a fifth whole cell
      - overflow and underflow counts and the repeated cells. While two paths
        share a store, ``fi_ready`` stays high, every second extra cell is an
-       overflow and the other paths are intact, and both paths come back
+       overflow and the other paths are intact, and both paths come back.
+       The lone first beats change no stored cell and no count, and the
+       fifth cell counts one overflow (design review DR-28)
    * - ``paths96``
      - cells for paths 96 and above between the others
      - every such cell discarded and counted, the other paths intact
@@ -1020,17 +1025,43 @@ generator, 270 words into the next frame, and no move waits a frame.
    * - ``eco_recentre``
      - ECO revision only. One cell of a path running at a lowest fill of 24
        is dropped at the loopback
-     - path AIS from the underflowed visit, the recentre at three cells, NDF
-       with the model's pointer and the path's own bytes again, one underflow
-       counted, ``EGR_REFILL`` set and cleared by a write, and no further
-       underflow
+     - path AIS from the underflowed visit, the read position moved to the
+       write count, the recentre at three new cells, NDF with the model's
+       pointer and the path's own bytes again, one underflow counted,
+       ``EGR_REFILL`` set and cleared by a write, and no further underflow
+   * - ``eco_wait16``
+     - ECO revision only. An underflow in block 15, with the path's cells
+       held until a visit has waited, so that block 16 waits. Bit 30 of
+       ``PG_STATE`` written 1 on a running path and 0 on the waiting one,
+       and a read-modify-write of ``force_ais`` with a stale bit 30
+     - a waiting visit with fewer than three cells, no justification and
+       H1 and H2 all-ones in block 16, and no effect of any AHB write on
+       bit 30 (DR-33)
+   * - ``eco_overflow``
+     - ECO revision only. Six cells released at once after an underflow
+     - the overflow row taken during the refill: one overflow counted,
+       ``refill`` cleared, ``STATUS`` 0xC03
+   * - ``eco_offset15``
+     - ECO revision only. A path read at offset 15 through AHB loses one
+       cell
+     - no J1 taken from bytes stored before the gap, and one NDF with the
+       model's pointer after the refill (DR-31)
+   * - ``eco_block16``, ``eco_phase``
+     - ECO revision only. The drop of ``eco_recentre`` with the underflow in
+       block 16, and with the egress frame pulse half a row later
+     - as ``eco_recentre``
 
-The sign-off command takes at most twelve runs, so the ECO revision's bench
-runs ``collision`` and then ``offset15`` in one run (``+then=offset15``),
-with both resets and the clocks restarted between them, and each gives the
-same checks as alone. Its other runs are those above, with the expectations
-of ``store``, ``ahb_inflight`` and ``j0move`` moved from the repeated cell and
-the spare bit to ``refill`` and ``EGR_REFILL``.
+The sign-off command takes at most twelve runs, and the bench check asks
+for them to take under 40 s together. The ECO revision's sign-off bench
+therefore runs ``workload``, ``alarms``, ``j0move``, ``store``,
+``ahb_inflight``, ``eco_recentre``, ``eco_wait16``, ``eco_overflow`` and
+``eco_offset15`` (about 32 to 39 s), with the expectations of ``store``,
+``ahb_inflight`` and ``j0move`` moved from the repeated cell and the spare
+bit to ``refill`` and ``EGR_REFILL``. ``alarms`` is there for coverage of the
+interpreter, which fell to 89.7% of lines without it. The other base runs,
+``eco_block16`` and ``eco_phase`` run on the ECO sources in ``make ci``
+(``make eco-bench-more``). A run can also take a second test after the
+first (``+then=NAME``), with both resets asserted again between them.
 
 J1 ahead of H3 in a justified block 16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
