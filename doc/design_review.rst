@@ -264,6 +264,19 @@ These faults of the plan were found by runs of the testbench, not by reading.
        sent whole) and one given a fifth cell (one overflow), checked
        against the model
 
+   * - DR-36
+     - From a random start (seed 3 of the simulator's random values),
+       ``workload``, ``j0move`` and ``stall_under`` saw ``fo_valid`` high in
+       the fabric reset at the first ``fab_clk`` edge. The bench set the
+       reset low at time 0, which the simulation does not see as an edge, so
+       flops whose synchronized reset started low kept their random value
+       until the first clock edge. In silicon the clear is a level.
+     - Not a design fault. The bench now releases both resets for a few
+       edges with every port check off, then asserts them, and checks the
+       ports from that assertion on (plan, section Verification).
+     - all twelve runs from seeds 1 to 5 (run ``seeds``, 60 of 60), and
+       the runs from sign-off's own starts in run ``closure``
+
 Found while building the ECO revision
 -------------------------------------
 

@@ -11,8 +11,9 @@ Outline and pins
 ----------------
 
 The block is a 1.5:1 rectangle sized for 48% starting utilization. At RTL
-freeze the synthesized cells take 592,140 um2 and the ten SRAMs 1,347,870 um2,
-which gives a die of 2487.84 x 1663.20 um. This outline is fixed from here on.
+freeze the synthesized cells took 592,140 um2 and the ten SRAMs 1,347,870 um2,
+which gave a die of 2487.84 x 1663.20 um. This outline is fixed and both
+revisions have it.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,16 @@ the outline, in the middle of the south edge (x 887.04 to 1600.80 um, y 0 to
 366.66 um). It holds no cells or macros of the block, and only
 Metal5 wires of the block cross it. TopMetal1 straps stop at its edge.
 
+ECO opening
+-----------
+
+The area between ``u_pg_state``, the lower store row and the output row
+buffers (x 456.48 to 891.84 um, y 639.35 to 1024.38 um) holds the egress
+transposer and the pointer generator, and carries the aligned bus west. It is
+kept below 50% cell density, with clock leaves of at most six sinks, so that
+a later change can land there. The ECO revision leaves it at 49.7%
+(base revision 49.7%, run ``closure``).
+
 Power
 -----
 
@@ -50,6 +61,37 @@ per rail, and it is shared between the chip's grid and the block's, since the
 drops add. The block takes 1% per rail, from the feed points to its cells,
 and the chip's grid must keep its own drop down to the feed points within the
 other 1%.
+
+The chip's TopMetal2 straps are assumed to run east to west every 200 um for
+each rail, ``VDD`` at 100, 300, 500 um and so on from the die's south edge and
+``VSS`` at 200, 400, 600 um, each crossing the block's TopMetal1 straps of its
+own net. The TopMetal1 straps run north to south, ``VDD`` at x = 110.08 um
+plus multiples of 100 um and ``VSS`` at x = 60.08 um plus multiples of
+100 um, with short straps near the west edge, and none of them crosses the
+monitor keep-out. That gives 181 feed points on ``VDD`` and 197 on ``VSS``
+(``make feed-points`` lists them). A chip grid at another pitch or phase
+moves the points, and the drop must then be judged again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ``closure``)
+     - Base revision
+     - ECO revision
+   * - power on the workload, typical corner
+     - 70.06 mW (SRAMs 33.18 mW)
+     - 70.09 mW (SRAMs 33.18 mW)
+   * - static drop on ``VDD`` from the feed points
+     - 0.186% (2.23 mV)
+     - 0.186% (2.23 mV)
+   * - static drop on ``VSS`` from the feed points
+     - 0.102% (1.22 mV)
+     - 0.102% (1.22 mV)
+
+These are estimates where the SRAMs come in. The power of the SRAMs comes
+from their Liberty tables at the typical corner, and the drop analysis sees
+them by their supply pins only, so the drop inside a macro is not part of the
+figure.
 
 Clocks and resets
 -----------------
@@ -67,8 +109,50 @@ Clocks and resets
      - 12.86 ns (77.76 MHz)
      - asynchronous to ``fab_clk``
 
-Both clocks are balanced inside the block. In scan shift both clock ports run
-at 25 MHz. The resets are active low and asserted asynchronously, each
+Both clocks are balanced inside the block. The chip's clock tree must
+balance each clock port of the block against its own sinks with the
+insertion delay below. The figures are the
+mean clock arrival at the port registers, as sign-off measures it on the
+extracted base layout (run ``closure``), and the spread is the largest
+distance of a port register from that mean. The ECO revision's tree is the
+base tree with one flop added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Spread at the port registers
+   * - ``fab_clk``
+     - slow
+     - 2.146 ns
+     - 0.100 ns (443 registers)
+   * - ``fab_clk``
+     - typical
+     - 1.360 ns
+     - 0.062 ns
+   * - ``fab_clk``
+     - fast
+     - 0.915 ns
+     - 0.051 ns
+   * - ``line_clk``
+     - slow
+     - 1.057 ns
+     - 0.032 ns (131 registers)
+   * - ``line_clk``
+     - typical
+     - 0.681 ns
+     - 0.021 ns
+   * - ``line_clk``
+     - fast
+     - 0.468 ns
+     - 0.016 ns
+
+Over all 8,059 ``fab_clk`` register clock pins the arrival spreads from
+1.910 to 2.144 ns at the slow corner on the flow's own extraction (the
+project's clock check), and the SRAM clock pins are taken earlier on
+purpose. In scan shift both clock ports run at 25 MHz. The resets are active low and asserted asynchronously, each
 released through a synchronizer on its own clock. Either reset may be applied
 alone: the other side holds its counts and ports until both are out of reset.
 The ports accept a transfer from the third edge of their clock after the reset
@@ -146,7 +230,9 @@ Each folder holds the same files.
 
 ``build/handoff/MANIFEST.tsv`` lists the revision, the commit, the name, the
 size and the SHA-256 of every file, and is written by
-``scripts/handoff_manifest.py``. The commit carries ``-dirty`` when the
+``scripts/handoff_manifest.py``. In the clone of run ``closure``, ``make
+handoff`` after ``make signoff`` built nothing again and wrote the 22 files
+of both revisions. The commit carries ``-dirty`` when the
 working tree had changes. The GDS holds the time it was written, so its hash
 changes with every merge even when the layout does not.
 
@@ -171,24 +257,24 @@ rounding in the extraction, which reads the corner's library.
 
    * - Corner
      - Capacitance unit
-     - Total capacitance (base revision)
-     - Total resistance (base revision)
+     - Total capacitance (base revision, run ``closure``)
+     - Total resistance
    * - slow
      - 1.12 pF
-     - 669.52 pF
-     - 2.434 MOhm
+     - 659.10 pF
+     - 2.422 MOhm
    * - typical
      - 1 pF
-     - 597.78 pF
-     - 2.434 MOhm
+     - 588.48 pF
+     - 2.422 MOhm
    * - fast
      - 0.88 pF
-     - 526.05 pF
-     - 2.434 MOhm
+     - 517.86 pF
+     - 2.422 MOhm
 
-The spread moves the base revision's slow model's output delays by 22 to 200
-ps (73 ps on average) and the fast model's by -10 to -83 ps (-29 ps on
-average), against models written on nominal capacitance.
+On the layout before the DR-28 fix, the spread moved the slow model's output
+delays by 22 to 200 ps (73 ps on average) and the fast model's by -10 to -83
+ps (-29 ps on average), against models written on nominal capacitance.
 
 ``make views`` and ``make eco-views`` write the same views into
 ``build/flow/views`` and ``build/eco/flow/views``, and ``make gds`` and
@@ -197,10 +283,56 @@ average), against models written on nominal capacitance.
 ECO revision
 ------------
 
-Both revisions are handed over. The ECO revision forces path AIS after an
-elastic store underflow until the store has refilled, and sets ``STATUS``
-bit 12 (``EGR_REFILL``). It changes no port, no register address, no macro,
-pin, clock tree or grid, so its abstract has the base revision's outline and
-pins. Its GDS and views are in ``build/handoff/eco``, in the same form as the
-base revision's. Software that reads ``PG_STATE`` bit 30 must take it as the
-``refill`` flag in this revision.
+Both revisions are handed over, and the chip takes one of them. The ECO
+revision forces path AIS after an elastic store underflow until the store has
+refilled with three new cells, and sets ``STATUS`` bit 12 (``EGR_REFILL``).
+Its layout is the base layout with the change placed and routed in the ECO
+opening and beside the cells it touches, so the abstract and the pins are the
+same. Its GDS and views are in ``build/handoff/eco``, in the same form as the
+base revision's.
+
+.. list-table:: What differs
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``STATUS`` bit 12
+     - reserved, reads 0
+     - ``EGR_REFILL``, sticky, write 1 to clear
+   * - ``PG_STATE`` bit 30
+     - spare, reads as written
+     - ``refill``, owned by the generator; AHB writes leave it alone
+   * - egress store underflow
+     - the last cell is repeated, once for each block short
+     - path AIS, the read position moves to the write count, and the path
+       recentres at three new cells
+   * - ``EGR_UNDERFLOW_COUNT``
+     - counts repeated path blocks
+     - counts refills
+   * - cells
+     - 37,408 placed (27,916 synthesized)
+     - 37,485 placed (27,901 synthesized); 87 cells added and 12 moved on the base layout
+   * - setup and hold slack (sign-off)
+     - +0.401 ns and +0.073 ns
+     - +0.176 ns and +0.056 ns
+
+.. list-table:: What stays
+   :header-rows: 1
+
+   * - Item
+     - Held by
+   * - outline, pins and their order, ports
+     - sign-off's frozen table
+   * - clock tree (one flop added on an existing leaf of ``fab_clk``)
+     - sign-off's frozen table, and the ECO step's clock-leaf check
+   * - TopMetal1 straps
+     - sign-off's frozen table
+   * - macros, Metal1 rails and Metal5 straps
+     - the project's frozen check (``make check-frozen``)
+   * - register map, timing budgets, modes and scan chains (one flop added to
+       a chain)
+     - the constraints and the layout check
+
+Software that reads ``PG_STATE`` bit 30 must take it as the ``refill`` flag
+in the ECO revision, and must not expect to write it.

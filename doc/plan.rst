@@ -712,7 +712,8 @@ Sizes and margins
    * - fabric stall without loss
      - 80 cycles per block period
    * - planned size, synthesized cells at ``ALIGN_LANES`` = 4
-     - 27,926 (27,749 at RTL freeze, 27,926 after the DR-28 fix). The
+     - 27,916 as sign-off counts them (27,749 at RTL freeze, 27,916 after
+       the DR-28 fix, run ``closure``). The
        requirements' 31,000 is an estimate, corrected here. At the first
        synthesis one to four lanes gave 24,815 to 30,286 cells,
        about 1,950 a lane, and four lanes came nearest 31,000 (Aligner lanes

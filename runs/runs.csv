@@ -60,3 +60,7 @@ eco-remade,ed80435,ECO revision,-1.132,,0.058,,0,,edit on synthesized netlists w
 eco-remade-deep,ed80435,ECO revision,,,,,,,same with the remake depth raised to 16: 401 rebuilt cells stale and 445 cells added (limit 300); stopped
 eco-routed-edit,f248214,ECO revision,0.616,0.00,0.086,,0,,edit found against the routed netlist: 87 cells added; sign-off --only on it: equiv and rtl failed on 2 registers (loads of changed cells left on the old cells) and one port met logic unbuffered
 eco-routed-takeover,6fbcffe,ECO revision,0.601,0.00,0.086,,0,,changed cells take over their routed nets and port loads go behind the input buffer: sign-off equiv rtl electrical frozen pass (8351 registers); flow's extraction for WNS and hold
+citest,2bd68ce,CI,,,,,,,fresh clone with an empty HOME: make ci passed in 1045 s on seven processors while run closure shared the machine
+closure,2bd68ce,sign-off (base),0.401,0.00,0.073,5,0,810271,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: SIGNOFF PASS with 29 checks; own checks pass; 119 minutes for both revisions on eight processors; routed DEF equal to the working tree's (f60f25bb...)
+closure-eco,2bd68ce,sign-off (ECO),0.176,0.00,0.056,,0,811053,same make signoff: ECO revision SIGNOFF PASS with 30 checks; 87 cells added and 12 moved (goal 300); equivalence on 8351 registers; frozen check of macros and grid passes
+seeds,2bd68ce,RTL bench,,,,,,,all twelve runs from the simulator's random starts with seeds 1 to 5: 60 of 60 pass (DR-36)
