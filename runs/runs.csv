@@ -64,3 +64,5 @@ citest,2bd68ce,CI,,,,,,,fresh clone with an empty HOME: make ci passed in 1045 s
 closure,2bd68ce,sign-off (base),0.401,0.00,0.073,5,0,810271,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: SIGNOFF PASS with 29 checks; own checks pass; 119 minutes for both revisions on eight processors; routed DEF equal to the working tree's (f60f25bb...)
 closure-eco,2bd68ce,sign-off (ECO),0.176,0.00,0.056,,0,811053,same make signoff: ECO revision SIGNOFF PASS with 30 checks; 87 cells added and 12 moved (goal 300); equivalence on 8351 registers; frozen check of macros and grid passes
 seeds,2bd68ce,RTL bench,,,,,,,all twelve runs from the simulator's random starts with seeds 1 to 5: 60 of 60 pass (DR-36)
+release-base,52af586,sign-off --release (base),0.401,0.00,0.073,5,0,810271,signoff run --release on the layouts of run closure: SIGNOFF PASS with 30 checks and record 18 of 18; 29 minutes on eight processors; the kit's extra DRC rules left out as at every release over 10000 cells
+release-eco,52af586,sign-off --release (ECO),0.176,0.00,0.056,,0,811053,signoff run --release of the ECO revision on the layouts of run closure: SIGNOFF PASS with 31 checks and record 19 of 19; 27 minutes on eight processors
