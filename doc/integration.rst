@@ -232,7 +232,10 @@ Each folder holds the same files.
 size and the SHA-256 of every file, and is written by
 ``scripts/handoff_manifest.py``. In the clone of run ``closure``, ``make
 handoff`` after ``make signoff`` built nothing again and wrote the 22 files
-of both revisions. The commit carries ``-dirty`` when the
+of both revisions. In a fresh clone of the release commit, ``make handoff``
+alone rebuilt both layouts and wrote the same files in under six minutes on
+eight processors (run ``handoff-clean``): both routed DEFs and every view
+equal to those of run ``closure``, the GDS files aside. The commit carries ``-dirty`` when the
 working tree had changes. The GDS holds the time it was written, so its hash
 changes with every merge even when the layout does not.
 

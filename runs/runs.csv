@@ -66,3 +66,4 @@ closure-eco,2bd68ce,sign-off (ECO),0.176,0.00,0.056,,0,811053,same make signoff:
 seeds,2bd68ce,RTL bench,,,,,,,all twelve runs from the simulator's random starts with seeds 1 to 5: 60 of 60 pass (DR-36)
 release-base,52af586,sign-off --release (base),0.401,0.00,0.073,5,0,810271,signoff run --release on the layouts of run closure: SIGNOFF PASS with 30 checks and record 18 of 18; 29 minutes on eight processors; the kit's extra DRC rules left out as at every release over 10000 cells
 release-eco,52af586,sign-off --release (ECO),0.176,0.00,0.056,,0,811053,signoff run --release of the ECO revision on the layouts of run closure: SIGNOFF PASS with 31 checks and record 19 of 19; 27 minutes on eight processors
+handoff-clean,52af586,hand-off views,,,,,,,fresh clone with an empty HOME: make handoff alone rebuilt both layouts and wrote 22 files in 345 s on eight processors; both routed DEFs and all views equal to run closure's (GDS aside: it holds its write time)
