@@ -39,3 +39,6 @@ export ROUTER_ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 # The router's netlist change, which finds the edit between two synthesized
 # netlists (flow/eco_edit.tcl)
 export ROUTER_NETLIST_UPDATE := tools/hooks/netlist_update.tcl
+
+# Synthesis of the ECO's new logic onto the spare cell types
+SPARE_SYNTHESIS = $(PIN) gatesyn tools/spare_map.tcl

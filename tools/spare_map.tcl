@@ -1,0 +1,22 @@
+# Synthesis of the ECO's new logic onto the spare cell types alone
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "synthesis: $name is not set"
+  }
+  return $::env($name)
+}
+
+set_thread_count [setting SYNTH_THREADS]
+read_liberty [setting KIT_LIB_SLOW]
+
+# Every cell barred but the spare types and the ties, which stand for the
+# constants that the layout takes from spare inverters and ties
+set_dont_use *
+unset_dont_use [concat [setting SPARE_TYPES] [setting SPARE_TIE_CELLS]]
+
+read_rtl -top eco_logic [setting SPARE_LOGIC_RTL]
+synthesize -effort high
+
+report_cell_usage > [setting SPARE_REPORT]
+write_netlist [setting SPARE_NETLIST]
