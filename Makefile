@@ -284,16 +284,55 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
 	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
-	  flow/common.tcl flow/eco_revision.tcl flow/clock_source.tcl flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
-	  $(ROUTER_ROUTED_REPAIR) constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)"
+	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
+	  flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
+	  tools/spare_map.tcl constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)" "$(SYNTHESIS_VERSION)" "$(ECO_SPARE_TYPES)" "$(ECO_ROUTE_ROUNDS)"
 
+# The logic types of a spare group, onto which the new logic is synthesized
+ECO_SPARE_TYPES := sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4
+ECO_SPARE_TIES := sg13g2_tiehi sg13g2_tielo
+
+# Rounds of spare choice and routing: each takes other spares where the
+# router left a violation, and spare diodes where a new wire breaks the
+# antenna rule
+ECO_ROUTE_ROUNDS := 5
+
+eco_revision_session = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
+  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
+  ECO_LOGIC=$(ECO_FLOW)/eco_logic.txt ECO_MAPPED=$(ECO_FLOW)/eco_mapped.txt
+
+# The edit on the base's netlist gives the new logic, which synthesis maps
+# onto the spare types. The mapped cells take free spares of the base, only
+# the touched nets are routed again, and their wires are spliced into the
+# edited design.
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	@echo "ECO revision"
-	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
-	  ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
-	  $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }
-	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log
-	@grep -E "^eco: [0-9]+ cells|^eco clock|^router check" $(ECO_FLOW)/logs/$(ECO_STAGE).log
+	@$(eco_revision_session) ECO_PHASE=logic $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/12_eco_logic.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_logic.log; exit 1; }
+	@grep "^eco logic" $(ECO_FLOW)/logs/12_eco_logic.log
+	@python3 flow/eco_logic.py rtl $(ECO_FLOW)/eco_logic.txt $(KIT_LIB_SLOW) $(ECO_FLOW)/eco_logic.v $(ECO_FLOW)/eco_ports.txt
+	@SPARE_TYPES="$(ECO_SPARE_TYPES)" SPARE_TIE_CELLS="$(ECO_SPARE_TIES)" SPARE_LOGIC_RTL=$(ECO_FLOW)/eco_logic.v SPARE_NETLIST=$(ECO_FLOW)/eco_mapped.v SPARE_REPORT=$(ECO_FLOW)/reports/eco_spare_types.txt \
+	  $(SPARE_SYNTHESIS) >$(ECO_FLOW)/logs/12_eco_spare_map.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/12_eco_spare_map.log; exit 1; }
+	@python3 flow/eco_logic.py cells $(ECO_FLOW)/eco_mapped.v $(ECO_FLOW)/eco_ports.txt $(ECO_FLOW)/eco_mapped.txt
+	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
+	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
+	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  $(eco_revision_session) ECO_PHASE=apply ECO_AVOID=$(ECO_FLOW)/eco_avoid.txt ECO_DIODES=$(ECO_FLOW)/eco_diodes.txt \
+	    $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }; \
+	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log || exit 1; \
+	  grep -E "^eco: [0-9]+ (spare|nets)|takes spare flop" $(ECO_FLOW)/logs/$(ECO_STAGE).log; \
+	  FLOW_DIR=$(ECO_FLOW) ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_nets.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
+	    $(ROUTER) flow/eco_route.tcl >$(ECO_FLOW)/logs/12_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_route.log; exit 1; }; \
+	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_route.log || exit 1; \
+	  grep "^eco route" $(ECO_FLOW)/logs/12_eco_route.log; \
+	  grep -q "^eco route: 0 violations, 0 antenna violations" $(ECO_FLOW)/logs/12_eco_route.log && break; \
+	  python3 flow/eco_faults.py $(ECO_FLOW)/reports/12_eco_route_drc.rpt $(ECO_FLOW)/reports/12_eco_route_antenna.txt \
+	    $(ECO_FLOW)/reports/eco_spares.txt $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt || break; \
+	done
+	@python3 flow/def_splice.py $(ECO_FLOW)/12_eco_edit.def $(ECO_FLOW)/12_eco_route.def $(ECO_FLOW)/reports/eco_nets.txt $(ECO_FLOW)/12_eco_spliced.def
+	@FLOW_DIR=$(ECO_FLOW) ECO_SPLICED_DEF=$(ECO_FLOW)/12_eco_spliced.def \
+	  $(ROUTER) flow/eco_finish.tcl >$(ECO_FLOW)/logs/12_eco_finish.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_finish.log; exit 1; }
+	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_finish.log
+	@grep -E "^router check|^eco: setup" $(ECO_FLOW)/logs/12_eco_finish.log
 
 # The ECO flow's own make decides whether its GDS and views are due. Marked
 # as recursive, so that make -n shows what it would run.

@@ -436,17 +436,28 @@ proc routed_loads {net} {
   return $loads
 }
 
+# New flops take spare flops, whose output nets also carry the scan chain, so
+# their loads join that net and never take over another
+set new_flops_named {}
+foreach entry $edit {
+  if {[lindex $entry 0] eq "add" && [dict exists $scan_masters [lindex $entry 2]]} {
+    dict set new_flops_named [lindex $entry 1] 1
+  }
+}
+
 set groups {}
 foreach {name pin old new} $moves {
   dict lappend groups $old $name $pin $new
 }
 set redrives {}
+set taken_over {}
 set kept_moves {}
 dict for {old group} $groups {
   set news [lsort -unique [lmap {name pin new} $group {set new}]]
   set new [lindex $news 0]
   set take 0
   if {[llength $news] == 1 && ![string match "port:*" $old] && ([dict exists $added_names [driver_cell $new]] || [dict exists $remastered [driver_cell $new]])
+      && ![dict exists $new_flops_named [driver_cell $new]]
       && [dict exists $frozen_loads $old] && [llength [dict get $frozen_loads $old]] == [llength $group] / 3} {
     set net [driver_net_exact $old]
     set scan_loads [lsearch -all -inline -glob [routed_loads $net] */SCD]
@@ -458,7 +469,12 @@ dict for {old group} $groups {
   } elseif {[llength $news] == 1 && [dict exists $added_names [driver_cell $new]]} {
     puts "eco: the loads of $old move one by one: [expr {[llength $group] / 3}] of [expr {[dict exists $frozen_loads $old] ? [llength [dict get $frozen_loads $old]] : 0}]"
   }
+  if {$take && [dict exists $taken_over $new]} {
+    puts "eco: $new already takes over another net, so the loads of $old move one by one"
+    set take 0
+  }
   if {$take} {
+    dict set taken_over $new 1
     lappend redrives $old $new $net
     puts "eco: $new takes over the net of $old ([expr {[llength $group] / 3}] loads)"
   } else {
@@ -469,13 +485,200 @@ dict for {old group} $groups {
 }
 set moves $kept_moves
 
+# A new flop is a spare flop of the base: the free one nearest to the cells
+# that it reads and feeds, on a leaf of the clock and on the reset that
+# synthesis gives it. Its clock, reset and scan pins stay as they are.
+proc is_spare {inst} {
+  return [string match $::spare_pattern [$inst getName]]
+}
+
+proc tie_driven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $::tie_low_master [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare is free while its inputs are tied and its outputs feed nothing but
+# the scan chain
+proc spare_is_free {inst} {
+  if {[dict exists $::spares_taken [$inst getName]] || [dict exists $::spares_avoided [$inst getName]]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set open [expr {[dict exists $::spare_open_inputs $master] ? [dict get $::spare_open_inputs $master] : {}}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        if {[[$other getMTerm] getName] ne "SCD" && ![is_buffer [[[$other getInst] getMaster] getName]]} {
+          return 0
+        }
+      }
+    } elseif {$pin in $open} {
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    } elseif {$pin ni $::spare_live_inputs && ![tie_driven $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+set spares_taken {}
+
+# Spares that an earlier round of this step found hard to route to
+set spares_avoided {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set source [open $::env(ECO_AVOID)]
+  while {[gets $source name] >= 0} {
+    if {$name ne ""} {
+      dict set spares_avoided $name 1
+    }
+  }
+  close $source
+}
+
+proc centroid {names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc nearest_free_spare {master point} {
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $::spares_by_master $master] {
+    if {![spare_is_free $inst]} continue
+    lassign [$inst getLocation] sx sy
+    set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+set spares_by_master {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    dict lappend spares_by_master [[$inst getMaster] getName] $inst
+  }
+}
+puts "eco: [llength [concat {*}[dict values $spares_by_master]]] spare cells in the base"
+
+# The base holds its spares and their ties as dont_touch against the repairs
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
+
+set synthesized_clocks {}
+set new_flop_names {}
+foreach entry $edit {
+  if {[lindex $entry 0] eq "add" && [dict exists $scan_masters [lindex $entry 2]]} {
+    lappend new_flop_names [lindex $entry 1]
+  }
+}
+if {[llength $new_flop_names]} {
+  set synthesized_clocks [synth_clock_sources [setting ECO_NETLIST] $new_flop_names]
+}
+set spare_flop_lines {}
+
+# The new logic names a new flop's output net as it was made for the
+# synthesis step; here it is the spare flop's
+set flop_outputs {}
+
 # New cells, with a net on each output
 foreach entry $edit {
   if {[lindex $entry 0] ne "add"} continue
   lassign $entry kind name master pins
-  set plain_flop [dict exists $scan_masters $master]
-  if {$plain_flop} {
-    set master [dict get $scan_masters $master]
+  if {[dict exists $scan_masters $master] && [setting ECO_PHASE] ne "apply"} {
+    set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_masters $master]] $name]
+    [$flop findITerm Q] connect [odb::dbNet_create $block "${name}_Q"]
+    dict set remade_for $name $flop
+    set line "not chosen yet"
+    continue
+  }
+  if {[dict exists $scan_masters $master]} {
+    set neighbours {}
+    foreach {pin driver} $pins {
+      lappend neighbours [driver_cell $driver]
+    }
+    foreach other $edit {
+      switch [lindex $other 0] {
+        add - master {
+          foreach {pin driver} [lindex $other end] {
+            if {$driver eq "$name/Q"} {
+              lappend neighbours [lindex $other 1]
+            }
+          }
+        }
+        pin {
+          if {[lindex $other 4] eq "$name/Q"} {
+            lappend neighbours [lindex $other 1]
+          }
+        }
+      }
+    }
+    set point [centroid $neighbours]
+    if {$point eq ""} {
+      flow_fail "new flop $name connects to no placed cell"
+    }
+    set wanted_reset [frozen_root [dict get $pins RESET_B]]
+    set chosen ""
+    set candidates [lsort -command [list apply {{point a b} {
+      lassign $point x y
+      lassign [$a getLocation] ax ay
+      lassign [$b getLocation] bx by
+      expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
+    }} $point] [dict get $spares_by_master $spare_flop_master]]
+    foreach spare $candidates {
+      if {![spare_is_free $spare]} continue
+      lassign [clock_leaf_line $spare [[$spare findITerm CLK] getNet] [dict get $synthesized_clocks [plain_name $name]]] same line
+      if {!$same} continue
+      if {[routed_root [[$spare findITerm RESET_B] getNet]] ne $wanted_reset} continue
+      set chosen $spare
+      break
+    }
+    if {$chosen eq ""} {
+      flow_fail "no free spare flop on the clock and reset of $name"
+    }
+    dict set spares_taken [$chosen getName] 1
+    dict set remade_for $name $chosen
+    dict set flop_outputs "${name}_Q" [[$chosen findITerm Q] getNet]
+    lassign [$chosen getLocation] x y
+    lappend spare_flop_lines [format "%s takes spare flop %s at %.1f %.1f: %s" $name [$chosen getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $line]
+    puts "eco: [lindex $spare_flop_lines end]"
+    continue
   }
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
@@ -488,9 +691,6 @@ foreach entry $edit {
     }
   }
   lappend new_cells $inst
-  if {$plain_flop} {
-    lappend new_flops $inst
-  }
 }
 
 # A cell that changes its function is made anew beside the old one, which
@@ -530,7 +730,7 @@ foreach {old new net} $redrives {
   dict set redriven [driver_cell $old] 1
 }
 dict for {name inst} $remade_for {
-  if {[dict exists $redriven $name]} continue
+  if {[dict exists $redriven $name] || [dict exists $new_flops_named $name]} continue
   set old_inst [find_inst $name]
   foreach iterm [$old_inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -585,6 +785,11 @@ foreach {old new net} $redrives {
 foreach entry $edit {
   if {[lindex $entry 0] ne "add"} continue
   lassign $entry kind name master pins
+  if {[dict exists $remade_for $name]} {
+    set spare [dict get $remade_for $name]
+    connect_pin $spare D [dict get $pins D]
+    continue
+  }
   set inst [$block findInst $name]
   foreach {pin driver} $pins {
     connect_pin $inst $pin $driver
@@ -595,224 +800,383 @@ foreach {name pin new} $moves {
 }
 
 
-# Cells that the edit takes out, the old cells of a changed function, and the
-# buffers and rebuilt logic behind them go once nothing reads them. Logic that the repairs made
-# from the frozen netlist may still read such a cell, and then it stays.
-set removable {}
-foreach entry $edit {
-  if {[lindex $entry 0] in {remove master}} {
-    dict set removable [lindex $entry 1] 1
-  }
-}
-proc drives_nothing {inst} {
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    incr outputs
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      return 0
-    }
-  }
-  return [expr {$outputs > 0}]
-}
-set removed 0
-set idle 1
-while {$idle} {
-  set idle 0
-  set candidates [dict keys $removable]
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![dict exists $base_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0 && ![string match "clkbuf*" [$inst getName]] && ![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
-        lappend candidates [$inst getName]
-      }
-    }
-  }
-  foreach name [lsort -unique $candidates] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![drives_nothing $inst]} continue
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-    puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing and goes"
-    odb::dbInst_destroy $inst
-    incr removed
-    set idle 1
-  }
-}
-dict for {name flag} $removable {
-  if {[$block findInst $name] ne "NULL"} {
-    puts "eco: $name stays, since logic of the repairs still reads it"
-  }
-}
 
-# A new cell starts at the middle of the cells it connects to
-proc place_near_neighbours {inst} {
-  set xs {}
-  set ys {}
-  foreach fanout [list $::eco_neighbour_fanout 1000000] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[llength [$net getITerms]] > $fanout} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-        lassign [$neighbour getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs]} break
-  }
-  if {[llength $xs] == 0} {
-    set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "-" : "[[$iterm getMTerm] getName]:[[$iterm getNet] getName]"}}]
-    flow_fail "new cell [$inst getName] connects to no placed cell ($nets)"
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-
-  # The middle can fall on a macro, so the cell starts at the neighbour
-  # nearest to it
-  set best 0
-  for {set i 1} {$i < [llength $xs]} {incr i} {
-    if {abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y) < abs([lindex $xs $best] - $x) + abs([lindex $ys $best] - $y)} {
-      set best $i
-    }
-  }
-  $inst setLocation [lindex $xs $best] [lindex $ys $best]
-  $inst setPlacementStatus PLACED
-}
-# A new cell whose neighbours are all new waits for a later round
-set unplaced [llength $new_cells]
-while {$unplaced} {
-  foreach inst $new_cells {
-    if {![$inst isPlaced]} {
-      catch {place_near_neighbours $inst}
-    }
-  }
-  set left [llength [lmap inst $new_cells {expr {[$inst isPlaced] ? [continue] : $inst}}]]
-  if {$left == $unplaced} break
-  set unplaced $left
-}
+set new_cell_names {}
 foreach inst $new_cells {
-  if {![$inst isPlaced]} {
-    flow_fail "new cell [$inst getName] connects to no placed cell"
-  }
-  lassign [$inst getLocation] x y
-  puts [format "eco: %s (%s) starts at %.1f %.1f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  dict set new_cell_names [$inst getName] 1
 }
+puts "eco: [llength $new_cells] cells of new logic, [dict size $spares_taken] spare flops taken"
 
-# New flops: the nearest clock leaf of their clock with room, the scan enable
-# of that leaf's flops, and a place in the chain after the nearest flop of the
-# same clock
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-proc clock_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![is_buffer [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-# The scan input that a flop's output feeds directly, if any
-proc chain_successor {flop} {
-  set net [[$flop findITerm Q] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
+# The new logic goes to synthesis onto the spare types alone: its cells, and
+# the nets where it meets the rest of the design
+proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $flop} continue
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
   return ""
 }
 
-set synthesized_clocks [synth_clock_sources [setting ECO_NETLIST] [lmap flop $new_flops {$flop getName}]]
-set clock_lines {}
-set clock_mismatches 0
-set joined {}
-foreach flop $new_flops {
-  set clock_pin [$flop findITerm CLK]
-  set root [clock_root [$clock_pin getNet]]
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_flops $inst] >= 0} continue
-    if {![dict exists $scan_cells [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [clock_root $leaf] ne $root} continue
-    set added [expr {[dict exists $joined [$leaf getName]] ? [dict get $joined [$leaf getName]] : 0}]
-    if {[llength [$leaf getITerms]] - 1 + $added >= $eco_leaf_sinks} continue
-    set gap [distance $flop $inst]
-    if {$best ne "" && $gap >= $best_distance} continue
-    if {[chain_successor $inst] eq ""} continue
-    set best $inst
-    set best_distance $gap
+if {[setting ECO_PHASE] eq "logic"} {
+  set inputs {}
+  set outputs {}
+  set logic [open [setting ECO_LOGIC] w]
+  foreach inst $new_cells {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        flow_fail "new cell [$inst getName] has no net on [[$iterm getMTerm] getName]"
+      }
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+      if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && ![dict exists $new_cell_names [[$other getInst] getName]]} {
+            dict set outputs [$net getName] 1
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          dict set outputs [$net getName] 1
+        }
+      } else {
+        set driver [net_driver_inst $net]
+        if {$driver eq "" || ![dict exists $new_cell_names [$driver getName]]} {
+          dict set inputs [$net getName] 1
+        }
+      }
+    }
+    puts $logic [list cell [$inst getName] [[$inst getMaster] getName] $pins]
   }
-  if {$best eq ""} {
-    flow_fail "no clock leaf with room for [$flop getName]"
+  foreach net [dict keys $inputs] {
+    puts $logic [list input $net]
   }
-  set leaf [[$best findITerm CLK] getNet]
-  touch [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $leaf
-  touch $leaf
-  dict incr joined [$leaf getName]
-
-  # The leaf must hang on the gate or port that the synthesized netlist
-  # clocks the flop from
-  lassign [clock_leaf_line $flop $leaf [dict get $synthesized_clocks [plain_name [$flop getName]]]] same line
-  puts "eco clock: $line"
-  lappend clock_lines $line
-  if {!$same} {
-    incr clock_mismatches
+  foreach net [dict keys $outputs] {
+    puts $logic [list output $net]
   }
-
-  set enable [[$best findITerm SCE] getNet]
-  [$flop findITerm SCE] connect $enable
-  touch $enable
-
-  # The flop takes the chain from the neighbour's output
-  set successor [chain_successor $best]
-  set chain_net [[$best findITerm Q] getNet]
-  set q [$flop findITerm Q]
-  $successor disconnect
-  $successor connect [$q getNet]
-  [$flop findITerm SCD] connect $chain_net
-  touch $chain_net
-  touch [$q getNet]
-  puts "eco: [$flop getName] on leaf [$leaf getName], in the chain after [$best getName]"
+  close $logic
+  puts "eco logic: [llength $new_cells] cells, [dict size $inputs] inputs, [dict size $outputs] outputs"
+  exit 0
 }
 
-set clock_report [open $report_dir/eco_clock_leaves.txt w]
-foreach line $clock_lines {
-  puts $clock_report $line
+# The new logic as synthesized onto the spare types
+set mapped {}
+set aliases {}
+set constants {}
+set source [open [setting ECO_MAPPED]]
+while {[gets $source line] >= 0} {
+  switch [lindex $line 0] {
+    cell {
+      lappend mapped [lrange $line 1 end]
+    }
+    alias {
+      lappend aliases [lindex $line 1] [lindex $line 2]
+    }
+    const {
+      lappend constants [lindex $line 1] [lindex $line 2]
+    }
+    default {
+      flow_fail "unexpected line in [setting ECO_MAPPED]: $line"
+    }
+  }
 }
-close $clock_report
-if {$clock_mismatches} {
-  flow_fail "$clock_mismatches new flops joined a clock leaf of another source, see $report_dir/eco_clock_leaves.txt"
+close $source
+
+# The edit's own cells of new logic go; their boundary nets stay
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc mapped_net {name} {
+  if {[dict exists $::flop_outputs $name]} {
+    return [dict get $::flop_outputs $name]
+  }
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "eco_$name"]
+    if {$net eq "NULL"} {
+      set net [$::block findNet "eco_$name"]
+    }
+  }
+  return $net
+}
+
+# Each mapped cell's place: the middle of the placed cells on its nets, or of
+# the mapped cells already placed beside it
+set wanted_at {}
+set mapped_names {}
+foreach cell $mapped {
+  dict set mapped_names [lindex $cell 0] 1
+}
+set net_cells {}
+foreach cell $mapped {
+  lassign $cell name master pins
+  foreach {pin net} $pins {
+    dict lappend net_cells $net $name
+  }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set found 0
+  foreach cell $mapped {
+    lassign $cell name master pins
+    if {[dict exists $wanted_at $name]} continue
+    set xs {}
+    set ys {}
+    foreach {pin netname} $pins {
+      set net [$block findNet $netname]
+      if {$net ne "NULL" && [llength [$net getITerms]] <= $eco_neighbour_fanout} {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst isPlaced] && ![is_spare $inst]} {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {$pass > 0} {
+        foreach other [dict get $net_cells $netname] {
+          if {$other ne $name && [dict exists $wanted_at $other]} {
+            lassign [dict get $wanted_at $other] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+    }
+    if {[llength $xs]} {
+      dict set wanted_at $name [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      incr found
+    }
+  }
+  if {[dict size $wanted_at] == [llength $mapped]} break
+}
+if {[dict size $wanted_at] < [llength $mapped]} {
+  flow_fail "[expr {[llength $mapped] - [dict size $wanted_at]}] mapped cells connect to nothing placed"
+}
+
+set wanted_report [open $report_dir/eco_wanted.txt w]
+foreach cell $mapped {
+  lassign [dict get $wanted_at [lindex $cell 0]] x y
+  puts $wanted_report [format "%s %s %.1f %.1f" [lindex $cell 0] [lindex $cell 1] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $wanted_report
+if {[setting ECO_PHASE] eq "measure"} {
+  exit 0
+}
+
+# Mapped cells take free spares of their type, the closest pair of all first,
+# so that no cell takes a spare that a cell nearer to it needed more
+set spare_lines {}
+set used_by_master {}
+set choice {}
+foreach master [lsort -unique [lmap cell $mapped {lindex $cell 1}]] {
+  if {![dict exists $spares_by_master $master]} {
+    flow_fail "the new logic has a $master, which no spare is"
+  }
+  set pairs {}
+  set free [lmap inst [dict get $spares_by_master $master] {expr {[spare_is_free $inst] ? $inst : [continue]}}]
+  foreach cell $mapped {
+    lassign $cell name cell_master
+    if {$cell_master ne $master} continue
+    lassign [dict get $wanted_at $name] wx wy
+    foreach inst $free {
+      lassign [$inst getLocation] x y
+      lappend pairs [list [expr {abs($x - $wx) + abs($y - $wy)}] $name $inst]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap name inst
+    if {[dict exists $choice $name] || [dict exists $spares_taken [$inst getName]]} continue
+    dict set choice $name $inst
+    dict set spares_taken [$inst getName] 1
+  }
+}
+foreach cell $mapped {
+  lassign $cell name master pins
+  if {![dict exists $choice $name]} {
+    flow_fail "no free spare $master left for $name"
+  }
+  set spare [dict get $choice $name]
+  dict incr used_by_master $master
+  foreach {pin netname} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      flow_fail "spare [$spare getName] has no pin $pin"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+    set net [mapped_net $netname]
+    $iterm connect $net
+    touch $net
+  }
+  lassign [$spare getLocation] x y
+  lassign [dict get $wanted_at $name] wx wy
+  lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place" [$spare getName] $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}]]
+}
+
+# A boundary net that the mapping drives straight from another
+foreach {out in} $aliases {
+  set from [mapped_net $out]
+  set to [mapped_net $in]
+  if {[llength [$from getBTerms]]} {
+    flow_fail "alias of port net $out"
+  }
+  foreach iterm [$from getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+  touch $from
+  touch $to
+}
+
+# A boundary net of constant value: a one from a free spare inverter, whose
+# input stays tied low, and a zero from the nearest spare tie with room
+proc tie_room {net} {
+  return [expr {$::tie_loads_max - ([llength [$net getITerms]] - 1)}]
+}
+set constant_sources 0
+foreach {out value} $constants {
+  set from [mapped_net $out]
+  if {[llength [$from getBTerms]]} {
+    flow_fail "constant $value on $out, which is not an inner net of the design"
+  }
+  set loads [lmap iterm [$from getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set point [centroid [lmap iterm $loads {[$iterm getInst] getName}]]
+  if {$point eq ""} {
+    flow_fail "constant net $out feeds no placed cell"
+  }
+  if {$value eq "1"} {
+    set spare [nearest_free_spare $constant_one_master $point]
+    if {$spare eq ""} {
+      flow_fail "no free spare $constant_one_master left for a constant one"
+    }
+    dict set spares_taken [$spare getName] 1
+    set to [odb::dbNet_create $block "eco_one_[incr constant_sources]"]
+    [$spare findITerm Y] connect $to
+    lassign [$spare getLocation] x y
+    lappend spare_lines [format "%s %s at %.1f %.1f for a constant one on %s" [$spare getName] $constant_one_master \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $out]
+  } else {
+    set to ""
+    set best_distance 0
+    lassign $point px py
+    foreach inst [$block getInsts] {
+      if {![is_spare $inst] || ![string match $tie_low_master [[$inst getMaster] getName]]} continue
+      set net [[lindex [$inst getITerms] 0] getNet]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL" || [tie_room $net] < [llength $loads]} continue
+      lassign [$inst getLocation] x y
+      set gap [expr {abs($x - $px) + abs($y - $py)}]
+      if {$to eq "" || $gap < $best_distance} {
+        set to $net
+        set best_distance $gap
+      }
+    }
+    if {$to eq ""} {
+      flow_fail "no spare tie with room for [llength $loads] loads"
+    }
+    lappend spare_lines "tie net [$to getName] for a constant zero on $out"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $to
+  }
+  touch $from
+  touch $to
+}
+
+# Antenna diodes: a new wire that an earlier round found too long for a gate
+# gets the nearest free spare diode beside that gate
+set diodes 0
+if {[info exists ::env(ECO_DIODES)] && [file exists $::env(ECO_DIODES)]} {
+  set source [open $::env(ECO_DIODES)]
+  while {[gets $source line] >= 0} {
+    if {$line eq ""} continue
+    lassign $line netname gate
+    set net [$block findNet $netname]
+    set sink [$block findInst $gate]
+    if {$net eq "NULL" || $sink eq "NULL"} {
+      puts "eco: no net $netname or cell $gate for a diode"
+      continue
+    }
+    set diode [nearest_free_spare $antenna_diode [$sink getLocation]]
+    if {$diode eq ""} {
+      flow_fail "no free spare diode left for $netname"
+    }
+    dict set spares_taken [$diode getName] 1
+    [$diode findITerm $antenna_diode_pin] connect $net
+    touch $net
+    incr diodes
+    lassign [$diode getLocation] x y
+    lappend spare_lines [format "%s %s at %.1f %.1f for the antenna of %s at %s" [$diode getName] $antenna_diode \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $netname $gate]
+  }
+  close $source
+}
+
+# Nets that feed nothing are cut off at their driver. The cells that the
+# change leaves unread keep their place and their inputs.
+set cut 0
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$loads && !$drivers} {
+    flow_fail "net $name has $loads loads and no driver"
+  }
+  if {$drivers > 1} {
+    flow_fail "net $name has $drivers drivers"
+  }
+  if {!$loads} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr cut
+  }
+}
+
+# Every spare input is still tied or driven
+foreach masters [dict values $spares_by_master] {
+  foreach inst $masters {
+    foreach iterm [$inst getITerms] {
+      set master [[$inst getMaster] getName]
+      set open [expr {[dict exists $spare_open_inputs $master] ? [dict get $spare_open_inputs $master] : {}}]
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ni $open} {
+        flow_fail "input [[$iterm getMTerm] getName] of [$inst getName] floats"
+      }
+    }
+  }
 }
 
 # The chains as they now run, for the scan shift check of the netlist
@@ -871,119 +1235,30 @@ while {[gets $base_report line] >= 0} {
 close $base_report
 close $chain_report
 
-puts "eco: [expr {[llength $new_cells] - [llength $changed_cells]}] cells added ([llength $new_flops] flops), [llength $changed_cells] changed, $removed removed, [dict size $touched] nets touched"
-
-# Only the new cells move: the rest is locked while the placer makes room
-proc legalize_except {kept} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $::eco_max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+set report [open $report_dir/eco_spares.txt w]
+foreach line $spare_flop_lines {
+  puts $report "flop $line"
 }
-
-proc cell_masters {} {
-  set masters {}
-  foreach inst [$::block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
+foreach line $spare_lines {
+  puts $report "cell $line"
 }
+close $report
+set used_text [join [lmap {master count} $used_by_master {format "%d %s" $count $master}] ", "]
+puts "eco: [llength $mapped] spare cells take the new logic ($used_text), $diodes spare diodes, [dict size $spares_taken] spares in all; $cut nets cut off"
 
-remove_fillers
-set frozen_masters [cell_masters]
-foreach inst $new_cells {
-  dict unset frozen_masters [$inst getName]
-}
-legalize_except $frozen_masters
-check_placement
-
-global_route -start_incremental
+# The touched nets lose their wires and are routed again; every other wire
+# stays as it is
+set nets_report [open $report_dir/eco_nets.txt w]
 dict for {name net} $touched {
-  if {[$block findNet $name] eq "NULL"} continue
+  puts $nets_report $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $report_dir/12_eco_revision_route_drc.rpt
+close $nets_report
+puts "eco: [dict size $touched] nets to route"
 
-proc extracted_timing {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [setting KIT_RC_RULES]
-  write_spef $::flow_dir/$name.spef
-  read_spef $::flow_dir/$name.spef
-  report_timing_summary $name
-}
-extracted_timing 12_eco_revision_edit
-
-# The change must not cost the signed-off slack. Where it does, the paths are
-# repaired on the extracted wires, routed and extracted again, round by round.
-# Only the repairs' new and resized cells move.
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "eco: after the edit setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-# The repairs size cells and swap their pins, and add no cells but the
-# buffers that slew, capacitance and fanout need, so that the change keeps
-# within the cells that the ECO may add or move
-set round 0
-while {($setup_slack < $eco_revision_setup_floor || $hold_slack < $eco_revision_hold_floor) && [incr round] <= $eco_revision_rounds} {
-  set before [cell_masters]
-  global_route -start_incremental
-  repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-  if {$setup_slack < $eco_revision_setup_floor} {
-    repair_timing -setup -setup_margin $eco_revision_setup_floor -sequence $eco_revision_setup_moves
-  }
-  if {$hold_slack < $eco_revision_hold_floor} {
-    repair_timing -hold -hold_margin $eco_revision_hold_floor
-  }
-  legalize_except $before
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/12_eco_revision_route_drc.rpt
-  extracted_timing 12_eco_revision_round_$round
-  set setup_slack [sta::worst_slack -max]
-  set hold_slack [sta::worst_slack -min]
-  puts [format "eco: after repair round %d setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
-}
-
-filler_placement $fill_cells
-global_connect
 check_placement
-
-drt::check_drc -output_file $report_dir/12_eco_revision_drc.rpt
-set markers 0
-set drc [open $report_dir/12_eco_revision_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $drc
-set antennas [check_antennas -report_file $report_dir/12_eco_revision_antenna.txt]
-puts "router check: $markers violations, $antennas antenna violations"
-
-check_supplies -grid
-extracted_timing 12_eco_revision
-
-save_stage 12_eco_revision
-write_verilog $flow_dir/12_eco_revision.v
-
-set problems {}
-if {$markers > 0} {
-  lappend problems "the router check found $markers violations"
-}
-if {$antennas > 0} {
-  lappend problems "$antennas nets break the antenna rules"
-}
-if {[llength $problems]} {
-  flow_fail [join $problems "; "]
-}
+write_def $flow_dir/12_eco_edit.def
+write_verilog $flow_dir/12_eco_edit.v

@@ -1,6 +1,6 @@
 # The ECO revision: the frozen layout with the functional change of eco/
-# carried out on it (Mudbanker-SAR plan, section ECO provisions). Same limits,
-# modes and feed points as the base revision.
+# carried out on its spare cells by metal alone (Mudbanker-SAR plan, section
+# ECO provisions). Same limits, modes and feed points as the base revision.
 include = ["signoff/mudbanker_sar.limits.toml", "signoff/mudbanker_sar.common.toml"]
 name = "mudbanker_sar_eco"
 design = "eco/design.json"
@@ -12,10 +12,9 @@ gds = "build/eco/flow/mudbanker_sar.gds"
 
 [frozen]
 start = "build/flow/11_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["u_ahb_regs.sticky[4]$_DFF_PP0_"]
-reason = "macros, pins, clock tree and grid stay as signed off in the base revision; the one new flop (STATUS bit 12, EGR_REFILL) joins an existing clock leaf"
+reason = "the ECO revision is a metal-only change of the base: the same cells in the same places, with the macros, pins, clock tree and grid as signed off; the new logic and the new flop are spare cells of the base"
 
 # At most 300 cells added or moved
 [[goal]]

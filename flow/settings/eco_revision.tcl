@@ -37,3 +37,29 @@ set eco_revision_setup_moves {size swap}
 # Ports that the layout flow drives from the scan chains, which the new
 # netlist ties low
 set eco_inserted_ports {scan_out*}
+
+# Spare cells of the base layout. A spare is free while its logic inputs are
+# tied low and its outputs feed nothing but the scan chain. A spare flop's
+# clock, reset and scan pins are live from the start.
+set spare_pattern {spare_*}
+set tie_low_master sg13g2_tielo
+set spare_flop_master sg13g2_sdfrbp_1
+set spare_live_inputs {CLK RESET_B SCE SCD}
+
+# Pins that a spare may leave open, by master
+set spare_open_inputs {sg13g2_antennanp A}
+
+# Constants that the new logic needs: a one from a spare inverter whose input
+# stays tied low, a zero from a spare tie, which may drive this many inputs
+# (the Liberty fanout limit)
+set constant_one_master sg13g2_inv_2
+set tie_loads_max 8
+
+# Spare antenna diode and its pin
+set antenna_diode sg13g2_antennanp
+set antenna_diode_pin A
+
+# Rounds of the router on the new wires. A violation that the router has not
+# closed by then involves a held wire, which no more rounds can move, so the
+# step takes other spares there instead (ECO_ROUTE_ROUNDS in the Makefile).
+set eco_route_iterations 4

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Spares to avoid and diodes to add, from one round of the ECO's routing.
+
+  eco_faults.py DRC ANTENNA SPARES AVOID DIODES
+
+DRC and ANTENNA are the router's reports on the new wires, SPARES the step's
+list of the spares that it took. A violation left by the router lies where a
+new wire meets a held one, mostly at a spare's pins: every spare taken within
+a few um of it goes on the AVOID list. A gate whose new wire breaks the
+antenna rule goes on the DIODES list with its net. Exits 1 when the reports
+hold nothing new to act on but do hold faults.
+"""
+
+import re
+import sys
+
+NEAR_UM = 4.0
+
+
+def fail(message):
+    print(f"eco faults: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_lines(path):
+    try:
+        return [line.strip() for line in open(path) if line.strip()]
+    except FileNotFoundError:
+        return []
+
+
+def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
+    violations = []
+    for line in read_lines(drc_path):
+        match = re.match(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)", line)
+        if match:
+            x0, y0, x1, y1 = map(float, match.groups())
+            violations.append(((x0 + x1) / 2, (y0 + y1) / 2))
+        elif not re.match(r"(violation type:|srcs:)", line):
+            fail(f"unexpected line in {drc_path}: {line}")
+
+    taken = []
+    for line in read_lines(spares_path):
+        match = re.match(r"(?:cell|flop) .*?(\S+) (\S+) at ([\d.]+) ([\d.]+)", line)
+        if line.startswith("flop"):
+            match = re.search(r"takes spare flop (\S+) at ([\d.]+) ([\d.]+)", line)
+            if match:
+                taken.append((match.group(1), float(match.group(2)), float(match.group(3))))
+            continue
+        match = re.match(r"cell (\S+) \S+ at ([\d.]+) ([\d.]+)", line)
+        if match:
+            taken.append((match.group(1), float(match.group(2)), float(match.group(3))))
+
+    avoid = set(read_lines(avoid_path))
+    added = 0
+    unplaced = 0
+    for vx, vy in violations:
+        near = [name for name, x, y in taken if abs(x - vx) <= NEAR_UM and abs(y - vy) <= NEAR_UM]
+        if not near:
+            unplaced += 1
+        for name in near:
+            if name not in avoid:
+                avoid.add(name)
+                added += 1
+
+    diodes = read_lines(diodes_path)
+    net = None
+    new_diodes = 0
+    for line in read_lines(antenna_path):
+        match = re.match(r"Net:\s*(\S+)", line)
+        if match:
+            net = match.group(1)
+            continue
+        match = re.match(r"Pin:\s*(\S+)/(\S+)", line)
+        if match and net:
+            entry = f"{{{net}}} {{{match.group(1)}}}"
+            if diodes.count(entry) < 2:
+                diodes.append(entry)
+                new_diodes += 1
+
+    with open(avoid_path, "w") as out:
+        out.write("".join(f"{name}\n" for name in sorted(avoid)))
+    with open(diodes_path, "w") as out:
+        out.write("".join(f"{entry}\n" for entry in diodes))
+    print(f"eco faults: {len(violations)} violations, {added} spares more to avoid, "
+          f"{unplaced} violations away from any spare, {new_diodes} diodes more")
+    if (violations or new_diodes == 0 and read_lines(antenna_path)) and added == 0 and new_diodes == 0:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 6:
+        fail("usage: eco_faults.py DRC ANTENNA SPARES AVOID DIODES")
+    main(*sys.argv[1:])

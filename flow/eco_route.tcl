@@ -1,0 +1,97 @@
+# Metal-only ECO, routing: only the nets that the edit touched are routed.
+# The router also moves the wires of neighbouring nets and clock trunks where
+# it finds them in the way, so in this session every other routed net is
+# made special, with its wires as special wires that the router only avoids.
+# The new wires are then spliced into the edited design, whose other nets
+# keep the wiring of the base exactly.
+
+source flow/common.tcl
+source flow/settings/route.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/eco_revision.tcl
+
+read_kit
+read_def [setting ECO_EDIT_DEF]
+set block [ord::get_db_block]
+
+set touched {}
+set source [open [setting ECO_NETS]]
+while {[gets $source name] >= 0} {
+  if {$name eq ""} continue
+  if {[$block findNet $name] eq "NULL"} {
+    flow_fail "touched net $name is not in [setting ECO_EDIT_DEF]"
+  }
+  dict set touched $name 1
+}
+close $source
+
+# Held nets: each wire shape becomes a special box on the same layer or via
+set held 0
+set held_nets {}
+set boxes 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr boxes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  lappend held_nets $net
+  incr held
+}
+puts "eco route: $held nets held with $boxes shapes, [dict size $touched] nets to route"
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers
+global_route -allow_congestion
+detailed_route -output_drc $report_dir/12_eco_route_drc.rpt -droute_end_iter $eco_route_iterations
+
+# What the router could not close, and the antenna rules on the new wires,
+# for the next round to choose other spares or add diodes
+set markers 0
+if {[file exists $report_dir/12_eco_route_drc.rpt]} {
+  set drc [open $report_dir/12_eco_route_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $drc
+}
+set antennas [check_antennas -report_file $report_dir/12_eco_route_antenna.txt]
+puts "eco route: $markers violations, $antennas antenna violations"
+
+set unrouted {}
+dict for {name flag} $touched {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  flow_fail "[llength $unrouted] touched nets have no wires: [lrange $unrouted 0 9]"
+}
+# Only the new wires leave this session. Some held shapes (patches of odd
+# size) cannot be written as special wires, so they go first.
+foreach net $held_nets {
+  odb::dbNet_destroySWires $net
+  $net clearSpecial
+}
+write_def [setting ECO_ROUTE_DEF]
