@@ -22,8 +22,8 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | equiv | netlist-checks | flow-ci | ci"
+	@echo "flow:   make synth | floorplan | spares | global-place | place | global-route | clock-tree | route | eco | gds | picture"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-spares | check-frozen | equiv | netlist-checks | flow-ci | ci"
 	@echo "views:  make views | eco-views | handoff (both revisions with a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
@@ -67,7 +67,8 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,flow/settings/floorplan.tcl,1_synth.v))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,flow/settings/scan.tcl,2_floorplan.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
-$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_pdn.odb))
+$(eval $(call layout_stage,4_spares,spares,flow/settings/spares.tcl flow/settings/place.tcl flow/settings/scan.tcl,4_pdn.odb))
+$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_spares.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
@@ -75,9 +76,10 @@ $(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/s
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
 $(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
 
-.PHONY: synth floorplan global-place place global-route clock-tree route eco
+.PHONY: synth floorplan spares global-place place global-route clock-tree route eco
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/4_pdn.odb
+spares: $(FLOW)/4_spares.odb
 global-place: $(FLOW)/6_scan_stitch.odb
 place: $(FLOW)/7_detail_place.odb
 global-route: $(FLOW)/8_global_route.odb

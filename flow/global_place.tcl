@@ -5,7 +5,7 @@ source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 
-load_checkpoint 4_pdn
+load_checkpoint 4_spares
 read_constraints
 set_routing_layers -signal $signal_layers
 

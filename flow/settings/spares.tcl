@@ -1,0 +1,87 @@
+# Spare cell settings
+
+# Names of spare cells and their ties start with this, so that a metal-only
+# ECO finds them by name
+set spare_prefix spare
+
+# One group on a grid of about this pitch over the rows, in um, in each grid
+# cell whose rows cover at least this share of it
+set spare_pitch 200.0
+set spare_min_rows 0.25
+
+# Cells of one group
+set spare_group {
+  sg13g2_inv_2     2
+  sg13g2_nand2_2   2
+  sg13g2_nor2_2    2
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_mux2_2    1
+  sg13g2_xor2_1    1
+  sg13g2_buf_4     1
+  sg13g2_antennanp 1
+  sg13g2_sdfrbp_1  1
+}
+
+# A group or cluster stands in two rows
+set spare_rows 2
+
+# Tie cell for every logic input of a spare, with at most this many loads
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+
+# The antenna diode's pin stays open. A diode has no gate to float, and the
+# ECO can then join it to a net without first cutting a tie.
+set spare_diode sg13g2_antennanp
+
+# Spare flops are scan flops on their clock port and its synchronized reset
+set spare_flop sg13g2_sdfrbp_1
+set spare_reset_sync {fab_clk u_fab_reset_sync line_clk u_line_reset_sync}
+
+# Regions with more spares, as boxes in um on the die (x0 y0 x1 y1). They
+# cover the places where the ECO revision of release 1.0 put its cells: the
+# store channel beside the generator, where most of them went (not the ECO
+# opening of the floorplan), the channel's east end by the generator and the
+# egress cell port, and the AHB registers with the flop that it added. Two
+# line_clk flops stand beside the line writer and two beside the line reader.
+# Each cluster holds about spare_cluster_cells spares besides its ties, and
+# the clusters are spread over the free rows of the box. The counts are first
+# estimates, to be replaced by those that the ECO flow measures.
+set spare_cluster_cells 16
+set spare_regions {
+  channel {
+    box {1270 683 1620 776}
+    clock fab_clk
+    cells {
+      sg13g2_inv_2 40 sg13g2_nand2_2 30 sg13g2_nor2_2 30 sg13g2_a21oi_1 20
+      sg13g2_o21ai_1 20 sg13g2_mux2_2 6 sg13g2_xor2_1 12 sg13g2_buf_4 6
+    }
+  }
+  generator {
+    box {1720 400 2140 776}
+    clock fab_clk
+    cells {
+      sg13g2_inv_2 20 sg13g2_nand2_2 12 sg13g2_nor2_2 12 sg13g2_a21oi_1 8
+      sg13g2_o21ai_1 8 sg13g2_mux2_2 4 sg13g2_xor2_1 6 sg13g2_buf_4 4
+    }
+  }
+  ahb {
+    box {700 1190 1120 1330}
+    clock fab_clk
+    cells {
+      sg13g2_inv_2 8 sg13g2_nand2_2 6 sg13g2_nor2_2 6 sg13g2_a21oi_1 6
+      sg13g2_o21ai_1 6 sg13g2_mux2_2 2 sg13g2_xor2_1 2 sg13g2_buf_4 2
+      sg13g2_sdfrbp_1 4
+    }
+  }
+  line_writer {
+    box {40 1284 725 1362}
+    clock line_clk
+    cells {sg13g2_sdfrbp_1 2}
+  }
+  line_reader {
+    box {40 301 725 379}
+    clock line_clk
+    cells {sg13g2_sdfrbp_1 2}
+  }
+}
