@@ -136,6 +136,24 @@ check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
 	  echo "check-layout passed a flipped macro"; exit 1; fi
 	@grep "LAYOUT FAIL" $(LOGS)/check_layout_selftest.log
 
+# Spare cells against the list of the spare stage: each in its place with
+# its master, inputs tied, outputs open, logic and ties dont_touch
+SPARE_LIST ?= $(REPORTS)/4_spares.txt
+
+.PHONY: check-spares check-spares-selftest
+check-spares: $(FLOW)/$(LAYOUT_STAGE).odb
+	@CHECK_STAGE=$(LAYOUT_STAGE) CHECK_SPARES=$(SPARE_LIST) $(ROUTER) scripts/check_spares.tcl >$(LOGS)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^SPARES" $(LOGS)/check_spares.log; exit $$status
+
+# The check must reject a list in which one spare has another master, one
+# another place and one does not exist
+check-spares-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
+	@awk 'NR == 1 { $$3 = "sg13g2_inv_1" } NR == 2 { $$4 = sprintf("%.2f", $$4 + 9.6) } { print } END { print "spare spare_missing_inv_2_1 sg13g2_inv_2 100.00 100.00" }' \
+	  $(SPARE_LIST) >$(FLOW)/check_spares_wrong.txt
+	@if CHECK_STAGE=$(LAYOUT_STAGE) CHECK_SPARES=$(FLOW)/check_spares_wrong.txt $(ROUTER) scripts/check_spares.tcl >$(LOGS)/check_spares_selftest.log 2>&1; then \
+	  echo "check-spares passed a wrong list"; exit 1; fi
+	@grep "SPARES FAIL" $(LOGS)/check_spares_selftest.log
+
 # Macros and the supply wiring on Metal1, Metal5 and TopMetal1 against the
 # base layout. Sign-off's frozen table cannot hold Metal5, which also carries
 # signals, nor the macros.
@@ -212,6 +230,8 @@ flow-ci:
 	$(MAKE) global-place
 	$(MAKE) check-layout LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) check-layout-selftest LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) check-spares LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) check-spares-selftest LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
 	$(MAKE) netlist-checks NETLIST_STAGE=6_scan_stitch
@@ -227,13 +247,17 @@ SIGNOFF_FLAGS ?=
 
 OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
 
+# The base revision's spares stay as placed. An ECO revision rewires them, so
+# these are not among its checks.
+SPARE_CHECKS := check-spares check-spares-selftest
+
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
 	$(MAKE) gds
 	$(MAKE) views VIEW_STAGE=$(FINAL_STAGE) VIEW_ROUTED=1
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(SPARE_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check LAYOUT_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	done; \
