@@ -18,6 +18,7 @@ gui::show [join {
   {gui::set_display_controls Shape\ Types/Routing/* visible false}
   {gui::set_display_controls Misc/Instances/Blockages visible true}
   {gui::set_display_controls Misc/Scale\ bar visible true}
+  {select -type Inst -name spare_* -highlight 2}
   {save_image -resolution 2.0 $::env(PICTURE_PNG)}
 } "\n"] false
 exit
