@@ -74,7 +74,7 @@ $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl f
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
-$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
+$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
 
 .PHONY: synth floorplan spares global-place place global-route clock-tree route eco
 synth: $(FLOW)/1_synth.v

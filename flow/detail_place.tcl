@@ -6,6 +6,7 @@ source flow/settings/floorplan.tcl
 
 load_checkpoint 6_scan_stitch
 read_constraints -scan
+set_max_transition $repair_max_transition [current_design]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -5,11 +5,13 @@ source flow/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/settings/place.tcl
 
 load_checkpoint 10_route
 set ::clock_tree_built 1
 read_constraints -scan
 set_propagated_clock [all_clocks]
+set_max_transition $repair_max_transition [current_design]
 set_routing_layers -signal $signal_layers
 source [setting KIT_RC_SCRIPT]
 
@@ -38,8 +40,24 @@ for {set round 1} {$round <= $eco_design_rounds} {incr round} {
   extracted_timing 11_eco_design_$round
 }
 
-# Setup and hold, repaired, routed and extracted round by round
+# Setup and hold, repaired, routed and extracted round by round. For the
+# repair, the generator's registers take more setup uncertainty. A pin's
+# uncertainty replaces its clock's, so the clock's own is read first from
+# the change in one register's slack when its pin gets none.
+set generator_data [get_pins $generator_registers/D]
+set generator_clocks [get_pins -of_objects [get_cells -of_objects $generator_data] -filter "lib_pin_name == CLK"]
+set probe_data [lindex $generator_data 0]
+set probe_clock [get_pins -of_objects [get_cells -of_objects $probe_data] -filter "lib_pin_name == CLK"]
+set with_clock [get_property [lindex [find_timing_paths -to $probe_data] 0] slack]
+set_clock_uncertainty -setup 0 $probe_clock
+set without [get_property [lindex [find_timing_paths -to $probe_data] 0] slack]
+set generator_uncertainty [expr {$without - $with_clock + $generator_setup_margin}]
+puts [format "generator registers: %d, setup uncertainty %.3f ns in the repair" [llength $generator_clocks] $generator_uncertainty]
+set_clock_uncertainty -setup $generator_uncertainty $generator_clocks
+
 source [setting ROUTER_ROUTED_REPAIR]
+
+unset_clock_uncertainty -setup $generator_clocks
 
 filler_placement $fill_cells
 global_connect

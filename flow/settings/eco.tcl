@@ -13,6 +13,13 @@ set eco_setup_margin 0.6
 # +0.018 ns there, +0.058 ns here), so the margin covers that too.
 set eco_hold_margin 0.09
 
+# The generator's registers get this much setup margin more than the rest.
+# The ECO revision of release 1.0 took 0.225 ns from the worst setup path at
+# sign-off (+0.401 to +0.176 ns, into the generator), and a metal-only
+# change cannot win that back by sizing.
+set generator_registers u_ptr_generator.*
+set generator_setup_margin 0.3
+
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4
 

@@ -11,6 +11,14 @@ set place_density 0.60
 set setup_margin 0.0
 set hold_margin 0.1
 
+# Slew limit of the repairs in ns, below the library's 2.5 ns. In release
+# 1.0 the worst setup path at sign-off (u_ptr_generator.align_side_store[0]
+# to write_j1_byte[1]) ran through an sg13g2_nor2_1 that drove five loads at
+# 0.91 ns and took 0.77 ns alone. The ECO revision lands on that path and a
+# metal-only change cannot resize it, so the base repairs such stages. The
+# routed repair keeps its slew margin below this limit as well.
+set repair_max_transition 0.8
+
 # The placer may move a cell this far when legalizing
 set max_displacement 200
 
