@@ -811,7 +811,9 @@ to its centre, and sets a sticky status bit. The base design keeps for it:
   the H1 and H2 force, so the change is an OR into one term,
 * low placement density and spare clock-leaf fanout around the
   aligner-to-transposer write path, and scan chains stitched by location so a
-  new flop joins the nearest chain.
+  new flop joins the nearest chain,
+* from release 1.1, spare cells in the base layers for a metal-only change
+  (Spare cells below).
 
 While a path's flag is set, the generator must also stop reading that path:
 ``rd_count`` and ``rd_offset`` hold, and the store fills from the cells that
@@ -823,6 +825,106 @@ flag, reads 24 at its next visit and goes on reading, so it alternates 8 and
 24 and never reaches the centre. It would stay in AIS until justifications
 had added 16 positions, at least 32 frames (4 ms), and for ever if
 justification stopped during AIS.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base layout carries spare cells in its base layers, so
+that an ECO revision can be a metal-only change: it rewires spares and adds,
+removes, resizes or moves nothing. The spare stage of the flow places them
+after the power grid and before global placement, fixed on legal sites, and
+placement and every repair work around them.
+
+A spare group holds the cells below and stands in two rows, about 29 um long
+each (58.6 um of sites, 221 um2 with its ties).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, small buffering
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - two-input logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - three-input terms, such as the OR into the path AIS term
+   * - ``sg13g2_mux2_2``, ``sg13g2_xor2_1``
+     - 1 each
+     - selects and count logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - a driver for a longer wire
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for a rerouted net
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a register, already a scan flop
+   * - ``sg13g2_tielo``
+     - 3
+     - ties, eight inputs each at most
+
+The groups stand on a grid that divides the core into 12 by 8 cells of about
+206 um. A grid cell whose rows cover at least a quarter of it gets one group
+near its middle, which gives 59 groups. The others lie mostly over macros,
+halos or the monitor keep-out, and their few rows are served by their
+neighbours. The strip south of the lower store row, which placement keeps
+empty, gets no spares.
+
+Denser clusters of spares stand where the ECO revision of release 1.0 put
+its cells. That was not the ECO opening of the floorplan but the store channel
+beside the generator, since the generator's logic sits there. Each region is a
+box with its own count per cell type, split into clusters of about 16 spares
+with their ties and spread over the free rows of the box. The counts are first
+estimates and will be replaced by what the ECO flow measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (x and y on the die, um)
+     - Spares
+   * - store channel
+     - x 1270 to 1620, y 683 to 776
+     - 40 inv_2, 30 nand2_2, 30 nor2_2, 20 a21oi_1, 20 o21ai_1, 6 mux2_2,
+       12 xor2_1, 6 buf_4
+   * - generator and egress cell port
+     - x 1720 to 2140, y 400 to 776
+     - 20 inv_2, 12 nand2_2, 12 nor2_2, 8 a21oi_1, 8 o21ai_1, 4 mux2_2,
+       6 xor2_1, 4 buf_4
+   * - AHB registers
+     - x 700 to 1120, y 1190 to 1330
+     - 8 inv_2, 6 nand2_2, 6 nor2_2, 6 a21oi_1, 6 o21ai_1, 2 mux2_2,
+       2 xor2_1, 2 buf_4, 4 sdfrbp_1
+   * - line writer, line reader
+     - the ingress and output row buffer channels
+     - 2 sdfrbp_1 each, on ``line_clk``
+
+Every logic input of a spare, and the data input of a spare flop, is tied low
+by a ``sg13g2_tielo`` of its own group or cluster. Outputs stay open. The
+diode's pin stays open too, because a diode has no gate to float, and the ECO
+can then put it on a net without first cutting a tie. Spare logic and ties are
+``dont_touch``, so that no repair resizes or removes them. Spare flops are
+not, since the tree builder stops at a ``dont_touch`` sink.
+
+A spare flop is a working scan flop. Its clock is the clock port's own net
+(``fab_clk``, ungated, or ``line_clk`` for the four line spares), its reset
+the net through which the clock's reset synchronizer resets the ordinary
+flops of that clock, and its scan enable is ``scan_en``. The scan stitch takes
+it into a chain by location, and the clock tree is built with it, so an ECO
+only moves its data input from the tie to the new logic. Its scan output
+stays in the chain.
+
+Spares are named ``spare_<place>_<cell>_<n>``, where the place is a grid cell
+(``g<line><column>``, such as ``g305``) or a region with its cluster (such as
+``channel4``), and ties ``spare_<place>_tie<n>``. The spare stage lists every
+spare with its master and place, and ``make check-spares`` checks the routed
+layout against that list.
 
 ECO revision
 ~~~~~~~~~~~~

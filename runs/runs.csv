@@ -67,3 +67,6 @@ seeds,2bd68ce,RTL bench,,,,,,,all twelve runs from the simulator's random starts
 release-base,52af586,sign-off --release (base),0.401,0.00,0.073,5,0,810271,signoff run --release on the layouts of run closure: SIGNOFF PASS with 30 checks and record 18 of 18; 29 minutes on eight processors; the kit's extra DRC rules left out as at every release over 10000 cells
 release-eco,52af586,sign-off --release (ECO),0.176,0.00,0.056,,0,811053,signoff run --release of the ECO revision on the layouts of run closure: SIGNOFF PASS with 31 checks and record 19 of 19; 27 minutes on eight processors
 handoff-clean,52af586,hand-off views,,,,,,,fresh clone with an empty HOME: make handoff alone rebuilt both layouts and wrote 22 files in 345 s on eight processors; both routed DEFs and all views equal to run closure's (GDS aside: it holds its write time)
+spares-only,88ac8bc,routed timing repair,0.708,0.00,0.091,3,0,826189,spare stage before the repair limits (its comments changed before the commit): 1306 spares and ties; flow's extraction; align_side_store[0] to write_j1_byte[1] +0.734 ns without the slow nor2_1; 1318 pins over 0.8 ns; ECO opening 49.1% (runs/spares.rst)
+spares-slew,b8b7c8e,routed timing repair,0.690,0.00,0.091,3,0,835136,as run spares without the generator's extra setup margin: no pin over 0.8 ns; generator's worst path +0.690 ns on the flow's extraction
+spares,b8b7c8e,sign-off (structure electrical slack placement),0.676,0.00,0.073,3,0,835160,base layout with spares and the repair limits; flow's worst setup +0.880 ns and the generator's +0.971 ns; sign-off passed its four checks in 201 s; own checks and equivalence pass; global route before the tree leaves 2 edges (runs/spares.rst)
