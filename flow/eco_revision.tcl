@@ -633,7 +633,8 @@ while {$idle} {
   }
   foreach name [lsort -unique $candidates] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![drives_nothing $inst]} continue
+    # Spares and their ties drive nothing by design and stay
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![drives_nothing $inst]} continue
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }

@@ -14,9 +14,10 @@ set eco_setup_margin 0.6
 set eco_hold_margin 0.09
 
 # The generator's registers get this much setup margin more than the rest.
-# The ECO revision of release 1.0 took 0.225 ns from the worst setup path at
-# sign-off (+0.401 to +0.176 ns, into the generator), and a metal-only
-# change cannot win that back by sizing.
+# The ECO revision of release 1.0 lowered the worst setup slack at sign-off
+# by 0.225 ns (+0.401 to +0.176 ns, on u_es3.rd_data[16] to
+# u_ptr_generator.write_count[3]), and a metal-only change cannot win that
+# back by sizing.
 set generator_registers u_ptr_generator.*
 set generator_setup_margin 0.3
 
