@@ -257,6 +257,17 @@ Own checks
      - 0 violations, 0 antenna faults, 3 gcell edges over adjusted capacity
        on the tree (5 in ``closure``)
 
+ECO revision
+------------
+
+The ECO revision of release 1.0 still adds cells. On the spare base its
+sweep of unread cells first stopped at the first spare (``ODB-0362``, a
+``dont_touch`` instance), so spares and ties are now left out of that sweep.
+``make eco-revision`` then built the revision in 101 s with 89 cells added,
+4 changed and 19 removed, and a clean router check, and ``check-spares``
+found all 1306 spares and ties of the base in place there. Its GDS, own
+checks and sign-off were not run.
+
 Open
 ----
 
@@ -270,3 +281,5 @@ Open
 * The region counts are first estimates. They stay as they are until the
   metal-only ECO flow measures what it uses.
 * The ECO opening stays at 49.3%, 0.7 points under its limit.
+* ``make signoff`` was not run as a whole, so neither revision is signed off
+  on this layout.
