@@ -22,8 +22,8 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | equiv | netlist-checks | flow-ci | ci"
+	@echo "flow:   make synth | floorplan | spares | global-place | place | global-route | clock-tree | route | eco | gds | picture"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-spares | check-frozen | equiv | netlist-checks | flow-ci | ci"
 	@echo "views:  make views | eco-views | handoff (both revisions with a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
@@ -67,17 +67,19 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,flow/settings/floorplan.tcl,1_synth.v))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,flow/settings/scan.tcl,2_floorplan.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
-$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_pdn.odb))
+$(eval $(call layout_stage,4_spares,spares,flow/settings/spares.tcl flow/settings/place.tcl flow/settings/scan.tcl,4_pdn.odb))
+$(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_spares.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
-$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
+$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
 
-.PHONY: synth floorplan global-place place global-route clock-tree route eco
+.PHONY: synth floorplan spares global-place place global-route clock-tree route eco
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/4_pdn.odb
+spares: $(FLOW)/4_spares.odb
 global-place: $(FLOW)/6_scan_stitch.odb
 place: $(FLOW)/7_detail_place.odb
 global-route: $(FLOW)/8_global_route.odb
@@ -133,6 +135,24 @@ check-layout-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
 	@if CHECK_DEF=$(FLOW)/check_layout_flipped.def $(ROUTER) scripts/check_layout.tcl >$(LOGS)/check_layout_selftest.log 2>&1; then \
 	  echo "check-layout passed a flipped macro"; exit 1; fi
 	@grep "LAYOUT FAIL" $(LOGS)/check_layout_selftest.log
+
+# Spare cells against the list of the spare stage: each in its place with
+# its master, inputs tied, outputs open, logic and ties dont_touch
+SPARE_LIST ?= $(REPORTS)/4_spares.txt
+
+.PHONY: check-spares check-spares-selftest
+check-spares: $(FLOW)/$(LAYOUT_STAGE).odb
+	@CHECK_STAGE=$(LAYOUT_STAGE) CHECK_SPARES=$(SPARE_LIST) $(ROUTER) scripts/check_spares.tcl >$(LOGS)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^SPARES" $(LOGS)/check_spares.log; exit $$status
+
+# The check must reject a list in which one spare has another master, one
+# another place and one does not exist
+check-spares-selftest: $(FLOW)/$(LAYOUT_STAGE).odb
+	@awk 'NR == 1 { $$3 = "sg13g2_inv_1" } NR == 2 { $$4 = sprintf("%.2f", $$4 + 9.6) } { print } END { print "spare spare_missing_inv_2_1 sg13g2_inv_2 100.00 100.00" }' \
+	  $(SPARE_LIST) >$(FLOW)/check_spares_wrong.txt
+	@if CHECK_STAGE=$(LAYOUT_STAGE) CHECK_SPARES=$(FLOW)/check_spares_wrong.txt $(ROUTER) scripts/check_spares.tcl >$(LOGS)/check_spares_selftest.log 2>&1; then \
+	  echo "check-spares passed a wrong list"; exit 1; fi
+	@grep "SPARES FAIL" $(LOGS)/check_spares_selftest.log
 
 # Macros and the supply wiring on Metal1, Metal5 and TopMetal1 against the
 # base layout. Sign-off's frozen table cannot hold Metal5, which also carries
@@ -210,6 +230,8 @@ flow-ci:
 	$(MAKE) global-place
 	$(MAKE) check-layout LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) check-layout-selftest LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) check-spares LAYOUT_STAGE=6_scan_stitch
+	$(MAKE) check-spares-selftest LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) early LAYOUT_STAGE=6_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=6_scan_stitch
 	$(MAKE) netlist-checks NETLIST_STAGE=6_scan_stitch
@@ -225,13 +247,17 @@ SIGNOFF_FLAGS ?=
 
 OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
 
+# The base revision's spares stay as placed. An ECO revision rewires them, so
+# these are not among its checks.
+SPARE_CHECKS := check-spares check-spares-selftest
+
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
 	$(MAKE) gds
 	$(MAKE) views VIEW_STAGE=$(FINAL_STAGE) VIEW_ROUTED=1
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(SPARE_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check LAYOUT_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) NETLIST_STAGE=$(FINAL_STAGE) || status=1; \
 	done; \
