@@ -223,7 +223,7 @@ flow-ci:
 # their figures into runs/signoff.csv, or --release
 SIGNOFF_FLAGS ?=
 
-OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
+OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest views-selftest netlist-scan netlist-reset
 
 .PHONY: signoff
 signoff:

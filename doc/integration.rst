@@ -249,29 +249,32 @@ clock arrival of the routed tree at the slow corner, so they read as plain SDC.
 
 The kit's extraction rules hold a single nominal model. Sign-off times the
 slow corner with the extracted capacitance raised by 12% and the fast corner
-with it lowered by 12%, and the views do the same through the capacitance unit
-of each SPEF (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast). A reader
-that ignores the unit gets nominal capacitance at every corner. Resistance is
-not scaled. The wires themselves are the same in the three files, apart from
-rounding in the extraction, which reads the corner's library.
+with it lowered by 12%. The views write each corner's SPEF with its
+capacitances already scaled and a plain unit (``*C_UNIT 1 PF``), so a reader
+gets the corner's values whether or not it looks at the unit line.
+Resistance is not scaled. The wires themselves are the same in the three
+files, apart from rounding in the extraction, which reads the corner's
+library. The views step stops when the extraction's file has no 1 PF unit
+or holds a line that it does not know, because such a line could carry a
+capacitance that would then go out unscaled.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Capacitance unit
-     - Total capacitance (base revision, run ``closure``)
+     - Capacitance factor
+     - Total capacitance (base revision)
      - Total resistance
    * - slow
-     - 1.12 pF
+     - 1.12
      - 659.10 pF
      - 2.422 MOhm
    * - typical
-     - 1 pF
+     - 1
      - 588.48 pF
      - 2.422 MOhm
    * - fast
-     - 0.88 pF
+     - 0.88
      - 517.86 pF
      - 2.422 MOhm
 

@@ -32,7 +32,7 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 # another stage are never taken for these. The stamp runs under make -n too,
 # so a dry run shows only the sessions that would really run.
 $(VIEWS)/views.stamp: $(FLOW)/$(VIEW_STAGE).odb FORCE
-	+@flow/stamp.sh $@ $(FLOW)/$(VIEW_STAGE).odb flow/common.tcl flow/views.tcl flow/view_mode.tcl constraints flow/kit.mk $(KIT_FILES) \
+	+@flow/stamp.sh $@ $(FLOW)/$(VIEW_STAGE).odb flow/common.tcl flow/views.tcl flow/spef_scale.tcl flow/view_mode.tcl constraints flow/kit.mk $(KIT_FILES) \
 	  $(view_cell_lib_typical) $(view_macro_libs_typical) tools/tools.mk -- "$(VIEW_STAGE)" "$(VIEW_ROUTED)" "$(foreach c,$(VIEW_CORNERS),$(view_cap_scale_$(c)))" "$(ROUTER_VERSION)"
 
 view_session = VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEWS) VIEW_ROUTED=$(VIEW_ROUTED) VIEW_RC_RULES=$(KIT_RC_RULES)
@@ -55,3 +55,16 @@ $(VIEWS)/mudbanker_sar.%.sdc: $(VIEWS)/mudbanker_sar.slow.lib | $(LOGS)
 	@$(view_session) VIEW_MODE=$* VIEW_MODE_SDC="$(view_mode_sdc_$*)" VIEW_CELL_LIB=$(view_cell_lib_slow) VIEW_MACRO_LIBS="$(view_macro_libs_slow)" \
 	  $(ROUTER) flow/view_mode.tcl >$(LOGS)/views_$*_mode.log 2>&1 || { tail -20 $(LOGS)/views_$*_mode.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views: no constraints in $(LOGS)/views_$*_mode.log"; exit 1; }
+
+# The SPEF scaling must reject a file without the 1 PF unit, one with a factor
+# in its unit and one with a line that it does not know
+.PHONY: views-selftest
+views-selftest: $(VIEWS)/mudbanker_sar.typical.spef | $(LOGS)
+	@for edit in 's/^\*C_UNIT 1 PF$$//' 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' '0,/^\*CAP$$/s//*CAP\n*L 0.5/'; do \
+	  sed "$$edit" $(VIEWS)/mudbanker_sar.typical.spef >$(FLOW)/views_broken.spef; \
+	  if SPEF_SOURCE=$(FLOW)/views_broken.spef SPEF_SINK=$(FLOW)/views_broken_scaled.spef \
+	    $(ROUTER) scripts/spef_scale_bad.tcl >$(LOGS)/views_selftest.log 2>&1; then \
+	    echo "the SPEF scaling passed a file edited by $$edit"; exit 1; fi; \
+	  grep "FLOW FAIL" $(LOGS)/views_selftest.log || { tail -5 $(LOGS)/views_selftest.log; exit 1; }; \
+	done
+	@rm -f $(FLOW)/views_broken.spef $(FLOW)/views_broken_scaled.spef

@@ -4,6 +4,7 @@
 # takes the slow clock-to-output delays.
 
 source flow/common.tcl
+source flow/spef_scale.tcl
 
 set stage [setting VIEW_STAGE]
 set corner [setting VIEW_CORNER]
@@ -22,25 +23,18 @@ foreach lib [setting VIEW_MACRO_LIBS] {
 read_db $flow_dir/$stage.odb
 source [setting KIT_RC_SCRIPT]
 
-# The rules hold only the nominal model. Each corner's capacitance is scaled
-# through the SPEF's unit, as sign-off times the corners.
+# The rules hold only the nominal model, so each corner's capacitance is
+# scaled in the SPEF values themselves under a plain 1 PF unit. A reader that
+# ignores the unit line would otherwise take nominal.
 if {[setting VIEW_ROUTED]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [setting VIEW_RC_RULES]
   set spef $view_dir/mudbanker_sar.$corner.spef
-  write_spef $spef
+  set nominal $flow_dir/views.$corner.nominal.spef
+  write_spef $nominal
 
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [setting VIEW_CAP_SCALE] PF" text]} {
-    flow_fail "no capacitance unit of 1 PF in $spef"
-  }
-  set stream [open $spef w]
-  puts -nonewline $stream $text
-  close $stream
-  unset text
-
+  scale_spef $nominal $spef [setting VIEW_CAP_SCALE]
+  file delete $nominal
   read_spef $spef
 } else {
   estimate_parasitics -placement
