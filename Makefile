@@ -24,7 +24,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 help:
 	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
 	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | equiv | netlist-checks | flow-ci | ci"
-	@echo "views:  make views | eco-views | handoff (both revisions with a manifest)"
+	@echo "views:  make views | eco-views | mask-list | handoff (both revisions with their mask list and a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
 
@@ -372,9 +372,31 @@ $(HANDOFF)/$(1)/%: $(handoff_flow_$(1))/views/%
 endef
 $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_copy,$(r))))
 
+# Masks that differ between the two revisions' GDS. Every layer below Metal1
+# must be equal, so that the ECO revision is a metal-only change, and Metal5,
+# TopVia1 and TopMetal1 are reported first.
+KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_BASE_GDS ?= $(HANDOFF)/base/mudbanker_sar.gds
+MASK_ECO_GDS ?= $(HANDOFF)/eco/mudbanker_sar.gds
+MASK_LIST := $(HANDOFF)/mask_list.tsv
+
+.PHONY: mask-list mask-list-selftest
+mask-list: $(MASK_BASE_GDS) $(MASK_ECO_GDS) | $(LOGS)
+	@$(PIN) $(LAYOUT_PYTHON) scripts/mask_list.py $(MASK_BASE_GDS) $(MASK_ECO_GDS) $(KIT_LAYER_PROPERTIES) $(MASK_LIST) \
+	  >$(LOGS)/mask_list.log 2>&1; status=$$?; grep -E "^MASKS" $(LOGS)/mask_list.log || tail -5 $(LOGS)/mask_list.log; exit $$status
+
+# The list must reject a copy of the base GDS with one Activ shape moved
+mask-list-selftest: $(MASK_BASE_GDS) | $(LOGS)
+	@$(PIN) $(LAYOUT_PYTHON) scripts/mask_list_break.py $(MASK_BASE_GDS) $(FLOW)/mask_list_broken.gds \
+	  >$(LOGS)/mask_list_break.log 2>&1 || { tail -5 $(LOGS)/mask_list_break.log; exit 1; }
+	@if $(PIN) $(LAYOUT_PYTHON) scripts/mask_list.py $(MASK_BASE_GDS) $(FLOW)/mask_list_broken.gds $(KIT_LAYER_PROPERTIES) $(FLOW)/mask_list_broken.tsv \
+	  >$(LOGS)/mask_list_selftest.log 2>&1; then echo "mask-list passed a moved Activ shape"; exit 1; fi
+	@grep "MASKS FAIL: Activ" $(LOGS)/mask_list_selftest.log || { tail -5 $(LOGS)/mask_list_selftest.log; exit 1; }
+	@rm -f $(FLOW)/mask_list_broken.gds
+
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) mask-list
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES) $(MASK_LIST)
 
 # ---------------------------------------------------------------------------
 

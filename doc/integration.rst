@@ -230,7 +230,8 @@ Each folder holds the same files.
 
 ``build/handoff/MANIFEST.tsv`` lists the revision, the commit, the name, the
 size and the SHA-256 of every file, and is written by
-``scripts/handoff_manifest.py``. In the clone of run ``closure``, ``make
+``scripts/handoff_manifest.py``. The mask list below is listed with the
+revision ``both``. In the clone of run ``closure``, ``make
 handoff`` after ``make signoff`` built nothing again and wrote the 22 files
 of both revisions. In a fresh clone of the release commit, ``make handoff``
 alone rebuilt both layouts and wrote the same files in under six minutes on
@@ -238,6 +239,50 @@ eight processors (run ``handoff-clean``): both routed DEFs and every view
 equal to those of run ``closure``, the GDS files aside. The commit carries ``-dirty`` when the
 working tree had changes. The GDS holds the time it was written, so its hash
 changes with every merge even when the layout does not.
+
+Mask list
+~~~~~~~~~
+
+The ECO revision is meant to reuse the base revision's masks below Metal1, so
+``make handoff`` also compares the two GDS files layer by layer (``make
+mask-list``) and writes ``build/handoff/mask_list.tsv``. Each row gives a
+layer under the name that the kit's layer table uses (``Activ.drawing``,
+``Metal2.pin`` and so on), its GDS number and datatype, its group, whether it
+is equal or differs, and the difference as an area in um2 with its polygon
+and text counts. The head of the file gives the state of Metal5, TopVia1 and
+TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Layers
+     - When they differ
+   * - front end
+     - every layer that is not a metal or via layer: wells, active, poly,
+       implants, contacts, and the marker layers such as ``prBoundary``
+     - the target fails
+   * - watched
+     - Metal5, TopVia1 and TopMetal1
+     - a warning is printed, and the target passes
+   * - metal
+     - Metal1 to Metal4, Via1 to Via4, TopVia2 and TopMetal2
+     - listed
+
+A layer that the kit's table does not name is put in the front-end group.
+The comparison matches the two files' cells and the top cell's instances and
+shapes first, and flattens only the areas where they do not match, so it
+gives the result of a full XOR in about 50 s for two equal files and 105 s
+for the two current revisions on three processors. ``make
+mask-list-selftest`` moves one Activ shape in one instance of a copy of the
+base GDS and expects the failure.
+
+The current ECO revision adds and moves cells, so its list shows Activ,
+GatPoly, Cont, pSD and NWell as changed (586.6 um2 of Activ) and Metal5 as
+changed, and ``make handoff`` fails on it.
+
+Timing models and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each timing model is written in a session with its corner alone, because with
 several corners loaded the fast model takes the slow clock-to-output delays.

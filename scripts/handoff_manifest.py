@@ -35,7 +35,8 @@ def main():
     described = commit()
     rows = []
     for path in files:
-        revision, name = os.path.relpath(path, folder).split(os.sep, 1)
+        relative = os.path.relpath(path, folder)
+        revision, name = relative.split(os.sep, 1) if os.sep in relative else ("both", relative)
         rows.append((revision, described, name, os.path.getsize(path), sha256(path)))
 
     manifest = os.path.join(folder, "MANIFEST.tsv")
