@@ -23,7 +23,7 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 .PHONY: help
 help:
 	@echo "flow:   make synth | floorplan | global-place | place | global-route | clock-tree | route | eco | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | equiv | netlist-checks | flow-ci | ci"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-frozen | check-wiring | equiv | netlist-checks | flow-ci | ci"
 	@echo "views:  make views | eco-views | mask-list | handoff (both revisions with their mask list and a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
@@ -158,6 +158,29 @@ check-frozen-selftest: $(FLOW)/$(LAYOUT_STAGE).odb $(FLOW)/frozen_base.txt
 	    echo "check-frozen passed a layout with $$case"; exit 1; fi; \
 	  grep "FROZEN FAIL" $(LOGS)/check_frozen_selftest.log; \
 	done
+
+# Wiring of every net outside the ECO's edit against the base layout, clock
+# nets first. The ECO step lists the nets that it edits in WIRING_EDITED.
+WIRING_BASE := $(BASE_FLOW)/11_eco
+WIRING_EDITED ?= $(REPORTS)/eco_nets.txt
+
+.PHONY: check-wiring check-wiring-selftest
+check-wiring: $(FLOW)/$(LAYOUT_STAGE).odb $(WIRING_BASE).odb | $(LOGS)
+	@$(PIN) python3 scripts/check_wiring.py $(WIRING_BASE).def $(FLOW)/$(LAYOUT_STAGE).def $(WIRING_EDITED) >$(LOGS)/check_wiring.log 2>&1; \
+	  status=$$?; grep -E "^WIRING" $(LOGS)/check_wiring.log || tail -5 $(LOGS)/check_wiring.log; exit $$status
+
+# The check must reject a moved point of one clock net and of one signal net
+# that the edit list leaves out
+check-wiring-selftest: $(WIRING_BASE).odb | $(LOGS)
+	@for kind in clock signal; do \
+	  $(PIN) python3 scripts/check_wiring_break.py $$kind $(WIRING_BASE).def $(FLOW)/check_wiring_broken.def $(FLOW)/check_wiring_edited.txt \
+	    >$(LOGS)/check_wiring_break.log 2>&1 || { tail -5 $(LOGS)/check_wiring_break.log; exit 1; }; \
+	  if $(PIN) python3 scripts/check_wiring.py $(WIRING_BASE).def $(FLOW)/check_wiring_broken.def $(FLOW)/check_wiring_edited.txt \
+	    >$(LOGS)/check_wiring_selftest.log 2>&1; then \
+	    echo "check-wiring passed a changed $$kind net"; exit 1; fi; \
+	  grep "WIRING FAIL: $$kind net" $(LOGS)/check_wiring_selftest.log || { echo "check-wiring failed, but not on the $$kind net"; exit 1; }; \
+	done
+	@rm -f $(FLOW)/check_wiring_broken.def
 
 # Clock trees: insertion delay and skew per clock and corner, SRAM clock
 # lead and leaf sinks
@@ -337,7 +360,7 @@ eco-bench-more: $(ECO)/sources.done
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.
-ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest check-wiring check-wiring-selftest
 
 eco-signoff:
 	$(MAKE) eco-revision

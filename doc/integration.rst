@@ -381,9 +381,22 @@ base revision's.
      - sign-off's frozen table
    * - macros, Metal1 rails and Metal5 straps
      - the project's frozen check (``make check-frozen``)
+   * - wiring of every net outside the edit, clock nets first
+     - the project's wiring check (``make check-wiring``)
    * - register map, timing budgets, modes and scan chains (one flop added to
        a chain)
      - the constraints and the layout check
+
+The wiring check compares the ECO revision's routed DEF with the base
+revision's, net by net, for every clock, signal and supply net that the ECO
+step's list of edited nets (one name a line) leaves out: use, rule,
+connections, and every segment, via and rectangle. Clock nets are those with
+``USE CLOCK``, which the clock trees and the clock ports' nets carry, and they
+are reported first. A difference, a net found in one file only, a listed
+name found in neither and a DEF line that the check cannot read all fail it.
+It takes about 22 s on the full layout. ``make check-wiring-selftest`` moves
+one routed point of a clock net and of a signal net in copies of the base
+DEF, with another net on the list, and expects both failures.
 
 Software that reads ``PG_STATE`` bit 30 must take it as the ``refill`` flag
 in the ECO revision, and must not expect to write it.
