@@ -23,8 +23,8 @@ RTL_FILES ?= $(or $(shell [ -f design.json ] && python3 -c 'import json; print("
 .PHONY: help
 help:
 	@echo "flow:   make synth | floorplan | spares | global-place | place | global-route | clock-tree | route | eco | gds | picture"
-	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-spares | check-frozen | equiv | netlist-checks | flow-ci | ci"
-	@echo "views:  make views | eco-views | handoff (both revisions with a manifest)"
+	@echo "checks: make early | check-layout | check-layout-selftest | check-clocks | check-spares | check-frozen | check-wiring | equiv | netlist-checks | flow-ci | ci"
+	@echo "views:  make views | eco-views | mask-list | handoff (both revisions with their mask list and a manifest)"
 	@echo "whole:  make signoff (route, GDS, views, own checks and the sign-off run)"
 	@echo "        make clean-flow"
 
@@ -179,6 +179,29 @@ check-frozen-selftest: $(FLOW)/$(LAYOUT_STAGE).odb $(FLOW)/frozen_base.txt
 	  grep "FROZEN FAIL" $(LOGS)/check_frozen_selftest.log; \
 	done
 
+# Wiring of every net outside the ECO's edit against the base layout, clock
+# nets first. The ECO step lists the nets that it edits in WIRING_EDITED.
+WIRING_BASE := $(BASE_FLOW)/11_eco
+WIRING_EDITED ?= $(REPORTS)/eco_nets.txt
+
+.PHONY: check-wiring check-wiring-selftest
+check-wiring: $(FLOW)/$(LAYOUT_STAGE).odb $(WIRING_BASE).odb | $(LOGS)
+	@$(PIN) python3 scripts/check_wiring.py $(WIRING_BASE).def $(FLOW)/$(LAYOUT_STAGE).def $(WIRING_EDITED) >$(LOGS)/check_wiring.log 2>&1; \
+	  status=$$?; grep -E "^WIRING" $(LOGS)/check_wiring.log || tail -5 $(LOGS)/check_wiring.log; exit $$status
+
+# The check must reject a moved point of one clock net and of one signal net
+# that the edit list leaves out
+check-wiring-selftest: $(WIRING_BASE).odb | $(LOGS)
+	@for kind in clock signal; do \
+	  $(PIN) python3 scripts/check_wiring_break.py $$kind $(WIRING_BASE).def $(FLOW)/check_wiring_broken.def $(FLOW)/check_wiring_edited.txt \
+	    >$(LOGS)/check_wiring_break.log 2>&1 || { tail -5 $(LOGS)/check_wiring_break.log; exit 1; }; \
+	  if $(PIN) python3 scripts/check_wiring.py $(WIRING_BASE).def $(FLOW)/check_wiring_broken.def $(FLOW)/check_wiring_edited.txt \
+	    >$(LOGS)/check_wiring_selftest.log 2>&1; then \
+	    echo "check-wiring passed a changed $$kind net"; exit 1; fi; \
+	  grep "WIRING FAIL: $$kind net" $(LOGS)/check_wiring_selftest.log || { echo "check-wiring failed, but not on the $$kind net"; exit 1; }; \
+	done
+	@rm -f $(FLOW)/check_wiring_broken.def
+
 # Clock trees: insertion delay and skew per clock and corner, SRAM clock
 # lead and leaf sinks
 CLOCK_STAGE ?= $(FINAL_STAGE)
@@ -245,7 +268,7 @@ flow-ci:
 # their figures into runs/signoff.csv, or --release
 SIGNOFF_FLAGS ?=
 
-OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest netlist-scan netlist-reset
+OWN_CHECKS := check-layout check-layout-selftest check-clocks check-clocks-selftest views-selftest netlist-scan netlist-reset
 
 # The base revision's spares stay as placed. An ECO revision rewires them, so
 # these are not among its checks.
@@ -402,7 +425,7 @@ eco-bench-more: $(ECO)/sources.done
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. New flops may take a clock leaf up to the fanout limit.
-ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest check-wiring check-wiring-selftest
 
 eco-signoff:
 	$(MAKE) eco-revision
@@ -437,9 +460,31 @@ $(HANDOFF)/$(1)/%: $(handoff_flow_$(1))/views/%
 endef
 $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_copy,$(r))))
 
+# Masks that differ between the two revisions' GDS. Every layer below Metal1
+# must be equal, so that the ECO revision is a metal-only change, and Metal5,
+# TopVia1 and TopMetal1 are reported first.
+KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_BASE_GDS ?= $(HANDOFF)/base/mudbanker_sar.gds
+MASK_ECO_GDS ?= $(HANDOFF)/eco/mudbanker_sar.gds
+MASK_LIST := $(HANDOFF)/mask_list.tsv
+
+.PHONY: mask-list mask-list-selftest
+mask-list: $(MASK_BASE_GDS) $(MASK_ECO_GDS) | $(LOGS)
+	@$(PIN) $(LAYOUT_PYTHON) scripts/mask_list.py $(MASK_BASE_GDS) $(MASK_ECO_GDS) $(KIT_LAYER_PROPERTIES) $(MASK_LIST) \
+	  >$(LOGS)/mask_list.log 2>&1; status=$$?; grep -E "^MASKS" $(LOGS)/mask_list.log || tail -5 $(LOGS)/mask_list.log; exit $$status
+
+# The list must reject a copy of the base GDS with one Activ shape moved
+mask-list-selftest: $(MASK_BASE_GDS) | $(LOGS)
+	@$(PIN) $(LAYOUT_PYTHON) scripts/mask_list_break.py $(MASK_BASE_GDS) $(FLOW)/mask_list_broken.gds \
+	  >$(LOGS)/mask_list_break.log 2>&1 || { tail -5 $(LOGS)/mask_list_break.log; exit 1; }
+	@if $(PIN) $(LAYOUT_PYTHON) scripts/mask_list.py $(MASK_BASE_GDS) $(FLOW)/mask_list_broken.gds $(KIT_LAYER_PROPERTIES) $(FLOW)/mask_list_broken.tsv \
+	  >$(LOGS)/mask_list_selftest.log 2>&1; then echo "mask-list passed a moved Activ shape"; exit 1; fi
+	@grep "MASKS FAIL: Activ" $(LOGS)/mask_list_selftest.log || { tail -5 $(LOGS)/mask_list_selftest.log; exit 1; }
+	@rm -f $(FLOW)/mask_list_broken.gds
+
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) mask-list
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES) $(MASK_LIST)
 
 # ---------------------------------------------------------------------------
 

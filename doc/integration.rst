@@ -230,7 +230,8 @@ Each folder holds the same files.
 
 ``build/handoff/MANIFEST.tsv`` lists the revision, the commit, the name, the
 size and the SHA-256 of every file, and is written by
-``scripts/handoff_manifest.py``. In the clone of run ``closure``, ``make
+``scripts/handoff_manifest.py``. The mask list below is listed with the
+revision ``both``. In the clone of run ``closure``, ``make
 handoff`` after ``make signoff`` built nothing again and wrote the 22 files
 of both revisions. In a fresh clone of the release commit, ``make handoff``
 alone rebuilt both layouts and wrote the same files in under six minutes on
@@ -238,6 +239,50 @@ eight processors (run ``handoff-clean``): both routed DEFs and every view
 equal to those of run ``closure``, the GDS files aside. The commit carries ``-dirty`` when the
 working tree had changes. The GDS holds the time it was written, so its hash
 changes with every merge even when the layout does not.
+
+Mask list
+~~~~~~~~~
+
+The ECO revision is meant to reuse the base revision's masks below Metal1, so
+``make handoff`` also compares the two GDS files layer by layer (``make
+mask-list``) and writes ``build/handoff/mask_list.tsv``. Each row gives a
+layer under the name that the kit's layer table uses (``Activ.drawing``,
+``Metal2.pin`` and so on), its GDS number and datatype, its group, whether it
+is equal or differs, and the difference as an area in um2 with its polygon
+and text counts. The head of the file gives the state of Metal5, TopVia1 and
+TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Layers
+     - When they differ
+   * - front end
+     - every layer that is not a metal or via layer: wells, active, poly,
+       implants, contacts, and the marker layers such as ``prBoundary``
+     - the target fails
+   * - watched
+     - Metal5, TopVia1 and TopMetal1
+     - a warning is printed, and the target passes
+   * - metal
+     - Metal1 to Metal4, Via1 to Via4, TopVia2 and TopMetal2
+     - listed
+
+A layer that the kit's table does not name is put in the front-end group.
+The comparison matches the two files' cells and the top cell's instances and
+shapes first, and flattens only the areas where they do not match, so it
+gives the result of a full XOR in about 50 s for two equal files and 105 s
+for the two current revisions on three processors. ``make
+mask-list-selftest`` moves one Activ shape in one instance of a copy of the
+base GDS and expects the failure.
+
+The current ECO revision adds and moves cells, so its list shows Activ,
+GatPoly, Cont, pSD and NWell as changed (586.6 um2 of Activ) and Metal5 as
+changed, and ``make handoff`` fails on it.
+
+Timing models and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each timing model is written in a session with its corner alone, because with
 several corners loaded the fast model takes the slow clock-to-output delays.
@@ -249,29 +294,32 @@ clock arrival of the routed tree at the slow corner, so they read as plain SDC.
 
 The kit's extraction rules hold a single nominal model. Sign-off times the
 slow corner with the extracted capacitance raised by 12% and the fast corner
-with it lowered by 12%, and the views do the same through the capacitance unit
-of each SPEF (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast). A reader
-that ignores the unit gets nominal capacitance at every corner. Resistance is
-not scaled. The wires themselves are the same in the three files, apart from
-rounding in the extraction, which reads the corner's library.
+with it lowered by 12%. The views write each corner's SPEF with its
+capacitances already scaled and a plain unit (``*C_UNIT 1 PF``), so a reader
+gets the corner's values whether or not it looks at the unit line.
+Resistance is not scaled. The wires themselves are the same in the three
+files, apart from rounding in the extraction, which reads the corner's
+library. The views step stops when the extraction's file has no 1 PF unit
+or holds a line that it does not know, because such a line could carry a
+capacitance that would then go out unscaled.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Capacitance unit
-     - Total capacitance (base revision, run ``closure``)
+     - Capacitance factor
+     - Total capacitance (base revision)
      - Total resistance
    * - slow
-     - 1.12 pF
+     - 1.12
      - 659.10 pF
      - 2.422 MOhm
    * - typical
-     - 1 pF
+     - 1
      - 588.48 pF
      - 2.422 MOhm
    * - fast
-     - 0.88 pF
+     - 0.88
      - 517.86 pF
      - 2.422 MOhm
 
@@ -333,9 +381,22 @@ base revision's.
      - sign-off's frozen table
    * - macros, Metal1 rails and Metal5 straps
      - the project's frozen check (``make check-frozen``)
+   * - wiring of every net outside the edit, clock nets first
+     - the project's wiring check (``make check-wiring``)
    * - register map, timing budgets, modes and scan chains (one flop added to
        a chain)
      - the constraints and the layout check
+
+The wiring check compares the ECO revision's routed DEF with the base
+revision's, net by net, for every clock, signal and supply net that the ECO
+step's list of edited nets (one name a line) leaves out: use, rule,
+connections, and every segment, via and rectangle. Clock nets are those with
+``USE CLOCK``, which the clock trees and the clock ports' nets carry, and they
+are reported first. A difference, a net found in one file only, a listed
+name found in neither and a DEF line that the check cannot read all fail it.
+It takes about 22 s on the full layout. ``make check-wiring-selftest`` moves
+one routed point of a clock net and of a signal net in copies of the base
+DEF, with another net on the list, and expects both failures.
 
 Software that reads ``PG_STATE`` bit 30 must take it as the ``refill`` flag
 in the ECO revision, and must not expect to write it.
