@@ -612,6 +612,7 @@ if {[llength $new_flop_names]} {
   set synthesized_clocks [synth_clock_sources [setting ECO_NETLIST] $new_flop_names]
 }
 set spare_flop_lines {}
+set flop_points {}
 
 # The new logic names a new flop's output net as it was made for the
 # synthesis step; here it is the spare flop's
@@ -622,6 +623,16 @@ foreach entry $edit {
   if {[lindex $entry 0] ne "add"} continue
   lassign $entry kind name master pins
   if {[dict exists $scan_masters $master] && [setting ECO_PHASE] ne "apply"} {
+    set neighbours {}
+    foreach {pin driver} $pins {
+      lappend neighbours [driver_cell $driver]
+    }
+    foreach other $edit {
+      if {[lindex $other 0] eq "pin" && [lindex $other 4] eq "$name/Q"} {
+        lappend neighbours [lindex $other 1]
+      }
+    }
+    dict set flop_points $name [centroid $neighbours]
     set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_masters $master]] $name]
     [$flop findITerm Q] connect [odb::dbNet_create $block "${name}_Q"]
     dict set remade_for $name $flop
@@ -653,6 +664,7 @@ foreach entry $edit {
     if {$point eq ""} {
       flow_fail "new flop $name connects to no placed cell"
     }
+    dict set flop_points $name $point
     set wanted_reset [frozen_root [dict get $pins RESET_B]]
     set chosen ""
     set candidates [lsort -command [list apply {{point a b} {
@@ -963,6 +975,11 @@ set wanted_report [open $report_dir/eco_wanted.txt w]
 foreach cell $mapped {
   lassign [dict get $wanted_at [lindex $cell 0]] x y
   puts $wanted_report [format "%s %s %.1f %.1f" [lindex $cell 0] [lindex $cell 1] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+dict for {name point} $flop_points {
+  if {$point eq ""} continue
+  lassign $point x y
+  puts $wanted_report [format "%s %s %.1f %.1f" $name $spare_flop_master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $wanted_report
 if {[setting ECO_PHASE] eq "measure"} {

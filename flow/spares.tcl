@@ -265,6 +265,7 @@ proc place_cluster {label masters clock cx cy box} {
   }
   set rows [lrepeat $::spare_rows {}]
   set widths [lrepeat $::spare_rows 0]
+  set spacing [expr {$::spare_gap_sites * $::site_width}]
   foreach item [lsort -integer -decreasing -index 1 $items] {
     set shortest 0
     for {set k 1} {$k < $::spare_rows} {incr k} {
@@ -273,9 +274,9 @@ proc place_cluster {label masters clock cx cy box} {
       }
     }
     lset rows $shortest [concat [lindex $rows $shortest] [list [lindex $item 0]]]
-    lset widths $shortest [expr {[lindex $widths $shortest] + [lindex $item 1]}]
+    lset widths $shortest [expr {[lindex $widths $shortest] + [lindex $item 1] + $spacing}]
   }
-  set width [tcl::mathfunc::max {*}$widths]
+  set width [expr {[tcl::mathfunc::max {*}$widths] - $spacing}]
 
   set place [find_place $width $::spare_rows $cx $cy $box]
   if {$place eq ""} {
@@ -310,9 +311,9 @@ proc place_cluster {label masters clock cx cy box} {
       $inst setOrient [dict get $::row_orient $y]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      take $y $x [expr {$x + [$master getWidth]}]
+      take $y $x [expr {$x + [$master getWidth] + $spacing}]
       lappend ::spare_list [list [$inst getName] $name [um $x] [um $y] $label]
-      set x [expr {$x + [$master getWidth]}]
+      set x [expr {$x + [$master getWidth] + $spacing}]
     }
   }
 
@@ -355,7 +356,7 @@ proc join_flop {inst clock} {
 
 # Dense regions first, each split into clusters spread over its free rows.
 # Types are dealt round the clusters, so that each holds a mix.
-dict for {region entry} $spare_regions {
+dict for {region entry} [concat $spare_regions $spare_measured_regions] {
   set box [lmap value [dict get $entry box] { dbu $value }]
   lassign $box bx0 by0 bx1 by1
   set masters {}

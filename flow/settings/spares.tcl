@@ -38,42 +38,18 @@ set spare_diode sg13g2_antennanp
 set spare_flop sg13g2_sdfrbp_1
 set spare_reset_sync {fab_clk u_fab_reset_sync line_clk u_line_reset_sync}
 
-# Regions with more spares, as boxes in um on the die (x0 y0 x1 y1). They
-# cover the places where the ECO revision of release 1.0 put its cells: the
-# store channel beside the generator, where most of them went (not the ECO
-# opening of the floorplan), the channel's east end by the generator and the
-# egress cell port, and the AHB registers with the flop that it added. Two
-# line_clk flops stand beside the line writer and two beside the line reader.
-# Each cluster holds about spare_cluster_cells spares besides its ties, and
-# the clusters are spread over the free rows of the box. The counts are first
-# estimates, to be replaced by those that the ECO flow measures.
+# Spare cells in one row of a cluster stand this many sites apart, so that
+# the pins of neighbouring spares can all be reached once the ECO uses them.
+# Abutted, the router could not reach two of them past the wires of the base.
+set spare_gap_sites 2
+
+# Regions with more spares, as boxes in um on the die (x0 y0 x1 y1). Each
+# cluster holds about spare_cluster_cells spares besides its ties, and the
+# clusters are spread over the free rows of the box. The regions where the
+# ECO's logic lands are measured (flow/settings/spare_sites.tcl). Two line_clk
+# flops stand beside the line writer and two beside the line reader.
 set spare_cluster_cells 16
 set spare_regions {
-  channel {
-    box {1270 683 1620 776}
-    clock fab_clk
-    cells {
-      sg13g2_inv_2 40 sg13g2_nand2_2 30 sg13g2_nor2_2 30 sg13g2_a21oi_1 20
-      sg13g2_o21ai_1 20 sg13g2_mux2_2 6 sg13g2_xor2_1 12 sg13g2_buf_4 6
-    }
-  }
-  generator {
-    box {1720 400 2140 776}
-    clock fab_clk
-    cells {
-      sg13g2_inv_2 20 sg13g2_nand2_2 12 sg13g2_nor2_2 12 sg13g2_a21oi_1 8
-      sg13g2_o21ai_1 8 sg13g2_mux2_2 4 sg13g2_xor2_1 6 sg13g2_buf_4 4
-    }
-  }
-  ahb {
-    box {700 1190 1120 1330}
-    clock fab_clk
-    cells {
-      sg13g2_inv_2 8 sg13g2_nand2_2 6 sg13g2_nor2_2 6 sg13g2_a21oi_1 6
-      sg13g2_o21ai_1 6 sg13g2_mux2_2 2 sg13g2_xor2_1 2 sg13g2_buf_4 2
-      sg13g2_sdfrbp_1 4
-    }
-  }
   line_writer {
     box {40 1284 725 1362}
     clock line_clk
@@ -85,3 +61,4 @@ set spare_regions {
     cells {sg13g2_sdfrbp_1 2}
   }
 }
+source flow/settings/spare_sites.tcl
