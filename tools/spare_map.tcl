@@ -16,6 +16,7 @@ set_dont_use *
 unset_dont_use [concat [setting SPARE_TYPES] [setting SPARE_TIE_CELLS]]
 
 read_rtl -top eco_logic [setting SPARE_LOGIC_RTL]
+read_sdc [setting SPARE_LOGIC_SDC]
 synthesize -effort high
 
 report_cell_usage > [setting SPARE_REPORT]
