@@ -291,8 +291,9 @@ signoff:
 
 # ---------------------------------------------------------------------------
 # ECO revision. The frozen sources with the patches of eco/ applied to a copy,
-# synthesized alone, then the edit between the two synthesized netlists
-# carried out on the signed-off routed design.
+# synthesized alone, then the edit between the base's routed netlist and the
+# new synthesized one carried out on the signed-off routed design by metal
+# alone.
 
 ECO := build/eco
 ECO_FLOW := $(ECO)/flow
@@ -332,8 +333,8 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 	@grep "^eco edit" $(ECO_FLOW)/logs/eco_edit.log
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
-	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
-	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
+	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/$(FINAL_STAGE).spef $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
+	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
 	  flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  tools/spare_map.tcl constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)" "$(SYNTHESIS_VERSION)" "$(ECO_SPARE_TYPES)" "$(ECO_ROUTE_ROUNDS)"
 
@@ -348,20 +349,27 @@ ECO_ROUTE_ROUNDS := 5
 
 eco_revision_session = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
   ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
-  ECO_LOGIC=$(ECO_FLOW)/eco_logic.txt ECO_MAPPED=$(ECO_FLOW)/eco_mapped.txt
+  ECO_LOGIC=$(ECO_FLOW)/eco_logic.txt ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_MAPPED=$(ECO_FLOW)/eco_mapped.txt
 
 # The edit on the base's netlist gives the new logic, which synthesis maps
 # onto the spare types. The mapped cells take free spares of the base, only
 # the touched nets are routed again, and their wires are spliced into the
 # edited design.
-$(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
-	@echo "ECO revision"
+$(ECO_FLOW)/eco_mapped.txt: $(ECO_FLOW)/$(ECO_STAGE).stamp
+	@echo "ECO logic onto the spare types"
 	@$(eco_revision_session) ECO_PHASE=logic $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/12_eco_logic.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_logic.log; exit 1; }
 	@grep "^eco logic" $(ECO_FLOW)/logs/12_eco_logic.log
 	@python3 flow/eco_logic.py rtl $(ECO_FLOW)/eco_logic.txt $(KIT_LIB_SLOW) $(ECO_FLOW)/eco_logic.v $(ECO_FLOW)/eco_ports.txt
-	@SPARE_TYPES="$(ECO_SPARE_TYPES)" SPARE_TIE_CELLS="$(ECO_SPARE_TIES)" SPARE_LOGIC_RTL=$(ECO_FLOW)/eco_logic.v SPARE_NETLIST=$(ECO_FLOW)/eco_mapped.v SPARE_REPORT=$(ECO_FLOW)/reports/eco_spare_types.txt \
+	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_SPEF=$(BASE_FLOW)/$(FINAL_STAGE).spef ECO_PORTS=$(ECO_FLOW)/eco_ports.txt \
+	  ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_LOGIC_SDC=$(ECO_FLOW)/eco_logic.sdc \
+	  $(ROUTER) flow/eco_timing.tcl >$(ECO_FLOW)/logs/12_eco_timing.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/12_eco_timing.log; exit 1; }
+	@grep "^eco timing" $(ECO_FLOW)/logs/12_eco_timing.log
+	@SPARE_TYPES="$(ECO_SPARE_TYPES)" SPARE_TIE_CELLS="$(ECO_SPARE_TIES)" SPARE_LOGIC_RTL=$(ECO_FLOW)/eco_logic.v SPARE_LOGIC_SDC=$(ECO_FLOW)/eco_logic.sdc SPARE_NETLIST=$(ECO_FLOW)/eco_mapped.v SPARE_REPORT=$(ECO_FLOW)/reports/eco_spare_types.txt \
 	  $(SPARE_SYNTHESIS) >$(ECO_FLOW)/logs/12_eco_spare_map.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/12_eco_spare_map.log; exit 1; }
-	@python3 flow/eco_logic.py cells $(ECO_FLOW)/eco_mapped.v $(ECO_FLOW)/eco_ports.txt $(ECO_FLOW)/eco_mapped.txt
+	@python3 flow/eco_logic.py cells $(ECO_FLOW)/eco_mapped.v $(ECO_FLOW)/eco_ports.txt $@.tmp && mv $@.tmp $@
+
+$(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_mapped.txt
+	@echo "ECO revision"
 	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
 	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
@@ -369,7 +377,7 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	    $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log || exit 1; \
 	  grep -E "^eco: [0-9]+ (spare|nets)|takes spare flop" $(ECO_FLOW)/logs/$(ECO_STAGE).log; \
-	  FLOW_DIR=$(ECO_FLOW) ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_nets.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
+	  FLOW_DIR=$(ECO_FLOW) ECO_ROUND=$$round ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_nets.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
 	    $(ROUTER) flow/eco_route.tcl >$(ECO_FLOW)/logs/12_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_route.log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_route.log || exit 1; \
 	  grep "^eco route" $(ECO_FLOW)/logs/12_eco_route.log; \
@@ -382,6 +390,16 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	  $(ROUTER) flow/eco_finish.tcl >$(ECO_FLOW)/logs/12_eco_finish.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_finish.log; exit 1; }
 	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_finish.log
 	@grep -E "^router check|^eco: setup" $(ECO_FLOW)/logs/12_eco_finish.log
+
+# Where the ECO's cells, synthesized onto the spare types, want to stand on
+# the base layout, and the measured spare regions from it. This rewrites
+# flow/settings/spare_sites.tcl, which is committed, so it is run by hand on
+# a base layout and the base rebuilt from the spare stage.
+.PHONY: eco-spare-sites
+eco-spare-sites: $(ECO_FLOW)/eco_mapped.txt
+	@$(eco_revision_session) ECO_PHASE=measure $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/12_eco_measure.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_measure.log; exit 1; }
+	@python3 flow/spare_sites.py $(ECO_FLOW)/reports/eco_wanted.txt "$(SPARE_SITES_RUN)" >flow/settings/spare_sites.tcl
+	@tail -1 flow/settings/spare_sites.tcl
 
 # The ECO flow's own make decides whether its GDS and views are due. Marked
 # as recursive, so that make -n shows what it would run.
@@ -396,6 +414,7 @@ endif
 ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) FINAL_STAGE=$(ECO_STAGE) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
 
 .PHONY: eco-sources eco-synth eco-revision eco-gds eco-views eco-bench eco-signoff
+SPARE_SITES_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 eco-sources: $(ECO)/sources.done
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-revision: $(ECO_FLOW)/$(ECO_STAGE).odb
@@ -424,7 +443,7 @@ eco-bench-more: $(ECO)/sources.done
 	cd $(ECO) && $(PIN) tests/run_bench.sh $(ECO_MORE_RUNS)
 
 # The ECO revision to GDS with its views, the own checks on it, and its
-# sign-off run. New flops may take a clock leaf up to the fanout limit.
+# sign-off run. It rewires spares only, so its clock leaves are the base's.
 ECO_OWN_CHECKS := $(OWN_CHECKS) check-frozen check-frozen-selftest check-wiring check-wiring-selftest
 
 eco-signoff:
@@ -434,7 +453,7 @@ eco-signoff:
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  echo "== $$check (ECO revision)"; \
-	  $(ECO_MAKE) $$check LAYOUT_STAGE=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) NETLIST_STAGE=$(ECO_STAGE) CHECK_LEAF_SINKS=8 || status=1; \
+	  $(ECO_MAKE) $$check LAYOUT_STAGE=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) NETLIST_STAGE=$(ECO_STAGE) || status=1; \
 	done; \
 	echo "== sign-off (ECO revision)"; \
 	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

@@ -6,7 +6,8 @@
 DRC and ANTENNA are the router's reports on the new wires, SPARES the step's
 list of the spares that it took. A violation left by the router lies where a
 new wire meets a held one, mostly at a spare's pins: every spare taken within
-a few um of it goes on the AVOID list. A gate whose new wire breaks the
+a few um of it goes on the AVOID list, or else the spares that drive its
+nets. A gate whose new wire breaks the
 antenna rule goes on the DIODES list with its net. Exits 1 when the reports
 hold nothing new to act on but do hold faults.
 """
@@ -31,16 +32,24 @@ def read_lines(path):
 
 def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
     violations = []
+    nets = []
     for line in read_lines(drc_path):
         match = re.match(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)", line)
         if match:
             x0, y0, x1, y1 = map(float, match.groups())
-            violations.append(((x0 + x1) / 2, (y0 + y1) / 2))
-        elif not re.match(r"(violation type:|srcs:)", line):
+            violations.append(((x0 + x1) / 2, (y0 + y1) / 2, nets))
+            nets = []
+        elif line.startswith("srcs:"):
+            nets = re.findall(r"net:(\S+)", line)
+        elif not line.startswith("violation type:"):
             fail(f"unexpected line in {drc_path}: {line}")
 
     taken = []
+    drivers = {}
     for line in read_lines(spares_path):
+        match = re.search(r"^\S+ (\S+) .*, drives (\S+)$", line)
+        if match:
+            drivers[match.group(2)] = match.group(1)
         match = re.match(r"(?:cell|flop) .*?(\S+) (\S+) at ([\d.]+) ([\d.]+)", line)
         if line.startswith("flop"):
             match = re.search(r"takes spare flop (\S+) at ([\d.]+) ([\d.]+)", line)
@@ -54,8 +63,12 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
     avoid = set(read_lines(avoid_path))
     added = 0
     unplaced = 0
-    for vx, vy in violations:
+    for vx, vy, sources in violations:
         near = [name for name, x, y in taken if abs(x - vx) <= NEAR_UM and abs(y - vy) <= NEAR_UM]
+        if not near:
+            # Away from any spare taken: the spares that drive its nets
+            # route elsewhere from another place
+            near = [drivers[net] for net in sources if net in drivers]
         if not near:
             unplaced += 1
         for name in near:

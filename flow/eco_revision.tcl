@@ -868,6 +868,29 @@ if {[setting ECO_PHASE] eq "logic"} {
     puts $logic [list output $net]
   }
   close $logic
+
+  # The pins where the new logic meets the rest: each input's driver and each
+  # output's loads, whose times in the base layout bound the new logic
+  set ends [open [setting ECO_LOGIC_PINS] w]
+  foreach name [dict keys $inputs] {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    puts $ends [list input $name $driver]
+  }
+  foreach name [dict keys $outputs] {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $new_cell_names [[$iterm getInst] getName]]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads "port:[$bterm getName]"
+    }
+    puts $ends [list output $name $loads]
+  }
+  close $ends
   puts "eco logic: [llength $new_cells] cells, [dict size $inputs] inputs, [dict size $outputs] outputs"
   exit 0
 }
@@ -1033,8 +1056,9 @@ foreach cell $mapped {
   }
   lassign [$spare getLocation] x y
   lassign [dict get $wanted_at $name] wx wy
-  lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place" [$spare getName] $master \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}]]
+  set output [lindex [lmap iterm [$spare getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}] 0]
+  lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place, drives %s" [$spare getName] $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}] $output]
 }
 
 # A boundary net that the mapping drives straight from another
@@ -1078,8 +1102,8 @@ foreach {out value} $constants {
     set to [odb::dbNet_create $block "eco_one_[incr constant_sources]"]
     [$spare findITerm Y] connect $to
     lassign [$spare getLocation] x y
-    lappend spare_lines [format "%s %s at %.1f %.1f for a constant one on %s" [$spare getName] $constant_one_master \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $out]
+    lappend spare_lines [format "%s %s at %.1f %.1f for a constant one on %s, drives %s" [$spare getName] $constant_one_master \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $out [$to getName]]
   } else {
     set to ""
     set best_distance 0

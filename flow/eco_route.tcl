@@ -62,7 +62,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers
 global_route -allow_congestion
-detailed_route -output_drc $report_dir/12_eco_route_drc.rpt -droute_end_iter $eco_route_iterations
+# Later rounds give the router more iterations, for violations between new
+# wires alone
+set iterations [expr {$eco_route_iterations * [setting ECO_ROUND]}]
+detailed_route -output_drc $report_dir/12_eco_route_drc.rpt -droute_end_iter $iterations
 
 # What the router could not close, and the antenna rules on the new wires,
 # for the next round to choose other spares or add diodes

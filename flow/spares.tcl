@@ -354,10 +354,37 @@ proc join_flop {inst clock} {
   [$inst findITerm SCD] connect $q
 }
 
+# A measured place can fall on a macro or its halo: the box grows until its
+# free rows hold twice the cells' width
+proc room_for {box cells} {
+  set need 0
+  dict for {name count} $cells {
+    incr need [expr {2 * $count * ([[master_of $name] getWidth] + $::spare_gap_sites * $::site_width)}]
+  }
+  lassign $box x0 y0 x1 y1
+  for {set grow 0} {$grow <= 20} {incr grow} {
+    set room 0
+    foreach y $::row_levels {
+      if {$y < $y0 || $y + $::spare_rows * $::row_height > $y1} continue
+      foreach span [free_spans $y] {
+        lassign $span s0 s1
+        incr room [expr {max(0, min($s1, $x1) - max($s0, $x0))}]
+      }
+    }
+    if {$room >= $need} {
+      return [list $x0 $y0 $x1 $y1]
+    }
+    set step [dbu 10]
+    lassign [list [expr {$x0 - $step}] [expr {$y0 - $step}] [expr {$x1 + $step}] [expr {$y1 + $step}]] x0 y0 x1 y1
+  }
+  flow_fail "no room near [lmap value $box {um $value}] for spares"
+}
+
 # Dense regions first, each split into clusters spread over its free rows.
 # Types are dealt round the clusters, so that each holds a mix.
 dict for {region entry} [concat $spare_regions $spare_measured_regions] {
   set box [lmap value [dict get $entry box] { dbu $value }]
+  set box [room_for $box [dict get $entry cells]]
   lassign $box bx0 by0 bx1 by1
   set masters {}
   dict for {name count} [dict get $entry cells] {
@@ -406,7 +433,13 @@ dict for {region entry} [concat $spare_regions $spare_measured_regions] {
   }
   for {set c 0} {$c < $clusters} {incr c} {
     lassign [lindex $centres $c] cx cy
-    if {![place_cluster $region$c [lindex $dealt $c] [dict get $entry clock] $cx $cy $box]} {
+    set placed 0
+    for {set grow 0} {$grow <= 20 && !$placed} {incr grow} {
+      set step [dbu [expr {10 * $grow}]]
+      set wider [list [expr {$bx0 - $step}] [expr {$by0 - $step}] [expr {$bx1 + $step}] [expr {$by1 + $step}]]
+      set placed [place_cluster $region$c [lindex $dealt $c] [dict get $entry clock] $cx $cy $wider]
+    }
+    if {!$placed} {
       flow_fail "no room for cluster $c of region $region"
     }
   }

@@ -63,3 +63,11 @@ set antenna_diode_pin A
 # closed by then involves a held wire, which no more rounds can move, so the
 # step takes other spares there instead (ECO_ROUTE_ROUNDS in the Makefile).
 set eco_route_iterations 4
+
+# The new logic is synthesized against the times of the base layout at its
+# ends, on a virtual clock long enough that every time is positive. An end
+# that the base lacks (the new flop) gets a clock-to-output arrival or a
+# setup requirement of a flop on a typical leaf.
+set eco_logic_period 20.0
+set eco_logic_default_arrival 2.7
+set eco_logic_default_required 9.7

@@ -1,0 +1,77 @@
+# Times at the ends of the ECO's new logic, from the base layout: the arrival
+# at each input's driver and the required time at each output's loads, as
+# constraints for its synthesis onto the spare types. Ends that the base does
+# not have (the new flop) take the settings' defaults.
+
+source flow/common.tcl
+source flow/settings/eco_revision.tcl
+
+read_kit
+read_db [setting ECO_BASE_DB]
+set ::clock_tree_built 1
+read_constraints -scan
+set_propagated_clock [all_clocks]
+read_spef [setting ECO_BASE_SPEF]
+
+proc pin_time {name kind} {
+  if {[string match "port:*" $name]} {
+    return ""
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    return ""
+  }
+  if {$kind eq "arrival"} {
+    set times [list [get_property $pins arrival_max_rise] [get_property $pins arrival_max_fall]]
+    return [tcl::mathfunc::max {*}[lmap value $times {expr {[string is double -strict $value] ? $value : [continue]}}]]
+  }
+  set times [list [get_property $pins required_max_rise] [get_property $pins required_max_fall]]
+  set times [lmap value $times {expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : [continue]}}]
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+set port_of {}
+set source [open [setting ECO_PORTS]]
+while {[gets $source line] >= 0} {
+  dict set port_of [lindex $line 1] [lindex $line 0]
+}
+close $source
+
+set sdc [open [setting ECO_LOGIC_SDC] w]
+puts $sdc "create_clock -name eco_virtual -period $eco_logic_period"
+set defaults 0
+set source [open [setting ECO_LOGIC_PINS]]
+while {[gets $source line] >= 0} {
+  lassign $line kind net pins
+  if {![dict exists $port_of $net]} {
+    flow_fail "no port for net $net"
+  }
+  set port [dict get $port_of $net]
+  if {$kind eq "input"} {
+    set arrival [pin_time $pins arrival]
+    if {$arrival eq ""} {
+      set arrival $eco_logic_default_arrival
+      incr defaults
+    }
+    puts $sdc [format "set_input_delay -clock eco_virtual %.3f \[get_ports %s\]" $arrival $port]
+  } else {
+    set required ""
+    foreach pin $pins {
+      set time [pin_time $pin required]
+      if {$time ne "" && ($required eq "" || $time < $required)} {
+        set required $time
+      }
+    }
+    if {$required eq ""} {
+      set required $eco_logic_default_required
+      incr defaults
+    }
+    puts $sdc [format "set_output_delay -clock eco_virtual %.3f \[get_ports %s\]" [expr {$eco_logic_period - $required}] $port]
+  }
+}
+close $source
+close $sdc
+puts "eco timing: constraints for the new logic written, $defaults ends at the defaults"
