@@ -45,7 +45,7 @@ for {set round 1} {$round <= $eco_design_rounds} {incr round} {
 # uncertainty replaces its clock's, so the clock's own is read first from
 # the change in one register's slack when its pin gets none.
 set generator_data [get_pins $generator_registers/D]
-set generator_clocks [get_pins -of_objects [get_cells -of_objects $generator_data] -filter "lib_pin_name == CLK"]
+set generator_clocks [concat [get_pins -of_objects [get_cells -of_objects $generator_data] -filter "lib_pin_name == CLK"] [get_pins $generator_read_clocks]]
 set probe_data [lindex $generator_data 0]
 set probe_clock [get_pins -of_objects [get_cells -of_objects $probe_data] -filter "lib_pin_name == CLK"]
 set with_clock [get_property [lindex [find_timing_paths -to $probe_data] 0] slack]

@@ -6,8 +6,7 @@
 DRC and ANTENNA are the router's reports on the new wires, SPARES the step's
 list of the spares that it took. A violation left by the router lies where a
 new wire meets a held one, mostly at a spare's pins: every spare taken within
-a few um of it goes on the AVOID list, or else the spares that drive its
-nets. A gate whose new wire breaks the
+a few um of it goes on the AVOID list, or else the spares on its nets. A gate whose new wire breaks the
 antenna rule goes on the DIODES list with its net. Exits 1 when the reports
 hold nothing new to act on but do hold faults.
 """
@@ -45,11 +44,12 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
             fail(f"unexpected line in {drc_path}: {line}")
 
     taken = []
-    drivers = {}
+    on_net = {}
     for line in read_lines(spares_path):
-        match = re.search(r"^\S+ (\S+) .*, drives (\S+)$", line)
+        match = re.search(r"^\S+ (\S+) .*, on (\S+)$", line)
         if match:
-            drivers[match.group(2)] = match.group(1)
+            for net in match.group(2).split(","):
+                on_net.setdefault(net, []).append(match.group(1))
         match = re.match(r"(?:cell|flop) .*?(\S+) (\S+) at ([\d.]+) ([\d.]+)", line)
         if line.startswith("flop"):
             match = re.search(r"takes spare flop (\S+) at ([\d.]+) ([\d.]+)", line)
@@ -66,9 +66,9 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
     for vx, vy, sources in violations:
         near = [name for name, x, y in taken if abs(x - vx) <= NEAR_UM and abs(y - vy) <= NEAR_UM]
         if not near:
-            # Away from any spare taken: the spares that drive its nets
-            # route elsewhere from another place
-            near = [drivers[net] for net in sources if net in drivers]
+            # Away from any spare taken: the spares on its nets give those
+            # nets another shape from another place
+            near = [spare for net in sources for spare in on_net.get(net, [])]
         if not near:
             unplaced += 1
         for name in near:

@@ -1056,9 +1056,9 @@ foreach cell $mapped {
   }
   lassign [$spare getLocation] x y
   lassign [dict get $wanted_at $name] wx wy
-  set output [lindex [lmap iterm [$spare getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}] 0]
-  lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place, drives %s" [$spare getName] $master \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}] $output]
+  set nets [lmap iterm [$spare getITerms] {expr {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]
+  lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place, on %s" [$spare getName] $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}] [join $nets ,]]
 }
 
 # A boundary net that the mapping drives straight from another
@@ -1102,7 +1102,7 @@ foreach {out value} $constants {
     set to [odb::dbNet_create $block "eco_one_[incr constant_sources]"]
     [$spare findITerm Y] connect $to
     lassign [$spare getLocation] x y
-    lappend spare_lines [format "%s %s at %.1f %.1f for a constant one on %s, drives %s" [$spare getName] $constant_one_master \
+    lappend spare_lines [format "%s %s at %.1f %.1f for a constant one on %s, on %s" [$spare getName] $constant_one_master \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $out [$to getName]]
   } else {
     set to ""

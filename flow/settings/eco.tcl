@@ -13,13 +13,14 @@ set eco_setup_margin 0.6
 # +0.018 ns there, +0.058 ns here), so the margin covers that too.
 set eco_hold_margin 0.09
 
-# The generator's registers get this much setup margin more than the rest.
-# The ECO revision of release 1.0 lowered the worst setup slack at sign-off
-# by 0.225 ns (+0.401 to +0.176 ns, on u_es3.rd_data[16] to
-# u_ptr_generator.write_count[3]), and a metal-only change cannot win that
-# back by sizing.
+# The generator's registers and the stores' read ports, which its read
+# addresses reach, get this much setup margin more than the rest. The
+# metal-only ECO revision lengthens these paths through spare cells of fixed
+# size, and a metal change cannot win that back by sizing: with 0.3 ns here
+# it left 125 of them short, by up to 2.55 ns, on the flow's extraction.
 set generator_registers u_ptr_generator.*
-set generator_setup_margin 0.3
+set generator_read_clocks {u_es*.u_mem/B_CLK}
+set generator_setup_margin 1.2
 
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4
