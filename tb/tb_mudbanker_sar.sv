@@ -72,9 +72,12 @@ module tb_mudbanker_sar;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  // The design sees every input 1 ns after the bench drives it, so an input
-  // that the bench changes on a clock edge is never sampled at that edge,
-  // whatever order the simulator runs the processes of one time step in.
+  // Inputs driven on a clock edge are handed to the design at the falling
+  // edge of their clock, so that the design never samples one at the edge
+  // that changed it, whatever order the simulator runs the processes of a
+  // time step in. A 1 ns delay on every input did the same but added a time
+  // step after each edge, about 30% of the run time. The resets and scan
+  // inputs also change between edges and keep the delay.
   logic line_rst_n_in;
   logic fab_rst_n_in;
   logic [31:0] tbi_data0_in;
@@ -97,24 +100,30 @@ module tb_mudbanker_sar;
   logic [7:0] scan_in_in;
   assign #1 line_rst_n_in = line_rst_n;
   assign #1 fab_rst_n_in = fab_rst_n;
-  assign #1 tbi_data0_in = tbi_data0;
-  assign #1 tbi_data1_in = tbi_data1;
-  assign #1 tbi_j0_in = tbi_j0;
-  assign #1 tbo_fp_in = tbo_fp;
-  assign #1 fo_ready_in = fo_ready;
-  assign #1 fi_valid_in = fi_valid;
-  assign #1 fi_data_in = fi_data;
-  assign #1 fi_tag_in = fi_tag;
-  assign #1 fi_last_in = fi_last;
-  assign #1 ahb_hsel_in = ahb_hsel;
-  assign #1 ahb_haddr_in = ahb_haddr;
-  assign #1 ahb_htrans_in = ahb_htrans;
-  assign #1 ahb_hwrite_in = ahb_hwrite;
-  assign #1 ahb_hsize_in = ahb_hsize;
-  assign #1 ahb_hwdata_in = ahb_hwdata;
   assign #1 scan_en_in = scan_en;
   assign #1 test_mode_in = test_mode;
   assign #1 scan_in_in = scan_in;
+
+  always @(negedge line_clk) begin
+    tbi_data0_in <= tbi_data0;
+    tbi_data1_in <= tbi_data1;
+    tbi_j0_in <= tbi_j0;
+    tbo_fp_in <= tbo_fp;
+  end
+
+  always @(negedge fab_clk) begin
+    fo_ready_in <= fo_ready;
+    fi_valid_in <= fi_valid;
+    fi_data_in <= fi_data;
+    fi_tag_in <= fi_tag;
+    fi_last_in <= fi_last;
+    ahb_hsel_in <= ahb_hsel;
+    ahb_haddr_in <= ahb_haddr;
+    ahb_htrans_in <= ahb_htrans;
+    ahb_hwrite_in <= ahb_hwrite;
+    ahb_hsize_in <= ahb_hsize;
+    ahb_hwdata_in <= ahb_hwdata;
+  end
 
   mudbanker_sar dut (
     .line_clk      (line_clk),
@@ -888,9 +897,9 @@ module tb_mudbanker_sar;
                             input logic [31:0] write_data, output logic [31:0] read_data);
     int guard;
 
-    // A caller woken by a line clock event can be less than the input delay
-    // ahead of the next fab_clk edge, so the design would miss the address
-    // phase and the stale read data would be taken. Start in the high phase.
+    // A caller woken by a line clock event in the low phase of fab_clk would
+    // drive after the hand-over, so the design would miss the address phase
+    // and the stale read data would be taken. Start in the high phase.
     if (fab_clk !== 1'b1) @(posedge fab_clk);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
