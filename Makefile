@@ -329,7 +329,7 @@ unit-benches: $(ECO)/sources.done
 # time budget. The base runs among them keep their expectations in the ECO
 # revision. eco_block16 and eco_phase repeat the refill of eco_recentre with the
 # underflow in block 16 and at another frame phase.
-ECO_MORE_RUNS := justify resets stall_under stall_over paths96 collision offset15 eco_block16 eco_phase
+ECO_MORE_RUNS := justify resets stall_over paths96 collision eco_block16 eco_phase
 
 .PHONY: eco-bench-more
 eco-bench-more: $(ECO)/sources.done

@@ -63,7 +63,9 @@
       "+test=eco_recentre",
       "+test=eco_wait16",
       "+test=eco_overflow",
-      "+test=eco_offset15"
+      "+test=eco_offset15",
+      "+test=offset15",
+      "+test=stall_under"
     ]
   },
   "spec": "doc/plan.rst",
