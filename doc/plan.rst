@@ -929,7 +929,10 @@ and its tag, and gives the generator's fill and justification rules. Every run
 checks each ingress cell byte for byte, and asserts on every cycle that a beat
 offered on ``fo_`` stays until it is taken and that ``fo_valid`` never falls
 between the two beats of a cell, a fabric reset aside. Runs are named by their
-plusarg, and each stays well under 40 s.
+plusarg, and each stays well under 40 s. Inputs that the bench drives on a
+clock edge reach the design at the falling edge of that clock, and the resets
+and scan inputs 1 ns after they change, so the design never samples an input
+at the edge that changes it.
 
 Most runs keep the egress frame pulse at one place against the ingress frame.
 The fill that a path reads at each visit depends on that phase, so
@@ -1055,14 +1058,16 @@ generator, 270 words into the next frame, and no move waits a frame.
 The sign-off command takes at most twelve runs, and the bench check asks
 for them to take under 40 s together. The ECO revision's sign-off bench
 therefore runs ``workload``, ``alarms``, ``j0move``, ``store``,
-``ahb_inflight``, ``eco_recentre``, ``eco_wait16``, ``eco_overflow`` and
-``eco_offset15`` (about 32 to 39 s), with the expectations of ``store``,
-``ahb_inflight`` and ``j0move`` moved from the repeated cell and the spare
-bit to ``refill`` and ``EGR_REFILL``. ``alarms`` is there for coverage of the
-interpreter, which fell to 89.7% of lines without it. The other base runs,
-``eco_block16`` and ``eco_phase`` run on the ECO sources in ``make ci``
-(``make eco-bench-more``). A run can also take a second test after the
-first (``+then=NAME``), with both resets asserted again between them.
+``ahb_inflight``, ``eco_recentre``, ``eco_wait16``, ``eco_overflow``,
+``eco_offset15``, ``offset15`` and ``stall_under`` (22 to 28 s), with the
+expectations of ``store``, ``ahb_inflight`` and ``j0move`` moved from the
+repeated cell and the spare bit to ``refill`` and ``EGR_REFILL``. ``alarms``
+is there for coverage of the interpreter, which fell to 89.7% of lines
+without it, and ``offset15`` and ``stall_under`` for the mutants that only
+they catch (see below). The other base runs, ``eco_block16`` and
+``eco_phase`` run on the ECO sources in ``make ci`` (``make
+eco-bench-more``). A run can also take a second test after the first
+(``+then=NAME``), with both resets asserted again between them.
 
 J1 ahead of H3 in a justified block 16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,6 +1153,38 @@ SPEs after their NDF.
 ``j0move`` runs 17 egress frames instead of 22 (against run ``mut_base``) and
 takes about 20% less processor time.
 
+The base revision's sign-off bench later reached 41 s (run ``closure``). The
+bench then gave every input to the design 1 ns after driving it, and that
+delay put one more time step after every clock edge, in which the simulator
+evaluates the triggers of the design's gated clocks and its logic again.
+About 30% of the run time went there. The inputs driven on clock edges now
+reach the design at the falling edge of their clock. Every output port shows
+the same value at every clock edge as before, in all twelve runs, and the
+times fell as follows (run ``verif_bench``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - 1 ns delay
+     - Falling edge
+   * - the twelve runs one at a time, least of three
+     - 30.1 s
+     - 21.0 s
+   * - ``j0move`` alone, least of three
+     - 6.7 s
+     - 4.2 s
+   * - sign-off's bench check, four runs at a time
+     - 38.3 to 42.0 s
+     - 20.0 to 32.0 s
+
+The sign-off figures depend on the other jobs of the machine. The build of
+the bench, about 50 s, is not counted. What is left is mostly the design,
+whose gated clocks need a trigger each in every time step and several of
+whose blocks loop over the 96 paths in every cycle. The model's frame source
+takes about 4%. Sign-off sets the simulator's options itself and leaves the
+bench only its defines and time scale, so no option can be gained there.
+
 Two survivors of the sign-off mutant draw change nothing that the ports show,
 so no run can catch them:
 
@@ -1178,6 +1215,24 @@ group 11 (8 cells in ``ING_DROP_COUNT``). The 89 cycles are the design's
 measured margin at that place (90 cycles drop the group) and lie above the 80
 cycles derived above, so they must be measured again when the ingress timing
 changes.
+
+Three survivors of the ECO revision's draw (run ``closure``) show only in base
+runs that its sign-off bench had left out, which it now takes (run
+``verif_eco_mut``):
+
+* Mutant 1 makes store SRAM 3 fetch its second word from the first cell of
+  the window instead of the next cell. A path needs that word only when its
+  block reaches byte 12 of the next cell, at read offsets of 11 and above.
+  Paths stay near offset 8, so only ``offset15``, which writes offsets of 0
+  to 12 and then justifies every path, shows wrong egress bytes.
+* Mutant 19 gives aligner lane 1 the void flag of byte 8 from the read
+  position in place of byte 10's. That differs only for a path of that lane
+  at read offsets 11 to 14 with an ingress void in the next cell, again only
+  in ``offset15``, where the path's bytes then run one behind.
+* Mutant 13 clears bit 18 of ``fo_tag`` (bit 2 of the path number) when a
+  first beat leaves the ingress skid buffer. The buffer holds a beat only
+  while ``fo_ready`` is low, which no ECO run did, and ``stall_under`` then
+  finds the wrong connection tag.
 
 The port checks that hold ``fo_valid`` and ``fi_ready`` low in reset start
 at the reset's assertion. The bench begins with both resets released for

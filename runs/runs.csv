@@ -67,3 +67,5 @@ seeds,2bd68ce,RTL bench,,,,,,,all twelve runs from the simulator's random starts
 release-base,52af586,sign-off --release (base),0.401,0.00,0.073,5,0,810271,signoff run --release on the layouts of run closure: SIGNOFF PASS with 30 checks and record 18 of 18; 29 minutes on eight processors; the kit's extra DRC rules left out as at every release over 10000 cells
 release-eco,52af586,sign-off --release (ECO),0.176,0.00,0.056,,0,811053,signoff run --release of the ECO revision on the layouts of run closure: SIGNOFF PASS with 31 checks and record 19 of 19; 27 minutes on eight processors
 handoff-clean,52af586,hand-off views,,,,,,,fresh clone with an empty HOME: make handoff alone rebuilt both layouts and wrote 22 files in 345 s on eight processors; both routed DEFs and all views equal to run closure's (GDS aside: it holds its write time)
+verif_bench,162f661,testbench,,,,,,,sign-off design/bench of the base revision with the inputs handed over at the falling clock edge: 20.0 to 32.0 s in eight runs (load 2 to 7) against 42.0 and 38.3 s for commit d0a57f4 in the same hour; the twelve runs one at a time 21.0 s against 30.1 s (least of three); every output port at every clock edge unchanged in all twelve runs
+verif_eco_mut,162f661,testbench,,,,,,,ECO sign-off lock/design/bench/mutants with offset15 and stall_under added: bench 15 of 15 in 25.3 s (22.0 to 27.7 s in three more); mutants 29 of 30 and 18 of 20 (26 of 30 before); survivors 12 94 95; mutants 1 and 19 caught by offset15 and 13 by stall_under
