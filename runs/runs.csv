@@ -70,3 +70,5 @@ handoff-clean,52af586,hand-off views,,,,,,,fresh clone with an empty HOME: make 
 spares-only,88ac8bc,routed timing repair,0.708,0.00,0.091,3,0,826189,spare stage before the repair limits (its comments changed before the commit): 1306 spares and ties; flow's extraction; align_side_store[0] to write_j1_byte[1] +0.734 ns without the slow nor2_1; 1318 pins over 0.8 ns; ECO opening 49.1% (runs/spares.rst)
 spares-slew,b8b7c8e,routed timing repair,0.690,0.00,0.091,3,0,835136,as run spares without the generator's extra setup margin: no pin over 0.8 ns; generator's worst path +0.690 ns on the flow's extraction
 spares,b8b7c8e,sign-off (structure electrical slack placement),0.676,0.00,0.073,3,0,835160,base layout with spares and the repair limits; flow's worst setup +0.880 ns and the generator's +0.971 ns; sign-off passed its four checks in 201 s; own checks and equivalence pass; global route before the tree leaves 2 edges (runs/spares.rst)
+verif_bench,162f661,testbench,,,,,,,sign-off design/bench of the base revision with the inputs handed over at the falling clock edge: 20.0 to 32.0 s in eight runs (load 2 to 7) against 42.0 and 38.3 s for commit d0a57f4 in the same hour; the twelve runs one at a time 21.0 s against 30.1 s (least of three); every output port at every clock edge unchanged in all twelve runs
+verif_eco_mut,162f661,testbench,,,,,,,ECO sign-off lock/design/bench/mutants with offset15 and stall_under added: bench 15 of 15 in 25.3 s (22.0 to 27.7 s in three more); mutants 29 of 30 and 18 of 20 (26 of 30 before); survivors 12 94 95; mutants 1 and 19 caught by offset15 and 13 by stall_under
