@@ -343,9 +343,10 @@ ECO_SPARE_TYPES := sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13
 ECO_SPARE_TIES := sg13g2_tiehi sg13g2_tielo
 
 # Rounds of spare choice and routing: each takes other spares where the
-# router left a violation, and spare diodes where a new wire breaks the
-# antenna rule
-ECO_ROUTE_ROUNDS := 5
+# router left a violation, spare diodes where a new wire breaks the antenna
+# rule, and routes a held net again where it blocks a new wire at a pin of
+# the base's own cells
+ECO_ROUTE_ROUNDS := 8
 
 eco_revision_session = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
   ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
@@ -370,10 +371,10 @@ $(ECO_FLOW)/eco_mapped.txt: $(ECO_FLOW)/$(ECO_STAGE).stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_mapped.txt
 	@echo "ECO revision"
-	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
-	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt
+	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
+	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  $(eco_revision_session) ECO_PHASE=apply ECO_AVOID=$(ECO_FLOW)/eco_avoid.txt ECO_DIODES=$(ECO_FLOW)/eco_diodes.txt \
+	  $(eco_revision_session) ECO_PHASE=apply ECO_AVOID=$(ECO_FLOW)/eco_avoid.txt ECO_DIODES=$(ECO_FLOW)/eco_diodes.txt ECO_RELEASE=$(ECO_FLOW)/eco_release.txt \
 	    $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log || exit 1; \
 	  grep -E "^eco: [0-9]+ (spare|nets)|takes spare flop" $(ECO_FLOW)/logs/$(ECO_STAGE).log; \
@@ -383,7 +384,8 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_map
 	  grep "^eco route" $(ECO_FLOW)/logs/12_eco_route.log; \
 	  grep -q "^eco route: 0 violations, 0 antenna violations" $(ECO_FLOW)/logs/12_eco_route.log && break; \
 	  python3 flow/eco_faults.py $(ECO_FLOW)/reports/12_eco_route_drc.rpt $(ECO_FLOW)/reports/12_eco_route_antenna.txt \
-	    $(ECO_FLOW)/reports/eco_spares.txt $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt || break; \
+	    $(ECO_FLOW)/reports/eco_spares.txt $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt \
+	    $(ECO_FLOW)/eco_release.txt $(ECO_FLOW)/reports/eco_nets.txt || break; \
 	done
 	@python3 flow/def_splice.py $(ECO_FLOW)/12_eco_edit.def $(ECO_FLOW)/12_eco_route.def $(ECO_FLOW)/reports/eco_nets.txt $(ECO_FLOW)/12_eco_spliced.def
 	@FLOW_DIR=$(ECO_FLOW) ECO_SPLICED_DEF=$(ECO_FLOW)/12_eco_spliced.def \

@@ -876,34 +876,72 @@ halos or the monitor keep-out, and their few rows are served by their
 neighbours. The strip south of the lower store row, which placement keeps
 empty, gets no spares.
 
-Denser clusters of spares stand where the ECO revision of release 1.0 put
-its cells. That was not the ECO opening of the floorplan but the store channel
-beside the generator, since the generator's logic sits there. Each region is a
-box with its own count per cell type, split into clusters of about 16 spares
-with their ties and spread over the free rows of the box. The counts are first
-estimates and will be replaced by what the ECO flow measures.
+Denser clusters of spares stand where the ECO's logic lands. That is not the
+ECO opening of the floorplan but the store channel beside the generator,
+where the generator's logic sits, and a few places by the AHB registers. The
+regions are measured, not estimated: the ECO step synthesizes its new logic
+onto the spare types alone and writes where each of those cells wants to
+stand, the middle of the placed cells on its nets (``make eco-spare-sites``).
+``flow/spare_sites.py`` joins those places into clusters of 40 um reach and
+gives each cluster a region of 30 um around it that holds, type by type, 1.5
+times what its cells need, rounded up and at least one more, and one of each
+simple type besides where the cluster has three cells or more. The result is
+committed as ``flow/settings/spare_sites.tcl``. A region that falls on a
+macro or its halo grows until its free rows have room.
+
+The measurement behind the committed regions (run ``eco-metal-timed``, on the
+base of run ``eco-metal-sites``) mapped the new logic onto 105 cells and one
+flop. The regions hold:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Box (x and y on the die, um)
-     - Spares
-   * - store channel
-     - x 1270 to 1620, y 683 to 776
-     - 40 inv_2, 30 nand2_2, 30 nor2_2, 20 a21oi_1, 20 o21ai_1, 6 mux2_2,
-       12 xor2_1, 6 buf_4
-   * - generator and egress cell port
-     - x 1720 to 2140, y 400 to 776
-     - 20 inv_2, 12 nand2_2, 12 nor2_2, 8 a21oi_1, 8 o21ai_1, 4 mux2_2,
-       6 xor2_1, 4 buf_4
-   * - AHB registers
-     - x 700 to 1120, y 1190 to 1330
-     - 8 inv_2, 6 nand2_2, 6 nor2_2, 6 a21oi_1, 6 o21ai_1, 2 mux2_2,
-       2 xor2_1, 2 buf_4, 4 sdfrbp_1
-   * - line writer, line reader
-     - the ingress and output row buffer channels
-     - 2 sdfrbp_1 each, on ``line_clk``
+   * - Cell
+     - ECO logic needs
+     - Measured regions hold
+     - Grid holds
+   * - ``sg13g2_a21oi_1``
+     - 32
+     - 57
+     - 59
+   * - ``sg13g2_inv_2``
+     - 24
+     - 45
+     - 118
+   * - ``sg13g2_nand2_2``
+     - 21
+     - 39
+     - 118
+   * - ``sg13g2_o21ai_1``
+     - 16
+     - 32
+     - 59
+   * - ``sg13g2_nor2_2``
+     - 8
+     - 25
+     - 118
+   * - ``sg13g2_xor2_1``
+     - 4
+     - 7
+     - 59
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 2
+     - 59, and 4 on ``line_clk``
+
+The 29 measured regions lie along the store channel (x 1000 to 1870 um, y
+610 to 780 um), south of the lower store row's east end (x 1730 to 2040 um,
+y 320 to 530 um), and north of the upper store row, where the AHB registers
+sit (x 1020 to 1840 um, y 1080 to 1480 um). The ECO opening holds three groups of
+the grid, and the change needs nothing there. In all there are 978 spares
+and 250 ties, 1,228 cells or 4.4% of the synthesized count. That is more
+than the architecture's estimate of some 800 cells under 3%, by the measured
+regions (207 spares with their 71 ties) and by the ties, which it did not
+count.
+
+Spares in a row of a group or cluster stand two sites apart. Abutted, the
+router could not reach the pins of two neighbouring spares past the wires of
+the base once the ECO used both (run ``eco-metal-first``).
 
 Every logic input of a spare, and the data input of a spare flop, is tied low
 by a ``sg13g2_tielo`` of its own group or cluster. Outputs stay open. The
@@ -993,33 +1031,61 @@ ECO flow
 
 The RTL and testbench of the ECO revision are patches in ``eco/``, which make
 applies to a copy of the frozen sources in ``build/eco``. The frozen RTL,
-scripts and database stay as they are. The change is carried out on the
-signed-off routed design in two steps.
+scripts and database stay as they are. From release 1.1 the change is made by
+metal alone on the signed-off routed design: nothing is added, removed,
+resized or moved, and the base layers (wells, active, poly, implants,
+contacts) stay as ordered. The steps are these.
 
-1. The changed RTL is synthesized alone with the frozen script. The
-   router's netlist change then finds the smallest edit that takes the base
-   revision's routed netlist to the new synthesized one: cells added and
-   removed, cells of a new function, and inputs that move. Each connection
-   is written as the pin that drives it. Because the edit starts from the
-   routed netlist, it names the buffers and the logic that the layout
-   repairs made, and nothing in the routed design is unknown to it. The new
-   netlist has no scan, so the edit would change every flop to a plain one
-   and tie the scan outputs low. The layout keeps its scan flops and chains,
-   and only the inputs that get another driver are carried out.
-2. The edit is carried out on the routed design by our own script. Where
-   every load of a signal moves to one new cell, that cell takes over the
-   routed net with its buffers. A removed cell goes once nothing reads it.
-   New flops become scan flops, join the nearest clock leaf of their own
-   clock gate or port with room (at most 7 sinks) and go into the scan chain
-   after the nearest flop of the same clock. New cells are placed beside
-   their neighbours with every other cell locked, the touched nets are
-   routed again, and setup is repaired on extracted wires by sizing cells
-   and swapping pins only.
+1. The changed RTL is synthesized alone with the frozen script. The router's
+   netlist change finds the smallest edit that takes the base revision's
+   routed netlist to the new synthesized one: cells added and removed, cells
+   of a new function, and inputs that move, each connection named by the pin
+   that drives it. The layout keeps its scan flops and chains, and only the
+   inputs that get another driver are carried out.
+2. Our script carries the edit out on the netlist. Where every load of a
+   signal moves to one new cell, that cell takes over the routed net (one
+   net per new driver). The new cells, the remade cells of a new function
+   and the inverters that the edit needs form the new logic, which is
+   written out with the pins where it meets the rest of the design.
+3. Synthesis maps the new logic onto the spare types alone, against the
+   times of the base layout at its ends: the arrival at each input's driver
+   and the required time at each output's loads (``flow/eco_timing.tcl``).
+   Buffers that only repeat a net are dropped, and constants come from
+   spares: a one from a spare inverter whose input stays tied low, a zero
+   from a spare tie with room for more loads.
+4. Each mapped cell takes a free spare of its type, the closest pair of all
+   first. The new flop (``STATUS`` bit 12) takes the nearest free spare
+   flop on a leaf of its clock and on its reset as synthesized, so only its
+   data input and its loads change. A spare's inputs leave their tie for the
+   new nets. Cells that the change no longer reads stay placed and keep
+   their inputs, and their outputs are cut off, so no input floats.
+5. Only the nets whose pins changed are routed again. The router also moves
+   neighbouring wires and clock trunks where it finds them in the way, so in
+   a session of its own every other routed net becomes special, with its
+   wires as special wires that the router only avoids
+   (``flow/eco_route.tcl``). The new wires are then spliced into the edited
+   design (``flow/def_splice.py``), whose other nets keep the wiring of the
+   base exactly.
+6. Where the router leaves a violation at a spare's pins, or a new wire
+   breaks the antenna rule, the step goes round again: it takes other spares
+   there, or puts a spare diode beside the gate (``flow/eco_faults.py``), up
+   to five rounds.
 
-Sign-off of the ECO revision has its own configuration with the same limits.
-Its frozen table holds ports, pins, outline, clock tree and the TopMetal1
-grid to the base layout, with the one new flop as the clock tree's exception,
-and a goal holds the cells added and moved to 300.
+The flow's extraction and timing of the result are in the ECO step's
+reports, with ``eco_spares.txt`` (each spare used, its type, place and nets)
+and ``eco_nets.txt`` (every net routed again). Sign-off of the ECO revision
+has its own configuration with the same limits. Its frozen table holds the
+base layers (the same cells in the same places, fill too), ports, pins and
+their order, the outline and the clock tree to the base layout, with no
+exception. The project's checks hold the macros and the supply wiring
+(``make check-frozen``) and every net outside the edit, clock nets first,
+to its wiring in the base (``make check-wiring``). ``make handoff`` lists the
+GDS layers that differ between the two revisions (Mudbanker-SAR integration
+notes, section Hand-off views).
+
+A later fix is made the same way: a patch in ``eco/``, then ``make
+eco-revision``. Free spares remain in every region after this change, and
+the grid's groups serve everywhere else.
 
 Verification
 ------------

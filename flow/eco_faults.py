@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Spares to avoid and diodes to add, from one round of the ECO's routing.
 
-  eco_faults.py DRC ANTENNA SPARES AVOID DIODES
+  eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS
 
 DRC and ANTENNA are the router's reports on the new wires, SPARES the step's
 list of the spares that it took. A violation left by the router lies where a
 new wire meets a held one, mostly at a spare's pins: every spare taken within
-a few um of it goes on the AVOID list, or else the spares on its nets. A gate whose new wire breaks the
+a few um of it goes on the AVOID list, or else the spares on its nets. A
+violation between a new wire and a held one at a pin of the base's own cells,
+with no spare on either net, puts the held net on the RELEASE list, to be
+routed again with the edit. NETS lists the nets that the round routed. A gate whose new wire breaks the
 antenna rule goes on the DIODES list with its net. Exits 1 when the reports
 hold nothing new to act on but do hold faults.
 """
@@ -29,7 +32,7 @@ def read_lines(path):
         return []
 
 
-def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
+def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_path, nets_path):
     violations = []
     nets = []
     for line in read_lines(drc_path):
@@ -70,6 +73,17 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
             # nets another shape from another place
             near = [spare for net in sources for spare in on_net.get(net, [])]
         if not near:
+            # Neither: a held wire blocks a new one at a pin of the base's
+            # own cells, so that held net is routed again with the edit
+            routed = set(read_lines(nets_path))
+            held = [net for net in sources if net not in routed]
+            released = set(read_lines(release_path))
+            fresh = [net for net in held if net not in released]
+            if fresh and len(held) < len(sources):
+                with open(release_path, "a") as out:
+                    out.write("".join(f"{net}\n" for net in fresh))
+                added += len(fresh)
+                continue
             unplaced += 1
         for name in near:
             if name not in avoid:
@@ -102,6 +116,6 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
-        fail("usage: eco_faults.py DRC ANTENNA SPARES AVOID DIODES")
+    if len(sys.argv) != 8:
+        fail("usage: eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS")
     main(*sys.argv[1:])

@@ -1287,6 +1287,21 @@ close $report
 set used_text [join [lmap {master count} $used_by_master {format "%d %s" $count $master}] ", "]
 puts "eco: [llength $mapped] spare cells take the new logic ($used_text), $diodes spare diodes, [dict size $spares_taken] spares in all; $cut nets cut off"
 
+# Held nets that blocked a new wire at a pin of the base's own cells in an
+# earlier round are routed again with the edit
+set released 0
+if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+  set source [open $::env(ECO_RELEASE)]
+  while {[gets $source name] >= 0} {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} continue
+    touch $net
+    incr released
+    lappend spare_lines "released $name"
+  }
+  close $source
+}
+
 # The touched nets lose their wires and are routed again; every other wire
 # stays as it is
 set nets_report [open $report_dir/eco_nets.txt w]
@@ -1298,7 +1313,7 @@ dict for {name net} $touched {
   }
 }
 close $nets_report
-puts "eco: [dict size $touched] nets to route"
+puts "eco: [dict size $touched] nets to route, $released of them held nets released"
 
 check_placement
 write_def $flow_dir/12_eco_edit.def

@@ -64,7 +64,7 @@ set_routing_layers -signal $signal_layers
 global_route -allow_congestion
 # Later rounds give the router more iterations, for violations between new
 # wires alone
-set iterations [expr {$eco_route_iterations * [setting ECO_ROUND]}]
+set iterations [expr {min($eco_route_iterations + 2 * ([setting ECO_ROUND] - 1), 3 * $eco_route_iterations)}]
 detailed_route -output_drc $report_dir/12_eco_route_drc.rpt -droute_end_iter $iterations
 
 # What the router could not close, and the antenna rules on the new wires,
