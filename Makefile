@@ -371,7 +371,7 @@ $(ECO_FLOW)/eco_mapped.txt: $(ECO_FLOW)/$(ECO_STAGE).stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_mapped.txt
 	@echo "ECO revision"
-	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
+	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_avoid.txt.seen $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
 	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  $(eco_revision_session) ECO_PHASE=apply ECO_AVOID=$(ECO_FLOW)/eco_avoid.txt ECO_DIODES=$(ECO_FLOW)/eco_diodes.txt ECO_RELEASE=$(ECO_FLOW)/eco_release.txt \

@@ -378,6 +378,153 @@ an own check.
        ``ahb_regs`` on a leaf of port ``fab_clk``, as synthesized); it
        stopped on a netlist copy with the flop behind a lane's gate
 
+Review of release 1.1
+---------------------
+
+Release 1.1 gives the base layout spare cells and makes the ECO revision a
+metal-only change (plan, sections Spare cells and ECO flow). A review by
+reading of that plan and of release 1.0's files found the cases below.
+Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-37
+     - A spare ``sg13g2_sdfrbp_1`` with ``RESET_B`` tied low stays in
+       reset, and with ``SCE`` tied like its other inputs it loads ``D`` in
+       shift, so every chain shifts out zeros from its first spare on. The
+       ECO's flop also needs the fabric reset.
+     - ``SCE`` is on the ``scan_en`` net, ``RESET_B`` on the net through
+       which the clock's reset synchronizer resets the ordinary flops, and
+       only ``D`` is tied. The scan stitch takes spare flops into the chains
+       by location, and the tree is built with them on it.
+     - scan shift and four-state reset simulations of the routed netlist
+       with the spares in the chains (``make netlist-scan netlist-reset``);
+       sign-off's electrical check counts their loads against the fanout
+       limit
+   * - DR-38
+     - Spares in the ECO opening on top of the logic would take it over 50%
+       density.
+     - Spares are fixed before global placement, so placement works around
+       them. The change turned out to land in the store channel, not in the
+       opening, which holds three groups of the grid.
+     - the layout check's density of the opening (``make check-layout``)
+   * - DR-39
+     - One tie cell for a whole group drove 23 inputs against Liberty's
+       fanout limit of 8.
+     - A ``sg13g2_tielo`` for every eight inputs, beside its group.
+     - ``make check-spares`` (ties within eight loads) and sign-off's
+       electrical check
+   * - DR-40
+     - Fixed-size spares tens of um away cost a stage about 0.2 ns and more
+       at the slow corner, and release 1.0 closed its ECO only by resizing
+       60 cells.
+     - The spares for the ECO's own gates stand in measured regions where
+       its cells want to be, the new logic is synthesized against the base
+       layout's times at its ends, and the routed repair gives the
+       generator's registers and the stores' read ports 1.2 ns more setup
+       margin. Not enough: see DR-51.
+     - sign-off's slack check of the ECO revision
+   * - DR-41
+     - Detailed routing of an ECO also rips up neighbouring nets and clock
+       trunks, and neither sign-off's clock-tree item nor the frozen check
+       of macros and supplies would see it.
+     - Only the nets whose pins changed are routed, with every other net
+       held as special wiring, and the new wires are spliced into the edited
+       design. An own check compares every net outside the edit with the
+       base, clock nets first. The mask list compares the two GDS files
+       layer by layer.
+     - ``make check-wiring`` and its bad-input test (a moved point on one
+       clock net and on one unlisted signal net); ``make mask-list`` and its
+       bad-input test (one Activ shape moved)
+   * - DR-42
+     - ``signoff/pending`` quoted the global-route figures of the layout
+       before the DR-28 fix.
+     - The row now gives the base of release 1.1's own figure: 1 gcell edge
+       one track over, at x 756 um, y 612 um.
+     - ``make global-route`` on the base of release 1.1
+   * - DR-43
+     - ECO mutants 1, 13 and 19 survived without analysis.
+     - Each shows at a port: 1 and 19 only at read offsets of 11 and above,
+       13 only while ``fo_ready`` is low. The ECO sign-off bench now runs
+       ``offset15`` and ``stall_under``, and ``stall_over`` for mutant 94
+       (plan, section Verification).
+     - the ECO revision's mutant check (29 of 30 in run ``verif_eco_mut``,
+       survivors 12, 94 and 95 before ``stall_over`` joined)
+   * - DR-44
+     - No run record showed the worst paths.
+     - The release record gives the worst setup path of each clock in each
+       mode and the worst hold path of both revisions, with what would be
+       tried next.
+     - ``runs/release_1_1.rst``
+   * - DR-45
+     - Each corner's SPEF carried its capacitance factor in ``*C_UNIT``, so
+       a reader that ignores the unit took nominal values.
+     - The values are scaled and the unit is 1 PF at every corner.
+     - ``make views-selftest`` (an edited unit, an unknown line and a cut
+       file each fail)
+   * - DR-46
+     - The base bench took 41 s against sign-off's 40 s.
+     - The inputs that the bench drives on a clock edge reach the design at
+       that clock's falling edge instead of 1 ns later, which saved the
+       simulator a time step after every edge. Every output at every clock
+       edge is the same in all twelve runs.
+     - sign-off's bench check: 20 to 32 s (run ``verif_bench``)
+
+Found while building release 1.1
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-47
+     - With the spares of a cluster abutted, the router could not reach the
+       pins of two neighbouring spares past the held wires of the base
+       (run ``eco-metal-first``: 4 violations after 64 iterations).
+     - Spares stand two sites apart, and a round of the ECO step takes other
+       spares where a violation stays at a spare's pins.
+     - the router check of the ECO step and sign-off's routing and DRC
+   * - DR-48
+     - Long new wires, such as the new flop's data input, broke the antenna
+       rule (5 nets in run ``eco-metal-first``), and the antenna repair adds
+       cells.
+     - A round of the ECO step puts the nearest free spare diode beside
+       each such gate.
+     - sign-off's antenna check of the ECO revision
+   * - DR-49
+     - On the base with spares the edit ties some inputs to constants, and
+       a tie cell is a new cell.
+     - A one comes from a spare inverter whose input stays tied low, a zero
+       from a spare tie with room for more loads.
+     - sign-off's equivalence check of the ECO revision
+   * - DR-50
+     - A new cell that took over a routed net for one old signal took over
+       the next one too, and left the first net's loads with no driver.
+     - A new driver takes over one routed net; the loads of any further
+       signal move to it one by one.
+     - the ECO step's check that no net has loads without a driver
+   * - DR-51
+     - The change puts six to seven spare gates of fixed size into the
+       generator's path from ``fetch_first`` to ``carry_spare`` and on to
+       the stores' read addresses. Each ``sg13g2_a21oi_1`` on wires of 20 to
+       100 um takes 0.4 to 1 ns at the slow corner, and 125 endpoints missed
+       setup by up to 2.5 ns on the flow's extraction.
+     - Not fixed. Three attempts are recorded in ``runs/metal_eco.rst``
+       (measured regions, synthesis against the base's times, 1.2 ns of
+       generator margin in the base). The miss stands in
+       ``signoff/pending`` with its figure.
+     - sign-off's slack check of the ECO revision
+
 Minor findings
 --------------
 
