@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spares to avoid and diodes to add, from one round of the ECO's routing.
 
-  eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS
+  eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS BLOCKERS
 
 DRC and ANTENNA are the router's reports on the new wires, SPARES the step's
 list of the spares that it took. A violation left by the router lies where a
@@ -10,7 +10,9 @@ a few um of it goes on the AVOID list, or else the spares on its nets. A
 violation between a new wire and a held one at a pin of the base's own cells,
 with no spare on either net or at a place where other spares did not clear
 it in the round before, puts the held net on the RELEASE list, to be routed
-again with the edit. NETS lists the nets that the round routed. A gate whose new wire breaks the
+again with the edit. NETS lists the nets that the round routed, BLOCKERS the
+held nets whose wires stand at a violation, which the router's report leaves
+unnamed. A gate whose new wire breaks the
 antenna rule goes on the DIODES list with its net. Exits 1 when the reports
 hold nothing new to act on but do hold faults.
 """
@@ -33,7 +35,7 @@ def read_lines(path):
         return []
 
 
-def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_path, nets_path):
+def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_path, nets_path, blockers_path):
     violations = []
     nets = []
     for line in read_lines(drc_path):
@@ -86,10 +88,12 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_p
             # Neither: a held wire blocks a new one at a pin of the base's
             # own cells, so that held net is routed again with the edit
             routed = set(read_lines(nets_path))
-            held = [net for net in sources if net not in routed]
+            held = [net for net in sources if net and net not in routed]
+            if not held or "" in sources:
+                held += [net for net in read_lines(blockers_path) if net not in held]
             released = set(read_lines(release_path))
             fresh = [net for net in held if net not in released]
-            if fresh and len(held) < len(sources):
+            if fresh:
                 with open(release_path, "a") as out:
                     out.write("".join(f"{net}\n" for net in fresh))
                 added += len(fresh)
@@ -126,6 +130,6 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_p
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 8:
-        fail("usage: eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS")
+    if len(sys.argv) != 9:
+        fail("usage: eco_faults.py DRC ANTENNA SPARES AVOID DIODES RELEASE NETS BLOCKERS")
     main(*sys.argv[1:])

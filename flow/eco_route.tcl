@@ -91,6 +91,41 @@ dict for {name flag} $touched {
 if {[llength $unrouted]} {
   flow_fail "[llength $unrouted] touched nets have no wires: [lrange $unrouted 0 9]"
 }
+# Held nets whose wires stand at a violation, which the report leaves
+# unnamed, for the next round to route again with the edit
+set blockers {}
+set places {}
+if {[file exists $report_dir/12_eco_route_drc.rpt]} {
+  set drc [open $report_dir/12_eco_route_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend places [list [expr {round(($x0 - 0.3) * 1000)}] [expr {round(($y0 - 0.3) * 1000)}] [expr {round(($x1 + 0.3) * 1000)}] [expr {round(($y1 + 0.3) * 1000)}] $layer]
+    }
+  }
+  close $drc
+}
+if {[llength $places]} {
+  foreach net $held_nets {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        foreach place $places {
+          lassign $place px0 py0 px1 py1 player
+          if {$layer eq $player && [$box xMin] <= $px1 && [$box xMax] >= $px0 && [$box yMin] <= $py1 && [$box yMax] >= $py0} {
+            dict set blockers [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set report [open [setting ECO_BLOCKERS] w]
+foreach name [dict keys $blockers] {
+  puts $report $name
+}
+close $report
+
 # Only the new wires leave this session. Some held shapes (patches of odd
 # size) cannot be written as special wires, so they go first.
 foreach net $held_nets {
