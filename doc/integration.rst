@@ -44,10 +44,96 @@ ECO opening
 
 The area between ``u_pg_state``, the lower store row and the output row
 buffers (x 456.48 to 891.84 um, y 639.35 to 1024.38 um) holds the egress
-transposer and the pointer generator, and carries the aligned bus west. It is
-kept below 50% cell density, with clock leaves of at most six sinks, so that
-a later change can land there. The ECO revision leaves it at 49.7%
-(base revision 49.7%, run ``closure``).
+transposer and part of the pointer generator, and carries the aligned bus
+west. It is kept below 50% cell density, with clock leaves of at most six
+sinks, and holds three spare groups. The ECO revision changes nothing there,
+since its logic lands in the store channel.
+
+Spare cells
+-----------
+
+From release 1.1 the base layout carries 978 spare cells and 250 tie cells
+in its base layers, so that a change can be made by metal and via masks
+alone. The layout picture in the README shows them highlighted. A group is
+two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
+each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_antennanp`` and
+``sg13g2_sdfrbp_1``, and three ``sg13g2_tielo``. Every logic input is tied
+low, outputs and the diode's pin are open, and spares in a row stand two
+sites apart.
+
+.. list-table:: Spares by place and type (without their ties)
+   :header-rows: 1
+
+   * - Place
+     - inv_2
+     - nand2_2
+     - nor2_2
+     - a21oi_1
+     - o21ai_1
+     - mux2_2
+     - xor2_1
+     - buf_4
+     - antennanp
+     - sdfrbp_1
+   * - grid: 59 groups, one in each 207 x 208 um cell of a 12 x 8 grid
+       whose rows cover a quarter of it
+     - 118
+     - 118
+     - 118
+     - 59
+     - 59
+     - 59
+     - 59
+     - 59
+     - 59
+     - 59
+   * - 29 measured regions in the store channel (x 1000 to 1870 um, y 610
+       to 780 um), south of ``u_es3`` (x 1730 to 2040 um, y 320 to 530 um)
+       and north of the upper store row (x 1020 to 1840 um, y 1080 to 1480
+       um)
+     - 45
+     - 39
+     - 25
+     - 57
+     - 32
+     - 0
+     - 7
+     - 0
+     - 0
+     - 2
+   * - beside the line writer and the line reader (``line_clk``)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+
+The spare stage lists each spare with its master and place in
+``reports/4_spares.txt`` of the base flow. Spare flops are working scan flops
+in the chains, on ungated leaves of ``fab_clk`` (four on ``line_clk``) and on
+their clock's synchronized reset, so a change that uses one needs only its
+data input and its loads. The ECO revision uses the spares listed in its
+step's ``reports/eco_spares.txt``.
+
+A later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix goes in as a patch to the RTL in ``eco/rtl.patch`` (with its
+bench in ``eco/bench.patch``), and ``make eco-revision`` carries it out on the
+base layout by metal alone (Mudbanker-SAR plan, section ECO flow). The step
+synthesizes the changed RTL, finds the edit against the routed netlist, maps
+the new logic onto the spare types against the base layout's times, gives
+each mapped cell the nearest free spare of its type, and routes only the
+nets whose pins changed. ``make eco-signoff`` then runs the own checks,
+which include the frozen macros and supply wiring and the wiring of every
+other net, and sign-off with its frozen table of the base layers. ``make
+handoff`` writes both revisions' views and the mask list.
 
 Power
 -----

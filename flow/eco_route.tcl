@@ -108,11 +108,10 @@ if {[llength $places]} {
   foreach net $held_nets {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} continue
-        set layer [[$box getTechLayer] getName]
+        set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
         foreach place $places {
           lassign $place px0 py0 px1 py1 player
-          if {$layer eq $player && [$box xMin] <= $px1 && [$box xMax] >= $px0 && [$box yMin] <= $py1 && [$box yMax] >= $py0} {
+          if {($layer eq "" || $layer eq $player) && [$box xMin] <= $px1 && [$box xMax] >= $px0 && [$box yMin] <= $py1 && [$box yMax] >= $py0} {
             dict set blockers [$net getName] 1
           }
         }
