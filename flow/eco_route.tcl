@@ -119,6 +119,26 @@ if {[llength $places]} {
     }
   }
 }
+# The held nets on the pins of cells at a violation, whose wires may take
+# the only way into a pin that a new wire needs
+set held_names {}
+foreach net $held_nets {
+  dict set held_names [$net getName] 1
+}
+foreach place $places {
+  lassign $place px0 py0 px1 py1
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] > $px1 || [$box xMax] < $px0 || [$box yMin] > $py1 || [$box yMax] < $py0} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $held_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        dict set blockers [$net getName] 1
+      }
+    }
+  }
+}
+
 set report [open [setting ECO_BLOCKERS] w]
 foreach name [dict keys $blockers] {
   puts $report $name
