@@ -65,7 +65,7 @@ Spare choice and place
    * - ``eco-metal-margin``
      - 1.2 ns more setup margin on the generator's registers and the
        stores' read ports in the base's routed repair
-     - 
+     - not recorded
      - -3.00 ns
 
 Every such layout kept its wiring outside the edit and its base layers. The

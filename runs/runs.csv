@@ -72,3 +72,8 @@ spares-slew,b8b7c8e,routed timing repair,0.690,0.00,0.091,3,0,835136,as run spar
 spares,b8b7c8e,sign-off (structure electrical slack placement),0.676,0.00,0.073,3,0,835160,base layout with spares and the repair limits; flow's worst setup +0.880 ns and the generator's +0.971 ns; sign-off passed its four checks in 201 s; own checks and equivalence pass; global route before the tree leaves 2 edges (runs/spares.rst)
 verif_bench,162f661,testbench,,,,,,,sign-off design/bench of the base revision with the inputs handed over at the falling clock edge: 20.0 to 32.0 s in eight runs (load 2 to 7) against 42.0 and 38.3 s for commit d0a57f4 in the same hour; the twelve runs one at a time 21.0 s against 30.1 s (least of three); every output port at every clock edge unchanged in all twelve runs
 verif_eco_mut,162f661,testbench,,,,,,,ECO sign-off lock/design/bench/mutants with offset15 and stall_under added: bench 15 of 15 in 25.3 s (22.0 to 27.7 s in three more); mutants 29 of 30 and 18 of 20 (26 of 30 before); survivors 12 94 95; mutants 1 and 19 caught by offset15 and 13 by stall_under
+eco-metal-first,a1bb7da,ECO revision (metal-only),-3.685,,0.087,,0,,first metal-only ECO on the base of run spares: 113 cells of new logic on 109 spares and a spare flop; 279 nets routed with 37982 held; router left 4 violations at abutted spares after 611 s; four rounds with other spares and 15 spare diodes routed clean; spares a median 49 um from their places (runs/metal_eco.rst)
+eco-metal-sites,a0d49d0,ECO revision (metal-only),-2.503,,0.092,,1,,base rebuilt with regions measured from the logic mapped for area and spares two sites apart; closest pair first; 1 violation left after five rounds; spares a median 34 um from their places
+eco-metal-timed,29beb8a,ECO revision (metal-only),-4.215,,0.091,,1,,new logic synthesized against the base's times at its ends, on the base of run eco-metal-sites; its wanted places gave the committed spare regions (flow/settings/spare_sites.tcl)
+eco-metal-regions,29beb8a,ECO revision (metal-only),-2.553,,0.087,,1,,base rebuilt with the regions of run eco-metal-timed; 95 spares and a spare flop; worst path fetch_first to carry_spare through seven spare gates; 125 endpoints short on the flow's extraction
+eco-metal-margin,0b90f95,ECO revision (metal-only),-2.999,,0.091,,1,,base routed repair with 1.2 ns more setup margin on the generator and the stores' read ports (repair ended 0.315 ns short of it); 90 spares; the same worst path
