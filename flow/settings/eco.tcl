@@ -16,11 +16,14 @@ set eco_hold_margin 0.09
 # The generator's registers and the stores' read ports, which its read
 # addresses reach, get this much setup margin more than the rest. The
 # metal-only ECO revision lengthens these paths through spare cells of fixed
-# size, and a metal change cannot win that back by sizing: with 0.3 ns here
-# it left 125 of them short, by up to 2.55 ns, on the flow's extraction.
+# size, and a metal change cannot win that back by sizing. With 0.3 ns here
+# it left 125 of them short, by up to 2.55 ns, on the flow's extraction. A
+# margin of 1.2 ns ended 0.315 ns short of itself in the repair, the ECO
+# still missed by 3.0 ns, and the ECO opening rose to 50.1% density (runs
+# eco-metal-margin and closure-1-1-first), so it stays at 0.3 ns.
 set generator_registers u_ptr_generator.*
 set generator_read_clocks {u_es*.u_mem/B_CLK}
-set generator_setup_margin 1.2
+set generator_setup_margin 0.3
 
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4

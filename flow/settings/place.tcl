@@ -46,5 +46,6 @@ set south_row_east u_es3
 # Empty sites on each side of a cell in the ECO opening. Cells there are 7 um
 # wide on average, so three sites take bins at the target density down to
 # about 45% cell area. The tree, hold repair and antenna diodes then add
-# about four points: two sites gave 53.9% after routing, three 49.1%.
-set eco_padding 3
+# about four points: two sites gave 53.9% after routing, three 49.1%. With
+# the spares and the generator's margin three gave 50.1%, so it is four.
+set eco_padding 4
