@@ -47,5 +47,7 @@ set south_row_east u_es3
 # wide on average, so three sites take bins at the target density down to
 # about 45% cell area. The tree, hold repair and antenna diodes then add
 # about four points: two sites gave 53.9% after routing, three 49.1%. With
-# the spares and the generator's margin three gave 50.1%, so it is four.
-set eco_padding 4
+# the spares and a generator margin of 1.2 ns three gave 50.1%. Four gave a
+# line_clk tree too shallow for the SRAMs' clock lead (0.25 ns), so it stays
+# at three, with the margin at 0.3 ns.
+set eco_padding 3
