@@ -346,7 +346,7 @@ ECO_SPARE_TIES := sg13g2_tiehi sg13g2_tielo
 # router left a violation, spare diodes where a new wire breaks the antenna
 # rule, and routes a held net again where it blocks a new wire at a pin of
 # the base's own cells
-ECO_ROUTE_ROUNDS := 8
+ECO_ROUTE_ROUNDS := 10
 
 eco_revision_session = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
   ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells padded in the ECO opening: [llength $crowd]"
-set_placement_padding -instances $crowd -left $eco_padding -right $eco_padding
+set_placement_padding -instances $crowd -left [lindex $eco_padding 0] -right [lindex $eco_padding 1]
 global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 foreach inst [$north_group getInsts] {
