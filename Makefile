@@ -67,7 +67,7 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,flow/settings/floorplan.tcl,1_synth.v))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,flow/settings/scan.tcl,2_floorplan.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
-$(eval $(call layout_stage,4_spares,spares,flow/settings/spares.tcl flow/settings/spare_sites.tcl flow/settings/place.tcl flow/settings/scan.tcl,4_pdn.odb))
+$(eval $(call layout_stage,4_spares,spares,flow/settings/spares.tcl flow/settings/spare_sites.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl,4_pdn.odb))
 $(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_spares.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))

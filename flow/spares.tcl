@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/spares.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
 
@@ -469,6 +470,15 @@ proc row_share {x0 y0 x1 y1} {
   expr {$area / (double($x1 - $x0) * ($y1 - $y0))}
 }
 
+# The ECO opening is held below 50% density for the logic there. The change
+# needs no spare in it, so it takes only a few groups of the grid.
+set opening [list [[[wrapped_macro $block [dict get $eco_opening west]] getBBox] xMax] \
+  [[[wrapped_macro $block [dict get $eco_opening south]] getBBox] yMax] \
+  [[[wrapped_macro $block [dict get $eco_opening east]] getBBox] xMin] \
+  [[[wrapped_macro $block [dict get $eco_opening north]] getBBox] yMin]]
+lassign $opening ox0 oy0 ox1 oy1
+set in_opening 0
+
 set groups 0
 set empty 0
 for {set j 0} {$j < $lines} {incr j} {
@@ -479,6 +489,12 @@ for {set j 0} {$j < $lines} {incr j} {
     set y1 [expr {int([$core yMin] + ($j + 1) * $step_y)}]
     set share [row_share $x0 $y0 $x1 $y1]
     if {$share < $spare_min_rows} {
+      incr empty
+      continue
+    }
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    if {$cx >= $ox0 && $cx < $ox1 && $cy >= $oy0 && $cy < $oy1 && [incr in_opening] > $spare_opening_groups} {
       incr empty
       continue
     }

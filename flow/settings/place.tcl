@@ -47,7 +47,8 @@ set south_row_east u_es3
 # wide on average, so three sites take bins at the target density down to
 # about 45% cell area. The tree, hold repair and antenna diodes then add
 # about four points: two sites gave 53.9% after routing, three 49.1%. With
-# the spares three gave 50.1%, and four on each side a line_clk tree too
-# shallow for the SRAMs' clock lead (0.25 ns), so it is three on the left
-# and four on the right.
-set eco_padding {3 4}
+# three groups of spares in the opening three sites gave 50.1%, four a
+# line_clk tree too shallow for the SRAMs' clock lead (0.25 ns), and three
+# and four 48.5% with the generator's worst path at +0.02 ns, so it stays at
+# three and the opening holds one group of spares.
+set eco_padding {3 3}

@@ -38,6 +38,10 @@ set spare_diode sg13g2_antennanp
 set spare_flop sg13g2_sdfrbp_1
 set spare_reset_sync {fab_clk u_fab_reset_sync line_clk u_line_reset_sync}
 
+# Groups of the grid in the ECO opening, which is held below 50% density.
+# Three of them took it to 50.1%, and the change needs none there.
+set spare_opening_groups 1
+
 # Spare cells in one row of a cluster stand this many sites apart, so that
 # the pins of neighbouring spares can all be reached once the ECO uses them.
 # Abutted, the router could not reach two of them past the wires of the base.
