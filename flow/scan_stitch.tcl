@@ -35,7 +35,7 @@ set total [llength $flops]
 set paired {}
 set units {}
 foreach inst $flops {
-  if {![string match $sync_first_stage [$inst getName]]} continue
+  if {![string match $scan_sync_first_stage [$inst getName]]} continue
   set next {}
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set reader [$iterm getInst]

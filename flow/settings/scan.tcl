@@ -24,8 +24,11 @@ set length_tolerance 0.10
 
 # First stages of the synchronizers. Each is stitched just ahead of its second
 # stage, whose data input it already drives, so no chain ends on one and no
-# first stage drives anything new.
-set sync_first_stage {*.meta$*}
+# first stage drives anything new. The name differs from the constraints'
+# own variable for these pins, which reading the constraints would otherwise
+# put in its place: the pairing then found no first stage, and a chain could
+# end on one.
+set scan_sync_first_stage {*.meta$*}
 
 # Flops are taken in a snake through bands of this height across the die
 set band_height 60.0
