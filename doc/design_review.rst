@@ -524,6 +524,16 @@ Found while building release 1.1
        generator margin in the base). The miss stands in
        ``signoff/pending`` with its figure.
      - sign-off's slack check of the ECO revision
+   * - DR-52
+     - On the base with spares, sign-off's crossings check found chain 7
+       ending on ``u_ing_transposer.u_sync_gray0.meta``, the first stage of
+       a synchronizer, which then drove ``scan_out[7]`` (run
+       ``closure-1-1-second``). The scan stitch pairs each first stage with
+       its second, but the constraints that it reads set a variable of the
+       same name to their own pin list, so no pair was ever formed. Release
+       1.0's chains had ended elsewhere by chance.
+     - The stitch's pattern has a name of its own.
+     - sign-off's crossings check of both revisions
 
 Minor findings
 --------------

@@ -78,3 +78,4 @@ eco-metal-timed,29beb8a,ECO revision (metal-only),-4.215,,0.091,,1,,new logic sy
 eco-metal-regions,29beb8a,ECO revision (metal-only),-2.553,,0.087,,1,,base rebuilt with the regions of run eco-metal-timed; 95 spares and a spare flop; worst path fetch_first to carry_spare through seven spare gates; 125 endpoints short on the flow's extraction
 eco-metal-margin,0b90f95,ECO revision (metal-only),-2.999,,0.091,,1,,base routed repair with 1.2 ns more setup margin on the generator and the stores' read ports (repair ended 0.315 ns short of it); 90 spares; the same worst path
 closure-1-1-first,2b3dc28,own checks (base),,,,,,,make signoff in a fresh clone stopped after the base's own checks: ECO opening at 50.1% density with the generator's 1.2 ns margin and three empty sites (limit 50%); scan chains 1051 to 1052, clock leaves at most 6, scan shift and reset pass
+closure-1-1-second,aba01aa,sign-off (base),,,,,,,make signoff in a fresh clone stopped in the base's sign-off run: crossings failed on chain 7 ending on u_ing_transposer.u_sync_gray0.meta (design review DR-52); own checks: ECO opening 50.4%; structure, placement, equiv, grid, parasitics, electrical, slack, corners, antenna and bench passed
