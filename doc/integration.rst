@@ -46,13 +46,13 @@ The area between ``u_pg_state``, the lower store row and the output row
 buffers (x 456.48 to 891.84 um, y 639.35 to 1024.38 um) holds the egress
 transposer and part of the pointer generator, and carries the aligned bus
 west. It is kept below 50% cell density, with clock leaves of at most six
-sinks, and holds three spare groups. The ECO revision changes nothing there,
+sinks, and holds one spare group. The ECO revision changes nothing there,
 since its logic lands in the store channel.
 
 Spare cells
 -----------
 
-From release 1.1 the base layout carries 978 spare cells and 250 tie cells
+From release 1.1 the base layout carries 939 spare cells and 241 tie cells
 in its base layers, so that a change can be made by metal and via masks
 alone. The layout picture in the README shows them highlighted. A group is
 two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
@@ -76,18 +76,18 @@ sites apart.
      - buf_4
      - antennanp
      - sdfrbp_1
-   * - grid: 59 groups, one in each 207 x 208 um cell of a 12 x 8 grid
-       whose rows cover a quarter of it
-     - 118
-     - 118
-     - 118
-     - 59
-     - 59
-     - 59
-     - 59
-     - 59
-     - 59
-     - 59
+   * - grid: 56 groups, one in each 207 x 208 um cell of a 12 x 8 grid
+       whose rows cover a quarter of it, and one only in the ECO opening
+     - 112
+     - 112
+     - 112
+     - 56
+     - 56
+     - 56
+     - 56
+     - 56
+     - 56
+     - 56
    * - 29 measured regions in the store channel (x 1000 to 1870 um, y 610
        to 780 um), south of ``u_es3`` (x 1730 to 2040 um, y 320 to 530 um)
        and north of the upper store row (x 1020 to 1840 um, y 1080 to 1480

@@ -871,9 +871,9 @@ each (58.6 um of sites, 221 um2 with its ties).
 
 The groups stand on a grid that divides the core into 12 by 8 cells of about
 206 um. A grid cell whose rows cover at least a quarter of it gets one group
-near its middle, which gives 59 groups. The others lie mostly over macros,
-halos or the monitor keep-out, and their few rows are served by their
-neighbours. The strip south of the lower store row, which placement keeps
+near its middle, except that the ECO opening takes one group only, which
+gives 56 groups. The others lie mostly over macros, halos or the monitor
+keep-out, and their few rows are served by their neighbours. The strip south of the lower store row, which placement keeps
 empty, gets no spares.
 
 Denser clusters of spares stand where the ECO's logic lands. That is not the
@@ -903,38 +903,39 @@ flop. The regions hold:
    * - ``sg13g2_a21oi_1``
      - 32
      - 57
-     - 59
+     - 56
    * - ``sg13g2_inv_2``
      - 24
      - 45
-     - 118
+     - 112
    * - ``sg13g2_nand2_2``
      - 21
      - 39
-     - 118
+     - 112
    * - ``sg13g2_o21ai_1``
      - 16
      - 32
-     - 59
+     - 56
    * - ``sg13g2_nor2_2``
      - 8
      - 25
-     - 118
+     - 112
    * - ``sg13g2_xor2_1``
      - 4
      - 7
-     - 59
+     - 56
    * - ``sg13g2_sdfrbp_1``
      - 1
      - 2
-     - 59, and 4 on ``line_clk``
+     - 56, and 4 on ``line_clk``
 
 The 29 measured regions lie along the store channel (x 1000 to 1870 um, y
 610 to 780 um), south of the lower store row's east end (x 1730 to 2040 um,
 y 320 to 530 um), and north of the upper store row, where the AHB registers
-sit (x 1020 to 1840 um, y 1080 to 1480 um). The ECO opening holds three groups of
-the grid, and the change needs nothing there. In all there are 978 spares
-and 250 ties, 1,228 cells or 4.4% of the synthesized count. That is more
+sit (x 1020 to 1840 um, y 1080 to 1480 um). The ECO opening holds one group
+of the grid, since three took it to 50.1% density, and the change needs
+nothing there. In all there are 939 spares and 241 ties, 1,180 cells or 4.2%
+of the synthesized count. That is more
 than the architecture's estimate of some 800 cells under 3%, by the measured
 regions (207 spares with their 71 ties) and by the ties, which it did not
 count.
