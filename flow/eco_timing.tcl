@@ -42,6 +42,7 @@ close $source
 
 set sdc [open [setting ECO_LOGIC_SDC] w]
 puts $sdc "create_clock -name eco_virtual -period $eco_logic_period"
+puts $sdc "set_max_fanout $eco_logic_max_fanout \[current_design\]"
 set defaults 0
 set source [open [setting ECO_LOGIC_PINS]]
 while {[gets $source line] >= 0} {

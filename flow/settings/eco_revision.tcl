@@ -71,3 +71,7 @@ set eco_route_iterations 4
 set eco_logic_period 20.0
 set eco_logic_default_arrival 2.7
 set eco_logic_default_required 9.7
+
+# The new logic keeps the Liberty fanout limit of 8: without it the mapping
+# gave a spare inverter ten loads (sign-off's electrical check)
+set eco_logic_max_fanout 8
