@@ -423,10 +423,11 @@ ECO revision
 Both revisions are handed over, and the chip takes one of them. The ECO
 revision forces path AIS after an elastic store underflow until the store has
 refilled with three new cells, and sets ``STATUS`` bit 12 (``EGR_REFILL``).
-Its layout is the base layout with the change placed and routed in the ECO
-opening and beside the cells it touches, so the abstract and the pins are the
-same. Its GDS and views are in ``build/handoff/eco``, in the same form as the
-base revision's.
+From release 1.1 its layout is the base layout with the change made by metal
+alone: the new logic and the new flop are spare cells of the base, rewired,
+and only the nets whose pins changed are routed again, so the base layers,
+the abstract and the pins are the same. Its GDS and views are in
+``build/handoff/eco``, in the same form as the base revision's.
 
 .. list-table:: What differs
    :header-rows: 1
@@ -448,11 +449,11 @@ base revision's.
      - counts repeated path blocks
      - counts refills
    * - cells
-     - 37,408 placed (27,916 synthesized)
-     - 37,485 placed (27,901 synthesized); 87 cells added and 12 moved on the base layout
-   * - setup and hold slack (sign-off)
-     - +0.401 ns and +0.073 ns
-     - +0.176 ns and +0.056 ns
+     - the base layout's, with 939 spares and 241 ties
+     - the same cells in the same places; ECO_SPARES_USED spares rewired
+   * - setup and hold slack (sign-off, run ``closure-1-1``)
+     - BASE_SETUP and BASE_HOLD
+     - ECO_SETUP and ECO_HOLD (setup not met, see the README's open items)
 
 .. list-table:: What stays
    :header-rows: 1
@@ -461,7 +462,11 @@ base revision's.
      - Held by
    * - outline, pins and their order, ports
      - sign-off's frozen table
-   * - clock tree (one flop added on an existing leaf of ``fab_clk``)
+   * - base layers (wells, active, poly, implants, contacts), the same cells
+       in the same places, fill too
+     - sign-off's frozen table, and the mask list of ``make handoff``
+   * - clock tree (the new flop is a spare flop already on a leaf of
+       ``fab_clk``)
      - sign-off's frozen table, and the ECO step's clock-leaf check
    * - TopMetal1 straps
      - sign-off's frozen table
@@ -469,8 +474,8 @@ base revision's.
      - the project's frozen check (``make check-frozen``)
    * - wiring of every net outside the edit, clock nets first
      - the project's wiring check (``make check-wiring``)
-   * - register map, timing budgets, modes and scan chains (one flop added to
-       a chain)
+   * - timing budgets, modes and scan chains (the spare flop was in its
+       chain from the start)
      - the constraints and the layout check
 
 The wiring check compares the ECO revision's routed DEF with the base
