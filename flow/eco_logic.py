@@ -15,7 +15,7 @@ import sys
 # Ties in the mapped logic stand for constants
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "1"), "sg13g2_tielo": ("L_LO", "0")}
 
-# Synthesis for area adds buffers only where an output repeats a net
+# Synthesis adds buffers where an output repeats an input, and for fanout
 FEEDTHROUGH_CELLS = {"sg13g2_buf_4": ("A", "X")}
 
 
@@ -237,12 +237,12 @@ def to_cells(netlist_path, ports_path, cells_path):
                 fail(f"tie {instance} drives nothing")
             out.append(f"const {tcl_word(net_name(tie.group(1)))} {value}")
             continue
-        if master in FEEDTHROUGH_CELLS:
-            # A buffer only passes a boundary net on: its loads take the
-            # input net itself
-            ends = dict(re.findall(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)", connections))
+        ends = dict(re.findall(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)", connections))
+        if master in FEEDTHROUGH_CELLS and ends.get(FEEDTHROUGH_CELLS[master][0], "").strip() in ports:
+            # A buffer that only passes an input of the logic on: its loads
+            # take that net itself. Buffers inside the logic serve fanout.
             source_pin, out_pin = FEEDTHROUGH_CELLS[master]
-            if source_pin not in ends or out_pin not in ends:
+            if out_pin not in ends:
                 fail(f"buffer {instance} is not connected")
             out.append(f"alias {tcl_word(net_name(ends[out_pin]))} {tcl_word(net_name(ends[source_pin]))}")
             continue
