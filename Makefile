@@ -378,16 +378,16 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_map
 	    $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log || exit 1; \
 	  grep -E "^eco: [0-9]+ (spare|nets)|takes spare flop" $(ECO_FLOW)/logs/$(ECO_STAGE).log; \
-	  FLOW_DIR=$(ECO_FLOW) ECO_ROUND=$$round ECO_BLOCKERS=$(ECO_FLOW)/eco_blockers.txt ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_nets.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
+	  FLOW_DIR=$(ECO_FLOW) ECO_ROUND=$$round ECO_BLOCKERS=$(ECO_FLOW)/eco_blockers.txt ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_routed.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
 	    $(ROUTER) flow/eco_route.tcl >$(ECO_FLOW)/logs/12_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_route.log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_route.log || exit 1; \
 	  grep "^eco route" $(ECO_FLOW)/logs/12_eco_route.log; \
 	  grep -q "^eco route: 0 violations, 0 antenna violations" $(ECO_FLOW)/logs/12_eco_route.log && break; \
 	  python3 flow/eco_faults.py $(ECO_FLOW)/reports/12_eco_route_drc.rpt $(ECO_FLOW)/reports/12_eco_route_antenna.txt \
 	    $(ECO_FLOW)/reports/eco_spares.txt $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt \
-	    $(ECO_FLOW)/eco_release.txt $(ECO_FLOW)/reports/eco_nets.txt $(ECO_FLOW)/eco_blockers.txt || break; \
+	    $(ECO_FLOW)/eco_release.txt $(ECO_FLOW)/reports/eco_routed.txt $(ECO_FLOW)/eco_blockers.txt || break; \
 	done
-	@python3 flow/def_splice.py $(ECO_FLOW)/12_eco_edit.def $(ECO_FLOW)/12_eco_route.def $(ECO_FLOW)/reports/eco_nets.txt $(ECO_FLOW)/12_eco_spliced.def
+	@python3 flow/def_splice.py $(ECO_FLOW)/12_eco_edit.def $(ECO_FLOW)/12_eco_route.def $(ECO_FLOW)/reports/eco_routed.txt $(ECO_FLOW)/12_eco_spliced.def
 	@FLOW_DIR=$(ECO_FLOW) ECO_SPLICED_DEF=$(ECO_FLOW)/12_eco_spliced.def \
 	  $(ROUTER) flow/eco_finish.tcl >$(ECO_FLOW)/logs/12_eco_finish.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_finish.log; exit 1; }
 	@$(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_finish.log

@@ -452,7 +452,7 @@ the abstract and the pins are the same. Its GDS and views are in
      - the base layout's, with 939 spares and 241 ties
      - the same cells in the same places; ECO_SPARES_USED spares rewired
    * - setup and hold slack (sign-off, run ``closure-1-1``)
-     - BASE_SETUP and BASE_HOLD
+     - +0.306 ns and +0.058 ns
      - ECO_SETUP and ECO_HOLD (setup not met, see the README's open items)
 
 .. list-table:: What stays

@@ -1169,10 +1169,12 @@ if {[info exists ::env(ECO_DIODES)] && [file exists $::env(ECO_DIODES)]} {
 # Nets that feed nothing are cut off at their driver. The cells that the
 # change leaves unread keep their place and their inputs.
 set cut 0
+set gone {}
 dict for {name net} $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     dict unset touched $name
+    dict set gone $name 1
     continue
   }
   set drivers 0
@@ -1203,6 +1205,7 @@ dict for {name net} $touched {
     }
     odb::dbNet_destroy $net
     dict unset touched $name
+    dict set gone $name 1
     incr cut
   }
 }
@@ -1304,16 +1307,24 @@ if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
 
 # The touched nets lose their wires and are routed again; every other wire
 # stays as it is
-set nets_report [open $report_dir/eco_nets.txt w]
+set routed_report [open $report_dir/eco_routed.txt w]
 dict for {name net} $touched {
-  puts $nets_report $name
+  puts $routed_report $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $routed_report
+
+# Every net that the edit changed: those routed again, and those cut off
+# or taken out, which the base has and this revision lacks
+set nets_report [open $report_dir/eco_nets.txt w]
+foreach name [concat [dict keys $touched] [dict keys $gone]] {
+  puts $nets_report $name
+}
 close $nets_report
-puts "eco: [dict size $touched] nets to route, $released of them held nets released"
+puts "eco: [dict size $touched] nets to route, $released of them held nets released, [dict size $gone] nets gone"
 
 check_placement
 write_def $flow_dir/12_eco_edit.def
