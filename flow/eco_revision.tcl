@@ -22,6 +22,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+set base_nets {}
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
+
 set base_cells {}
 set source [open [setting ECO_BASE_CELLS]]
 while {[gets $source line] >= 0} {
@@ -1320,8 +1325,13 @@ close $routed_report
 # Every net that the edit changed: those routed again, and those cut off
 # or taken out, which the base has and this revision lacks
 set nets_report [open $report_dir/eco_nets.txt w]
-foreach name [concat [dict keys $touched] [dict keys $gone]] {
+foreach name [dict keys $touched] {
   puts $nets_report $name
+}
+foreach name [dict keys $gone] {
+  if {[dict exists $base_nets $name]} {
+    puts $nets_report $name
+  }
 }
 close $nets_report
 puts "eco: [dict size $touched] nets to route, $released of them held nets released, [dict size $gone] nets gone"
