@@ -363,9 +363,48 @@ for the two current revisions on three processors. ``make
 mask-list-selftest`` moves one Activ shape in one instance of a copy of the
 base GDS and expects the failure.
 
-The current ECO revision adds and moves cells, so its list shows Activ,
-GatPoly, Cont, pSD and NWell as changed (586.6 um2 of Activ) and Metal5 as
-changed, and ``make handoff`` fails on it.
+For release 1.1 (layouts of run ``closure-1-1``, ``make mask-list`` in the
+same clone) every front-end layer is equal, as are TopVia1 and TopMetal1.
+The masks that differ are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Difference (um2)
+     - Polygons
+   * - Metal1
+     - 91.3
+     - 434
+   * - Via1
+     - 19.1
+     - 558
+   * - Metal2
+     - 974.7
+     - 1162
+   * - Via2
+     - 48.1
+     - 1353
+   * - Metal3
+     - 4453.6
+     - 946
+   * - Via3
+     - 24.8
+     - 687
+   * - Metal4
+     - 1268.6
+     - 480
+   * - Via4
+     - 10.2
+     - 283
+   * - Metal5
+     - 2129.2
+     - 135
+
+Metal5 changes because the router took it for some of the longer new wires
+(the new flop's data input, for one), which the aim of leaving it as it is
+did not bar. Release 1.0's ECO revision, which added and moved cells,
+differed in Activ, GatPoly, Cont, pSD and NWell as well.
 
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,7 +60,7 @@ puts "eco route: $held nets held with $boxes shapes, [dict size $touched] nets t
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $eco_signal_layers
 global_route -allow_congestion
 # Later rounds give the router more iterations, for violations between new
 # wires alone

@@ -75,3 +75,8 @@ set eco_logic_default_required 9.7
 # The new logic keeps the Liberty fanout limit of 8: without it the mapping
 # gave a spare inverter ten loads (sign-off's electrical check)
 set eco_logic_max_fanout 8
+
+# The new wires stay below Metal5, so that its mask can stay as it is; on
+# Metal1 to Metal5 the router took Metal5 for some of the longer ones (2129
+# um2 of Metal5 changed in run closure-1-1)
+set eco_signal_layers Metal1-Metal4
