@@ -79,3 +79,5 @@ eco-metal-regions,29beb8a,ECO revision (metal-only),-2.553,,0.087,,1,,base rebui
 eco-metal-margin,0b90f95,ECO revision (metal-only),-2.999,,0.091,,1,,base routed repair with 1.2 ns more setup margin on the generator and the stores' read ports (repair ended 0.315 ns short of it); 90 spares; the same worst path
 closure-1-1-first,2b3dc28,own checks (base),,,,,,,make signoff in a fresh clone stopped after the base's own checks: ECO opening at 50.1% density with the generator's 1.2 ns margin and three empty sites (limit 50%); scan chains 1051 to 1052, clock leaves at most 6, scan shift and reset pass
 closure-1-1-second,aba01aa,sign-off (base),,,,,,,make signoff in a fresh clone stopped in the base's sign-off run: crossings failed on chain 7 ending on u_ing_transposer.u_sync_gray0.meta (design review DR-52); own checks: ECO opening 50.4%; structure, placement, equiv, grid, parasitics, electrical, slack, corners, antenna and bench passed
+closure-1-1,c0ed675,sign-off (base),0.306,0.00,0.058,1,0,832991,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base with 939 spares and 241 ties SIGNOFF PASS with 29 checks; own checks pass (ECO opening 49.6%); IR 0.174% and 0.114%; power 70.73 mW (runs/closure_1_1.rst)
+eco-wiring,abf49ba,ECO revision (metal-only),-3.839,,0.080,,0,,the ECO step lists the nets it cut off among the edited ones and keeps the buffers inside the new logic: wiring check passes (2133 clock and 37394 signal nets as in the base, 284 edited); on the base of run closure-1-1 built in the working tree
