@@ -402,8 +402,10 @@ The masks that differ are these:
      - 135
 
 Metal5 changes because the router took it for some of the longer new wires
-(the new flop's data input, for one), which the aim of leaving it as it is
-did not bar. Release 1.0's ECO revision, which added and moved cells,
+(the new flop's data input, for one). The step now routes the new wires on
+Metal1 to Metal4, and Metal5 then differs by 614 um2 in 26 polygons (run
+``eco-metal4``), where nets routed again or cut off lose their old Metal5
+wires. Release 1.0's ECO revision, which added and moved cells,
 differed in Activ, GatPoly, Cont, pSD and NWell as well.
 
 Timing models and parasitics
