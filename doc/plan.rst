@@ -1060,7 +1060,8 @@ contacts) stay as ordered. The steps are these.
    data input and its loads change. A spare's inputs leave their tie for the
    new nets. Cells that the change no longer reads stay placed and keep
    their inputs, and their outputs are cut off, so no input floats.
-5. Only the nets whose pins changed are routed again. The router also moves
+5. Only the nets whose pins changed are routed again, on Metal1 to Metal4,
+   so that Metal5 keeps the base's wires where it can. The router also moves
    neighbouring wires and clock trunks where it finds them in the way, so in
    a session of its own every other routed net becomes special, with its
    wires as special wires that the router only avoids
@@ -1074,7 +1075,7 @@ contacts) stay as ordered. The steps are these.
 
 The flow's extraction and timing of the result are in the ECO step's
 reports, with ``eco_spares.txt`` (each spare used, its type, place and nets)
-and ``eco_nets.txt`` (every net routed again). Sign-off of the ECO revision
+and ``eco_nets.txt`` (every net routed again, cut off or taken out). Sign-off of the ECO revision
 has its own configuration with the same limits. Its frozen table holds the
 base layers (the same cells in the same places, fill too), ports, pins and
 their order, the outline and the clock tree to the base layout, with no
