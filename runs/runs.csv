@@ -82,3 +82,4 @@ closure-1-1-second,aba01aa,sign-off (base),,,,,,,make signoff in a fresh clone s
 closure-1-1,c0ed675,sign-off (base),0.306,0.00,0.058,1,0,832991,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base with 939 spares and 241 ties SIGNOFF PASS with 29 checks; own checks pass (ECO opening 49.6%); IR 0.174% and 0.114%; power 70.73 mW (runs/closure_1_1.rst)
 eco-wiring,abf49ba,ECO revision (metal-only),-3.839,,0.080,,0,,the ECO step lists the nets it cut off among the edited ones and keeps the buffers inside the new logic: wiring check passes (2133 clock and 37394 signal nets as in the base, 284 edited); on the base of run closure-1-1 built in the working tree
 eco-metal4,8c89e73,ECO revision (metal-only),-4.375,,0.086,,0,,new wires on Metal1 to Metal4: routed clean, wiring check passes; mask list on the base of closure-1-1 built in the working tree: nothing below Metal1 and TopVia1 and TopMetal1 equal, Metal5 still differs by 614 um2 in 26 polygons where rerouted and cut-off nets lost their old Metal5 wires
+citest-1-1,f6ea6bd,CI,,,,,,,fresh clone with an empty HOME: make ci passed in 883 s on seven processors while run closure-1-1 shared the machine
