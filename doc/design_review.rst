@@ -519,7 +519,8 @@ Found while building release 1.1
        generator's path from ``fetch_first`` to ``carry_spare`` and on to
        the stores' read addresses. Each ``sg13g2_a21oi_1`` on wires of 20 to
        100 um takes 0.4 to 1 ns at the slow corner, and 125 endpoints missed
-       setup by up to 2.5 ns on the flow's extraction.
+       setup by up to 2.5 ns on the flow's extraction, by 5.27 ns at
+       sign-off (run ``closure-1-1``).
      - Not fixed. Three attempts are recorded in ``runs/metal_eco.rst``
        (measured regions, synthesis against the base's times, 1.2 ns of
        generator margin in the base). The miss stands in

@@ -491,10 +491,10 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts refills
    * - cells
      - the base layout's, with 939 spares and 241 ties
-     - the same cells in the same places; ECO_SPARES_USED spares rewired
+     - the same cells in the same places; 104 spares rewired (97 cells of new logic, the new flop, two constants, four diodes)
    * - setup and hold slack (sign-off, run ``closure-1-1``)
      - +0.306 ns and +0.058 ns
-     - ECO_SETUP and ECO_HOLD (setup not met, see the README's open items)
+     - -5.268 ns and +0.054 ns (setup not met, see the README's open items)
 
 .. list-table:: What stays
    :header-rows: 1

@@ -90,4 +90,90 @@ routed repair. ``line_clk`` has 5.5 ns in hand.
 ECO revision
 ------------
 
-ECO_RESULT
+The ECO step mapped the new logic onto 97 spares and the new flop onto
+``spare_g404_sdfrbp_1_1`` (a leaf of port ``fab_clk``, as synthesized), took
+two spares for constants and four spare diodes, and routed 243 nets clean in
+four rounds with every other net held. The ECO revision ended in SIGNOFF
+FAIL with 28 checks passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed      base layers, ports, pins, pin order, outline, clock tree: 0 changes
+   PASS  equiv        6 of 6 items passed      8351 of 8351 registers
+   PASS  rtl          6 of 6 items passed      8350 of 8350 registers
+   PASS  lvs, drc, routing, antenna, grid, ir, power (70.85 mW), gatesim, mutants (29 of 30, 19 of 20)
+   FAIL  electrical   7 of 19 items passed
+         fanout: 5 pins over; worst spare_eco180_inv_2_5/Y 10 (at most 8)
+         slew: u_pg_state.u_mem/A_BM[30] 1.554 ns (at most 0.5952)
+   OPEN  slack        38 of 39 items passed
+         setup/func/slow: -5.268 ns, u_ptr_generator.align_offset[3] to u_ptr_generator.write_j1_found;
+         120 of 17558 endpoints miss, by 113.2 ns in all
+   SIGNOFF FAIL mudbanker_sar_eco (not signed off): 28 passed; failed: electrical; open: slack
+
+Sign-off's frozen figures read 0 cells added, resized or moved and 260 nets
+rerouted. They also read 10 cells removed although its base-layers item
+found the same cells in the same places, and the DEFs hold the same 28,002
+components at the same places. The difference is not explained yet; the
+ties whose every load the change took, which keep their place with no
+connection left, are the likely ones. The own checks passed but one: layout, clock
+trees (leaves unchanged), frozen macros and supply wiring, scan shift through
+8,412 flops and reset. The wiring check found every clock net and every
+signal net outside the edit as in the base, but 17 nets that the change cut
+off were missing from the step's list of edited nets. The step now lists
+them (run ``eco-wiring``, where the check passes).
+
+Worst paths of the ECO revision
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Largest stages
+   * - setup, func, ``fab_clk``
+     - ``u_ptr_generator.align_offset[3]`` to ``write_j1_found``
+     - -5.268 ns
+     - ``spare_g310_a21oi_1_10`` 2.07 ns, ``spare_eco220_o21ai_1_4``
+       1.42 ns, ``spare_g110_nand2_2_8`` 1.21 ns: spares of the grid and of
+       the measured regions, hundreds of um apart
+   * - setup, func, ``line_clk``
+     - ``u_rbo1.u_mem`` to ``u_rbo1.rd_data[18]``
+     - +5.457 ns
+     - the SRAM's read 7.00 ns (unchanged)
+   * - hold, ``fab_clk``
+     - ``u_ptr_generator.pb_data[113]`` to ``write_lane[1]`` (``SCD``)
+     - +0.054 ns
+     - a scan hop behind the generator's bus gate
+   * - hold, ``line_clk``
+     - port ``tbi_data1[28]`` to ``u_ing_line_writer.data1[28]``
+     - +0.076 ns
+     - unchanged
+
+The shift mode's setup paths are those of the base. What would be tried
+next on the setup miss is in ``runs/metal_eco.rst``: resynthesize the
+generator's whole fetch-to-carry cone onto the spares, so that the change
+adds fewer levels; spare ``buf_4`` cells on the long new wires; and
+regions that keep the cells of one chain side by side. The fanout misses
+come from outputs of the new logic that drive routed nets of many loads,
+which its synthesis sees as one load, and the slew miss from a spare that
+drives the generator state SRAM's mask pin over a long wire. Both want the
+loads at the logic's ends given to its synthesis, and a spare buffer where
+a new wire is long.
+
+Mask list
+---------
+
+``make mask-list`` in the same clone after the run: every layer below Metal1
+equal, TopVia1 and TopMetal1 equal, Metal1 to Metal4 and Via1 to Via4
+differ, and Metal5 differs by 2129 um2 in 135 polygons. With the new wires
+held to Metal1 to Metal4 (run ``eco-metal4``) Metal5 still differs by 614
+um2 in 26 polygons.
+
+Not run
+-------
+
+``signoff run --release`` on either revision, since the ECO revision does
+not sign off and release 1.1 is not made. ``make handoff`` was not run to
+its manifest in the clean clone; its mask list was.

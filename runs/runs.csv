@@ -83,3 +83,4 @@ closure-1-1,c0ed675,sign-off (base),0.306,0.00,0.058,1,0,832991,make signoff SIG
 eco-wiring,abf49ba,ECO revision (metal-only),-3.839,,0.080,,0,,the ECO step lists the nets it cut off among the edited ones and keeps the buffers inside the new logic: wiring check passes (2133 clock and 37394 signal nets as in the base, 284 edited); on the base of run closure-1-1 built in the working tree
 eco-metal4,8c89e73,ECO revision (metal-only),-4.375,,0.086,,0,,new wires on Metal1 to Metal4: routed clean, wiring check passes; mask list on the base of closure-1-1 built in the working tree: nothing below Metal1 and TopVia1 and TopMetal1 equal, Metal5 still differs by 614 um2 in 26 polygons where rerouted and cut-off nets lost their old Metal5 wires
 citest-1-1,f6ea6bd,CI,,,,,,,fresh clone with an empty HOME: make ci passed in 883 s on seven processors while run closure-1-1 shared the machine
+closure-1-1-eco,c0ed675,sign-off (ECO),-5.268,113.2,0.054,,0,832991,same make signoff: metal-only ECO revision SIGNOFF FAIL with 28 checks passed; frozen (base layers, ports, pins, pin order, outline, clock tree) passes; equivalence 8351 registers; electrical fails (fanout 10, slew 1.55 ns); setup open at -5.268 ns; wiring check failed on 17 cut-off nets missing from the edited list; 104 spares used; 115 minutes for both revisions (runs/closure_1_1.rst)
