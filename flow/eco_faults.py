@@ -105,20 +105,31 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_p
                 avoid.add(name)
                 added += 1
 
+    # a diode for each gate that the report marks violated, not for every
+    # gate on the net
     diodes = read_lines(diodes_path)
     net = None
-    new_diodes = 0
+    gate = None
+    violated = []
     for line in read_lines(antenna_path):
         match = re.match(r"Net:\s*(\S+)", line)
         if match:
             net = match.group(1)
+            gate = None
             continue
         match = re.match(r"Pin:\s*(\S+)/(\S+)", line)
         if match and net:
-            entry = f"{{{net}}} {{{match.group(1)}}}"
-            if diodes.count(entry) < 2:
-                diodes.append(entry)
-                new_diodes += 1
+            gate = match.group(1)
+            continue
+        if "(VIOLATED)" in line and net and gate:
+            entry = f"{{{net}}} {{{gate}}}"
+            if entry not in violated:
+                violated.append(entry)
+    new_diodes = 0
+    for entry in violated:
+        if diodes.count(entry) < 2:
+            diodes.append(entry)
+            new_diodes += 1
 
     with open(avoid_path, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(avoid)))
