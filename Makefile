@@ -334,7 +334,7 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
 	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/$(FINAL_STAGE).spef $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
-	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
+	  flow/common.tcl flow/eco_revision.tcl flow/eco_assign.py flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
 	  flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  tools/spare_map.tcl constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)" "$(SYNTHESIS_VERSION)" "$(ECO_SPARE_TYPES)" "$(ECO_ROUTE_ROUNDS)"
 
@@ -350,7 +350,8 @@ ECO_ROUTE_ROUNDS := 10
 
 eco_revision_session = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/6_scan_chains.txt \
   ECO_BASE_CELLS=$(ECO_FLOW)/eco_base_cells.txt ECO_EDIT=$(ECO_FLOW)/eco_edit.txt ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
-  ECO_LOGIC=$(ECO_FLOW)/eco_logic.txt ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_MAPPED=$(ECO_FLOW)/eco_mapped.txt
+  ECO_LOGIC=$(ECO_FLOW)/eco_logic.txt ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_MAPPED=$(ECO_FLOW)/eco_mapped.txt \
+  ECO_LIBERTY=$(KIT_LIB_SLOW) ECO_LOGIC_TIMES=$(ECO_FLOW)/eco_logic_times.txt
 
 # The edit on the base's netlist gives the new logic, which synthesis maps
 # onto the spare types. The mapped cells take free spares of the base, only
@@ -362,7 +363,7 @@ $(ECO_FLOW)/eco_mapped.txt: $(ECO_FLOW)/$(ECO_STAGE).stamp
 	@grep "^eco logic" $(ECO_FLOW)/logs/12_eco_logic.log
 	@python3 flow/eco_logic.py rtl $(ECO_FLOW)/eco_logic.txt $(KIT_LIB_SLOW) $(ECO_FLOW)/eco_logic.v $(ECO_FLOW)/eco_ports.txt
 	@FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BASE_FLOW)/$(FINAL_STAGE).odb ECO_BASE_SPEF=$(BASE_FLOW)/$(FINAL_STAGE).spef ECO_PORTS=$(ECO_FLOW)/eco_ports.txt \
-	  ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_LOGIC_SDC=$(ECO_FLOW)/eco_logic.sdc \
+	  ECO_LOGIC_PINS=$(ECO_FLOW)/eco_logic_pins.txt ECO_LOGIC_SDC=$(ECO_FLOW)/eco_logic.sdc ECO_LOGIC_TIMES=$(ECO_FLOW)/eco_logic_times.txt \
 	  $(ROUTER) flow/eco_timing.tcl >$(ECO_FLOW)/logs/12_eco_timing.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/12_eco_timing.log; exit 1; }
 	@grep "^eco timing" $(ECO_FLOW)/logs/12_eco_timing.log
 	@SPARE_TYPES="$(ECO_SPARE_TYPES)" SPARE_TIE_CELLS="$(ECO_SPARE_TIES)" SPARE_LOGIC_RTL=$(ECO_FLOW)/eco_logic.v SPARE_LOGIC_SDC=$(ECO_FLOW)/eco_logic.sdc SPARE_NETLIST=$(ECO_FLOW)/eco_mapped.v SPARE_REPORT=$(ECO_FLOW)/reports/eco_spare_types.txt \
@@ -371,7 +372,7 @@ $(ECO_FLOW)/eco_mapped.txt: $(ECO_FLOW)/$(ECO_STAGE).stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_mapped.txt
 	@echo "ECO revision"
-	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_avoid.txt.seen $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
+	@rm -f $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_avoid.txt.seen $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt $(ECO_FLOW)/reports/eco_assign.txt
 	@touch $(ECO_FLOW)/eco_avoid.txt $(ECO_FLOW)/eco_diodes.txt $(ECO_FLOW)/eco_release.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  $(eco_revision_session) ECO_PHASE=apply ECO_AVOID=$(ECO_FLOW)/eco_avoid.txt ECO_DIODES=$(ECO_FLOW)/eco_diodes.txt ECO_RELEASE=$(ECO_FLOW)/eco_release.txt \

@@ -1050,16 +1050,36 @@ contacts) stay as ordered. The steps are these.
    written out with the pins where it meets the rest of the design.
 3. Synthesis maps the new logic onto the spare types alone, against the
    times of the base layout at its ends: the arrival at each input's driver
-   and the required time at each output's loads (``flow/eco_timing.tcl``).
-   Buffers that only repeat a net are dropped, and constants come from
-   spares: a one from a spare inverter whose input stays tied low, a zero
-   from a spare tie with room for more loads.
-4. Each mapped cell takes a free spare of its type, the closest pair of all
-   first. The new flop (``STATUS`` bit 12) takes the nearest free spare
-   flop on a leaf of its clock and on its reset as synthesized, so only its
-   data input and its loads change. A spare's inputs leave their tie for the
-   new nets. Cells that the change no longer reads stay placed and keep
-   their inputs, and their outputs are cut off, so no input floats.
+   and the required time at each output's loads (``flow/eco_timing.tcl``),
+   with 1 ns asked for on top at every output. Spares stand tens of microns
+   apart where synthesis puts its cells side by side, so the margin makes it
+   keep late inputs few stages from the outputs. Buffers that only repeat a
+   net are dropped, and constants come from spares: a one from a spare
+   inverter whose input stays tied low, a zero from a spare tie with room for
+   more loads.
+4. The new flop (``STATUS`` bit 12) takes the nearest free spare flop on a
+   leaf of its clock and on its reset as synthesized, so only its data input
+   and its loads change. The mapped cells take their spares by a timing
+   estimate (``flow/eco_assign.py``), since the nearest free spare of each
+   type left six to seven weak gates strung over hundreds of microns on the
+   generator's paths. The estimate times the new logic with the slow
+   Liberty tables, rise and fall apart, on wires of 0.2 fF/um along a
+   spanning tree of each net's pins. It starts from the base's times at the
+   ends and also counts what the new loads cost a base driver, the base's
+   own required time at each input (the new loads slow the base's paths
+   too), and the base logic that leads from an output of the new logic back
+   to one of its inputs (a link, timed by the base's arrivals). From the
+   closest pair of all, simulated annealing moves cells between free spares
+   of their type and swaps inputs of the same function, against the worst
+   and total slack below a 0.3 ns target, slews over 0.8 ns (0.5 ns at an
+   SRAM input) and wire length. A net over the fanout limit of 8, or whose
+   loads see more than 1.2 ns of slew, is split by a spare ``buf_4`` that
+   takes its far loads, and a weak spare or base driver on a late net with
+   more than 40 fF of new wire hands it to a spare ``buf_4`` beside it where
+   the estimate gains. Last, each cell on the latest paths tries every spare
+   of its type within reach. A spare's inputs leave their tie for the new
+   nets. Cells that the change no longer reads stay placed and keep their
+   inputs, and their outputs are cut off, so no input floats.
 5. Only the nets whose pins changed are routed again, on Metal1 to Metal4,
    so that Metal5 keeps the base's wires where it can. The router also moves
    neighbouring wires and clock trunks where it finds them in the way, so in
@@ -1070,8 +1090,10 @@ contacts) stay as ordered. The steps are these.
    base exactly.
 6. Where the router leaves a violation at a spare's pins, or a new wire
    breaks the antenna rule, the step goes round again: it takes other spares
-   there, or puts a spare diode beside the gate (``flow/eco_faults.py``), up
-   to five rounds.
+   there, or puts a spare diode beside each gate that the antenna check
+   marks (``flow/eco_faults.py``), up to ten rounds. A later round keeps the
+   earlier round's choice and moves only the cells whose spares it now
+   avoids, so that the routed rest stays.
 
 The flow's extraction and timing of the result are in the ECO step's
 reports, with ``eco_spares.txt`` (each spare used, its type, place and nets)

@@ -1014,33 +1014,106 @@ if {[setting ECO_PHASE] eq "measure"} {
   exit 0
 }
 
-# Mapped cells take free spares of their type, the closest pair of all first,
-# so that no cell takes a spare that a cell nearer to it needed more
-set spare_lines {}
-set used_by_master {}
-set choice {}
-foreach master [lsort -unique [lmap cell $mapped {lindex $cell 1}]] {
-  if {![dict exists $spares_by_master $master]} {
-    flow_fail "the new logic has a $master, which no spare is"
-  }
-  set pairs {}
-  set free [lmap inst [dict get $spares_by_master $master] {expr {[spare_is_free $inst] ? $inst : [continue]}}]
-  foreach cell $mapped {
-    lassign $cell name cell_master
-    if {$cell_master ne $master} continue
-    lassign [dict get $wanted_at $name] wx wy
-    foreach inst $free {
-      lassign [$inst getLocation] x y
-      lappend pairs [list [expr {abs($x - $wx) + abs($y - $wy)}] $name $inst]
-    }
-  }
-  foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair gap name inst
-    if {[dict exists $choice $name] || [dict exists $spares_taken [$inst getName]]} continue
-    dict set choice $name $inst
-    dict set spares_taken [$inst getName] 1
+# Spares for the mapped cells, chosen on a timing estimate with the base's
+# times at the ends of the new logic. The choice may also split a net that
+# one driver can't carry with a spare buffer.
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set problem_path $report_dir/eco_assign_problem.txt
+set problem [open $problem_path w]
+foreach cell $mapped {
+  lassign $cell name master pins
+  lassign [dict get $wanted_at $name] wx wy
+  puts $problem [join [concat cell $name $master [um $wx] [um $wy] $pins] " "]
+}
+dict for {master insts} $spares_by_master {
+  foreach inst $insts {
+    if {![spare_is_free $inst]} continue
+    set box [$inst getBBox]
+    puts $problem [join [list spare [$inst getName] $master [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] " "]
   }
 }
+set exported {}
+proc export_net {problem name net} {
+  if {[dict exists $::exported $name] || $net eq "NULL"} {
+    return
+  }
+  dict set ::exported $name 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set inst [$iterm getInst]
+    set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+    puts $problem [join [concat pin $name [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $direction [pin_point $iterm]] " "]
+  }
+}
+foreach cell $mapped {
+  foreach {pin netname} [lindex $cell 2] {
+    if {[dict exists $flop_outputs $netname]} {
+      export_net $problem $netname [dict get $flop_outputs $netname]
+    } else {
+      export_net $problem $netname [$block findNet $netname]
+    }
+  }
+}
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $exported $name]} continue
+  export_net $problem $name $net
+  puts $problem "check $name"
+}
+close $problem
+
+set assign_path $report_dir/eco_assign.txt
+set earlier {}
+if {[file exists $assign_path]} {
+  file copy -force $assign_path $report_dir/eco_assign_earlier.txt
+  set earlier [list $report_dir/eco_assign_earlier.txt]
+}
+if {[catch {exec python3 flow/eco_assign.py $problem_path [setting ECO_LIBERTY] [setting ECO_LOGIC_TIMES] $assign_path {*}$earlier} message]} {
+  flow_fail "spare choice: $message"
+}
+puts $message
+
+set choice {}
+set mapped {}
+set buffer_moves {}
+set source [open $assign_path]
+while {[gets $source line] >= 0} {
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    "#" {}
+    cell {
+      lassign $words kind name master spare_name
+      set spare [$block findInst $spare_name]
+      if {$spare eq "NULL" || ![spare_is_free $spare]} {
+        flow_fail "the spare choice names $spare_name, which is not a free spare"
+      }
+      lappend mapped [list $name $master [lrange $words 4 end]]
+      dict set choice $name $spare
+      dict set spares_taken $spare_name 1
+      if {![dict exists $wanted_at $name]} {
+        dict set wanted_at $name [$spare getLocation]
+      }
+    }
+    move {
+      lappend buffer_moves [lrange $words 1 end]
+    }
+    default {
+      flow_fail "unexpected line in $assign_path: $line"
+    }
+  }
+}
+close $source
+
+set spare_lines {}
+set used_by_master {}
 foreach cell $mapped {
   lassign $cell name master pins
   if {![dict exists $choice $name]} {
@@ -1064,6 +1137,21 @@ foreach cell $mapped {
   set nets [lmap iterm [$spare getITerms] {expr {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]
   lappend spare_lines [format "%s %s at %.1f %.1f for %s, %.1f um from its place, on %s" [$spare getName] $master \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {(abs($x - $wx) + abs($y - $wy)) / double($dbu)}] [join $nets ,]]
+}
+
+# Loads that the choice moved onto a spare buffer's net
+foreach entry $buffer_moves {
+  lassign $entry inst_name pin_name net_name
+  set inst [find_inst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    flow_fail "$inst_name has no pin $pin_name"
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [mapped_net $net_name]
+  $iterm connect $net
+  touch $net
 }
 
 # A boundary net that the mapping drives straight from another

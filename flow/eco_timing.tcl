@@ -41,6 +41,7 @@ while {[gets $source line] >= 0} {
 close $source
 
 set sdc [open [setting ECO_LOGIC_SDC] w]
+set times [open [setting ECO_LOGIC_TIMES] w]
 puts $sdc "create_clock -name eco_virtual -period $eco_logic_period"
 puts $sdc "set_max_fanout $eco_logic_max_fanout \[current_design\]"
 set defaults 0
@@ -58,6 +59,11 @@ while {[gets $source line] >= 0} {
       incr defaults
     }
     puts $sdc [format "set_input_delay -clock eco_virtual %.3f \[get_ports %s\]" $arrival $port]
+    puts $times [join [list arrival $net [format %.3f $arrival]] " "]
+    set own [pin_time $pins required]
+    if {$own ne ""} {
+      puts $times [join [list base_required $net [format %.3f $own]] " "]
+    }
   } else {
     set required ""
     foreach pin $pins {
@@ -70,9 +76,83 @@ while {[gets $source line] >= 0} {
       set required $eco_logic_default_required
       incr defaults
     }
-    puts $sdc [format "set_output_delay -clock eco_virtual %.3f \[get_ports %s\]" [expr {$eco_logic_period - $required}] $port]
+    puts $sdc [format "set_output_delay -clock eco_virtual %.3f \[get_ports %s\]" [expr {$eco_logic_period - $required + $eco_logic_wire_margin}] $port]
+    puts $times [join [list required $net [format %.3f $required]] " "]
   }
 }
 close $source
 close $sdc
+
+# Base logic from an output of the new logic to one of its inputs: the new
+# logic's delay at the output reaches the input through it. The link takes
+# the base's time between them, which bounds the logic's own delay.
+set input_nets {}
+set output_loads {}
+set source [open [setting ECO_LOGIC_PINS]]
+while {[gets $source line] >= 0} {
+  lassign $line kind net pins
+  if {$kind eq "input"} {
+    dict set input_nets $net $pins
+  } else {
+    dict set output_loads $net $pins
+  }
+}
+close $source
+
+proc stops_path {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {CLK GATE GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set links 0
+dict for {output loads} $output_loads {
+  set start ""
+  set queue {}
+  foreach load $loads {
+    if {[string match "port:*" $load]} continue
+    set time [pin_time $load arrival]
+    if {$time ne "" && ($start eq "" || $time > $start)} {
+      set start $time
+    }
+    set inst [$block findInst [string range $load 0 [expr {[string last / $load] - 1}]]]
+    if {$inst ne "NULL"} {
+      lappend queue $inst
+    }
+  }
+  if {$start eq ""} continue
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen [$inst getName]] || [stops_path $inst]} continue
+    dict set seen [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[dict exists $input_nets [$net getName]]} {
+        set arrival [pin_time [dict get $input_nets [$net getName]] arrival]
+        if {$arrival ne ""} {
+          puts $times [join [list link $output [$net getName] [format %.3f [expr {$arrival - $start}]]] " "]
+          incr links
+        }
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+}
+close $times
+puts "eco timing: $links links through the base from outputs to inputs of the new logic"
+
 puts "eco timing: constraints for the new logic written, $defaults ends at the defaults"

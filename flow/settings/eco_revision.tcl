@@ -69,6 +69,11 @@ set eco_route_iterations 4
 # that the base lacks (the new flop) gets a clock-to-output arrival or a
 # setup requirement of a flop on a typical leaf.
 set eco_logic_period 20.0
+
+# Spares stand tens of microns apart, where synthesis's estimate puts its
+# cells side by side, so each end is asked for this much more. The mapping
+# then keeps late inputs few stages from the ends.
+set eco_logic_wire_margin 1.0
 set eco_logic_default_arrival 2.7
 set eco_logic_default_required 9.7
 
