@@ -144,12 +144,27 @@ def arc_delay(tables, slew, load):
     return delay, out_slew
 
 
+MACROS = []
+
+
+def gap(first, second):
+    # Manhattan, and round an SRAM that blocks both L-shaped routes
+    low_x, high_x = min(first[0], second[0]), max(first[0], second[0])
+    low_y, high_y = min(first[1], second[1]), max(first[1], second[1])
+    length = high_x - low_x + high_y - low_y
+    for x0, y0, x1, y1 in MACROS:
+        if x0 <= low_x and x1 >= high_x and y0 < high_y and y1 > low_y:
+            length += 2 * min(low_x - x0, x1 - high_x)
+        elif y0 <= low_y and y1 >= high_y and x0 < high_x and x1 > low_x:
+            length += 2 * min(low_y - y0, y1 - high_y)
+    return length
+
+
 def tree_length(points):
     if len(points) < 2:
         return 0.0
-    inside = [points[0]]
     rest = list(points[1:])
-    distance = [abs(p[0] - points[0][0]) + abs(p[1] - points[0][1]) for p in rest]
+    distance = [gap(p, points[0]) for p in rest]
     total = 0.0
     while rest:
         best = min(range(len(rest)), key=distance.__getitem__)
@@ -157,9 +172,9 @@ def tree_length(points):
         point = rest.pop(best)
         distance.pop(best)
         for position, other in enumerate(rest):
-            gap = abs(other[0] - point[0]) + abs(other[1] - point[1])
-            if gap < distance[position]:
-                distance[position] = gap
+            value = gap(other, point)
+            if value < distance[position]:
+                distance[position] = value
     return total
 
 
@@ -186,6 +201,8 @@ def read_problem(path):
                                               "output": direction == "out", "at": (float(x), float(y))})
         elif kind == "check":
             checks.append(words[1])
+        elif kind == "macro":
+            MACROS.append(tuple(float(value) for value in words[1:5]))
         else:
             fail("unexpected line: %s" % line.strip())
     return cells, spares, fixed, checks

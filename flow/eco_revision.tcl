@@ -1040,6 +1040,12 @@ dict for {master insts} $spares_by_master {
     puts $problem [join [list spare [$inst getName] $master [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] " "]
   }
 }
+# SRAMs, which the new wires below Metal5 must go round
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $problem [join [list macro [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] " "]
+}
 set exported {}
 proc export_net {problem name net} {
   if {[dict exists $::exported $name] || $net eq "NULL"} {
