@@ -37,6 +37,7 @@ SCAN_PINS = ("SCD", "SCE")
 SWAPPABLE = {"sg13g2_nand2_2": ("A", "B"), "sg13g2_nor2_2": ("A", "B"), "sg13g2_xor2_1": ("A", "B"),
              "sg13g2_a21oi_1": ("A1", "A2"), "sg13g2_o21ai_1": ("A1", "A2")}
 PIN_SWAP_SHARE = 0.1
+STAY_WEIGHT = 0.05
 POLISH_ROUNDS = 6
 POLISH_ENDS = 8
 POLISH_CANDIDATES = 40
@@ -232,6 +233,7 @@ def read_times(path):
 class Design:
     def __init__(self, cells, spares, fixed, library, arrival, required, links):
         self.links = links
+        self.earlier = {}
         self.cells = cells
         self.spares = spares
         self.fixed = fixed
@@ -475,6 +477,8 @@ class Design:
         length = sum(value[1] for value in self.loads.values())
         worst = worst if worst is not None else 0.0
         score = 5.0 * max(0.0, TARGET_SLACK - worst) + total + SLEW_WEIGHT * penalty + 0.0002 * length
+        if self.earlier:
+            score += STAY_WEIGHT * sum(1 for name, spare in self.choice.items() if self.earlier.get(name) != spare)
         return score, worst, total, penalty, length
 
 
@@ -949,11 +953,14 @@ def main():
     problem, liberty, times, result = sys.argv[1:5]
     earlier = sys.argv[5] if len(sys.argv) == 6 else None
     if earlier:
-        # no annealing here, so that the routed rest stays as it was
+        # a cell that leaves the earlier round's spare costs a little, so
+        # that the routed rest stays as it was
         design, checks = load(problem, liberty, times)
         report = []
         moves = warm_start(design, earlier, report)
         design.prepare()
+        design.earlier = dict(design.choice)
+        anneal(design, MOVES // 4, report, 0.05)
         polish(design, report)
     else:
         # a few seeds side by side, the best estimate kept
