@@ -334,7 +334,7 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
 	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/$(FINAL_STAGE).spef $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
-	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
+	  flow/common.tcl flow/eco_revision.tcl flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_keep.py flow/free_area.py flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
 	  flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  tools/spare_map.tcl constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)" "$(SYNTHESIS_VERSION)" "$(ECO_SPARE_TYPES)" "$(ECO_ROUTE_ROUNDS)"
 
@@ -378,8 +378,10 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).stamp $(ECO_FLOW)/eco_map
 	    $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/$(ECO_STAGE).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(ECO_STAGE).log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/$(ECO_STAGE).log || exit 1; \
 	  grep -E "^eco: [0-9]+ (spare|nets)|takes spare flop" $(ECO_FLOW)/logs/$(ECO_STAGE).log; \
-	  FLOW_DIR=$(ECO_FLOW) ECO_ROUND=$$round ECO_BLOCKERS=$(ECO_FLOW)/eco_blockers.txt ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_edit.def ECO_NETS=$(ECO_FLOW)/reports/eco_routed.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
-	    $(ROUTER) flow/eco_route.tcl >$(ECO_FLOW)/logs/12_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_route.log; exit 1; }; \
+	  python3 flow/eco_keep.py $(BASE_FLOW)/$(FINAL_STAGE).def $(ECO_FLOW)/12_eco_edit.def $(ECO_FLOW)/reports/eco_routed.txt $(ECO_FLOW)/reports/eco_kept.txt \
+	    $(ECO_FLOW)/12_eco_kept.def $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) || exit 1; \
+	  FLOW_DIR=$(ECO_FLOW) ECO_ROUND=$$round ECO_BLOCKERS=$(ECO_FLOW)/eco_blockers.txt ECO_EDIT_DEF=$(ECO_FLOW)/12_eco_kept.def ECO_NETS=$(ECO_FLOW)/reports/eco_routed.txt ECO_ROUTE_DEF=$(ECO_FLOW)/12_eco_route.def \
+	    ECO_LAYOUT_PYTHON=$(LAYOUT_PYTHON) $(ROUTER) flow/eco_route.tcl >$(ECO_FLOW)/logs/12_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_route.log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO_FLOW)/logs/12_eco_route.log || exit 1; \
 	  grep "^eco route" $(ECO_FLOW)/logs/12_eco_route.log; \
 	  grep -q "^eco route: 0 violations, 0 antenna violations" $(ECO_FLOW)/logs/12_eco_route.log && break; \

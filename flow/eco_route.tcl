@@ -2,8 +2,10 @@
 # The router also moves the wires of neighbouring nets and clock trunks where
 # it finds them in the way, so in this session every other routed net is
 # made special, with its wires as special wires that the router only avoids.
-# The new wires are then spliced into the edited design, whose other nets
-# keep the wiring of the base exactly.
+# A touched net brings the base wiring that still joins its pins
+# (flow/eco_keep.py), and the router goes on from it. The new wires are then
+# spliced into the edited design, whose other nets keep the wiring of the
+# base exactly.
 
 source flow/common.tcl
 source flow/settings/route.tcl
@@ -57,10 +59,91 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held with $boxes shapes, [dict size $touched] nets to route"
 
+# Wire shapes of a net, each as a via with its place or a box on a layer
+proc wire_shapes {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      lappend found [list via $via {*}[$shape getViaXY]]
+    } else {
+      lappend found [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $found
+}
+
+# Metal5 and Via4 of the touched nets
+set upper_layer [[ord::get_db_tech] findLayer $eco_upper_layer]
+proc upper_shapes {nets} {
+  set found {}
+  foreach net $nets {
+    foreach item [wire_shapes $net] {
+      lassign $item kind object
+      if {$kind eq "via" && $::upper_layer in [list [$object getBottomLayer] [$object getTopLayer]]} {
+        dict incr found [list [$net getName] [$object getName] {*}[lrange $item 2 end]]
+      } elseif {$kind eq "box" && $object eq $::upper_layer} {
+        dict incr found [list [$net getName] {*}[lrange $item 2 end]]
+      }
+    }
+  }
+  return $found
+}
+set touched_nets [lmap name [dict keys $touched] {$block findNet $name}]
+set upper_before [upper_shapes $touched_nets]
+
+# Via4 blocked but at its cuts in the design, held, touched or supply
+set cut_layer [[ord::get_db_tech] findLayer $eco_upper_cut]
+set cuts [open $report_dir/12_eco_route_cuts.txt w]
+set cut_count 0
+proc write_cuts {cuts via x y} {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $::cut_layer} {
+      puts $cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      incr ::cut_count
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        write_cuts $cuts $via {*}[$box getViaXY]
+      }
+    }
+  }
+}
+foreach net $touched_nets {
+  foreach item [wire_shapes $net] {
+    if {[lindex $item 0] eq "via"} {
+      write_cuts $cuts {*}[lrange $item 1 end]
+    }
+  }
+}
+close $cuts
+set die [$block getDieArea]
+exec [setting ECO_LAYOUT_PYTHON] flow/free_area.py $eco_cut_clearance [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+  $report_dir/12_eco_route_cuts.txt $report_dir/12_eco_route_cut_block.txt
+set blockages {}
+set source [open $report_dir/12_eco_route_cut_block.txt]
+while {[gets $source line] >= 0} {
+  lappend blockages [odb::dbObstruction_create $block $cut_layer {*}$line]
+}
+close $source
+puts "eco route: [dict size $upper_before] Metal5 and Via4 shapes on touched nets, $cut_count Via4 cuts kept clear of [llength $blockages] blockages"
+
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $eco_signal_layers
+set_routing_layers -signal $signal_layers
 global_route -allow_congestion
 # Later rounds give the router more iterations, for violations between new
 # wires alone
@@ -81,6 +164,20 @@ if {[file exists $report_dir/12_eco_route_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $report_dir/12_eco_route_antenna.txt]
 puts "eco route: $markers violations, $antennas antenna violations"
+
+# Metal5 and Via4 of the touched nets that the router moved, and new ones
+set upper_after [upper_shapes $touched_nets]
+set moved 0
+set added 0
+dict for {key count} $upper_before {
+  set left [expr {[dict exists $upper_after $key] ? [dict get $upper_after $key] : 0}]
+  incr moved [expr {max(0, $count - $left)}]
+}
+dict for {key count} $upper_after {
+  set had [expr {[dict exists $upper_before $key] ? [dict get $upper_before $key] : 0}]
+  incr added [expr {max(0, $count - $had)}]
+}
+puts "eco route: $moved Metal5 and Via4 shapes of touched nets moved, $added new"
 
 set unrouted {}
 dict for {name flag} $touched {
@@ -150,5 +247,8 @@ close $report
 foreach net $held_nets {
   odb::dbNet_destroySWires $net
   $net clearSpecial
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 write_def [setting ECO_ROUTE_DEF]

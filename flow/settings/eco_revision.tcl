@@ -78,5 +78,12 @@ set eco_logic_max_fanout 8
 
 # The new wires stay below Metal5, so that its mask can stay as it is; on
 # Metal1 to Metal5 the router took Metal5 for some of the longer ones (2129
-# um2 of Metal5 changed in run closure-1-1)
-set eco_signal_layers Metal1-Metal4
+# um2 of Metal5 changed in run closure-1-1). The route still has Metal5 among
+# its layers, because it routes anew a net with wire above its top layer and
+# the touched nets keep their Metal5 wires of the base. Via4 is blocked
+# instead, but at the cuts of the design, each with 320 nm around it: the cut
+# spacing of 0.22 um, and 0.311 um for the rule on cuts with three
+# neighbours, so that no blockage breaks a rule against a cut.
+set eco_upper_layer Metal5
+set eco_upper_cut Via4
+set eco_cut_clearance 320
