@@ -1060,22 +1060,29 @@ contacts) stay as ordered. The steps are these.
    data input and its loads change. A spare's inputs leave their tie for the
    new nets. Cells that the change no longer reads stay placed and keep
    their inputs, and their outputs are cut off, so no input floats.
-5. Only the nets whose pins changed are routed again, on Metal1 to Metal4,
-   so that Metal5 keeps the base's wires where it can. The router also moves
-   neighbouring wires and clock trunks where it finds them in the way, so in
-   a session of its own every other routed net becomes special, with its
-   wires as special wires that the router only avoids
-   (``flow/eco_route.tcl``). The new wires are then spliced into the edited
-   design (``flow/def_splice.py``), whose other nets keep the wiring of the
-   base exactly.
+5. Only the nets whose pins changed are routed again, and each keeps the
+   wires of the base that still join its pins (``flow/eco_keep.py``). Wire
+   on or beside a pin that left the net goes, with the branches that then
+   lead nowhere, and the router only adds the new connections. New wires
+   stay on Metal1 to Metal4: Via4 is blocked everywhere but at the cuts of
+   the design, so Metal5 and Via4 keep the base's shapes wherever a kept
+   wire still serves. A net that the change cuts off loses all its wires,
+   and a branch that led only to pins that left its net goes too, Metal5
+   included. The router also moves neighbouring wires and clock trunks
+   where it finds them in the way, so in a session of its own every other
+   routed net becomes special, with its wires as special wires that the
+   router only avoids (``flow/eco_route.tcl``). The new wires are then
+   spliced into the edited design (``flow/def_splice.py``), whose other nets
+   keep the wiring of the base exactly.
 6. Where the router leaves a violation at a spare's pins, or a new wire
    breaks the antenna rule, the step goes round again: it takes other spares
    there, or puts a spare diode beside the gate (``flow/eco_faults.py``), up
    to five rounds.
 
 The flow's extraction and timing of the result are in the ECO step's
-reports, with ``eco_spares.txt`` (each spare used, its type, place and nets)
-and ``eco_nets.txt`` (every net routed again, cut off or taken out). Sign-off of the ECO revision
+reports, with ``eco_spares.txt`` (each spare used, its type, place and nets),
+``eco_nets.txt`` (every net routed again, cut off or taken out) and
+``eco_kept.txt`` (the wires of the base that each routed net keeps). Sign-off of the ECO revision
 has its own configuration with the same limits. Its frozen table holds the
 base layers (the same cells in the same places, fill too), ports, pins and
 their order, the outline and the clock tree to the base layout, with no
