@@ -536,6 +536,47 @@ Found while building release 1.1
        1.0's chains had ended elsewhere by chance.
      - The stitch's pattern has a name of its own.
      - sign-off's crossings check of both revisions
+   * - DR-53
+     - The mapped cells took the closest free spare of their type, pair by
+       pair, with no regard to timing. On the generator's paths that strung
+       weak gates over hundreds of microns: one chain ran 600 um south and
+       back (setup -4.375 ns on the flow's extraction).
+     - Spares are chosen by a timing estimate of the new logic, annealed
+       over the free spares and same-function input pins, with spare
+       ``buf_4`` cells on nets over the fanout limit, with slow far loads or
+       with long late wires (plan, section ECO flow).
+     - sign-off's slack and electrical checks of the ECO revision
+   * - DR-54
+     - New loads on a base driver slow the base's own paths through it, and
+       base logic between an output of the new logic and one of its inputs
+       carries the new delay on. The first estimate saw neither: in run
+       ``eco-assign-4`` a ``sg13g2_nor2b_1`` of the base took 0.93 ns on
+       paths that never enter the new logic.
+     - The estimate takes each input's own required time in the base and
+       the base's time from each output back to each input it reaches.
+     - sign-off's slack check of the ECO revision
+   * - DR-55
+     - A round of the ECO step put a spare diode beside every gate of a net
+       that broke the antenna rule, not only the gates that broke it; the
+       56 spare diodes ran out after eight rounds.
+     - A diode goes only beside a gate that the antenna check marks.
+     - the ECO step's antenna check and sign-off's antenna check
+   * - DR-56
+     - Wires of the ECO stay below Metal5 and cannot cross an SRAM, where
+       the estimate took a straight route: three cells placed below
+       ``u_es3`` for a net above it read 225 fF against 82 fF estimated
+       (run ``eco-assign-7``, -2.44 ns).
+     - The estimate goes round any SRAM that parts two pins.
+     - sign-off's slack check of the ECO revision
+   * - DR-57
+     - Sign-off's frozen figures of the ECO revision read ten cells removed
+       while its base-layers item passes. The ten are spare ties whose every
+       load the change reused: their output net goes, and sign-off's
+       netlist counts a cell with no connected signal pin as removed. They
+       stay placed, with the same cells in the same places in both layouts.
+     - None needed. The figure is not a limit, and the ECO step's check
+       that no spare input floats covers the reused gates.
+     - sign-off's frozen check (base layers, no exception)
 
 Minor findings
 --------------

@@ -101,3 +101,130 @@ generator onto the spare types with the edit, instead of only the new
 logic between existing cells, so that the path carries fewer levels; place
 spare ``buf_4`` cells on the longest new wires; and give the measured
 regions the cells of the critical chain side by side.
+
+Spares chosen by a timing estimate
+----------------------------------
+The closest-pair choice knows nothing of timing, so the weak spare gates
+ended strung over hundreds of microns (in ``closure-1-1`` one chain of the
+write path ran 600 um south and back). The choice is now made by an estimate
+of the new logic's timing (``flow/eco_assign.py``, plan section ECO flow),
+which each round of the ECO step runs on the free spares of that round. All
+runs below are on the base of ``closure-1-1`` (the same 11_eco.def), with
+the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Estimate (worst)
+     - Setup (flow)
+   * - ``eco-assign-4``
+     - slow Liberty tables, 0.29 fF/um on a spanning tree, the base
+       driver's extra delay, annealing, ``buf_4`` splits; mapping asked for
+       1 ns more at its outputs
+     - -1.65 ns
+     - -0.590 ns
+   * - ``eco-assign-5``
+     - rise and fall apart, 0.2 fF/um (the flow read a median of
+       0.16 fF/um on the new nets), each input's own required time in the
+       base
+     - +0.06 ns
+     - -0.562 ns
+   * - ``eco-assign-6``
+     - base logic from outputs back to inputs (62 links), input pin swaps,
+       ``buf_4`` on late long nets, cell-by-cell polish
+     - -0.50 ns
+     - -0.428 ns
+   * - ``eco-margin-1``, ``eco-margin-2``
+     - 1.0 and 2.0 ns more setup margin in the base's routed repair on the
+       44 registers that ``eco-assign-6`` left below 0.6 ns
+     - -0.63, -0.51 ns
+     - not routed
+   * - ``eco-assign-7``
+     - four seeds, the best estimate kept
+     - -0.71 ns
+     - -2.438 ns
+   * - ``eco-assign-8``
+     - the estimate goes round SRAMs
+     - -0.63 ns (second round)
+     - -0.409 ns, one violation left
+
+In ``eco-assign-4`` the worst paths did not enter the new logic at all: a
+``sg13g2_nor2b_1`` of the base (``_33596_``) took 0.93 ns to drive new
+wires to spares, and the base paths through it missed by 0.46 ns. The
+estimate now takes the base's own required time at each input. In
+``eco-assign-5`` the path from ``fetch_first`` to ``carry_spare`` passed the
+new logic twice with 3.3 ns of base logic between, which the estimate only
+saw once the base's times from outputs back to inputs joined it.
+
+The base margin bought nothing. Those registers had 1.3 ns in the base, so
+at 1.0 ns the repair had met its target already and left the paths as they
+were, and at 2.0 ns it undid its rounds ("the wires are crowded") and left
+the base slower at the new logic's inputs (``_11781_`` from 8.19 to
+8.50 ns). The margin was taken out again and the base stays that of
+``closure-1-1``.
+
+In ``eco-assign-7`` the best seed placed three cells below ``u_es3`` for a
+net above it. Below Metal5 the route had to go round the SRAM, 225 fF
+against 82 fF estimated, and the base driver took 2.39 ns. The estimate now
+adds the detour where an SRAM parts two pins.
+
+Run ``eco-assign-8`` read -0.409 ns but ended with one violation after its
+ten rounds: the router could not reach the base pin ``_39543_/A2`` of the
+touched net ``u_ptr_generator.align_spare`` past the held wires ("Same
+Net", Metal2), and each round only avoided one more spare nearby. Since
+the route that keeps a touched net's base wires (below) no longer rebuilds
+that branch, the two were joined for the next run.
+
+Metal5 kept by the touched nets (attempt 3)
+-------------------------------------------
+With the new wires on Metal1 to Metal4 (attempt 2, run ``eco-metal4``)
+Metal5 still differed by 614 um2 in 26 polygons, and Via4 in 59, because
+every touched net was ripped up whole. Nine nets only gained loads, three
+lost some, one changed driver and two were cut off.
+
+In run ``eco-metal-keep`` (commit f9c5362, on the base of ``closure-1-1``,
+four threads) each touched net keeps the base wires that still join its pins
+(``flow/eco_keep.py``). Wire on or within 0.21 um of a pin that left the net
+goes, with the branches that then lead nowhere, and the router only adds the
+new connections. Metal5 stays among the route's layers so that the kept
+wires stay, and Via4 is blocked everywhere but 320 nm round the design's own
+cuts (``flow/free_area.py``), so the new wires stay below Metal5. The step
+closed in three rounds, and sign-off's lvs, drc, routing, antenna and frozen
+checks passed on it (the other groups were not run there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Attempt 2 (um2, polygons)
+     - Attempt 3 (um2, polygons)
+   * - Metal4
+     - 1783.8, 507
+     - 1331.5, 453
+   * - Via4
+     - 2.13, 59
+     - 0.65, 18
+   * - Metal5
+     - 614.0, 26
+     - 153.1, 9
+   * - TopVia1, TopMetal1
+     - equal
+     - equal
+
+What still changes Metal5 is the wiring of the two nets that the change cuts
+off (``net82283`` and ``net91807``, 665 um of Metal5 and 12 Via4 cuts,
+about 133 of the 153 um2) and branches that led only to pins that left their
+net (``_11710_``, ``_00782_``, ``_00722_``, ``_00783_``). Keeping those
+pieces as unconnected metal was tried by hand: left whole they blocked other
+nets from the old pins (18 violations), and cut at Metal4 the piece left
+under a via broke the minimum-area rule. Other set-ups tried by hand also
+failed: the old wires kept with only Metal1 to Metal4 (the router routed
+those nets anew), per-net layer limits (new Via4 cuts onto Metal5), the old
+wiring held as fixed wiring of the same net (a second full route beside it,
+27 violations), only the Metal5 part held (46 violations, mostly minimum
+area) and one blockage over the whole die (85,000 false violations). After
+three attempts Metal5 stays on the mask list as an open item, with Metal1 to
+Metal4 and Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 are
+equal.
