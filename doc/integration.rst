@@ -128,12 +128,21 @@ A later fix goes in as a patch to the RTL in ``eco/rtl.patch`` (with its
 bench in ``eco/bench.patch``), and ``make eco-revision`` carries it out on the
 base layout by metal alone (Mudbanker-SAR plan, section ECO flow). The step
 synthesizes the changed RTL, finds the edit against the routed netlist, maps
-the new logic onto the spare types against the base layout's times, gives
-each mapped cell the nearest free spare of its type, and routes only the
-nets whose pins changed. ``make eco-signoff`` then runs the own checks,
+the new logic onto the spare types against the base layout's times, chooses
+the spares by a timing estimate (spare ``buf_4`` cells split nets over the
+fanout limit and take long late wires), and routes only the nets whose pins
+changed, each keeping the base wires that still join its pins. New wires
+stay below Metal5, so they go round the SRAMs. The step's
+``reports/eco_assign.txt`` gives the choice with the estimate's worst ends.
+``make eco-signoff`` then runs the own checks,
 which include the frozen macros and supply wiring and the wiring of every
 other net, and sign-off with its frozen table of the base layers. ``make
 handoff`` writes both revisions' views and the mask list.
+
+Sign-off's frozen figures count a spare tie as removed once the change has
+reused every gate on its net, since the tie's output net goes and the cell
+keeps no connected signal pin. Such ties stay placed, and the base-layers
+item compares the same cells in the same places.
 
 Power
 -----
