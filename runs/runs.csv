@@ -84,3 +84,11 @@ eco-wiring,abf49ba,ECO revision (metal-only),-3.839,,0.080,,0,,the ECO step list
 eco-metal4,8c89e73,ECO revision (metal-only),-4.375,,0.086,,0,,new wires on Metal1 to Metal4: routed clean, wiring check passes; mask list on the base of closure-1-1 built in the working tree: nothing below Metal1 and TopVia1 and TopMetal1 equal, Metal5 still differs by 614 um2 in 26 polygons where rerouted and cut-off nets lost their old Metal5 wires
 citest-1-1,f6ea6bd,CI,,,,,,,fresh clone with an empty HOME: make ci passed in 883 s on seven processors while run closure-1-1 shared the machine
 closure-1-1-eco,c0ed675,sign-off (ECO),-5.268,113.2,0.054,,0,832991,same make signoff: metal-only ECO revision SIGNOFF FAIL with 28 checks passed; frozen (base layers, ports, pins, pin order, outline, clock tree) passes; equivalence 8351 registers; electrical fails (fanout 10, slew 1.55 ns); setup open at -5.268 ns; wiring check failed on 17 cut-off nets missing from the edited list; 104 spares used; 115 minutes for both revisions (runs/closure_1_1.rst)
+eco-assign-4,dda5576,ECO revision (metal-only),-0.590,,,,,,spares chosen by a timing estimate (slow tables, 0.29 fF/um, annealing, buf_4 splits; mapping asked 1 ns more at its outputs) on the base of closure-1-1 built in the working tree; estimate -1.65 ns; worst paths in the base through nor2b _33596_ driving new wires (runs/metal_eco.rst)
+eco-assign-5,dda5576,ECO revision (metal-only),-0.562,,,,,,estimate with rise and fall apart at 0.2 fF/um and each input's own base required time; estimate +0.06 ns; worst path fetch_first to carry_spare through the new logic twice
+eco-assign-6,dda5576,ECO revision (metal-only),-0.428,,,,,,estimate joined by 62 links of base logic from outputs back to inputs, input pin swaps, buf_4 on late long nets, polish; estimate -0.50 ns; worst carry_spare write_j1_found underflow_inc
+eco-margin-1,dda5576,placement (base routed repair),,,,,,,base routed repair with 1.0 ns more setup margin on the 44 registers below 0.6 ns in eco-assign-6: repair met its target already and changed nothing; estimate -0.63 ns; not routed
+eco-margin-2,dda5576,placement (base routed repair),,,,,,,the same at 2.0 ns: repair undid its rounds and left the new logic's inputs later (_11781_ 8.19 to 8.50 ns); estimate -0.51 ns; not routed; margin taken out of the flow
+eco-assign-7,dda5576,ECO revision (metal-only),-2.438,,,,,,four seeds with the best estimate kept (-0.71 ns); three cells below u_es3 for a net above it read 225 fF against 82 fF estimated
+eco-assign-8,ca7e617,ECO revision (metal-only),-0.409,,,,1,,estimate adds the detour round SRAMs; -0.63 ns estimated in the second round; one router violation left after ten rounds at base pin _39543_/A2 of a touched net
+eco-metal-keep,f9c5362,ECO revision (metal-only),-3.803,,,,0,,touched nets keep their base wiring and Via4 is blocked but at base cuts (closest-pair choice, four threads): routed clean in three rounds; sign-off lvs drc routing antenna frozen pass; mask list Metal5 153.1 um2 in 9 polygons (from 614 in 26) and Via4 18 polygons; TopVia1 TopMetal1 and all below Metal1 equal
