@@ -1056,7 +1056,8 @@ proc export_net {problem name net} {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set inst [$iterm getInst]
     set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
-    puts $problem [join [concat pin $name [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $direction [pin_point $iterm]] " "]
+    # names keep their escapes, as the cell lines and the times file have them
+    puts $problem [join [list pin $name [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $direction {*}[pin_point $iterm]] " "]
   }
 }
 foreach cell $mapped {
