@@ -334,7 +334,7 @@ $(ECO_FLOW)/eco_edit.txt: $(ECO_FLOW)/eco_edit.stamp
 
 $(ECO_FLOW)/$(ECO_STAGE).stamp: $(BASE_FLOW)/$(FINAL_STAGE).odb $(ECO_FLOW)/eco_edit.txt FORCE
 	+@flow/stamp.sh $@ $(BASE_FLOW)/$(FINAL_STAGE).odb $(BASE_FLOW)/$(FINAL_STAGE).spef $(BASE_FLOW)/reports/6_scan_chains.txt $(ECO_FLOW)/eco_edit.txt $(ECO_FLOW)/eco_base_cells.txt $(ECO_FLOW)/1_synth.v \
-	  flow/common.tcl flow/eco_revision.tcl flow/eco_assign.py flow/eco_logic.py flow/eco_timing.tcl flow/eco_route.tcl flow/eco_keep.py flow/free_area.py flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
+	  flow/common.tcl flow/eco_revision.tcl flow/eco_assign.py flow/eco_logic.py flow/eco_timing.tcl flow/spef_scale.tcl flow/eco_route.tcl flow/eco_keep.py flow/free_area.py flow/eco_faults.py flow/def_splice.py flow/eco_finish.tcl flow/clock_source.tcl \
 	  flow/settings/eco_revision.tcl flow/settings/eco.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
 	  tools/spare_map.tcl constraints flow/kit.mk tools/tools.mk -- "$(ROUTER_VERSION)" "$(SYNTHESIS_VERSION)" "$(ECO_SPARE_TYPES)" "$(ECO_ROUTE_ROUNDS)"
 

@@ -4,6 +4,7 @@
 # not have (the new flop) take the settings' defaults.
 
 source flow/common.tcl
+source flow/spef_scale.tcl
 source flow/settings/eco_revision.tcl
 
 read_kit
@@ -11,7 +12,12 @@ read_db [setting ECO_BASE_DB]
 set ::clock_tree_built 1
 read_constraints -scan
 set_propagated_clock [all_clocks]
-read_spef [setting ECO_BASE_SPEF]
+
+# Sign-off's capacitance at the slow corner, so that the base's times at the
+# new logic's ends are those that sign-off will read
+set slow_spef $flow_dir/eco_base_slow.spef
+scale_spef [setting ECO_BASE_SPEF] $slow_spef $eco_slow_cap_scale
+read_spef $slow_spef
 
 proc pin_time {name kind} {
   if {[string match "port:*" $name]} {

@@ -70,6 +70,12 @@ set eco_route_iterations 4
 # setup requirement of a flop on a typical leaf.
 set eco_logic_period 20.0
 
+# Those times come from the base's extraction at sign-off's capacitance for
+# the slow corner. At the flow's own (1.0) the new logic's ends read about
+# 0.5 ns of slack that sign-off did not see (run eco-assign-9: -0.49 ns in
+# the flow, -1.02 ns at sign-off, on the same path).
+set eco_slow_cap_scale 1.12
+
 # Spares stand tens of microns apart, where synthesis's estimate puts its
 # cells side by side, so each end is asked for this much more. The mapping
 # then keeps late inputs few stages from the ends.
