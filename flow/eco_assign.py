@@ -38,6 +38,7 @@ SWAPPABLE = {"sg13g2_nand2_2": ("A", "B"), "sg13g2_nor2_2": ("A", "B"), "sg13g2_
              "sg13g2_a21oi_1": ("A1", "A2"), "sg13g2_o21ai_1": ("A1", "A2")}
 PIN_SWAP_SHARE = 0.1
 STAY_WEIGHT = 0.05
+RESUME_TEMPERATURE = 0.2
 POLISH_ROUNDS = 6
 POLISH_ENDS = 8
 POLISH_CANDIDATES = 40
@@ -924,6 +925,11 @@ def load(problem, liberty, times):
     return design, checks
 
 
+def run_job(job):
+    function, arguments = job
+    return function(arguments)
+
+
 def solve(arguments):
     problem, liberty, times, seed = arguments
     design, checks = load(problem, liberty, times)
@@ -947,27 +953,51 @@ def solve(arguments):
     return design.cost()[0], seed, design, moves, report
 
 
+def resume(arguments):
+    problem, liberty, times, earlier, seed = arguments
+    design, checks = load(problem, liberty, times)
+    report = ["seed %d from the earlier round" % seed]
+    moves = warm_start(design, earlier, report)
+    design.prepare()
+    design.earlier = dict(design.choice)
+    anneal(design, MOVES // 2, report, RESUME_TEMPERATURE, seed=seed)
+    polish(design, report)
+    return design.cost()[0], seed, design, moves, report
+
+
+def earlier_choice(path):
+    choice = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "cell":
+            choice[words[1]] = words[3]
+    return choice
+
+
 def main():
     if len(sys.argv) not in (5, 6):
         fail("usage: eco_assign.py PROBLEM LIBERTY TIMES RESULT [EARLIER]")
     problem, liberty, times, result = sys.argv[1:5]
     earlier = sys.argv[5] if len(sys.argv) == 6 else None
+    jobs = [(solve, (problem, liberty, times, seed)) for seed in SEEDS]
     if earlier:
-        # a cell that leaves the earlier round's spare costs a little, so
-        # that the routed rest stays as it was
-        design, checks = load(problem, liberty, times)
-        report = []
-        moves = warm_start(design, earlier, report)
-        design.prepare()
-        design.earlier = dict(design.choice)
-        anneal(design, MOVES // 4, report, 0.05)
-        polish(design, report)
-    else:
-        # a few seeds side by side, the best estimate kept
-        with multiprocessing.Pool(len(SEEDS)) as pool:
-            results = pool.map(solve, [(problem, liberty, times, seed) for seed in SEEDS])
-        score, seed, design, moves, report = min(results, key=lambda entry: (entry[0], entry[1]))
-        report += ["seed %d scored %.3f" % (entry[1], entry[0]) for entry in results]
+        # A later round starts from the earlier round's choice and also
+        # solves afresh, since the spares that it must now avoid can leave
+        # the earlier choice far from its best (run eco-assign-10: -1.35 ns
+        # from the earlier choice, -0.51 ns afresh). Every cell that leaves
+        # its earlier spare costs a little, so that the routed rest stays.
+        jobs += [(resume, (problem, liberty, times, earlier, seed)) for seed in SEEDS]
+    with multiprocessing.Pool(len(SEEDS)) as pool:
+        results = pool.map(run_job, jobs)
+    if earlier:
+        previous = earlier_choice(earlier)
+        for entry in results:
+            entry[2].earlier = previous
+        results = [(entry[2].cost()[0],) + tuple(entry[1:]) for entry in results]
+    best = min(range(len(results)), key=lambda index: (results[index][0], index))
+    score, seed, design, moves, report = results[best]
+    report += ["%s seed %d scored %.3f" % ("earlier choice" if jobs[index][0] is resume else "fresh", entry[1], entry[0])
+               for index, entry in enumerate(results)]
     with open(result, "w") as out:
         for line in report:
             out.write("# %s\n" % line)
