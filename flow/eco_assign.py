@@ -440,6 +440,7 @@ class Design:
             else:
                 self.input_net(net)
                 dirty.update(self.readers[net])
+                dirty.update(self.link_readers.get(net, []))
         heap = [(self.position[name], name) for name in dirty]
         heapq.heapify(heap)
         seen = set(dirty)

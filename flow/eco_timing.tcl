@@ -120,6 +120,7 @@ proc stops_path {inst} {
 
 set block [ord::get_db_block]
 set links 0
+set starts {}
 dict for {output loads} $output_loads {
   set start ""
   set queue {}
@@ -134,7 +135,28 @@ dict for {output loads} $output_loads {
       lappend queue $inst
     }
   }
-  if {$start eq ""} continue
+  if {$start ne ""} {
+    lappend starts $output $start $queue
+  }
+}
+
+# Base logic from one input to another too: the new loads slow the first
+# input's driver, and that delay reaches the second through the base (run
+# eco-assign-11: _30388_ took 0.69 ns with a new load, upstream of _14108_)
+dict for {input pins} $input_nets {
+  set start [pin_time $pins arrival]
+  set net [$block findNet $input]
+  if {$start eq "" || $net eq "NULL"} continue
+  set queue {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend queue [$load getInst]
+    }
+  }
+  lappend starts $input $start $queue
+}
+
+foreach {output start queue} $starts {
   set seen {}
   while {[llength $queue]} {
     set queue [lassign $queue inst]
@@ -143,7 +165,7 @@ dict for {output loads} $output_loads {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
-      if {[dict exists $input_nets [$net getName]]} {
+      if {[dict exists $input_nets [$net getName]] && [$net getName] ne $output} {
         set arrival [pin_time [dict get $input_nets [$net getName]] arrival]
         if {$arrival ne ""} {
           puts $times [join [list link $output [$net getName] [format %.3f [expr {$arrival - $start}]]] " "]
@@ -159,6 +181,6 @@ dict for {output loads} $output_loads {
   }
 }
 close $times
-puts "eco timing: $links links through the base from outputs to inputs of the new logic"
+puts "eco timing: $links links through the base to inputs of the new logic"
 
 puts "eco timing: constraints for the new logic written, $defaults ends at the defaults"
