@@ -521,10 +521,15 @@ Found while building release 1.1
        100 um takes 0.4 to 1 ns at the slow corner, and 125 endpoints missed
        setup by up to 2.5 ns on the flow's extraction, by 5.27 ns at
        sign-off (run ``closure-1-1``).
-     - Not fixed. Three attempts are recorded in ``runs/metal_eco.rst``
-       (measured regions, synthesis against the base's times, 1.2 ns of
-       generator margin in the base). The miss stands in
-       ``signoff/pending`` with its figure.
+     - Reduced, not fixed. Measured regions, synthesis against the base's
+       times and 1.2 ns of generator margin in the base did not help. The
+       spares are now chosen by a timing estimate with spare buffers and pin
+       swaps, on the base's times at sign-off's capacitance (DR-53, DR-54,
+       DR-58 to DR-61),
+       and the miss came to -1.015 ns on 22 endpoints (run
+       ``closure-1-1b-eco2``). It stands in ``signoff/pending`` with that
+       figure; what is left is fixed drive against long wires
+       (``runs/metal_eco.rst``).
      - sign-off's slack check of the ECO revision
    * - DR-52
      - On the base with spares, sign-off's crossings check found chain 7
@@ -577,6 +582,37 @@ Found while building release 1.1
      - None needed. The figure is not a limit, and the ECO step's check
        that no spare input floats covers the reused gates.
      - sign-off's frozen check (base layers, no exception)
+   * - DR-58
+     - The estimate got the base pins of a bus net (``carry_cells[1]``)
+       under another spelling than the mapped cells and the base's times
+       (``carry_cells\[1\]``), so it saw such a net without its base loads
+       and driver. Sign-off counted nine loads on
+       ``u_ptr_generator.carry_cells[1]/Q`` against the limit of 8 (run
+       ``closure-1-1b-eco``).
+     - Every name goes to the estimate as the database holds it.
+     - sign-off's electrical check of the ECO revision (passes in
+       ``closure-1-1b-eco2``)
+   * - DR-59
+     - The base's times at the new logic's ends came from the flow's own
+       extraction, and sign-off takes 1.12 times that capacitance at the
+       slow corner: the worst path read -0.49 ns in the flow and -1.02 ns
+       at sign-off (run ``eco-assign-9``).
+     - The step reads those times on the base's parasitics scaled by 1.12.
+     - sign-off's slack check of the ECO revision
+   * - DR-60
+     - A later round kept the earlier round's choice and moved only the
+       cells whose spares it had to avoid, which could leave it far from
+       its best (-1.35 ns estimated, against -0.51 ns when solved afresh).
+     - A later round also solves afresh, and each cell that leaves its
+       earlier spare costs a little.
+     - the step's report of the estimate (``reports/eco_assign.txt``)
+   * - DR-61
+     - A new load on the driver of one input of the new logic slows the
+       other inputs behind it in the base, which the estimate did not
+       carry on (-0.55 ns estimated, -1.31 ns at sign-off, run
+       ``eco-assign-11``).
+     - The times carry links from input to input through the base too.
+     - sign-off's slack check of the ECO revision
 
 Minor findings
 --------------

@@ -1051,7 +1051,9 @@ contacts) stay as ordered. The steps are these.
 3. Synthesis maps the new logic onto the spare types alone, against the
    times of the base layout at its ends: the arrival at each input's driver
    and the required time at each output's loads (``flow/eco_timing.tcl``),
-   with 1 ns asked for on top at every output. Spares stand tens of microns
+   with 1 ns asked for on top at every output. The times are read on the
+   base's parasitics at 1.12 times their capacitance, as sign-off takes the
+   slow corner. Spares stand tens of microns
    apart where synthesis puts its cells side by side, so the margin makes it
    keep late inputs few stages from the outputs. Buffers that only repeat a
    net are dropped, and constants come from spares: a one from a spare
@@ -1068,7 +1070,9 @@ contacts) stay as ordered. The steps are these.
    ends and also counts what the new loads cost a base driver, the base's
    own required time at each input (the new loads slow the base's paths
    too), and the base logic that leads from an output of the new logic back
-   to one of its inputs (a link, timed by the base's arrivals). From the
+   to one of its inputs, or from one input to another (a link, timed by the
+   base's arrivals), so that a delay added at one end reaches the ends
+   behind it. From the
    closest pair of all, simulated annealing moves cells between free spares
    of their type and swaps inputs of the same function, against the worst
    and total slack below a 0.3 ns target, slews over 0.8 ns (0.5 ns at an
@@ -1097,9 +1101,10 @@ contacts) stay as ordered. The steps are these.
 6. Where the router leaves a violation at a spare's pins, or a new wire
    breaks the antenna rule, the step goes round again: it takes other spares
    there, or puts a spare diode beside each gate that the antenna check
-   marks (``flow/eco_faults.py``), up to ten rounds. A later round keeps the
-   earlier round's choice, and a cell that leaves its spare costs a little
-   in the estimate, so that the routed rest stays.
+   marks (``flow/eco_faults.py``), up to ten rounds. A later round starts
+   four annealings from the earlier round's choice and also solves afresh,
+   and a cell that leaves its spare costs a little in the estimate, so that
+   the routed rest stays unless a new choice is clearly better.
 
 The flow's extraction and timing of the result are in the ECO step's
 reports, with ``eco_spares.txt`` (each spare used, its type, place and nets),

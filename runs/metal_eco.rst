@@ -228,3 +228,75 @@ area) and one blockage over the whole die (85,000 false violations). After
 three attempts Metal5 stays on the mask list as an open item, with Metal1 to
 Metal4 and Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 are
 equal.
+
+Estimate against sign-off
+-------------------------
+
+Run ``eco-assign-9`` joined the timing-driven choice to the route that keeps
+the touched nets' wiring. It routed clean and read -0.487 ns in the flow,
+but sign-off's slack and electrical checks alone on it read -1.016 ns and a
+fanout of 9 at ``u_ptr_generator.carry_cells[1]/Q`` (limit 8). Two faults in
+the step explained most of the gap.
+
+The estimate got the base pins of a net under its name without escapes
+(``carry_cells[1]``), while the mapped cells and the base's times name it
+with them (``carry_cells\[1\]``). Every bus net thus reached the estimate
+without its base loads and driver: four loads where sign-off counted nine,
+and no slower base driver. The base's times at the new logic's ends were
+also read at the flow's own capacitance, which sign-off takes 1.12 times at
+the slow corner, so the worst path read 0.5 ns better in the flow than at
+sign-off. Both were fixed for ``eco-assign-10``. Its electrical check passed
+and the estimate came to within 0.04 ns of sign-off on the worst path.
+
+Then two weaknesses of the choice itself showed. In a later round the spares
+that the router made the step avoid had left the earlier choice far from
+its best (-1.35 ns on the estimate, against -0.51 ns when solved afresh on
+the same files), so a later round now solves afresh beside four starts from
+the earlier choice (``eco-assign-11``). And a new load on one input's base
+driver slows the inputs behind it in the base, which the estimate did not
+see: the path from ``align_offset[2]`` to ``write_j1_found`` read -0.55 ns
+estimated and -1.31 ns at sign-off, with ``_30388_`` (``inv_1``) slowed to
+0.69 ns by a new load upstream of input ``_14108_``. The step's times now
+carry links from input to input through the base as well (219 links, from
+62), in ``eco-assign-12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Estimate (worst)
+     - Setup (flow)
+     - Setup (sign-off)
+     - Electrical
+   * - ``eco-assign-9``
+     - -0.32 ns
+     - -0.487 ns
+     - -1.016 ns, 14 endpoints
+     - fanout 9 on a bus net
+   * - ``eco-assign-10``
+     - -1.35 ns
+     - -0.924 ns
+     - -1.308 ns, 19 endpoints
+     - pass
+   * - ``eco-assign-11``
+     - -0.68 ns
+     - -0.769 ns
+     - -1.309 ns, 16 endpoints
+     - pass
+   * - ``eco-assign-12``
+     - -0.60 ns
+     - -0.556 ns
+     - -1.015 ns, 22 endpoints
+     - pass
+
+The sign-off figures come from ``signoff run`` with only the slack and
+electrical groups on each layout; the flow's are at its own capacitance. The
+worst path of ``eco-assign-12`` runs from ``fetch_first`` to ``carry_spare``:
+the base's ``_31764_`` (``a22oi_1``) drives 115 fF with the new wires and
+takes 1.26 ns, and later a spare ``a21oi_1`` takes 0.98 ns on 88 fF to the
+base gate before ``carry_spare``. The estimate took 64 fF for that wire. What
+is left is fixed drive against long wires. The spares near the generator's
+read path are the weak types of a group, and the base's own drivers there
+are of size 1, so a later base would need stronger spares or larger drivers
+on the nets that the change reads. That changes the base layers and is left
+for a later release.

@@ -92,3 +92,9 @@ eco-margin-2,dda5576,placement (base routed repair),,,,,,,the same at 2.0 ns: re
 eco-assign-7,dda5576,ECO revision (metal-only),-2.438,,,,,,four seeds with the best estimate kept (-0.71 ns); three cells below u_es3 for a net above it read 225 fF against 82 fF estimated
 eco-assign-8,ca7e617,ECO revision (metal-only),-0.409,,,,1,,estimate adds the detour round SRAMs; -0.63 ns estimated in the second round; one router violation left after ten rounds at base pin _39543_/A2 of a touched net
 eco-metal-keep,f9c5362,ECO revision (metal-only),-3.803,,,,0,,touched nets keep their base wiring and Via4 is blocked but at base cuts (closest-pair choice, four threads): routed clean in three rounds; sign-off lvs drc routing antenna frozen pass; mask list Metal5 153.1 um2 in 9 polygons (from 614 in 26) and Via4 18 polygons; TopVia1 TopMetal1 and all below Metal1 equal
+eco-assign-9,b9c3f36,ECO revision (metal-only),-0.487,-2.13,0.084,,0,,timing-driven choice with the route that keeps touched nets' base wiring on the base of closure-1-1 built in the working tree: routed clean; sign-off slack and electrical alone: setup -1.016 ns (14 endpoints) and fanout 9 at u_ptr_generator.carry_cells[1]/Q; the flow's figure is at its own capacitance and sign-off's at 1.12 times
+closure-1-1b,b9c3f36,sign-off (base),0.306,0.00,0.058,1,0,832991,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks; routed DEF byte for byte that of closure-1-1 (sha256 4d433ef8...); own checks pass (runs/closure_1_1b.rst)
+closure-1-1b-eco,b9c3f36,sign-off (ECO),-1.016,,0.057,,0,832991,same make signoff: metal-only ECO revision SIGNOFF FAIL with 28 checks passed: electrical fails on fanout 9 at u_ptr_generator.carry_cells[1]/Q (limit 8); setup open at -1.016 ns (from -5.268 in closure-1-1); frozen wiring equivalence LVS DRC pass; 167 minutes for both revisions with other runs on the machine
+eco-assign-10,f3df10f,ECO revision (metal-only),-0.924,,0.087,,0,,base pins of bus nets reach the estimate (escaped names) and the base's times are read at 1.12 times the capacitance: sign-off electrical passes; setup -1.308 ns at sign-off (19 endpoints), ahb_hwdata[12] to ahb_hrdata[12]; the last round's estimate from the earlier choice -1.35 ns
+eco-assign-11,9a812c2,ECO revision (metal-only),-0.769,,0.084,,0,,later rounds also solve afresh: estimate -0.68 ns; sign-off electrical passes, setup -1.309 ns (16 endpoints) on align_offset[2] to write_j1_found, where a new load slowed base inv_1 _30388_ upstream of another input
+eco-assign-12,9c9edc2,ECO revision (metal-only),-0.556,,0.083,,0,,links from one input of the new logic to another (219 links from 62): estimate -0.60 ns; routed clean in four rounds; sign-off electrical passes, setup -1.015 ns (22 endpoints) on fetch_first to carry_spare through base a22oi_1 _31764_ (115 fF, 1.26 ns) and a spare a21oi_1 on 88 fF
