@@ -372,9 +372,10 @@ for the two current revisions on three processors. ``make
 mask-list-selftest`` moves one Activ shape in one instance of a copy of the
 base GDS and expects the failure.
 
-For release 1.1 (layouts of run ``closure-1-1``, ``make mask-list`` in the
-same clone) every front-end layer is equal, as are TopVia1 and TopMetal1.
-The masks that differ are these:
+For release 1.1 (base layout of run ``closure-1-1b``, ECO layout of run
+``closure-1-1b-eco2``, ``make handoff`` in the same clone) every front-end
+layer is equal, as are TopVia1 and TopMetal1. The masks that differ are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -383,39 +384,38 @@ The masks that differ are these:
      - Difference (um2)
      - Polygons
    * - Metal1
-     - 91.3
-     - 434
+     - 145.0
+     - 336
    * - Via1
-     - 19.1
-     - 558
+     - 16.0
+     - 452
    * - Metal2
-     - 974.7
-     - 1162
+     - 1116.1
+     - 800
    * - Via2
-     - 48.1
-     - 1353
+     - 32.7
+     - 917
    * - Metal3
-     - 4453.6
-     - 946
+     - 5463.8
+     - 908
    * - Via3
-     - 24.8
-     - 687
+     - 33.9
+     - 940
    * - Metal4
-     - 1268.6
-     - 480
+     - 1741.9
+     - 477
    * - Via4
-     - 10.2
-     - 283
+     - 0.65
+     - 18
    * - Metal5
-     - 2129.2
-     - 135
+     - 153.1
+     - 9
 
-Metal5 changes because the router took it for some of the longer new wires
-(the new flop's data input, for one). The step now routes the new wires on
-Metal1 to Metal4, and Metal5 then differs by 614 um2 in 26 polygons (run
-``eco-metal4``), where nets routed again or cut off lose their old Metal5
-wires. Release 1.0's ECO revision, which added and moved cells,
-differed in Activ, GatPoly, Cont, pSD and NWell as well.
+The new wires stay below Metal5, and the nets that the change touches keep
+the base wiring that still joins their pins. Metal5 still changes where the
+two nets that the change cuts off lose their wiring and where a branch led
+only to pins that left their net. Release 1.0's ECO revision, which added
+and moved cells, differed in Activ, GatPoly, Cont, pSD and NWell as well.
 
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,10 +500,10 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts refills
    * - cells
      - the base layout's, with 939 spares and 241 ties
-     - the same cells in the same places; 104 spares rewired (97 cells of new logic, the new flop, two constants, four diodes)
-   * - setup and hold slack (sign-off, run ``closure-1-1``)
+     - the same cells in the same places; 133 spares rewired (119 logic cells with 21 ``buf_4``, the new flop, a constant, 12 diodes) and a spare tie
+   * - setup and hold slack (sign-off, runs ``closure-1-1b`` and ``closure-1-1b-eco2``)
      - +0.306 ns and +0.058 ns
-     - -5.268 ns and +0.054 ns (setup not met, see the README's open items)
+     - -1.015 ns and +0.052 ns (setup not met, see the README's open items)
 
 .. list-table:: What stays
    :header-rows: 1

@@ -98,3 +98,5 @@ closure-1-1b-eco,b9c3f36,sign-off (ECO),-1.016,,0.057,,0,832991,same make signof
 eco-assign-10,f3df10f,ECO revision (metal-only),-0.924,,0.087,,0,,base pins of bus nets reach the estimate (escaped names) and the base's times are read at 1.12 times the capacitance: sign-off electrical passes; setup -1.308 ns at sign-off (19 endpoints), ahb_hwdata[12] to ahb_hrdata[12]; the last round's estimate from the earlier choice -1.35 ns
 eco-assign-11,9a812c2,ECO revision (metal-only),-0.769,,0.084,,0,,later rounds also solve afresh: estimate -0.68 ns; sign-off electrical passes, setup -1.309 ns (16 endpoints) on align_offset[2] to write_j1_found, where a new load slowed base inv_1 _30388_ upstream of another input
 eco-assign-12,9c9edc2,ECO revision (metal-only),-0.556,,0.083,,0,,links from one input of the new logic to another (219 links from 62): estimate -0.60 ns; routed clean in four rounds; sign-off electrical passes, setup -1.015 ns (22 endpoints) on fetch_first to carry_spare through base a22oi_1 _31764_ (115 fF, 1.26 ns) and a spare a21oi_1 on 88 fF
+citest-1-1b,9c9edc2,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 20.2 minutes on seven processors while the ECO revision of closure-1-1b-eco2 was built on the others
+closure-1-1b-eco2,9c9edc2,sign-off (ECO),-1.015,,0.052,,0,832991,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-1b pulled to 9c9edc2 (ECO step only changed): metal-only ECO revision SIGNOFF OPEN with 29 checks passed; slack open at -1.015 ns (22 endpoints); electrical frozen wiring equivalence LVS DRC pass; 133 spares; ECO DEF byte for byte that of eco-assign-12; make handoff in the clone: mask list Metal5 153 um2 in 9 polygons, nothing below Metal1 (runs/closure_1_1b.rst)

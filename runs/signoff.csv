@@ -22,13 +22,13 @@ mudbanker_sar_eco,cell_area_um2,832991
 mudbanker_sar_eco,core_area_um2,4.04828e+06
 mudbanker_sar_eco,die_area_um2,4.13778e+06
 mudbanker_sar_eco,eco_cells_changed,0
-mudbanker_sar_eco,excepted_endpoints,2894
+mudbanker_sar_eco,excepted_endpoints,2896
 mudbanker_sar_eco,exceptions,14
-mudbanker_sar_eco,hold_slack_ns,0.053942
+mudbanker_sar_eco,hold_slack_ns,0.052335
 mudbanker_sar_eco,max_delays_ns,48.333
 mudbanker_sar_eco,period_ns,8.333
-mudbanker_sar_eco,power_mw,70.8534
-mudbanker_sar_eco,setup_slack_ns,-5.26804
+mudbanker_sar_eco,power_mw,70.8674
+mudbanker_sar_eco,setup_slack_ns,-1.01461
 mudbanker_sar_eco,synth_cells,27901
-mudbanker_sar_eco,timed_endpoints,36734
-mudbanker_sar_eco,wire_length_um,3.94454e+06
+mudbanker_sar_eco,timed_endpoints,36735
+mudbanker_sar_eco,wire_length_um,3.95638e+06
