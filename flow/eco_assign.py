@@ -18,10 +18,12 @@ import random
 import re
 import sys
 
-# Wire capacitance on Metal2 to Metal4 with the detours of an ECO route: the
-# flow's extraction of a metal-only layout gave a median of 0.16 fF/um, and
-# sign-off's reads about 1.16 times the flow's
-WIRE_CAP = 0.0002           # pF per um of spanning tree
+# Wire capacitance per um of spanning tree, as sign-off extracts it at the
+# slow corner: the 280 nets that run closure-1-1b-eco2 routed again read
+# 0.23 to 0.26 fF/um in each band of length up to 400 um (0.21 above), where
+# 0.2 had been taken from the flow's own extraction (64 fF estimated
+# against 88 fF on the worst path's longest wire)
+WIRE_CAP = 0.00024          # pF per um of spanning tree
 SRAM_PIN_CAP = 0.01         # pF, SRAM inputs lack a Liberty of their own here
 SLEW_LIMIT = 0.8            # ns at a standard cell input
 MACRO_SLEW_LIMIT = 0.5      # ns at an SRAM input (Liberty 0.595 at slow)
