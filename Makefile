@@ -70,11 +70,11 @@ $(eval $(call layout_stage,4_pdn,pdn,flow/settings/pdn.tcl,3_scan_swap.odb))
 $(eval $(call layout_stage,4_spares,spares,flow/settings/spares.tcl flow/settings/spare_sites.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl,4_pdn.odb))
 $(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/route.tcl,4_spares.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,flow/settings/scan.tcl flow/settings/place.tcl,5_global_place.odb))
-$(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl,6_scan_stitch.odb))
+$(eval $(call layout_stage,7_detail_place,detail_place,flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/eco_reads.tcl,6_scan_stitch.odb))
 $(eval $(call layout_stage,8_global_route,global_route,flow/settings/route.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,9_clock_tree,clock_tree,flow/clock_figures.tcl flow/settings/clock.tcl flow/settings/place.tcl flow/settings/floorplan.tcl,7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,flow/settings/route.tcl flow/settings/floorplan.tcl,9_clock_tree.odb))
-$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
+$(eval $(call layout_stage,11_eco,eco,flow/settings/eco.tcl flow/settings/place.tcl flow/settings/eco_reads.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(ROUTER_ROUTED_REPAIR),10_route.odb))
 
 .PHONY: synth floorplan spares global-place place global-route clock-tree route eco
 synth: $(FLOW)/1_synth.v
@@ -405,6 +405,15 @@ eco-spare-sites: $(ECO_FLOW)/eco_mapped.txt
 	@$(eco_revision_session) ECO_PHASE=measure $(ROUTER) flow/eco_revision.tcl >$(ECO_FLOW)/logs/12_eco_measure.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_eco_measure.log; exit 1; }
 	@python3 flow/spare_sites.py $(ECO_FLOW)/reports/eco_wanted.txt "$(SPARE_SITES_RUN)" >flow/settings/spare_sites.tcl
 	@tail -1 flow/settings/spare_sites.tcl
+
+# The base nets that the ECO's new logic reads, whose drivers the base makes
+# stronger at detailed placement and on the routed design. This rewrites
+# flow/settings/eco_reads.tcl, which is committed, so it is run by hand after
+# an ECO revision and the base rebuilt from detailed placement.
+.PHONY: eco-reads
+eco-reads:
+	@python3 flow/eco_reads.py $(ECO_FLOW)/reports/eco_assign_problem.txt $(BASE_FLOW)/1_synth.v "$(SPARE_SITES_RUN)" >flow/settings/eco_reads.tcl
+	@sed -n 4p flow/settings/eco_reads.tcl
 
 # The ECO flow's own make decides whether its GDS and views are due. Marked
 # as recursive, so that make -n shows what it would run.

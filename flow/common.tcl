@@ -168,3 +168,72 @@ proc wrapped_macro {block wrapper} {
   }
   flow_fail "no macro inside $wrapper"
 }
+
+# The ECO revision adds loads and wire to the cells that drive what its new
+# logic reads, and a metal-only change can't resize them. Each such driver,
+# and the cells feeding it up to the given depth, takes its family's cell
+# nearest the drive of the place settings and is held dont_touch, because
+# the repairs size a cell down to its own loads (in run eco-reads-1 only 3 of
+# 31 kept their size). Flops and cells already held, such as the spares, stay
+# as they are.
+proc size_eco_reads {nets depth} {
+  set block [ord::get_db_block]
+  set library_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      lappend library_masters [$master getName]
+    }
+  }
+
+  set frontier {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend frontier [$iterm getInst]
+      }
+    }
+  }
+  set cells {}
+  for {set level 0} {$level <= $depth} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      if {[dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend next [$other getInst]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set upsized 0
+  set held 0
+  dict for {name inst} $cells {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} continue
+    set want [expr {[regexp {_(inv|buf)$} $family] ? $::eco_read_buffer_drive : $::eco_read_drive}]
+    set stronger ""
+    foreach size [lsort -integer [lmap candidate [lsearch -all -inline -regexp $library_masters "^${family}_\[0-9\]+\$"] {
+        string range $candidate [expr {[string length $family] + 1}] end}]] {
+      if {$size > $drive && $drive < $want && ($stronger eq "" || $stronger < $want)} {
+        set stronger $size
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell $name ${family}_$stronger
+      incr upsized
+    }
+    $inst setDoNotTouch 1
+    incr held
+  }
+  puts "ECO reads: [llength $nets] nets, [dict size $cells] cells to depth $depth, $upsized upsized, $held held"
+}

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/eco_reads.tcl
 
 load_checkpoint 6_scan_stitch
 read_constraints -scan
@@ -22,6 +23,9 @@ repair_design -case_ports
 # Setup at the slow corner, hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Drivers of what the ECO revision reads
+size_eco_reads $eco_read_nets 0
 
 detailed_placement -max_displacement $max_displacement
 check_placement

@@ -6,6 +6,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/settings/place.tcl
+source flow/settings/eco_reads.tcl
 
 load_checkpoint 10_route
 set ::clock_tree_built 1
@@ -33,6 +34,15 @@ remove_fillers
 # buffers on their routed wires.
 for {set round 1} {$round <= $eco_design_rounds} {incr round} {
   global_route -start_incremental
+
+  # The clock tree stage's repair restructures the logic again, so the
+  # drivers of what the ECO revision reads, and the cells that feed them,
+  # are sized once more on the routed design. In run eco-reads-2 an
+  # sg13g2_inv_1 that it made took 0.44 ns on 84 fF ahead of a driver that
+  # the ECO moves a load onto.
+  if {$round == 1} {
+    size_eco_reads $eco_read_nets 1
+  }
   repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
   detailed_placement
   global_route -end_incremental

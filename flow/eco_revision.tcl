@@ -594,10 +594,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength [concat {*}[dict values $spares_by_master]]] spare cells in the base"
 
-# The base holds its spares and their ties as dont_touch against the repairs
+# The base holds its spares and their ties, and the drivers of what the
+# change reads, as dont_touch against the repairs
 foreach inst [$block getInsts] {
-  if {![is_spare $inst]} continue
   $inst setDoNotTouch 0
+  if {![is_spare $inst]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
       [$iterm getNet] setDoNotTouch 0

@@ -52,3 +52,10 @@ set south_row_east u_es3
 # and four 48.5% with the generator's worst path at +0.02 ns, so it stays at
 # three and the opening holds one group of spares.
 set eco_padding {3 3}
+
+# Drive of the base cells that the ECO revision reads from (flow/settings/
+# eco_reads.tcl): the family's size nearest this, inverters and buffers
+# larger. An sg13g2_inv_1 of the base took 0.74 ns on 149 fF with the ECO's
+# wires and an sg13g2_nand2_1 0.97 ns on 88 fF (run closure-1-1b-eco2).
+set eco_read_drive 2
+set eco_read_buffer_drive 4
