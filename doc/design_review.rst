@@ -613,6 +613,27 @@ Found while building release 1.1
        ``eco-assign-11``).
      - The times carry links from input to input through the base too.
      - sign-off's slack check of the ECO revision
+   * - DR-62
+     - The estimate took 0.2 fF/um of wire from the flow's own extraction,
+       and sign-off's slow corner read 0.23 to 0.26 fF/um on the nets that
+       the ECO routed (64 fF estimated, 88 fF at sign-off on the worst
+       path's longest wire, run ``closure-1-1b-eco2``).
+     - The estimate takes 0.24 fF/um.
+     - sign-off's slack check of the ECO revision
+   * - DR-63
+     - The base cells that drive what the new logic reads were sized for
+       their own loads, at size 1 for the most part, and a metal-only
+       change can't resize them: an ``sg13g2_inv_1`` took 0.74 ns on
+       149 fF and an ``sg13g2_a22oi_1`` 1.26 ns on 115 fF with the new
+       wires (run ``closure-1-1b-eco2``).
+     - At detailed placement each of them takes its family's cell nearest
+       drive 2 (4 for inverters and buffers) and is ``dont_touch`` against
+       the later repairs, which otherwise size it down again (3 of 31 kept
+       their size in run ``eco-reads-1``). The routed repair does the same
+       for the drivers on the routed design and the cells feeding them,
+       since the clock tree stage's repair makes new ones.
+     - the logs of detailed placement and of the routed repair (``ECO
+       reads``), and sign-off's slack check of the ECO revision
 
 Minor findings
 --------------

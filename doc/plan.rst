@@ -959,6 +959,24 @@ it into a chain by location, and the clock tree is built with it, so an ECO
 only moves its data input from the tie to the new logic. Its scan output
 stays in the chain.
 
+The base is also sized for the paths that the change lengthens. The new
+logic adds loads and tens to hundreds of microns of wire to the base cells
+that drive what it reads, and a metal-only change can't resize them. In run
+``closure-1-1b-eco2`` an ``sg13g2_inv_1`` of the base took 0.74 ns on
+149 fF and an ``sg13g2_nand2_1`` 0.97 ns on 88 fF there. The nets that the
+new logic reads, and those that the edit moves a load onto, are listed by
+their synthesized names in ``flow/settings/eco_reads.tcl``, which ``make
+eco-reads`` writes from the spare choice of an ECO revision. Nets that a
+flop drives, or that the repairs made, are left out. After the repairs at
+detailed placement each driver of a listed net takes the size of its family
+nearest drive 2 (drive 4 for inverters and buffers) and becomes
+``dont_touch``, since the later repairs would size it down to its own loads
+again. The clock tree stage's repair restructures the logic once more, so
+the routed repair does the same for the drivers of the listed nets and the
+cells that feed them, before its first round. Families without a larger
+cell (``a22oi``, ``o21ai``, ``nand3``) keep their size, and the ECO step
+splits such a net with a spare ``buf_4`` where the estimate gains.
+
 Spares are named ``spare_<place>_<cell>_<n>``, where the place is a grid cell
 (``g<line><column>``, such as ``g305``) or a region with its cluster (such as
 ``channel4``), and ties ``spare_<place>_tie<n>``. The spare stage lists every
@@ -1065,8 +1083,9 @@ contacts) stay as ordered. The steps are these.
    estimate (``flow/eco_assign.py``), since the nearest free spare of each
    type left six to seven weak gates strung over hundreds of microns on the
    generator's paths. The estimate times the new logic with the slow
-   Liberty tables, rise and fall apart, on wires of 0.2 fF/um along a
-   spanning tree of each net's pins. It starts from the base's times at the
+   Liberty tables, rise and fall apart, on wires of 0.24 fF/um along a
+   spanning tree of each net's pins (sign-off's extraction at the slow
+   corner). It starts from the base's times at the
    ends and also counts what the new loads cost a base driver, the base's
    own required time at each input (the new loads slow the base's paths
    too), and the base logic that leads from an output of the new logic back
