@@ -298,5 +298,109 @@ base gate before ``carry_spare``. The estimate took 64 fF for that wire. What
 is left is fixed drive against long wires. The spares near the generator's
 read path are the weak types of a group, and the base's own drivers there
 are of size 1, so a later base would need stronger spares or larger drivers
-on the nets that the change reads. That changes the base layers and is left
-for a later release.
+on the nets that the change reads. The base layers are not released until a
+metal-only ECO on that base signs off, so the next runs change the base.
+
+A base sized for the change
+---------------------------
+
+First the estimate's wire was brought to sign-off's. On the ECO layout of
+``closure-1-1b-eco2`` the 280 nets routed again read 0.23 to 0.26 fF/um of
+spanning tree in each band of length up to 400 um (0.21 above) at sign-off's
+slow corner, against the 0.2 that the estimate took, so it now takes 0.24.
+On the same base (run ``eco-assign-13``) the estimate then read -1.23 ns and
+sign-off -1.382 ns, so the estimate now saw what was left, and the choice of
+spares alone could not win it.
+
+The base was then sized for the change (plan, section Spare cells). The
+drivers of the nets that the new logic reads take their family's cell
+nearest drive 2 (4 for inverters and buffers) after the repairs at detailed
+placement. In run ``eco-reads-1`` the sizing came before the repairs, and
+the repairs sized 28 of the 31 back down to their own loads. In
+``eco-reads-2`` it came after them, with each driver ``dont_touch``. That
+left three endpoints, the worst a base path onto which the edit moves a
+load: the pin ``remap92025/B`` goes from ``rebuffer88248`` to ``_10815_``,
+which a size-1 ``nand2`` made by the repairs drives, behind an ``inv_1``
+that the clock tree stage's repair made (0.44 ns on 84 fF).
+
+.. code-block:: text
+
+   2   76.4  0.399  0.653   2.882 v u_es2.rd_data[16]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   ...
+   2   83.9  0.526  0.441   5.203 ^ rebuffer91392/Y (sg13g2_inv_1)
+   2   13.5  0.232  0.326   5.530 v remap90302/Y (sg13g2_nand2_1)
+   ...
+   1   44.0  0.591  0.579   9.784 ^ _33274_/Y (sg13g2_xnor2_1)
+                           10.113   data arrival time, 9.788 required: -0.324 ns
+
+The list therefore names nets, not cells: the nets that the new logic reads
+and those that the edit moves a load onto, by their synthesized names
+(``flow/settings/eco_reads.tcl``, 49 nets). Their drivers are sized at
+detailed placement, and again on the routed design before the routed
+repair's first round, together with the cells that feed them (run
+``eco-reads-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base, sign-off (setup, hold)
+     - Estimate (last round)
+     - ECO setup, flow
+     - ECO, sign-off (setup, hold)
+   * - ``closure-1-1b-eco2``
+     - +0.306, +0.058 ns
+     - -0.60 ns
+     - -0.556 ns
+     - -1.015 ns (22 endpoints), +0.052 ns
+   * - ``eco-assign-13``
+     - the same base
+     - -1.23 ns
+     - -0.809 ns
+     - -1.382 ns (16), +0.053 ns
+   * - ``eco-reads-1``
+     - not run
+     - -0.67 ns
+     - -0.092 ns
+     - -0.403 ns (10), +0.037 ns
+   * - ``eco-reads-2``
+     - +0.541, +0.056 ns
+     - -0.14 ns
+     - +0.207 ns
+     - -0.324 ns (3), +0.051 ns
+   * - ``eco-reads-3``
+     - +0.626, +0.080 ns
+     - -0.41 ns
+     - +0.101 ns
+     - -0.332 ns (1), +0.080 ns
+
+The sign-off figures come from ``signoff run`` with only the slack and
+electrical groups, on each revision's layout. The electrical group passed
+on every one of them. The base's flow read +0.72, +0.65 and +0.63 ns of
+setup in the three runs, against +0.78 ns before.
+
+In ``eco-reads-3`` the routed repair sized 56 cells and held 74, and the one
+endpoint left is ``write_j1_found``, which the estimate also named as its
+worst (-0.41 ns). The new logic there reads ``_14108_`` late from the north
+side of the channel (y 690 um) and two early signals from the south, beside
+the lower store row (y 310 to 410 um), and drives the generator's registers
+on the north side again. The choice put two of its gates in the south, 418
+and 188 um from where the mapping wanted them, and the late signal goes
+there and back through two spare buffers on 180 and 191 fF:
+
+.. code-block:: text
+
+   3   70.7  0.375  0.464   7.854 v _33590_/Y (sg13g2_nand2_2)
+   1  180.2  0.249  0.416   8.270 v spare_g310_buf_4_7/X (sg13g2_buf_4)
+   1    4.0  0.099  0.210   8.479 ^ spare_g110_nor2_2_3/Y (sg13g2_nor2_2)
+   1    8.0  0.123  0.133   8.613 v spare_g110_o21ai_1_4/Y (sg13g2_o21ai_1)
+   1  191.1  0.258  0.297   8.909 v spare_g110_buf_4_7/X (sg13g2_buf_4)
+   ...
+   1    4.8  0.103  0.191  10.422 v _39537_/Y (sg13g2_o21ai_1)
+                          10.422   data arrival time, 10.090 required: -0.332 ns
+
+The spare regions were measured on the base of run ``eco-metal-timed``,
+before the base was sized, and the mapping has changed since, so the next
+attempt measures them again from the places that the cells of
+``eco-reads-3`` wanted.
+

@@ -100,3 +100,7 @@ eco-assign-11,9a812c2,ECO revision (metal-only),-0.769,,0.084,,0,,later rounds a
 eco-assign-12,9c9edc2,ECO revision (metal-only),-0.556,,0.083,,0,,links from one input of the new logic to another (219 links from 62): estimate -0.60 ns; routed clean in four rounds; sign-off electrical passes, setup -1.015 ns (22 endpoints) on fetch_first to carry_spare through base a22oi_1 _31764_ (115 fF, 1.26 ns) and a spare a21oi_1 on 88 fF
 citest-1-1b,9c9edc2,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 20.2 minutes on seven processors while the ECO revision of closure-1-1b-eco2 was built on the others
 closure-1-1b-eco2,9c9edc2,sign-off (ECO),-1.015,,0.052,,0,832991,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-1b pulled to 9c9edc2 (ECO step only changed): metal-only ECO revision SIGNOFF OPEN with 29 checks passed; slack open at -1.015 ns (22 endpoints); electrical frozen wiring equivalence LVS DRC pass; 133 spares; ECO DEF byte for byte that of eco-assign-12; make handoff in the clone: mask list Metal5 153 um2 in 9 polygons, nothing below Metal1 (runs/closure_1_1b.rst)
+eco-assign-13,e11b92c,ECO revision (metal-only),-0.809,,0.081,,0,,estimate at 0.24 fF/um of wire on the base of closure-1-1: estimate -1.23 ns; sign-off slack and electrical alone: setup -1.382 ns (16 endpoints) on align_offset[3] to write_j1_found; electrical passes
+eco-reads-1,e11b92c,ECO revision (metal-only),-0.092,,0.071,,0,,working tree: the 31 synthesized drivers of what the ECO reads upsized at detailed placement before the repairs, which sized 28 back down; base flow +0.72 ns; estimate -0.67 ns; sign-off slack and electrical alone: setup -0.403 ns (10 endpoints) on fetch_first to underflow_inc, hold +0.037 ns
+eco-reads-2,e11b92c,ECO revision (metal-only),0.207,,0.077,,0,,working tree: the same after the repairs and held dont_touch (25 upsized); base sign-off slack alone +0.541 ns setup +0.056 ns hold; estimate -0.14 ns; ECO sign-off setup -0.324 ns (3 endpoints) on a base path onto which the edit moves a load (u_es2.rd_data[16] to write_count[2] through an inv_1 that the clock tree stage's repair made)
+eco-reads-3,3a9a62d,ECO revision (metal-only),0.101,,0.091,,0,,49 nets by synthesized name; drivers sized at detailed placement and with the cells feeding them on the routed design (56 upsized, 74 held); base sign-off slack alone +0.626 ns setup +0.080 ns hold; estimate -0.41 ns; ECO sign-off setup -0.332 ns on one endpoint (write_j1_found, a late north signal sent south and back through two spare buf_4), hold +0.080 ns; electrical passes
