@@ -373,11 +373,16 @@ repair's first round, together with the cells that feed them (run
      - -0.41 ns
      - +0.101 ns
      - -0.332 ns (1), +0.080 ns
+   * - ``eco-reads-4``
+     - not run
+     - -0.20 ns
+     - -0.128 ns
+     - -0.651 ns (15), +0.085 ns
 
 The sign-off figures come from ``signoff run`` with only the slack and
 electrical groups, on each revision's layout. The electrical group passed
-on every one of them. The base's flow read +0.72, +0.65 and +0.63 ns of
-setup in the three runs, against +0.78 ns before.
+on every one of them. The base's flow read +0.72, +0.65, +0.63 and
++0.63 ns of setup in the four runs, against +0.78 ns before.
 
 In ``eco-reads-3`` the routed repair sized 56 cells and held 74, and the one
 endpoint left is ``write_j1_found``, which the estimate also named as its
@@ -400,7 +405,32 @@ there and back through two spare buffers on 180 and 191 fF:
                           10.422   data arrival time, 10.090 required: -0.332 ns
 
 The spare regions were measured on the base of run ``eco-metal-timed``,
-before the base was sized, and the mapping has changed since, so the next
-attempt measures them again from the places that the cells of
-``eco-reads-3`` wanted.
+before the base was sized, and the mapping has changed since. Run
+``eco-reads-4`` measured them again from the places that the cells of
+``eco-reads-3`` wanted (27 regions, 199 spares, 18 of them ``buf_4``) and
+rebuilt the base from the spare stage, with the same list of nets. The new
+wire of the estimate fell from 44,783 to 29,218 um and its worst slack to
+-0.20 ns, but sign-off read -0.651 ns on 15 endpoints. The rebuilt base
+placed ``_30301_`` and its load ``_30302_`` beside the lower store row (y
+390 um), and the new gate between them also reads ``align_spare``, 650 um
+north, so the signal runs there and back through two spare buffers on 378
+and 226 fF:
+
+.. code-block:: text
+
+   1   26.2  0.336  0.384   4.979 v _30301_/Y (sg13g2_nand2_1)
+   1  378.0  0.491  0.469   5.448 v spare_g109_buf_4_7/X (sg13g2_buf_4)
+   1    6.2  0.165  0.453   5.901 ^ spare_g306_nor2_2_3/Y (sg13g2_nor2_2)
+   2  225.7  0.304  0.289   6.273 v spare_g306_buf_4_7/X (sg13g2_buf_4)
+   3   10.2  0.144  0.298   6.571 ^ _30302_/Y (sg13g2_nor2_2)
+   ...
+                              slack at write_count[3]: -0.651 ns
+
+The estimate took those wires at a fraction of what the router laid round
+the store macros, which block Metal1 to Metal4, with Metal5 closed to new
+wires. Measured regions follow the mapping, but the base's placement does
+not know which of its cells the change will join, so each base can part them
+anew. The regions of ``eco-reads-3`` therefore stay. What would be tried
+next is a base placement that keeps together the cells that the change
+joins, and an estimate that routes round the macros on Metal1 to Metal4.
 
