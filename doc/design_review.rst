@@ -447,7 +447,8 @@ Nothing was run for the review itself.
        before the DR-28 fix.
      - The row now gives the base of release 1.1's own figure: 1 gcell edge
        one track over, at x 2304 um, y 598 um, where the store channel opens
-       east.
+       east, and two tracks over at the same edge on the base sized for the
+       ECO (run ``closure-1-1c``).
      - ``make global-route`` on the base of release 1.1
    * - DR-43
      - ECO mutants 1, 13 and 19 survived without analysis.

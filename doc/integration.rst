@@ -119,7 +119,10 @@ The spare stage lists each spare with its master and place in
 in the chains, on ungated leaves of ``fab_clk`` (four on ``line_clk``) and on
 their clock's synchronized reset, so a change that uses one needs only its
 data input and its loads. The ECO revision uses the spares listed in its
-step's ``reports/eco_spares.txt``.
+step's ``reports/eco_spares.txt``. The base's drivers of the 49 nets that the
+release 1.1 change reads are sized for it and held ``dont_touch`` in the
+flow (Mudbanker-SAR plan, section Spare cells), which a later change that
+reads other nets does not get.
 
 A later metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,10 +375,9 @@ for the two current revisions on three processors. ``make
 mask-list-selftest`` moves one Activ shape in one instance of a copy of the
 base GDS and expects the failure.
 
-For release 1.1 (base layout of run ``closure-1-1b``, ECO layout of run
-``closure-1-1b-eco2``, ``make handoff`` in the same clone) every front-end
-layer is equal, as are TopVia1 and TopMetal1. The masks that differ are
-these:
+For release 1.1 (both layouts of run ``closure-1-1c``, ``make handoff`` in
+the same clone) every front-end layer is equal, as are TopVia1 and
+TopMetal1. The masks that differ are these:
 
 .. list-table::
    :header-rows: 1
@@ -384,32 +386,32 @@ these:
      - Difference (um2)
      - Polygons
    * - Metal1
-     - 145.0
-     - 336
+     - 130.9
+     - 294
    * - Via1
-     - 16.0
-     - 452
+     - 14.4
+     - 411
    * - Metal2
-     - 1116.1
+     - 1140.4
      - 800
    * - Via2
-     - 32.7
-     - 917
+     - 32.6
+     - 914
    * - Metal3
-     - 5463.8
-     - 908
+     - 5363.0
+     - 875
    * - Via3
-     - 33.9
-     - 940
+     - 32.3
+     - 895
    * - Metal4
-     - 1741.9
-     - 477
+     - 1778.2
+     - 456
    * - Via4
-     - 0.65
-     - 18
+     - 0.72
+     - 20
    * - Metal5
-     - 153.1
-     - 9
+     - 113.3
+     - 10
 
 The new wires stay below Metal5, and the nets that the change touches keep
 the base wiring that still joins their pins. Metal5 still changes where the
@@ -500,10 +502,10 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts refills
    * - cells
      - the base layout's, with 939 spares and 241 ties
-     - the same cells in the same places; 133 spares rewired (119 logic cells with 21 ``buf_4``, the new flop, a constant, 12 diodes) and a spare tie
-   * - setup and hold slack (sign-off, runs ``closure-1-1b`` and ``closure-1-1b-eco2``)
-     - +0.306 ns and +0.058 ns
-     - -1.015 ns and +0.052 ns (setup not met, see the README's open items)
+     - the same cells in the same places; 124 spares rewired (115 logic cells with 24 ``buf_4``, the new flop, a constant, 7 diodes) and a spare tie
+   * - setup and hold slack (sign-off, run ``closure-1-1c``)
+     - +0.626 ns and +0.080 ns
+     - -0.332 ns and +0.080 ns (setup not met, see the README's open items)
 
 .. list-table:: What stays
    :header-rows: 1

@@ -105,3 +105,6 @@ eco-reads-1,e11b92c,ECO revision (metal-only),-0.092,,0.071,,0,,working tree: th
 eco-reads-2,e11b92c,ECO revision (metal-only),0.207,,0.077,,0,,working tree: the same after the repairs and held dont_touch (25 upsized); base sign-off slack alone +0.541 ns setup +0.056 ns hold; estimate -0.14 ns; ECO sign-off setup -0.324 ns (3 endpoints) on a base path onto which the edit moves a load (u_es2.rd_data[16] to write_count[2] through an inv_1 that the clock tree stage's repair made)
 eco-reads-3,3a9a62d,ECO revision (metal-only),0.101,,0.091,,0,,49 nets by synthesized name; drivers sized at detailed placement and with the cells feeding them on the routed design (56 upsized, 74 held); base sign-off slack alone +0.626 ns setup +0.080 ns hold; estimate -0.41 ns; ECO sign-off setup -0.332 ns on one endpoint (write_j1_found, a late north signal sent south and back through two spare buf_4), hold +0.080 ns; electrical passes
 eco-reads-4,21c0419,ECO revision (metal-only),-0.128,,0.087,,0,,working tree: spare regions measured again from the wanted places of eco-reads-3 (27 regions) and the base rebuilt from the spare stage; estimate -0.20 ns on 29218 um of new wire; sign-off slack and electrical alone: setup -0.651 ns (15 endpoints) on align_side_store[0] to write_count[3] through two spare buf_4 on 378 and 226 fF between cells the rebuilt base placed 650 um apart; regions not kept
+closure-1-1c,f838041,sign-off (base),0.626,0.00,0.080,1,0,834190,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME on the base sized for the ECO: base SIGNOFF PASS with 29 checks (routed DEF sha256 a4708581...); own checks pass; power 70.84 mW; make global-route on this base: 1 gcell edge two tracks over (runs/closure_1_1c.rst)
+closure-1-1c-eco,f838041,sign-off (ECO),-0.332,,0.080,,0,834190,same make signoff: metal-only ECO revision SIGNOFF OPEN with 29 checks passed; setup open at -0.332 ns on one endpoint (write_j1_found); electrical frozen wiring equivalence LVS DRC pass; 124 spares and 281 nets routed again; ECO DEF sha256 7276385b...; 156 minutes for both revisions
+citest-1-1c,21c0419,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 17.8 minutes on seven processors while closure-1-1c was built on the others

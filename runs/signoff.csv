@@ -2,33 +2,33 @@ name,figure,value
 mudbanker_sar,bench_egress_fabric_pct,62.73
 mudbanker_sar,bench_ingress_fabric_pct,62.73
 mudbanker_sar,bench_paths_at_rate,96
-mudbanker_sar,cell_area_um2,832991
+mudbanker_sar,cell_area_um2,834190
 mudbanker_sar,core_area_um2,4.04828e+06
 mudbanker_sar,die_area_um2,4.13778e+06
 mudbanker_sar,excepted_endpoints,2888
 mudbanker_sar,exceptions,14
-mudbanker_sar,hold_slack_ns,0.05761
+mudbanker_sar,hold_slack_ns,0.080423
 mudbanker_sar,max_delays_ns,48.333
 mudbanker_sar,period_ns,8.333
-mudbanker_sar,power_mw,70.7309
-mudbanker_sar,setup_slack_ns,0.30615
+mudbanker_sar,power_mw,70.8435
+mudbanker_sar,setup_slack_ns,0.625943
 mudbanker_sar,synth_cells,27916
 mudbanker_sar,timed_endpoints,36730
-mudbanker_sar,wire_length_um,3.91753e+06
+mudbanker_sar,wire_length_um,4.00985e+06
 mudbanker_sar_eco,bench_egress_fabric_pct,62.73
 mudbanker_sar_eco,bench_ingress_fabric_pct,62.73
 mudbanker_sar_eco,bench_paths_at_rate,96
-mudbanker_sar_eco,cell_area_um2,832991
+mudbanker_sar_eco,cell_area_um2,834190
 mudbanker_sar_eco,core_area_um2,4.04828e+06
 mudbanker_sar_eco,die_area_um2,4.13778e+06
 mudbanker_sar_eco,eco_cells_changed,0
-mudbanker_sar_eco,excepted_endpoints,2896
+mudbanker_sar_eco,excepted_endpoints,2894
 mudbanker_sar_eco,exceptions,14
-mudbanker_sar_eco,hold_slack_ns,0.052335
+mudbanker_sar_eco,hold_slack_ns,0.080361
 mudbanker_sar_eco,max_delays_ns,48.333
 mudbanker_sar_eco,period_ns,8.333
-mudbanker_sar_eco,power_mw,70.8674
-mudbanker_sar_eco,setup_slack_ns,-1.01461
+mudbanker_sar_eco,power_mw,70.9752
+mudbanker_sar_eco,setup_slack_ns,-0.332219
 mudbanker_sar_eco,synth_cells,27901
-mudbanker_sar_eco,timed_endpoints,36735
-mudbanker_sar_eco,wire_length_um,3.95638e+06
+mudbanker_sar_eco,timed_endpoints,36734
+mudbanker_sar_eco,wire_length_um,4.04674e+06
