@@ -17,7 +17,11 @@ unset_dont_use [concat [setting SPARE_TYPES] [setting SPARE_TIE_CELLS]]
 
 read_rtl -top eco_logic [setting SPARE_LOGIC_RTL]
 read_sdc [setting SPARE_LOGIC_SDC]
-synthesize -effort high
+# Mapped for speed, which keeps shortening paths past the constraints'
+# clock: balanced mapping stopped where its estimate met the ends, and left
+# a late input six gates from its end, where spares stand tens of microns
+# apart (runs eco-reads-3 and eco-speed-map in the run records)
+synthesize -effort high -goal speed
 
 report_cell_usage > [setting SPARE_REPORT]
 write_netlist [setting SPARE_NETLIST]
