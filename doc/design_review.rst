@@ -635,6 +635,18 @@ Found while building release 1.1
        since the clock tree stage's repair makes new ones.
      - the logs of detailed placement and of the routed repair (``ECO
        reads``), and sign-off's slack check of the ECO revision
+   * - DR-64
+     - Synthesis of the new logic onto the spare types stopped where its own
+       estimate met the ends, which leaves out the wires between spares, and
+       left the late ``_14108_`` six gates from its end: the ECO revision
+       missed setup by 0.332 ns there (run ``closure-1-1c``). Holding the
+       paths through what the change reads 0.5 or 1.0 ns inside the period
+       in the base's repairs rebuilt the base and moved the miss elsewhere
+       (-0.621 and -0.488 ns, runs ``eco-margin-1`` and ``-2``).
+     - The new logic is mapped for speed, which keeps shortening paths past
+       that estimate: four gates on that path, +0.038 ns setup on the same
+       base (run ``eco-speed-map``).
+     - sign-off's slack check of the ECO revision
 
 Minor findings
 --------------

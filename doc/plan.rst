@@ -1073,7 +1073,11 @@ contacts) stay as ordered. The steps are these.
    base's parasitics at 1.12 times their capacitance, as sign-off takes the
    slow corner. Spares stand tens of microns
    apart where synthesis puts its cells side by side, so the margin makes it
-   keep late inputs few stages from the outputs. Buffers that only repeat a
+   keep late inputs few stages from the outputs. It maps for speed, which
+   goes on shortening paths past its own estimate of the ends: mapped for
+   balance it stopped there and left the late input of the worst ECO path
+   six gates from its end, four when mapped for speed, with 116 cells for
+   105 (run ``eco-speed-map``). Buffers that only repeat a
    net are dropped, and constants come from spares: a one from a spare
    inverter whose input stays tied low, a zero from a spare tie with room for
    more loads.

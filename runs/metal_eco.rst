@@ -434,3 +434,84 @@ anew. The regions of ``eco-reads-3`` therefore stay. What would be tried
 next is a base placement that keeps together the cells that the change
 joins, and an estimate that routes round the macros on Metal1 to Metal4.
 
+
+Paths through what the change reads held inside the period
+-----------------------------------------------------------
+
+Ahead of ``_33590_`` the worst path of ``eco-reads-3`` ran through cells
+that the repairs had left small, since the path met the base's own period:
+``rebuffer91052`` (``sg13g2_buf_1``) took 0.54 ns on 80 fF and
+``remap91635`` (``sg13g2_nand2_1``) 0.54 ns on 48 fF. Runs
+``eco-margin-1`` and ``eco-margin-2`` held every path through the 49 nets
+of ``flow/settings/eco_reads.tcl`` 0.5 and 1.0 ns inside the period while
+the base's setup repairs ran (``set_max_delay -through`` on each net at
+detailed placement, after the clock tree and in the routed repair, taken
+off after each), and rebuilt the base from detailed placement on. Neither
+was kept (working tree on commit 6a9527b; sign-off slack and electrical
+groups alone; electrical passed on all four layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base, sign-off (setup, hold)
+     - Estimate (last round)
+     - ECO, sign-off (setup, hold)
+   * - ``eco-margin-1`` (0.5 ns)
+     - +0.650, +0.023 ns
+     - -0.42 ns
+     - -0.621 ns (34 endpoints), +0.016 ns
+   * - ``eco-margin-2`` (1.0 ns)
+     - +0.196, +0.066 ns
+     - -0.21 ns
+     - -0.488 ns (1 endpoint), +0.066 ns
+
+Each new base placed the cells that the change joins anew, and the worst
+path moved with it. In ``eco-margin-1`` it ran from ``fetch_first`` to
+``carry_spare`` through new logic in three places. In ``eco-margin-2`` it
+ended at ``write_j1_found`` again, where ``spare_g309_a21oi_1_10`` drove
+70 fF at a 0.92 ns slew (0.95 ns), which the estimate read 0.27 ns better.
+In the second the routed repair ended short of its own target, which took
+the base's setup from +0.626 to +0.196 ns, and the first thinned the base's
+hold to +0.023 ns.
+
+New logic mapped for speed
+--------------------------
+
+The new logic of the worst path of ``eco-reads-3`` is one product of five
+inputs feeding a ``nand2``: with ``c`` = ``net89009``, ``e`` =
+``_14114_``, ``a`` = ``net91417``, ``b`` = ``_14108_`` and ``d`` =
+``_14115_`` its gates compute ``c & e & !a & !b & !d``. Synthesis had
+mapped it as a chain (``nor2``, ``o21ai``, ``a21oi``, ``nand2``, ``inv``,
+``nand2``) with ``_14108_`` at its far end, six gates from the output,
+because its estimate of the logic met every end with its 1 ns wire margin
+and balanced mapping stops there. The placement then parted that chain
+across the store channel.
+
+Run ``eco-speed-map`` mapped the same logic for speed, which goes on
+shortening paths past the ends' times, on the unchanged base of
+``closure-1-1c`` (only the ECO steps ran again). Timed alone against the
+constraints of the new logic with 20 fF on each output, the path from
+``_14108_`` went from six gates and +0.256 ns to four gates and +0.417 ns;
+the logic grew from 105 to 116 cells. The spare choice's estimate came to
++0.12 ns in its first round, where it had read -0.41 ns. 124 logic spares
+took the new logic (22 ``buf_4``, 29 ``inv_2``, 22 ``nand2_2``, 19
+``a21oi_1``, 16 ``nor2_2``, 13 ``o21ai_1``, 3 ``xor2_1``).
+
+.. code-block:: text
+
+   run eco-speed-map, sign-off slack and electrical groups, ECO revision
+   PASS  electrical   19 of 19 items passed
+         setup/func/slow: +0.0384 ns, u_ptr_generator.fetch_first to
+                          u_ptr_generator.underflow_inc
+         hold: +0.080 ns
+   (the slack group failed only on its pending row, under which nothing
+   failed any more)
+
+The worst path now runs through one spare (``spare_g307_o21ai_1_4``, 0.46
+ns on 34 fF) into base logic, and ends through ``_31263_`` (``nor2_2``,
+0.61 ns on 116 fF at a 0.75 ns slew) onto which the edit moves loads. The
+next endpoints are ``u_es0.u_mem`` (+0.111 ns), ``carry_spare`` (+0.123
+ns), ``u_es1.u_mem`` (+0.187 ns) and ``write_j1_byte[0]`` (+0.204 ns), all
+from ``fetch_first`` or ``align_side_store[0]``. This mapping is in the
+flow from commit 68b468a.
