@@ -929,6 +929,21 @@ flop. The regions hold:
      - 2
      - 56, and 4 on ``line_clk``
 
+The ECO step now maps the new logic for speed (ECO flow, step 3), and on
+the base of run ``closure-1-1c`` that gave 116 cells: 19 ``a21oi_1``, 12
+``buf_4``, 29 ``inv_2``, 22 ``nand2_2``, 16 ``nor2_2``, 13 ``o21ai_1``, 3
+``xor2_1`` and the two ties (run ``eco-speed-map``). The regions still hold
+1.5 times that by type in all (``nor2_2`` 25 for 16, ``inv_2`` 45 for 29),
+but not everywhere where the cells now want to stand: measured again on that
+base (``make eco-spare-sites`` in the working tree of that run, not
+committed), the 115 places fall into 30 clusters, and in 37 of the 84 needs
+by cluster and type the cluster's box holds fewer spares of the type than
+the region rule asks (1.5 times, rounded up, at least one more), so the step
+reaches further out for them. The base placement has moved
+since the measurement, and a base rebuilt from regions measured again parted
+the cells that the change joins anew (run ``eco-reads-4``), so the regions
+stay as measured.
+
 The 29 measured regions lie along the store channel (x 1000 to 1870 um, y
 610 to 780 um), south of the lower store row's east end (x 1730 to 2040 um,
 y 320 to 530 um), and north of the upper store row, where the AHB registers
