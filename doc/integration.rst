@@ -131,7 +131,7 @@ A later fix goes in as a patch to the RTL in ``eco/rtl.patch`` (with its
 bench in ``eco/bench.patch``), and ``make eco-revision`` carries it out on the
 base layout by metal alone (Mudbanker-SAR plan, section ECO flow). The step
 synthesizes the changed RTL, finds the edit against the routed netlist, maps
-the new logic onto the spare types against the base layout's times, chooses
+the new logic onto the spare types for speed against the base layout's times, chooses
 the spares by a timing estimate (spare ``buf_4`` cells split nets over the
 fanout limit and take long late wires), and routes only the nets whose pins
 changed, each keeping the base wires that still join its pins. New wires
@@ -375,7 +375,7 @@ for the two current revisions on three processors. ``make
 mask-list-selftest`` moves one Activ shape in one instance of a copy of the
 base GDS and expects the failure.
 
-For release 1.1 (both layouts of run ``closure-1-1c``, ``make handoff`` in
+For release 1.1 (both layouts of run ``closure-1-1d``, ``make handoff`` in
 the same clone) every front-end layer is equal, as are TopVia1 and
 TopMetal1. The masks that differ are these:
 
@@ -386,26 +386,26 @@ TopMetal1. The masks that differ are these:
      - Difference (um2)
      - Polygons
    * - Metal1
-     - 130.9
-     - 294
+     - 97.5
+     - 298
    * - Via1
-     - 14.4
-     - 411
+     - 15.3
+     - 433
    * - Metal2
-     - 1140.4
-     - 800
+     - 1073.8
+     - 848
    * - Via2
-     - 32.6
-     - 914
+     - 34.4
+     - 962
    * - Metal3
-     - 5363.0
-     - 875
+     - 5418.3
+     - 918
    * - Via3
-     - 32.3
-     - 895
+     - 33.0
+     - 915
    * - Metal4
-     - 1778.2
-     - 456
+     - 1561.3
+     - 463
    * - Via4
      - 0.72
      - 20
@@ -502,10 +502,10 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts refills
    * - cells
      - the base layout's, with 939 spares and 241 ties
-     - the same cells in the same places; 124 spares rewired (115 logic cells with 24 ``buf_4``, the new flop, a constant, 7 diodes) and a spare tie
-   * - setup and hold slack (sign-off, run ``closure-1-1c``)
+     - the same cells in the same places; 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie
+   * - setup and hold slack (sign-off, run ``closure-1-1d``)
      - +0.626 ns and +0.080 ns
-     - -0.332 ns and +0.080 ns (setup not met, see the README's open items)
+     - +0.101 ns and +0.080 ns
 
 .. list-table:: What stays
    :header-rows: 1

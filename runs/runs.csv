@@ -111,3 +111,6 @@ citest-1-1c,21c0419,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) p
 eco-margin-1,6a9527b,ECO revision (metal-only),-0.621,,0.016,,0,,working tree: paths through the 49 nets that the ECO reads held 0.5 ns inside the period by set_max_delay -through during the base's setup repairs (detailed placement; clock tree; routed); base rebuilt; base sign-off slack alone +0.650 ns setup +0.023 ns hold; estimate -0.42 ns; ECO sign-off slack and electrical alone: setup -0.621 ns (34 endpoints) on fetch_first to carry_spare through new logic in three places; not kept
 eco-margin-2,6a9527b,ECO revision (metal-only),-0.488,,0.066,,0,,working tree: the same at 1.0 ns; base sign-off slack alone +0.196 ns setup +0.066 ns hold (the routed repair ended short of its target); estimate -0.21 ns; ECO sign-off setup -0.488 ns (1 endpoint) on u_es0.rd_data[5] to write_j1_found where a spare a21oi_1 drives 70 fF at a 0.92 ns slew; not kept
 eco-speed-map,6a9527b,ECO revision (metal-only),0.038,,0.080,,0,,working tree: the ECO's new logic synthesized onto the spare types for speed (116 cells; balanced gave 105) on the unchanged base of run closure-1-1c; the late _14108_ four gates from its end where it had been six; estimate +0.12 ns in the first round; 124 logic spares; ECO sign-off slack and electrical alone: setup +0.038 ns (fetch_first to underflow_inc) and hold +0.080 ns; the slack group failed only on the pending row that no longer had anything under it
+closure-1-1d,66d6a1a,sign-off (base),0.626,0.00,0.080,1,0,834190,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks; routed DEF sha256 a4708581... as in closure-1-1c and every figure the same; own checks pass; power 70.84 mW (runs/closure_1_1d.rst)
+closure-1-1d-eco,66d6a1a,sign-off (ECO),0.101,0.00,0.080,,0,834190,same make signoff: metal-only ECO revision with the new logic mapped for speed SIGNOFF PASS with 30 checks; setup +0.101 ns (fetch_first to underflow_inc); frozen wiring equivalence LVS DRC pass; 132 spares and 277 nets routed again; ECO DEF sha256 8157ad5a... (eco-speed-map's differs from its third round on); make exit 0 after 140 minutes for both revisions; make handoff: mask list PASS, Metal5 113.3 um2 in 10 polygons
+citest-1-1d,66d6a1a,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 14.9 minutes on seven processors while closure-1-1d was built on the others

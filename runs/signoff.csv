@@ -22,13 +22,13 @@ mudbanker_sar_eco,cell_area_um2,834190
 mudbanker_sar_eco,core_area_um2,4.04828e+06
 mudbanker_sar_eco,die_area_um2,4.13778e+06
 mudbanker_sar_eco,eco_cells_changed,0
-mudbanker_sar_eco,excepted_endpoints,2894
+mudbanker_sar_eco,excepted_endpoints,2892
 mudbanker_sar_eco,exceptions,14
-mudbanker_sar_eco,hold_slack_ns,0.080361
+mudbanker_sar_eco,hold_slack_ns,0.080423
 mudbanker_sar_eco,max_delays_ns,48.333
 mudbanker_sar_eco,period_ns,8.333
-mudbanker_sar_eco,power_mw,70.9752
-mudbanker_sar_eco,setup_slack_ns,-0.332219
+mudbanker_sar_eco,power_mw,70.9739
+mudbanker_sar_eco,setup_slack_ns,0.101343
 mudbanker_sar_eco,synth_cells,27901
-mudbanker_sar_eco,timed_endpoints,36734
-mudbanker_sar_eco,wire_length_um,4.04674e+06
+mudbanker_sar_eco,timed_endpoints,36733
+mudbanker_sar_eco,wire_length_um,4.04516e+06
