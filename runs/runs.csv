@@ -114,3 +114,5 @@ eco-speed-map,6a9527b,ECO revision (metal-only),0.038,,0.080,,0,,working tree: t
 closure-1-1d,66d6a1a,sign-off (base),0.626,0.00,0.080,1,0,834190,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks; routed DEF sha256 a4708581... as in closure-1-1c and every figure the same; own checks pass; power 70.84 mW (runs/closure_1_1d.rst)
 closure-1-1d-eco,66d6a1a,sign-off (ECO),0.101,0.00,0.080,,0,834190,same make signoff: metal-only ECO revision with the new logic mapped for speed SIGNOFF PASS with 30 checks; setup +0.101 ns (fetch_first to underflow_inc); frozen wiring equivalence LVS DRC pass; 132 spares and 277 nets routed again; ECO DEF sha256 8157ad5a... (eco-speed-map's differs from its third round on); make exit 0 after 140 minutes for both revisions; make handoff: mask list PASS, Metal5 113.3 um2 in 10 polygons
 citest-1-1d,66d6a1a,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 14.9 minutes on seven processors while closure-1-1d was built on the others
+release-1-1-base,cb18e07,release (base),0.626,0.00,0.080,,0,834190,signoff run signoff/mudbanker_sar.toml --release on the release commit in the clone of closure-1-1d with its layouts: SIGNOFF PASS with 30 checks; record 18 of 18; 28 minutes (runs/release_1_1.rst)
+release-1-1-eco,cb18e07,release (ECO),0.101,0.00,0.080,,0,834190,signoff run signoff/mudbanker_sar_eco.toml --release on the same commit and clone: SIGNOFF PASS with 31 checks; record 19 of 19; 28 minutes (runs/release_1_1.rst)
