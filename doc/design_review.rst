@@ -522,15 +522,16 @@ Found while building release 1.1
        100 um takes 0.4 to 1 ns at the slow corner, and 125 endpoints missed
        setup by up to 2.5 ns on the flow's extraction, by 5.27 ns at
        sign-off (run ``closure-1-1``).
-     - Reduced, not fixed. Measured regions, synthesis against the base's
+     - Fixed in steps. Measured regions, synthesis against the base's
        times and 1.2 ns of generator margin in the base did not help. The
-       spares are now chosen by a timing estimate with spare buffers and pin
+       spares are chosen by a timing estimate with spare buffers and pin
        swaps, on the base's times at sign-off's capacitance (DR-53, DR-54,
-       DR-58 to DR-61),
-       and the miss came to -1.015 ns on 22 endpoints (run
-       ``closure-1-1b-eco2``). It stands in ``signoff/pending`` with that
-       figure; what is left is fixed drive against long wires
-       (``runs/metal_eco.rst``).
+       DR-58 to DR-61), which left -1.015 ns on 22 endpoints (run
+       ``closure-1-1b-eco2``); the base's drivers of what the change reads
+       are sized for it (DR-63), which left -0.332 ns on one (run
+       ``closure-1-1c``); and the new logic is mapped for speed (DR-64):
+       +0.101 ns, and the pending row is gone (run ``closure-1-1d``,
+       ``runs/metal_eco.rst``).
      - sign-off's slack check of the ECO revision
    * - DR-52
      - On the base with spares, sign-off's crossings check found chain 7
