@@ -176,9 +176,10 @@ every frame. A ``tbo_fp`` at any other place restarts the count.
    * - every other overhead byte
      - ``0x00``
 
-Both egress ports hold all-ones payload while either domain is in reset or the
-fabric side is initializing, and ``tbo_j0`` keeps its timing from ``tbo_fp``
-while the line domain is out of reset.
+Both egress ports send all-ones payload while the fabric domain is in reset
+or initializing, and zero on every byte while ``line_rst_n`` is low and until
+the frame count restarts. ``tbo_j0`` keeps its timing from ``tbo_fp`` while the
+line domain is out of reset.
 
 Reset release
 -------------
@@ -254,6 +255,10 @@ The fabric may hold ``fo_ready`` low for up to 80 cycles in every block period
 of 296 fabric cycles without loss. When it holds it longer, the block drops
 the cells of the remaining groups of the block being read, whole cells only,
 and adds them to ``ING_DROP_COUNT``. A cell is never sent with mixed data.
+When block 16 is dropped, the paths of the later groups miss that frame's
+pointer decision and keep their state, and each path of the group whose reads
+were under way either keeps its state or has taken the decision. Which of
+the two is free, because it depends on the stall's timing.
 
 Egress cells (``fi_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +378,8 @@ the fabric side is initializing, window accesses wait until it is done.
      - the state SRAMs and stores hold their defaults (RO)
    * - 1
      - ``ING_LOCKED``
-     - the ingress side has read a frame-start block since its last reset (RO)
+     - the ingress side has read a frame-start block since the last reset of
+       either domain (RO)
    * - 8
      - ``ING_DROP``
      - cells were dropped on a stall (sticky, write 1 to clear)
@@ -511,7 +517,8 @@ Generator state
      - generator
      - 0
    * - 6
-     - ``ais``, the last cell read carried the AIS tag bit
+     - ``ais``, the first cell read at the last visit that read the store
+       carried the AIS tag bit
      - generator
      - 0
    * - 5:0

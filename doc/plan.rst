@@ -220,7 +220,10 @@ holds in its header register the number of the block that it will start next.
 next block only when its count equals the reader's (the reader is then reading
 the previous block, and the slot is free), using the header's block number,
 and ``egr_transposer`` steps the count when the block's last word is written.
-When the reader starts a block that is not complete, it sends all-ones for it.
+When the reader starts a block that is not complete, it sends all-ones for it,
+and the stored bytes that the generator takes for that block are lost. This
+happens, for example, when ``tbo_fp`` comes within a block period of a line
+reset's release.
 A generator that finds itself behind steps its count without writing until it
 is level with the reader. Neither count is ever more than two steps from the
 other, so the 2-bit Gray counts cannot alias.
@@ -291,8 +294,10 @@ reset. In test mode the synchronizers pass the reset ports straight through.
        block is read or produced. Cells that the ingress transposer has
        already filled still leave whole on ``fo_``, because the switch and
        the far end are not in reset and would otherwise hold half a cell.
-       Path state and stores are kept, so traffic resumes where it stood once
-       the line side is back
+       Path state and stores are kept, and traffic resumes from them once
+       the line side is back. A block that the reader starts before the
+       generator has completed it goes out as all-ones, and the stored bytes
+       taken for it are lost
 
 After a fabric reset, the ingress reader waits for a block with number 0 before
 it sends cells. An AHB-Lite slave cannot refuse an address phase, so the AHB
@@ -346,8 +351,12 @@ eight cells each in ``ING_DROP_COUNT``, and a block already overrun when its
 read would start goes whole. Blocks that complete before the reader is locked
 or initialized are skipped without being read or counted, and a ``tbi_j0``
 that restarts the frame count drops the unfinished block without counting it.
-The paths of a group of block 16 that is dropped miss that frame's decision
-and keep their state, as if the frame's H1 and H2 had not been read. While the
+When block 16 is dropped, the paths of the later groups miss that frame's
+decision and keep their state. The interpreter reads, decides and writes back
+a group's paths as soon as the group's reads start, so each path of the group
+whose reads were under way either keeps its state or has already taken the
+decision, depending on the stall's timing. Its H1 and H2 were read whole, so
+taking the decision is what GR-253 does with a received pointer. While the
 line side is held in reset, the group being read is abandoned without being
 counted, groups already read still drain as whole cells, and the reader waits
 for a frame-start block again.
@@ -501,7 +510,8 @@ Every count saturates at its limit.
    * - Class
      - Action
    * - ``ais_ind``
-     - ``ais_cnt`` steps, the others clear. At 3 the state becomes AIS
+     - ``ais_cnt`` steps, the others clear. At 3 or above the state becomes
+       AIS
    * - ``norm_point``
      - clear, ``age`` steps (to 3 at most)
    * - ``inc_ind`` with ``age = 3``
@@ -511,15 +521,15 @@ Every count saturates at its limit.
      - negative justification: ``P = P - 1`` (0 wraps to 782), ``age = 0``,
        clear
    * - ``ndf_point``
-     - ``P = V``, ``age = 0``, ``ndf_cnt`` steps and the others clear. At 8 the
-       state becomes LOP
+     - ``P = V``, ``age = 0``, ``ndf_cnt`` steps and the others clear. At 8 or
+       above the state becomes LOP
    * - ``new_point``
-     - ``cand`` tracking. When ``cand_cnt`` reaches 3, ``P = V``, ``age = 0``,
-       clear. Otherwise ``inv_cnt`` steps, ``ndf_cnt`` and ``ais_cnt`` clear,
-       and at 8 the state becomes LOP
+     - ``cand`` tracking. When ``cand_cnt`` is 3 or above, ``P = V``,
+       ``age = 0``, clear. Otherwise ``inv_cnt`` steps, ``ndf_cnt`` and
+       ``ais_cnt`` clear, and at 8 or above the state becomes LOP
    * - anything else (including ``inc_ind`` or ``dec_ind`` with ``age < 3``)
      - ``inv_cnt`` steps, ``cand_cnt``, ``ndf_cnt`` and ``ais_cnt`` clear. At 8
-       the state becomes LOP
+       or above the state becomes LOP
 
 .. list-table:: States AIS and LOP
    :header-rows: 1
@@ -528,16 +538,16 @@ Every count saturates at its limit.
      - Action
    * - ``ais_ind``
      - in AIS: stay, clear. In LOP: ``ais_cnt`` steps, ``cand_cnt`` and
-       ``inv_cnt`` clear, and at 3 the state becomes AIS
+       ``inv_cnt`` clear, and at 3 or above the state becomes AIS
    * - ``ndf_point``
      - in AIS: state NORM, ``P = V``, ``age = 0``, clear. In LOP: as
-       ``new_point``
+       ``valid`` with ``ndf_norm``
    * - ``valid`` with ``ndf_norm`` (any value)
      - ``cand`` tracking, ``inv_cnt`` and ``ais_cnt`` clear. When ``cand_cnt``
-       reaches 3, state NORM, ``P = V``, ``age = 0``, clear
+       is 3 or above, state NORM, ``P = V``, ``age = 0``, clear
    * - anything else
-     - in AIS: ``inv_cnt`` steps, ``cand_cnt`` clears, and at 8 the state
-       becomes LOP. In LOP: ``cand_cnt`` clears
+     - in AIS: ``inv_cnt`` steps, ``cand_cnt`` clears, and at 8 or above the
+       state becomes LOP. In LOP: ``cand_cnt`` clears
 
 Whenever the state becomes LOP or AIS from another state, the counts clear.
 After a fabric reset every path is in LOP with every field zero and
@@ -598,7 +608,8 @@ before the visit reads anything.
    * - otherwise
      - read the window at ``rd_count``, ``rd_offset``, take the data bytes
        that the output block needs, and advance ``rd_count`` and
-       ``rd_offset`` by the stored positions used
+       ``rd_offset`` by the stored positions used, up to the last data byte
+       taken. A void after it is used by the next visit
 
 An output block needs 16 data bytes, except block 16: 15 normally (H3 void),
 14 after a positive justification (H3 and stuff void) and 16 after a negative
@@ -661,17 +672,22 @@ position with a read offset of 8. If that first reading is the high one, the
 lowest reading is 24. Bytes skipped at the start cost nothing, because the
 path sends path AIS until it has found J1.
 
-J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``, the
-position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
+J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``
+(the first J1 that the lane finds in the block, since a block can hold two after
+an ingress pointer jump), the position is ``q = 16k + j``, which gives offset ``q - 262`` (window ``n``) for
 ``q >= 262`` and ``q + 522`` (window ``n-1``) for ``q <= 260``. If the path is
 not ``aligned`` or the offset differs from the pointer of that window,
 ``ptr`` takes the offset, and ``aligned`` and ``ndf`` are set. J1 at H3 (only
 in a negatively justified block 16, and only from pointer 0) matches and
 changes nothing. The AIS bit of the first cell read sets ``ais``, and a change
 of ``ais`` to 1 clears ``aligned``, so that the path sends NDF when it comes
-back. ``force_ais`` clears ``aligned`` in the same way. Path AIS is judged
-with ``aligned`` as it stood before the visit, so the
-block in which J1 is first found still goes out as path AIS. An underflowed
+back. ``force_ais`` clears ``aligned`` in the same way. Both clear
+``aligned`` before J1 tracking, so a J1 found in that visit sets ``aligned``
+and ``ndf`` again. Path AIS is judged with ``aligned`` as it stands after the
+overflow row and before J1 tracking, and with ``ais`` as this visit's first
+cell sets it. So the block in which J1 is first found still goes out as path
+AIS, and an overflow visit sends path AIS rather than bytes from the
+recentred position under the old pointer. An underflowed
 visit leaves ``ais`` and J1 tracking alone.
 
 J1 ahead of H3 in block 16 (offsets 778 to 782 of window ``n-1``) is found by
