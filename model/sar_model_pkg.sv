@@ -619,6 +619,8 @@ package sar_model_pkg;
           if (old_state == AIS) begin
             step_inv(path);
             if (state[path].inv_cnt == 8) enter(path, LOP);
+          end else begin
+            state[path].ais_cnt = 0;
           end
         end
       end

@@ -351,6 +351,7 @@ module ptr_interpreter (
         end
       end else begin
         next_cand_cnt = 2'd0;
+        next_ais_cnt  = 2'd0;
       end
     end
 
