@@ -70,18 +70,21 @@ module mudbanker_sar #(
     .rst_out_n (fab_rst_sync_n)
   );
 
-  reset_sync u_fab_reset_in_line (
-    .clk       (line_clk),
-    .rst_in_n  (fab_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fab_rst_in_line_n)
+  // The other domain's reset enters each hold through a synchronizer, so a
+  // hold asserts and releases on an edge of its own clock. The domain's own
+  // reset clears it into the held state, as it clears a reset_sync.
+  sync_bit u_fab_reset_in_line (
+    .clk   (line_clk),
+    .rst_n (line_rst_n),
+    .d     (fab_rst_n),
+    .q     (fab_rst_in_line_n)
   );
 
-  reset_sync u_line_reset_in_fab (
-    .clk       (fab_clk),
-    .rst_in_n  (line_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (line_rst_in_fab_n)
+  sync_bit u_line_reset_in_fab (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (line_rst_n),
+    .q     (line_rst_in_fab_n)
   );
 
   assign line_hold = ~fab_rst_in_line_n;
