@@ -51,11 +51,27 @@ from = ["fab_rst_n", "line_rst_n"]
 modes = ["shift"]
 reason = "in test mode the resets bypass reset_sync and the tester holds them steady while shifting"
 
+# Each reset clears the two synchronizers on its own clock at their clear
+# pins. The other domain takes it only as synchronized data, into its hold.
 [[crossing]]
 scheme = "reset"
-from = ["fab_rst_n", "line_rst_n"]
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.*", "u_line_reset_in_fab.*"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a reset_sync in each clock domain"
+reason = "fab_rst_n asserts asynchronously at the clear pins of its reset_sync and of the fab_clk hold synchronizer, and both release it on fab_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["line_rst_n"]
+to = ["u_line_reset_sync.*", "u_fab_reset_in_line.*"]
+modes = ["func"]
+reason = "line_rst_n asserts asynchronously at the clear pins of its reset_sync and of the line_clk hold synchronizer, and both release it on line_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_rst_n", "line_rst_n"]
+to = ["u_fab_reset_in_line.meta", "u_line_reset_in_fab.meta"]
+reason = "each reset reaches the other clock domain only as the data of a two-stage synchronizer, whose output is that domain's hold"
 
 [[crossing]]
 scheme = "synchroniser"
