@@ -82,17 +82,22 @@ module egr_cell_port (
     end
   end
 
-  // Second beat register. It holds through the second half, because the next
-  // second beat is taken two cycles later at the earliest.
+  // Second beat register. Only a second beat that completes a cell loads it,
+  // because the cell before uses it through its second half in the next cycle
+  // and a lone second beat can come right then. A completing second beat
+  // needs its own first beat, so it comes two cycles later at the earliest.
   logic        cell_valid;
+  logic        cell_load;
   logic [6:0]  cell_path;
   logic [7:0]  cell_side;
   logic [63:0] cell_data;
   logic        cell_clk;
 
+  assign cell_load = accept_second & first_held;
+
   clock_gate u_cell_gate (
     .clk       (clk),
-    .enable    (accept_second),
+    .enable    (cell_load),
     .scan_en   (scan_en),
     .gated_clk (cell_clk)
   );
@@ -101,7 +106,7 @@ module egr_cell_port (
     if (!rst_n) begin
       cell_valid <= 1'b0;
     end else begin
-      cell_valid <= accept_second & first_held;
+      cell_valid <= cell_load;
     end
   end
 
