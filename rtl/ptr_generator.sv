@@ -77,10 +77,16 @@ module ptr_generator #(
 
   localparam logic [9:0] LAST_POINTER = 10'd782;
 
-  // Justification band for the lowest fill of a frame
+  // Justification band for the lowest fill of a frame. Where every visit of
+  // a frame comes just after its cell has landed, the lowest reading is the
+  // high one, and a cell that lands late then reads 16 less, so the lowest
+  // reading must stay at 18 + 16 = 34 or more. It must also stay at 46 or
+  // less, so that the highest reading, up to 18 above, fits in four cells.
+  // The thresholds leave two positions for the drift while a justification
+  // waits for age.
   localparam logic [5:0] LOW_FILL_START = 6'd63;
-  localparam logic [5:0] JUSTIFY_BELOW  = 6'd24;
-  localparam logic [5:0] JUSTIFY_ABOVE  = 6'd40;
+  localparam logic [5:0] JUSTIFY_BELOW  = 6'd36;
+  localparam logic [5:0] JUSTIFY_ABOVE  = 6'd44;
 
   typedef enum logic [1:0] {
     STEP_IDLE,
