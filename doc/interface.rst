@@ -285,7 +285,7 @@ stream. The block places that stream into the path's egress frames behind its
 own pointer: it finds J1 from the tags, sends the pointer with a new data flag
 (NDF, ``1001``) whenever it has to set the pointer afresh, and justifies
 (increments or decrements the pointer, at most once in four frames) to keep
-the lowest fill seen over each frame between 24 and 40 stored positions. Egress voids (H3 when not negatively justified, the
+the lowest fill seen over each frame between 36 and 44 stored positions. Egress voids (H3 when not negatively justified, the
 stuff byte when positively justified) are sent as ``0xFF``.
 
 A path sends path AIS (all-ones H1, H2 and payload) while its cells carry the

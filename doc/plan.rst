@@ -197,7 +197,7 @@ Crossings
 
 The clocks are asynchronous. They meet only in the two row buffers, through
 2-bit Gray counts that step by one, through header registers held for a whole
-block period, and through the reset synchronizers. A frame position never
+block period, and through the hold synchronizers. A frame position never
 crosses as a count.
 
 Ingress. ``ing_line_writer`` sets the header register of a slot to the block
@@ -269,10 +269,16 @@ Clocks, resets and modes
        buffers
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a ``reset_sync`` on its own clock. Each reset also goes through a
-``reset_sync`` on the other clock, and the synchronized copy holds the other
-side's block counts at zero and its ports idle until both sides are out of
-reset. In test mode the synchronizers pass the reset ports straight through.
+through a ``reset_sync`` on its own clock. Each reset also reaches the other
+clock domain as the data input of a two-stage ``sync_bit``, whose output is
+that domain's hold. The hold keeps the other side's block counts at zero and
+its ports idle until both sides are out of reset. It asserts and releases on
+edges of its own clock, two edges after the other reset falls or rises, so
+the logic that it feeds (issue, enables and SRAM addresses) sees it in one
+cycle everywhere. Only the clear pins take a reset asynchronously: the
+domain's own ``reset_sync`` and hold synchronizer. In test mode the
+``reset_sync`` passes the reset port straight through, and the hold
+synchronizers are scan flops like any other.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -392,7 +398,9 @@ byte from the tag, and steps the path's write count. A first beat that is
 not followed by its second is replaced by the next first beat, so it never
 reaches a store, even a full one (design review DR-28). A second beat with no
 first beat held, which a fabric reset between the beats leaves, is dropped
-too. The 96 write counts are flops, read by the generator. A count steps in
+too, and loads nothing: the register of the second beat, which the cell
+before still needs for its second half in the next cycle, takes only a
+second beat that completes a cell. The 96 write counts are flops, read by the generator. A count steps in
 the cycle in which the second half is announced, one cycle before that half
 is written, so the count that the generator reads in a cycle is the slot that
 a write in that cycle uses. A cell for path 96 or above is taken and
@@ -547,7 +555,7 @@ Every count saturates at its limit.
        is 3 or above, state NORM, ``P = V``, ``age = 0``, clear
    * - anything else
      - in AIS: ``inv_cnt`` steps, ``cand_cnt`` clears, and at 8 or above the
-       state becomes LOP. In LOP: ``cand_cnt`` clears
+       state becomes LOP. In LOP: ``cand_cnt`` and ``ais_cnt`` clear
 
 Whenever the state becomes LOP or AIS from another state, the counts clear.
 After a fabric reset every path is in LOP with every field zero and
@@ -594,7 +602,8 @@ before the visit reads anything.
 
    * - Condition
      - Action
-   * - ``(wc - rd_count) mod 16 > 4``
+   * - ``(wc - rd_count) mod 16 > 4``, or five or more cells written since
+       the path's last visit
      - overflow: count it, ``rd_count = wc - 3``, ``rd_offset = 8``,
        ``aligned = 0``, then go on as below
    * - not ``run``
@@ -614,6 +623,15 @@ before the visit reads anything.
 An output block needs 16 data bytes, except block 16: 15 normally (H3 void),
 14 after a positive justification (H3 and stuff void) and 16 after a negative
 one.
+
+The 4-bit difference alone would read 16 new cells as none, so the generator
+also counts, for each path, the cells written since a visit last took its
+write count, up to five (3 bits a path). A visit leaves at most four unread
+cells, so below five new cells the difference is exact, and five or more are
+an overflow whatever it shows. A cell written while a visit takes the count
+is counted once, for the next visit. The start and underflow rules, and the
+end of a refill in the ECO revision, come after the overflow row, so they see
+only exact differences.
 
 Every visit also keeps ``low_fill``, the lowest fill seen since the last block
 16, limited to 0 to 63. The fill used for justification is
@@ -635,10 +653,10 @@ in order:
      - 0xFF 0xFF. No justification
    * - ``ndf``
      - ``1001 00`` and ``ptr``. ``ndf = 0``, ``age = 0``
-   * - ``age = 3`` and ``m < 24``
+   * - ``age = 3`` and ``m < 36``
      - positive justification: ``0110 00`` and ``ptr`` with the I bits
        inverted, then ``ptr = ptr + 1`` (782 wraps to 0), ``age = 0``
-   * - ``age = 3`` and ``m > 40``
+   * - ``age = 3`` and ``m > 44``
      - negative justification: ``0110 00`` and ``ptr`` with the D bits
        inverted, then ``ptr = ptr - 1`` (0 wraps to 782), ``age = 0``
    * - otherwise
@@ -655,22 +673,40 @@ is 36 can read 20 in block 6. Had block 16 alone been judged against 20, that
 path could drift to a block 6 reading of 4 before it was justified, and it
 would underflow every few frames on fault-free traffic.
 
-The lowest reading must stay at 18 or more, since a path block may need 18
-positions. The highest reading must keep the store at four cells, the one
-being read included (64 positions at most). It is 16 above the lowest for the
-cell that lands on either side of a visit, and one or two more where the
-ingress H3 and stuff voids and the short egress block 16 fall in different
-blocks of the frame: spreads of 17 were measured in ordinary frames and 18 in
-frames with an ingress positive justification. So the lowest reading must
-stay at 46 or less. The band of 24 to 40 keeps it inside these limits with
-room for the drift while a justification waits for ``age``: ingress pointer
-moves and egress justifications each come at most once in four frames, so the
-lowest reading can pass a threshold by about two positions (the bench saw 23
-and a highest reading of 57). A path starts,
-and recentres after an overflow, at 40 positions, three cells past the read
-position with a read offset of 8. If that first reading is the high one, the
-lowest reading is 24. Bytes skipped at the start cost nothing, because the
-path sends path AIS until it has found J1.
+A path block may need 18 positions, and a cell can land early or late against
+its visit, because the fabric's delay is not bounded and can vary. Where a
+frame has readings on both sides of a cell's landing, its lowest reading is a
+low one, and a late cell only turns a high reading into a low one, so a low
+lowest reading is safe down to 18. Where every visit of a frame comes just
+after its cell has landed, the lowest reading is a high one, and one cell
+landing just after its visit reads 16 less. The path cannot tell the two
+cases apart, so the lowest reading must stay at 18 + 16 = 34 or more.
+
+The highest reading must keep the store at four cells, the one being read
+included (64 positions at most). It is 16 above the lowest for the cell that
+lands on either side of a visit, and one or two more where the ingress H3 and
+stuff voids and the short egress block 16 fall in different blocks of the
+frame: spreads of 17 were measured in ordinary frames and 18 in frames with
+an ingress positive justification. So the lowest reading must stay at
+64 - 18 = 46 or less.
+
+Ingress pointer moves and egress justifications each come at most once in
+four frames, so while a justification waits for ``age`` the lowest reading
+can pass a threshold by two positions: one to cross it and one more ingress
+move. The thresholds are therefore 36 and 44, the widest band that keeps the
+lowest reading within 34 to 46. For example, a path at read offset 15 whose
+lowest reading is a high 34 still reads 18 when one cell lands late, which is
+all that its next block can need.
+
+A path starts, and recentres after an overflow, at 40 positions, three cells
+past the read position with a read offset of 8. If that first reading is the
+high one, the frame's low readings are 22 to 24, and the NDF after the start
+holds justification for three frames, in which one ingress move gives 21 at
+worst. If it is the low one, the highest reading is 56 to 58. Both stay
+between 18 and 64 positions. A path that started low is then justified up
+into the band one position every four frames, so a start can be followed by
+up to twelve positive justifications. Bytes skipped at the start cost
+nothing, because the path sends path AIS until it has found J1.
 
 J1 at egress. When the lane reports J1 at output byte ``j`` of block ``k``
 (the first J1 that the lane finds in the block, since a block can hold two after
