@@ -178,7 +178,10 @@ every frame. A ``tbo_fp`` at any other place restarts the count.
 
 Both egress ports send all-ones payload while the fabric domain is in reset
 or initializing, and zero on every byte while ``line_rst_n`` is low and until
-the frame count restarts. ``tbo_j0`` keeps its timing from ``tbo_fp`` while the
+the frame count restarts. A fabric reset reaches the line side through a
+two-stage synchronizer, so after ``fab_rst_n`` falls the ports still send
+data up to the fifth ``line_clk`` edge, and all-ones from there on (one edge
+later in silicon if the synchronizer resolves late). ``tbo_j0`` keeps its timing from ``tbo_fp`` while the
 line domain is out of reset.
 
 Reset release
@@ -186,12 +189,15 @@ Reset release
 
 Each reset input is synchronized to its clock, so the logic behind it leaves
 reset on the second rising edge of the clock after the input rises. The third
-rising edge is the first at which the ports of that domain sample an input and
-the first cycle in which they accept a transfer (for example, ``tbi_j0`` must
-be high at the third ``line_clk`` edge after ``line_rst_n`` rises to be taken,
-and the first cell beat on ``fi_`` is taken at the third ``fab_clk`` edge after
-``fab_rst_n`` rises). Register accesses are then served at once. Window
-accesses wait until the state SRAMs are initialized.
+rising edge is the first at which the ports of that domain sample an input
+(for example, ``tbi_j0`` must be high at the third ``line_clk`` edge after
+``line_rst_n`` rises to be taken). A ready output is registered, so it rises
+at that third edge and the first transfer is taken at the fourth: after a
+line reset alone, the first cell beat on ``fi_`` is taken at the fourth
+``fab_clk`` edge after ``line_rst_n`` rises. After a fabric reset,
+``fi_ready`` and ``fo_valid`` wait for the initialization as well (about 258
+``fab_clk`` cycles). Register accesses are served at once. Window accesses
+wait until the state SRAMs are initialized.
 
 The AHB slave is the exception, because an AHB-Lite slave cannot refuse an
 address phase. While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and no
@@ -265,7 +271,11 @@ Egress cells (``fi_``)
 
 ``fi_ready`` is low while the fabric domain is in reset or initializing, and
 while the line domain is in reset, and high otherwise, so the fabric never
-waits at full load. A cell whose tag bits 22:16 name a path of 96 or above is
+waits at full load. A line reset reaches the cell port through a two-stage
+synchronizer, so ``fi_ready`` falls at the third ``fab_clk`` edge after
+``line_rst_n`` falls (one edge later in silicon if the synchronizer resolves
+late). A beat taken up to that edge is stored as usual, because the cell port
+is not in reset. A cell whose tag bits 22:16 name a path of 96 or above is
 accepted, discarded and counted in ``EGR_DISCARD_COUNT``. A first beat must be
 followed by a beat with ``fi_last`` high. A beat with ``fi_last`` low always
 starts a new cell, so a first beat that is not followed by its second (after

@@ -290,14 +290,16 @@ synchronizers are scan flops like any other.
        default state of paths 0 to 255 into their SRAMs, and the egress cell
        port clears the side words and write counts (256 cycles, 2.1 us).
        ``fo_valid`` and ``fi_ready`` stay low and AHB window accesses wait
-       until that is done. The line side holds its counts at zero: the writer
-       waits for the next ``tbi_j0``, and the egress ports send all-ones with
-       ``tbo_j0`` still timed from ``tbo_fp``
+       until that is done. From the second ``line_clk`` edge after
+       ``fab_rst_n`` falls, the line side holds its counts at zero: the writer
+       waits for the next ``tbi_j0``, and the egress ports send all-ones from
+       the fifth edge, with ``tbo_j0`` still timed from ``tbo_fp``
    * - ``line_rst_n``
      - every line register is reset, so both egress ports send zero until the
-       frame count restarts, and the writer waits for ``tbi_j0``. The fabric
-       side holds its block counts at zero, ``fi_ready`` goes low, and no new
-       block is read or produced. Cells that the ingress transposer has
+       frame count restarts, and the writer waits for ``tbi_j0``. From the
+       second ``fab_clk`` edge after ``line_rst_n`` falls, the fabric side
+       holds its block counts at zero, ``fi_ready`` goes low at the next edge,
+       and no new block is read or produced. Cells that the ingress transposer has
        already filled still leave whole on ``fo_``, because the switch and
        the far end are not in reset and would otherwise hold half a cell.
        Path state and stores are kept, and traffic resumes from them once
