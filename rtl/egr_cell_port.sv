@@ -39,6 +39,10 @@ module egr_cell_port (
 
   input  logic [6:0]  wc_path,
   output logic [3:0]  wc_count,
+  output logic [2:0]  wc_since,
+  input  logic        take_valid,
+  input  logic [6:0]  take_path,
+  input  logic        take_stepped,
 
   output logic [3:0]  side_next_en,
   output logic [6:0]  side_next_path,
@@ -204,6 +208,51 @@ module egr_cell_port (
       for (int p = 0; p < PATHS; p++) begin
         if (wc_path == 7'(p)) begin
           wc_count <= write_count[p];
+        end
+      end
+    end
+  end
+
+  // Cells written to each path since a visit last took its write count,
+  // saturating at five. A visit leaves at most four unread cells, so the
+  // generator's 4-bit difference is exact below five new cells, and five or
+  // more are an overflow whatever the difference shows (16 new cells read as
+  // none). A visit takes the count of the cycle before it fires, so the cell
+  // that steps in that cycle or the next belongs to the next visit. The
+  // generator sends the take a cycle after the fire, to keep it off the
+  // fire's timing path, with take_stepped set if such a cell stepped, and a
+  // cell that steps in the take cycle adds to it. Steps come two cycles apart
+  // at the least, so the tally restarts at two at most.
+  localparam logic [2:0] CELLS_MANY = 3'd5;
+
+  logic [2:0] cells_since [PATHS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PATHS; p++) begin
+        cells_since[p] <= 3'd0;
+      end
+    end else begin
+      for (int p = 0; p < PATHS; p++) begin
+        logic [2:0] tally;
+        tally = (take_valid && take_path == 7'(p)) ? {2'd0, take_stepped} : cells_since[p];
+        if (second_half && cell_path == 7'(p) && tally != CELLS_MANY) begin
+          cells_since[p] <= tally + 3'd1;
+        end else begin
+          cells_since[p] <= tally;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wc_since <= 3'd0;
+    end else begin
+      wc_since <= 3'd0;
+      for (int p = 0; p < PATHS; p++) begin
+        if (wc_path == 7'(p)) begin
+          wc_since <= cells_since[p];
         end
       end
     end

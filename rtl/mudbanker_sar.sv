@@ -310,6 +310,10 @@ module mudbanker_sar #(
   logic [31:0] es_rd_data3;
   logic [6:0]  wc_path;
   logic [3:0]  wc_count;
+  logic [2:0]  wc_since;
+  logic        take_valid;
+  logic [6:0]  take_path;
+  logic        take_stepped;
   logic [3:0]  side_next_en;
   logic [6:0]  side_next_path;
   logic        egr_discard_inc;
@@ -342,6 +346,10 @@ module mudbanker_sar #(
     .es_wr_mask3    (es_wr_mask3),
     .wc_path        (wc_path),
     .wc_count       (wc_count),
+    .wc_since       (wc_since),
+    .take_valid     (take_valid),
+    .take_path      (take_path),
+    .take_stepped   (take_stepped),
     .side_next_en   (side_next_en),
     .side_next_path (side_next_path),
     .init_done      (cp_init_done),
@@ -461,6 +469,10 @@ module mudbanker_sar #(
     .es_rd_data3    (es_rd_data3),
     .wc_path        (wc_path),
     .wc_count       (wc_count),
+    .wc_since       (wc_since),
+    .take_valid     (take_valid),
+    .take_path      (take_path),
+    .take_stepped   (take_stepped),
     .side_next_en   (side_next_en),
     .side_next_path (side_next_path),
     .ahb_req        (pg_req),

@@ -39,6 +39,10 @@ module ptr_generator #(
 
   output logic [6:0]   wc_path,
   input  logic [3:0]   wc_count,
+  input  logic [2:0]   wc_since,
+  output logic         take_valid,
+  output logic [6:0]   take_path,
+  output logic         take_stepped,
   input  logic [3:0]   side_next_en,
   input  logic [6:0]   side_next_path,
 
@@ -654,26 +658,28 @@ module ptr_generator #(
     end
   end
 
-  // Cells written to each path since a visit last took its write count,
-  // saturating at five. A visit leaves at most four unread cells, so the
-  // 4-bit difference is exact below five new cells, and five or more are an
-  // overflow whatever the difference shows (16 new cells read as none).
-  // A visit takes the count of the cycle before it fires, so the cell that
-  // steps in that cycle or the next starts the new tally. The take is applied
-  // a cycle after the fire to keep it off the fire's timing path, and a cell
-  // that steps in that cycle adds to it. Steps come two cycles apart at the
-  // least, so the tally restarts at two at most.
+  // Cells since the last take, tracked as the write count. The cell port
+  // keeps the tally, and a visit with five or more new cells is an overflow,
+  // because the 4-bit difference reads 16 new cells as none.
   localparam logic [2:0] CELLS_MANY = 3'd5;
 
-  logic [2:0] cells_since [96];
-  logic       cell_step;
-  logic       take_valid;
-  logic [6:0] take_path;
-  logic       take_stepped;
-  logic [6:0] many_path;
+  logic [2:0] fetch_since;
+  logic [2:0] since_next;
+  logic [2:0] fetch_since_track;
 
-  assign cell_step = all_init_done && (|side_next_en[1:0]);
+  assign fetch_since = fetch_first ? wc_since : fetch_since_track;
+  assign many_cells  = fetch_since == CELLS_MANY;
+  assign since_next  = many_cells ? CELLS_MANY : fetch_since + {2'd0, |writes_now[1:0]};
 
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      fetch_since_track <= since_next;
+    end
+  end
+
+  // Take of the count, sent a cycle after the fire. A cell that stepped in
+  // the fire cycle or the one before is not in the count taken, so it
+  // restarts the tally.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_valid   <= 1'b0;
@@ -683,40 +689,6 @@ module ptr_generator #(
       take_valid   <= fetch_fire;
       take_path    <= fetch_path;
       take_stepped <= (|writes_now[1:0]) || (|writes_next[1:0]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 96; p++) begin
-        cells_since[p] <= 3'd0;
-      end
-    end else begin
-      for (int p = 0; p < 96; p++) begin
-        logic [2:0] tally;
-        tally = (take_valid && (take_path == 7'(p))) ? {2'd0, take_stepped} : cells_since[p];
-        if (cell_step && (side_next_path == 7'(p)) && (tally != CELLS_MANY)) begin
-          cells_since[p] <= tally + 3'd1;
-        end else begin
-          cells_since[p] <= tally;
-        end
-      end
-    end
-  end
-
-  // The tally of the cycle before, for the path that reads next
-  assign many_path = fetch_valid ? fetch_path : wc_path;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      many_cells <= 1'b0;
-    end else begin
-      many_cells <= 1'b0;
-      for (int p = 0; p < 96; p++) begin
-        if (many_path == 7'(p)) begin
-          many_cells <= (cells_since[p] == CELLS_MANY);
-        end
-      end
     end
   end
 
