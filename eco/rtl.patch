@@ -6,7 +6,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
 
 --- a/rtl/ptr_generator.sv
 +++ b/rtl/ptr_generator.sv
-@@ -516,7 +516,7 @@
+@@ -520,7 +520,7 @@
    assign state_ais       = fetch_state[6];
    assign state_low_fill  = fetch_state[5:0];
  
@@ -15,7 +15,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic [3:0] stored_cells;
    logic       many_cells;
    logic       overflow;
-@@ -530,15 +530,29 @@
+@@ -534,15 +534,29 @@
    logic centre;
    assign stored_cells = fetch_write_count - state_count;
    assign overflow     = many_cells || (stored_cells > 4'd4);
@@ -48,7 +48,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
  
    // Read plan, with one word of every cell in each store SRAM
    logic [1:0]      first_word;
-@@ -575,13 +589,7 @@
+@@ -579,13 +593,7 @@
  
    always_comb begin
      for (int i = 0; i < 4; i++) begin
@@ -63,7 +63,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
          read_a_en[i]   = 1'b0;
          read_a_cell[i] = 2'd0;
          read_b_en[i]   = read_now;
-@@ -775,11 +783,11 @@
+@@ -747,11 +755,11 @@
        carry_read        <= read_now;
        carry_repeat      <= underflow;
        carry_run         <= run_next;
@@ -77,7 +77,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        carry_pointer     <= state_pointer;
        carry_age         <= state_age;
        carry_aligned     <= state_aligned;
-@@ -792,7 +800,8 @@
+@@ -764,7 +772,8 @@
  
    // Fill in stored positions, -15 to 64, and the lowest of the frame. A
    // restart or an overflow drops the readings taken before it, and block 16
@@ -87,7 +87,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic signed [7:0] fill;
    logic [5:0]        fill_limited;
    logic [5:0]        low_fill_before;
-@@ -814,7 +823,8 @@
+@@ -786,7 +795,8 @@
  
    assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
    assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
@@ -97,7 +97,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
  
    // Pointer after a justification, and where J1 belongs for each candidate
-@@ -848,8 +858,11 @@
+@@ -820,8 +830,11 @@
        align_index          <= carry_index;
        align_path           <= carry_path;
        align_lane           <= carry_lane;
@@ -111,7 +111,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        align_read           <= carry_read;
        align_repeat         <= carry_repeat;
        align_run            <= carry_run;
-@@ -922,7 +935,7 @@
+@@ -894,7 +907,7 @@
    // again and sends NDF once the force is cleared.
    assign ais_next     = align_read ? side_byte[0][0] : align_ais;
    assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
