@@ -175,7 +175,8 @@ listed with the run that shows it, and where it failed, the fix follows.
        increment every four frames, twenty paths underflowed at fill 17 in
        frame 27.
      - The generator keeps each path's lowest reading of the frame in
-       ``PG_STATE`` bits 5:0 and justifies on it, below 24 and above 40.
+       ``PG_STATE`` bits 5:0 and justifies on it, below 24 and above 40
+       (36 and 44 since DR-67).
        The same drift for 34 frames then kept the lowest reading at 23 or
        more, with no underflow.
      - ``justify`` (three paths justified on a reading taken before block
@@ -702,3 +703,65 @@ Minor findings
        and the plan opened with an outline of itself.
      - Fixed in the plan.
      - the layout check of the floorplan
+
+Found after release 1.1
+-----------------------
+
+These faults of release 1.1 were found by directed cases and by reading the
+RTL and constraints against the interface. Each was in both revisions. The
+RTL was mended, the base laid out again, and the ECO revision made again on
+it by metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-65
+     - A lone second beat in the cycle right after a cell's second beat
+       loaded the second-beat register, which that cell still needed for its
+       second half. Its bytes 8 to 15, and for another path its count step,
+       went to the lone beat's path.
+     - The register's clock gate is enabled only by a second beat that
+       completes a cell.
+     - ``store`` (the three cases of the path, another path and a path of 96
+       or above, and the case with an idle cycle)
+   * - DR-66
+     - Write count and ``rd_count`` are 4 bits, so 16k + n new cells between
+       two visits read as n. Sixteen ingress paths tagged to one egress path
+       counted one overflow in 98 blocks, and a burst of 16 cells was not
+       seen at all.
+     - The cell port also counts, for each path, the cells written since a
+       visit took its write count, up to five, and five are an overflow
+       (plan, section Pointer generation).
+     - ``store`` (bursts of 5, 16, 17 and 32 cells, and sixteen paths to one)
+   * - DR-67
+     - With the band of 24 to 40, a path whose visits all came just after
+       its cells landed could sit at a lowest reading of 24 to 33, and one
+       late cell then underflowed. A fabric delay varying from 30 to 50
+       cycles gave underflows on most seeds.
+     - The band is derived again with late cells: 36 to 44, which keeps the
+       lowest reading within 34 to 46 (plan, section Pointer generation).
+     - the late-cell case in the bench and the varying-delay measurement
+       (``runs/``)
+   * - DR-68
+     - In LOP, a word that is neither all-ones nor a valid pointer cleared
+       ``cand_cnt`` but not ``ais_cnt``, so all-ones in frames n, n+2 and
+       n+3 declared AIS.
+     - That word clears ``ais_cnt`` too, as GR-253 asks for three
+       consecutive frames.
+     - ``alarms``
+   * - DR-69
+     - Each hold came from a ``reset_sync`` of the other domain's reset, so
+       it asserted at any time against its clock and fed issue logic, SRAM
+       enables and addresses along paths of different delay. A line reset
+       close to a fabric edge could capture a state read in the pipeline
+       while the SRAM did not do it, and write another path's word back.
+     - Each hold is a two-stage ``sync_bit`` of the other reset on its own
+       clock. The reset crossing entries of the sign-off configuration name
+       only the clear pins of the synchronizers, and the hold synchronizers
+       have an entry of their own.
+     - ``resets`` (edge counts at the ports) and sign-off's crossing check
