@@ -402,7 +402,9 @@ reaches a store, even a full one (design review DR-28). A second beat with no
 first beat held, which a fabric reset between the beats leaves, is dropped
 too, and loads nothing: the register of the second beat, which the cell
 before still needs for its second half in the next cycle, takes only a
-second beat that completes a cell. The 96 write counts are flops, read by the generator. A count steps in
+second beat that completes a cell. The 96 write counts are flops, read by
+the generator, and beside each is the tally of cells written since the
+generator last took that count (see Pointer generation). A count steps in
 the cycle in which the second half is announced, one cycle before that half
 is written, so the count that the generator reads in a cycle is the slot that
 a write in that cycle uses. A cell for path 96 or above is taken and
@@ -626,9 +628,10 @@ An output block needs 16 data bytes, except block 16: 15 normally (H3 void),
 14 after a positive justification (H3 and stuff void) and 16 after a negative
 one.
 
-The 4-bit difference alone would read 16 new cells as none, so the generator
+The 4-bit difference alone would read 16 new cells as none, so the cell port
 also counts, for each path, the cells written since a visit last took its
-write count, up to five (3 bits a path). A visit leaves at most four unread
+write count, up to five (3 bits a path), and the generator reads that tally
+with the write count. A visit leaves at most four unread
 cells, so below five new cells the difference is exact, and five or more are
 an overflow whatever it shows. A cell written while a visit takes the count
 is counted once, for the next visit. The start and underflow rules, and the
