@@ -615,10 +615,13 @@ package sar_model_pkg;
             state[path].state = NORM;
           end
         end else begin
+          // An all-ones count must come from consecutive frames, so LOP clears it here as well
           state[path].cand_cnt = 0;
           if (old_state == AIS) begin
             step_inv(path);
             if (state[path].inv_cnt == 8) enter(path, LOP);
+          end else begin
+            state[path].ais_cnt = 0;
           end
         end
       end

@@ -1291,11 +1291,22 @@ module tb_mudbanker_sar;
   task automatic test_alarms();
     for (int n = 0; n < frames_to_run; n++) begin
       wait_block(n, 30);
-      for (int p = 20; p < 33; p++) begin
+      for (int p = 20; p < 34; p++) begin
         logic [63:0] mask;
         mask = 64'hFFFF_FFFF_FFFF_FFE0;
         if (ingress.state[p].state == LOP) mask[23:20] = 4'h0;
         check_pi_state(p, mask, $sformatf("alarms, frame %0d", n));
+      end
+
+      // All-ones pointers in frames 1, 3 and 4 with an invalid one in frame 2 leave path 33 in LOP
+      if (n == 4 || n == 5) begin
+        logic [31:0] high;
+        logic [1:0] expected;
+        expected = (n == 4) ? LOP : AIS;
+        ahb_read(12'h404 + 12'(8 * 33), high);
+        if (high[5:4] !== expected)
+          fail($sformatf("alarms: PI_STATE[33] state %0d after frame %0d, expected %0d (all-ones in frames 1, 3 to %0d)",
+                         high[5:4], n, expected, n));
       end
     end
     if (ingress.state[22].state != NORM || ingress.state[23].state != NORM || ingress.state[24].state != NORM ||
@@ -2456,6 +2467,9 @@ module tb_mudbanker_sar;
         for (int n = 1; n <= 4; n++) source.add_event(30, n, EV_RAW, invalid_for(30), 10'd0, 4'b0110);
         for (int n = 0; n <= 1; n++) source.add_event(31, n, EV_RAW, invalid_for(31), 10'd0, 4'b0110);
         for (int n = 0; n <= 2; n++) source.add_event(32, n, EV_NDF, 400);
+        source.add_event(33, 1, EV_AIS);
+        source.add_event(33, 2, EV_RAW, 1000, 10'd0, 4'b0110);
+        for (int n = 3; n <= 5; n++) source.add_event(33, n, EV_AIS);
 
         // Counts preloaded so that the limits are reached within a few frames
         state = configured_state(22);
@@ -2474,7 +2488,12 @@ module tb_mudbanker_sar;
         state = configured_state(32);
         state.state = LOP;
         preload[32] = state;
-        for (int p = 20; p < 33; p++) excuse(p, frames_to_run + 2);
+
+        // Path 33 as a fabric reset leaves it, with its connection set
+        state = pi_default();
+        state.conn_tag = conn_tag_of(33, 1'b0);
+        preload[33] = state;
+        for (int p = 20; p < 34; p++) excuse(p, frames_to_run + 2);
         excuse(20, 3);
         excuse(25, 3);
       end
