@@ -44,6 +44,14 @@ module sar_model_check;
     if (stores.cell_back(5, 1) !== {64'hCAFE_0001_CAFE_0001, 64'hCAFE_0002_CAFE_0002} ||
         stores.cell_back(5, 4) !== kept[1])
       fail("the fifth cell did not take the oldest slot");
+
+    // Lone second beats, right after a cell and for a path of 96 or above
+    stores.take(64'h0BAD_0001_0BAD_0001, {9'h0, 7'd6, 16'h0}, 1'b1);
+    stores.take(64'h0BAD_0002_0BAD_0002, {9'h0, 7'd100, 16'h0}, 1'b1);
+    if (stores.write_count[5] != 4'd5 || stores.write_count[6] != 4'd1 || stores.discards != 1 ||
+        stores.lone_seconds != 2 || stores.cell_back(5, 1) !== {64'hCAFE_0001_CAFE_0001, 64'hCAFE_0002_CAFE_0002})
+      fail($sformatf("lone second beats changed a store or a count (write counts %0d and %0d, %0d discards)",
+                     stores.write_count[5], stores.write_count[6], stores.discards));
   endtask
 
   // Pointer cases shared by both checks

@@ -1026,6 +1026,7 @@ package sar_model_pkg;
     logic [63:0] first_data;
     logic [31:0] first_tag;
     int lone_beats;
+    int lone_seconds;
     int discards;
     int overflows;
 
@@ -1056,10 +1057,10 @@ package sar_model_pkg;
         return;
       end
 
-      // A second beat on its own completes a cell whose first half is unknown
+      // A second beat with no first beat before it is dropped
       if (!first_waiting) begin
-        first_data = 'x;
-        first_tag = tag;
+        lone_seconds++;
+        return;
       end
       first_waiting = 1'b0;
       path = int'(first_tag[22:16]);

@@ -252,6 +252,45 @@ module tb_mudbanker_sar;
     end
   endfunction
 
+  // Lone second beats: a cell's second beat followed by a beat with fi_last high and no first beat. The
+  // cell must reach its path whole, and the lone beat's bytes must appear nowhere.
+  int trailer_paths[$];
+  int trailer_other[$];
+  int trailer_whole[PATHS];
+  int trailer_stray[PATHS];
+  int trailer_scan_frames;
+
+  // Payload bytes of an egress path in order, H3 left out
+  function automatic void payload_of(int e, ref logic [7:0] bytes[$]);
+    bytes = {};
+    for (int position = 0; position < POSITIONS; position++)
+      if (position != H3_POSITION) bytes.push_back(receiver.frame_bytes[e][position]);
+  endfunction
+
+  function automatic void scan_trailers();
+    foreach (trailer_paths[i]) begin
+      int e;
+      logic [7:0] bytes[$];
+      e = trailer_paths[i];
+      if (trailer_cycle[e] < 0) continue;
+      payload_of(e, bytes);
+      for (int at = 0; at + 16 <= bytes.size(); at++) begin
+        logic [127:0] window;
+        for (int k = 0; k < 16; k++) window[127 - 8 * k -: 8] = bytes[at + k];
+        if (window == trailer_cell[e]) trailer_whole[e]++;
+      end
+      foreach (trailer_paths[j]) begin
+        if (trailer_other[j] != e && trailer_paths[j] != e) continue;
+        for (int at = 0; at + 8 <= bytes.size(); at++) begin
+          logic [63:0] window;
+          for (int k = 0; k < 8; k++) window[63 - 8 * k -: 8] = bytes[at + k];
+          if (window == trailer_data[trailer_paths[j]]) trailer_stray[trailer_paths[j]]++;
+        end
+      end
+    end
+    trailer_scan_frames--;
+  endfunction
+
   // Paths that justify in block 16 and find a new J1 ahead of H3 in the same visit
   int ahead_paths[$];
   int ahead_frame[PATHS];
@@ -377,6 +416,7 @@ module tb_mudbanker_sar;
         receiver.process_frame();
         watch_ahead_of_h3();
         if (repeat_egress >= 0) find_repeats();
+        if (trailer_scan_frames > 0) scan_trailers();
         egress_frames++;
       end
     end
@@ -684,6 +724,17 @@ module tb_mudbanker_sar;
   int cells_to[PATHS];
   int cell15_index[PATHS];
 
+  // Lone second beat sent after the second beat of a path's next cell, with trailer_gap idle cycles between
+  bit trailer_armed[PATHS];
+  int trailer_gap[PATHS];
+  logic [63:0] trailer_data[PATHS];
+  logic [31:0] trailer_tag[PATHS];
+  logic [127:0] trailer_cell[PATHS];
+  longint trailer_cycle[PATHS];
+  int trailer_wait;
+  logic [63:0] trailer_beat;
+  logic [31:0] trailer_beat_tag;
+
   // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
   int delivered[PATHS];
   longint delivered_cycle[PATHS][16];
@@ -846,7 +897,23 @@ module tb_mudbanker_sar;
         delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
         delivered[fi_cell.tag[22:16]]++;
       end
-      fi_state = (fi_state == 1 && !fi_cell.lone) ? 2 : 0;
+      if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS) && trailer_armed[fi_cell.tag[22:16]]) begin
+        int e;
+        e = int'(fi_cell.tag[22:16]);
+        trailer_armed[e] = 1'b0;
+        trailer_cell[e] = {fi_cell.beat0, fi_cell.beat1};
+        trailer_cycle[e] = fab_cycle;
+        trailer_wait = trailer_gap[e];
+        trailer_beat = trailer_data[e];
+        trailer_beat_tag = trailer_tag[e];
+        fi_state = 3;
+      end else begin
+        fi_state = (fi_state == 1 && !fi_cell.lone) ? 2 : 0;
+      end
+    end
+    if (fi_state == 3) begin
+      if (trailer_wait == 0) fi_state = 4;
+      else trailer_wait--;
     end
     // The first cell that is due goes next, so a delayed path holds up no other
     if (fi_state == 0) begin
@@ -874,6 +941,11 @@ module tb_mudbanker_sar;
       fi_valid <= 1'b1;
       fi_data <= fi_cell.beat1;
       fi_tag <= fi_cell.tag;
+      fi_last <= 1'b1;
+    end else if (fi_state == 4) begin
+      fi_valid <= 1'b1;
+      fi_data <= trailer_beat;
+      fi_tag <= trailer_beat_tag;
       fi_last <= 1'b1;
     end else begin
       fi_valid <= 1'b0;
@@ -1583,10 +1655,65 @@ module tb_mudbanker_sar;
     if (status[8] !== 1'b0) fail("STATUS ING_DROP set by a stall of 89 cycles in block 16");
   endtask
 
+  // Four egress paths each get a lone second beat after their next cell. Its tag names the same path, another
+  // path, path 100, and another path after an idle cycle.
+  localparam int TRAILER_SOURCES[4] = '{1, 2, 3, 4};
+  localparam int TRAILER_TARGETS[4] = '{1, 5, -1, 6};
+  localparam int TRAILER_GAPS[4] = '{0, 0, 0, 1};
+  int trailer_discards;
+  int trailer_lone_before;
+
+  task automatic arm_lone_second_beats();
+    wait_block(1, 30);
+    trailer_discards = discards_taken;
+    trailer_lone_before = stores.lone_seconds;
+    for (int i = 0; i < 4; i++) begin
+      int e;
+      int q;
+      e = egress_of[TRAILER_SOURCES[i]];
+      q = (TRAILER_TARGETS[i] < 0) ? 100 : egress_of[TRAILER_TARGETS[i]];
+      trailer_paths.push_back(e);
+      trailer_other.push_back(q);
+      trailer_gap[e] = TRAILER_GAPS[i];
+      trailer_data[e] = {8'hD0 + 8'(i), 56'h5A_A5_3C_C3_69_96_0F};
+      trailer_tag[e] = {9'h0, 7'(q), 6'd9, 8'h00, 2'b00};
+      trailer_armed[e] = 1'b1;
+    end
+    trailer_scan_frames = 3;
+  endtask
+
+  task automatic check_lone_second_beats();
+    while (trailer_scan_frames > 0) @(block_event);
+    foreach (trailer_paths[i]) begin
+      int e;
+      string when;
+      e = trailer_paths[i];
+      when = (TRAILER_GAPS[i] == 0) ? "right after" : "one idle cycle after";
+      $display("lone second beat for path %0d %s a cell of egress path %0d: cell sent whole %0d times, lone beat bytes sent %0d times",
+               trailer_other[i], when, e, trailer_whole[e], trailer_stray[e]);
+      if (trailer_cycle[e] < 0) begin
+        fail($sformatf("no lone second beat sent after a cell of egress path %0d", e));
+        continue;
+      end
+      if (trailer_whole[e] != 1)
+        fail($sformatf("egress path %0d sent the cell before a lone second beat for path %0d whole %0d times", e,
+                       trailer_other[i], trailer_whole[e]));
+      if (trailer_stray[e] != 0)
+        fail($sformatf("the bytes of a lone second beat for path %0d %s a cell of path %0d were sent %0d times",
+                       trailer_other[i], when, e, trailer_stray[e]));
+      check_generator_state(e, "after a lone second beat");
+      if (trailer_other[i] != e && trailer_other[i] < PATHS)
+        check_generator_state(trailer_other[i], "after a lone second beat for this path");
+    end
+    if (stores.lone_seconds - trailer_lone_before != 4)
+      fail($sformatf("%0d lone second beats taken, expected 4", stores.lone_seconds - trailer_lone_before));
+  endtask
+
   task automatic test_store();
     int underflow;
     int overflow;
     logic [31:0] status;
+    arm_lone_second_beats();
     repeat_egress = egress_of[40];
     for (int i = 0; i < 3; i++) begin
       int path;
@@ -1617,6 +1744,7 @@ module tb_mudbanker_sar;
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, "STATUS after recovery");
+    check_lone_second_beats();
 
     // Path 40 is the only one that underflows, and each underflow sends the last cell read once more
     $display("store: %0d output blocks repeat cell %0d of egress path %0d", repeat_blocks, repeat_cell, repeat_egress);
@@ -2637,6 +2765,7 @@ module tb_mudbanker_sar;
     repeat_egress = -1;
     repeat_blocks = 0;
     repeat_cell = -1;
+    trailer_scan_frames = 0;
     forwarded = 0;
     collision_sweep = 1'b0;
     fo_in_cell = 1'b0;
@@ -2665,6 +2794,10 @@ module tb_mudbanker_sar;
       held_count[p] = 0;
       cells_to[p] = 0;
       cell15_index[p] = -1;
+      trailer_armed[p] = 1'b0;
+      trailer_cycle[p] = -1;
+      trailer_whole[p] = 0;
+      trailer_stray[p] = 0;
       delivered[p] = 0;
       order_of[order_path(p)] = p;
       scripted_source[p] = 1'b0;
