@@ -615,7 +615,6 @@ package sar_model_pkg;
             state[path].state = NORM;
           end
         end else begin
-          // An all-ones count must come from consecutive frames, so LOP clears it here as well
           state[path].cand_cnt = 0;
           if (old_state == AIS) begin
             step_inv(path);

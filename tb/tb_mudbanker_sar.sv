@@ -1394,6 +1394,63 @@ module tb_mudbanker_sar;
     check_egress_recovered(25, receiver.frame_number - 2, "NDF path with one flag bit wrong");
   endtask
 
+  // A reset of the other domain reaches a port through a synchronizer on the port's clock. The resets fall
+  // 1 ns after the bench's input delay, between two edges.
+  localparam int LINE_RESET_READY_EDGES = 3;
+  localparam int FABRIC_RESET_ONES_EDGES = 5;
+
+  task automatic count_edges_to_ready_low();
+    int edges;
+    #1.5;
+    edges = 0;
+    while (fi_ready === 1'b1 && edges < 12) begin
+      @(posedge fab_clk);
+      #0.1;
+      edges++;
+    end
+    $display("fi_ready fell at fab_clk edge %0d after line_rst_n", edges);
+    if (edges != LINE_RESET_READY_EDGES)
+      fail($sformatf("fi_ready fell at fab_clk edge %0d after line_rst_n fell between edges, expected %0d", edges,
+                     LINE_RESET_READY_EDGES));
+  endtask
+
+  task automatic count_edges_to_all_ones();
+    int edges;
+    #1.5;
+    edges = 0;
+    while (!(tbo_data0 === '1 && tbo_data1 === '1) && edges < 12) begin
+      @(posedge line_clk);
+      #0.1;
+      edges++;
+    end
+    $display("egress ports all-ones at line_clk edge %0d after fab_rst_n", edges);
+    if (edges != FABRIC_RESET_ONES_EDGES)
+      fail($sformatf("egress ports all-ones at line_clk edge %0d after fab_rst_n fell between edges, expected %0d",
+                     edges, FABRIC_RESET_ONES_EDGES));
+    for (int k = 1; k <= 8; k++) begin
+      @(posedge line_clk);
+      #0.1;
+      if (tbo_data0 !== '1 || tbo_data1 !== '1) begin
+        fail($sformatf("egress ports left all-ones %0d line_clk edges into the fabric reset", edges + k));
+        break;
+      end
+    end
+  endtask
+
+  logic [31:0] kept_pg[2][PATHS];
+  logic [63:0] kept_pi[2][PATHS];
+
+  task automatic read_path_states(int index);
+    for (int p = 0; p < PATHS; p++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      ahb_read(12'h800 + 12'(4 * p), kept_pg[index][p]);
+      ahb_read(12'h400 + 12'(8 * p), low);
+      ahb_read(12'h404 + 12'(8 * p), high);
+      kept_pi[index][p] = {high, low};
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int tag_path;
@@ -1415,6 +1472,10 @@ module tb_mudbanker_sar;
     #3.3;
     line_rst_n = 1'b0;
     fi_high_expected = 1'b0;
+
+    fork
+      count_edges_to_ready_low();
+    join_none
     repeat (12) @(posedge fab_clk);
     fi_low_cycles = 100;
     egress_timing_checked = 1'b0;
@@ -1425,6 +1486,23 @@ module tb_mudbanker_sar;
     repeat (4) @(posedge fab_clk);
     if (fo_in_cell) fail("the cell cut by the line reset never finished");
     repeat (200) @(posedge line_clk);
+
+    // Path state is kept through a line reset alone
+    read_path_states(0);
+    read_path_states(1);
+    for (int p = 0; p < PATHS; p++) begin
+      pg_state_t s;
+      s = pg_state_t'(kept_pg[0][p]);
+      if (kept_pg[1][p] !== kept_pg[0][p] || kept_pi[1][p] !== kept_pi[0][p])
+        fail($sformatf("path %0d state changed in the line reset: PG_STATE %08h then %08h, PI_STATE %016h then %016h", p,
+                       kept_pg[0][p], kept_pg[1][p], kept_pi[0][p], kept_pi[1][p]));
+      if ((kept_pi[0][p] & 64'hFFFFFFFF_FFFFFFE0) !== (64'(ingress.state[p]) & 64'hFFFFFFFF_FFFFFFE0))
+        fail($sformatf("line reset: PI_STATE[%0d] reads %016h, model %016h", p, kept_pi[0][p], ingress.state[p]));
+      if (!s.run || s.force_ais || stores.unread(p, s.rd_count) < 1 || stores.unread(p, s.rd_count) > 4 ||
+          16 * stores.unread(p, s.rd_count) - int'(s.rd_offset) < 2)
+        fail($sformatf("line reset: PG_STATE[%0d] reads %08h with write count %0d", p, kept_pg[0][p],
+                       stores.write_count[p]));
+    end
     release_line_at_frame = 1'b1;
     while (frames_started < 3) @(block_event);
     @(posedge fab_clk);
@@ -1433,10 +1511,14 @@ module tb_mudbanker_sar;
     repeat (20) @(posedge fab_clk);
     fi_high_expected = 1'b1;
 
-    // Fabric reset in mid-frame
+    // Fabric reset in mid-frame, with the egress ports in the payload columns of a row
     wait_block(3, 10);
+    while ((egress_word % ROW_WORDS) / 12 < 3 || (egress_word % ROW_WORDS) / 12 > 80) @(posedge line_clk);
     #2.7;
     fab_rst_n = 1'b0;
+    fork
+      count_edges_to_all_ones();
+    join_none
     fi_high_expected = 1'b0;
     sb_resync_old = 1'b0;
     sb_resync_frame = 4;
