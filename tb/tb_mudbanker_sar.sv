@@ -735,6 +735,11 @@ module tb_mudbanker_sar;
   logic [63:0] trailer_beat;
   logic [31:0] trailer_beat_tag;
 
+  // Extra cells of an overflow burst carry cell number 63, which the design ignores
+  localparam logic [5:0] BURST_MARK = 6'h3F;
+  longint burst_first[PATHS];
+  longint burst_last[PATHS];
+
   // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
   int delivered[PATHS];
   longint delivered_cycle[PATHS][16];
@@ -894,6 +899,10 @@ module tb_mudbanker_sar;
     if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
       if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
       if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
+        if (fi_cell.tag[15:10] == BURST_MARK) begin
+          if (burst_first[fi_cell.tag[22:16]] < 0) burst_first[fi_cell.tag[22:16]] = fab_cycle - 1;
+          burst_last[fi_cell.tag[22:16]] = fab_cycle;
+        end
         delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
         delivered[fi_cell.tag[22:16]]++;
       end
@@ -1836,6 +1845,7 @@ module tb_mudbanker_sar;
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
     overload_store();
     lone_first_beats();
+    check_overflow_recovery();
   endtask
 
   // Ingress path 61 set to the egress path of path 60 for ten blocks, as when software moves a
@@ -1879,6 +1889,14 @@ module tb_mudbanker_sar;
     ahb_write(REG_EGR_UNDERFLOW, 32'h0);
     underflow_baseline = 0;
 
+    // Sixteen cells a block for one path, then bursts of extra cells between two visits
+    sixteen_to_one();
+    overflow_bursts();
+    wait_frame(event_frame + 6);
+    ahb_write(REG_STATUS, 32'h0C00);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+
     // Both paths come back once the tag is set back, and no other path notices
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
@@ -1886,6 +1904,118 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "overload, other paths");
     check_egress_recovered(kept, receiver.frame_number - 2, "overloaded egress path");
     check_egress_recovered(moved, receiver.frame_number - 2, "egress path left without cells");
+  endtask
+
+  // Sixteen ingress paths tagged to one egress path. Every visit then finds sixteen cells more than the
+  // last, which must count as an overflow each time, however the write count wraps.
+  localparam int CROWD_SOURCES[16] = '{50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 62, 63, 64, 65, 66, 67};
+  localparam int CROWD_VISITS = 8;
+
+  task automatic sixteen_to_one();
+    int target;
+    int overflow;
+    int recentred;
+    int frame;
+    logic [31:0] data;
+    pg_state_t s;
+    target = egress_of[CROWD_SOURCES[0]];
+    frame = event_frame + 4;
+    foreach (CROWD_SOURCES[i]) excuse(CROWD_SOURCES[i], frames_to_run + 8);
+    wait_block(frame, 2);
+    for (int i = 1; i < 16; i++) begin
+      int path;
+      path = CROWD_SOURCES[i];
+      old_conn_tag[path] = conn_tag_of(path, 1'b0);
+      old_conn_until[path] = frame * 64 + 8;
+      ahb_write(12'h406 + 12'(8 * path), {conn_tag_of(CROWD_SOURCES[0], 1'b0), 16'h0}, 3'd1);
+    end
+
+    // Visits counted from the end of one block's production to the end of another's
+    wait_block(frame, 8);
+    wait_generator_idle();
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    recentred = 0;
+    for (int v = 0; v < CROWD_VISITS; v++) begin
+      wait_generator_idle();
+      ahb_read(12'h800 + 12'(4 * target), data);
+      s = pg_state_t'(data);
+      if (s.run && s.rd_offset == 4'd8) recentred++;
+    end
+    read_register(REG_EGR_OVERFLOW, overflow);
+    $display("sixteen ingress paths to egress path %0d: %0d overflows in %0d visits, read offset 8 after %0d of them",
+             target, overflow, CROWD_VISITS, recentred);
+    if (overflow != CROWD_VISITS)
+      fail($sformatf("sixteen cells a block for egress path %0d: EGR_OVERFLOW_COUNT %0d after %0d visits", target,
+                     overflow, CROWD_VISITS));
+    if (recentred != CROWD_VISITS)
+      fail($sformatf("sixteen cells a block for egress path %0d: recentred at %0d of %0d visits", target, recentred,
+                     CROWD_VISITS));
+
+    for (int i = 1; i < 16; i++) begin
+      int path;
+      path = CROWD_SOURCES[i];
+      old_conn_tag[path] = conn_tag_of(CROWD_SOURCES[0], 1'b0);
+      old_conn_until[path] = frame * 64 + 64;
+      ahb_write(12'h406 + 12'(8 * path), {conn_tag_of(path, 1'b0), 16'h0}, 3'd1);
+    end
+  endtask
+
+  // Extra cells for one path, sent back to back once the fabric has gone quiet after a block's production.
+  // The paths come last in the generator's order, so each burst ends before the path's next visit.
+  localparam int BURST_PATHS[4] = '{95, 94, 93, 92};
+  localparam int BURST_CELLS[4] = '{32, 5, 16, 17};
+
+  task automatic overflow_bursts();
+    for (int i = 0; i < 4; i++) excuse_egress(BURST_PATHS[i], frames_to_run + 8);
+    wait_block(event_frame + 5, 4);
+    for (int i = 0; i < 4; i++) begin
+      int e;
+      int overflow;
+      int quiet;
+      logic [31:0] data;
+      pg_state_t s;
+      e = BURST_PATHS[i];
+      wait_generator_idle();
+      if (produced_block(egress_word) >= 14 && produced_block(egress_word) <= 16) wait_generator_idle();
+      ahb_write(REG_EGR_OVERFLOW, 32'h0);
+      quiet = 0;
+      for (int guard = 0; guard < 150 && quiet < 8; guard++) begin
+        @(posedge fab_clk);
+        quiet = (fo_valid !== 1'b1 && fi_state == 0 && loop_queue.size() == 0) ? quiet + 1 : 0;
+      end
+      burst_first[e] = -1;
+      for (int c = 0; c < BURST_CELLS[i]; c++) begin
+        fabric_cell_t x;
+        x = lone_cell(e, {$urandom, $urandom}, {$urandom, $urandom}, 1'b0);
+        x.tag[15:10] = BURST_MARK;
+        extra_queue.push_back(x);
+      end
+      wait_generator_idle();
+      read_register(REG_EGR_OVERFLOW, overflow);
+      ahb_read(12'h800 + 12'(4 * e), data);
+      s = pg_state_t'(data);
+      $display("%0d extra cells for egress path %0d in %0d cycles: %0d overflows, PG_STATE %08h, %0d cells unread by the model",
+               BURST_CELLS[i], e, burst_last[e] - burst_first[e] + 1, overflow, data, stores.unread(e, s.rd_count));
+      if (overflow != 1)
+        fail($sformatf("%0d extra cells for egress path %0d between two visits: EGR_OVERFLOW_COUNT %0d, expected 1",
+                       BURST_CELLS[i], e, overflow));
+      if (!s.run || s.aligned || s.rd_offset != 4'd8 || stores.unread(e, s.rd_count) < 2 || stores.unread(e, s.rd_count) > 3)
+        fail($sformatf("%0d extra cells for egress path %0d between two visits: PG_STATE %08h with write count %0d, not recentred",
+                       BURST_CELLS[i], e, data, stores.write_count[e]));
+    end
+  endtask
+
+  // Every path of these runs finds J1 again and comes back
+  task automatic check_overflow_recovery();
+    logic [31:0] data;
+    foreach (CROWD_SOURCES[i]) check_egress_recovered(CROWD_SOURCES[i], receiver.frame_number - 2, "after sixteen paths to one");
+    foreach (BURST_PATHS[i]) begin
+      pg_state_t s;
+      check_egress_recovered(receiver.source_path[BURST_PATHS[i]], receiver.frame_number - 2, "after a burst of extra cells");
+      ahb_read(12'h800 + 12'(4 * BURST_PATHS[i]), data);
+      s = pg_state_t'(data);
+      if (!s.run || !s.aligned || s.ais) fail($sformatf("PG_STATE[%0d] reads %08h after a burst of extra cells", BURST_PATHS[i], data));
+    end
   endtask
 
   // Lone first beats (design review DR-28). Two paths have their read position
@@ -2877,6 +3007,7 @@ module tb_mudbanker_sar;
       cells_to[p] = 0;
       cell15_index[p] = -1;
       trailer_armed[p] = 1'b0;
+      burst_first[p] = 0;
       trailer_cycle[p] = -1;
       trailer_whole[p] = 0;
       trailer_stray[p] = 0;
