@@ -243,7 +243,7 @@ module sar_model_check;
         int lowest;
         generator.low_fill = 6'(low);
         lowest = (fill < low) ? ((fill < 0) ? 0 : fill) : low;
-        want = (lowest < 24) ? POINTER_INC : ((lowest > 40) ? POINTER_DEC : POINTER_KEEP);
+        want = (lowest < 36) ? POINTER_INC : ((lowest > 44) ? POINTER_DEC : POINTER_KEEP);
         if (pointer_action(generator, fill) != want)
           fail($sformatf("lowest reading %0d and block 16 reading %0d gave %s", low, fill,
                          pointer_action(generator, fill).name()));

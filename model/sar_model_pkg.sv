@@ -51,8 +51,8 @@ package sar_model_pkg;
 
   // Generator fill rules, in stored positions
   localparam int UNDERFLOW_FILL = 18;
-  localparam int JUSTIFY_BELOW = 24;
-  localparam int JUSTIFY_ABOVE = 40;
+  localparam int JUSTIFY_BELOW = 36;
+  localparam int JUSTIFY_ABOVE = 44;
   localparam int START_FILL = 40;
   localparam logic [5:0] LOW_FILL_START = 6'd63;
 
@@ -716,6 +716,9 @@ package sar_model_pkg;
     int place_good[int];
     int place_bad[int];
 
+    // Stuff bytes that a positive justification left void, by place
+    int place_void[int];
+
     // Frame capture
     logic [31:0] words[2][FRAME_WORDS];
     logic [7:0] frame_bytes[PATHS][POSITIONS];
@@ -972,6 +975,8 @@ package sar_model_pkg;
           fault(e, $sformatf("increment %0d frames after the last pointer change", frame_number - last_change[e]));
         increment = 1'b1;
         justifications[e]++;
+        if (place_void.exists(place_of(STUFF_POSITION))) place_void[place_of(STUFF_POSITION)]++;
+        else place_void[place_of(STUFF_POSITION)] = 1;
         ptr[e] = (ptr[e] == 782) ? 0 : ptr[e] + 1;
         last_change[e] = frame_number;
       end else if (nibble == 4'b0110 && locked[e] && value == (10'(ptr[e]) ^ D_BITS)) begin

@@ -710,6 +710,19 @@ module tb_mudbanker_sar;
   fabric_cell_t fi_cell;
   int fi_state;
   int loop_delay;
+  int delay_spread;
+  longint path_ready[PATHS];
+
+  // The bench's own generator for the fabric delay, so that a seed gives the same delays in any simulator
+  logic [31:0] delay_state;
+  int delay_seed;
+
+  function automatic int next_delay_step();
+    delay_state ^= delay_state << 13;
+    delay_state ^= delay_state >> 17;
+    delay_state ^= delay_state << 5;
+    return int'(delay_state % 32'(delay_spread + 1));
+  endfunction
   int hold_cells[PATHS];
   int sweep_base[PATHS];
   int hold_from_frame[PATHS];
@@ -721,6 +734,7 @@ module tb_mudbanker_sar;
   int offset_paths[$];
   int moved_paths[$];
   int moved_offset[PATHS];
+  int fill_shift[PATHS];
   int cells_to[PATHS];
   int cell15_index[PATHS];
 
@@ -771,6 +785,13 @@ module tb_mudbanker_sar;
     c.beat1 = beat1;
     c.tag = {tag[31:23] ^ 9'h155, 7'(egress), tag[15:0]};
     c.ready_cycle = fab_cycle + loop_delay;
+
+    // A varying fabric delay keeps the cells of a path in order
+    if (delay_spread > 0) c.ready_cycle += next_delay_step();
+    if (egress < PATHS) begin
+      if (c.ready_cycle < path_ready[egress]) c.ready_cycle = path_ready[egress];
+      path_ready[egress] = c.ready_cycle;
+    end
     c.lone = 1'b0;
     if (collision_sweep && egress < PATHS && sweep_base[egress] >= 0 && last_cell_frame >= 1) begin
       int step;
@@ -1295,8 +1316,9 @@ module tb_mudbanker_sar;
   endtask
 
   // Every payload byte of every row reaches egress intact: each 16-column block of a row carries
-  // 16 bytes of every path and the last 7 columns 7 bytes. A row buffer port cycle taken for
-  // anything else would cost one byte of eight paths in some block.
+  // 16 bytes of every path and the last 7 columns 7 bytes, less the stuff bytes of egress positive
+  // justifications. A row buffer port cycle taken for anything else would cost one byte of eight
+  // paths in some block.
   function automatic void check_row_blocks(int first_frame, int last_frame, string what);
     int short_blocks;
     longint bytes;
@@ -1312,7 +1334,7 @@ module tb_mudbanker_sar;
           key = f * 100 + row * 10 + b;
           good = receiver.place_good.exists(key) ? receiver.place_good[key] : 0;
           bad = receiver.place_bad.exists(key) ? receiver.place_bad[key] : 0;
-          want = PATHS * ((b < 5) ? 16 : 7);
+          want = PATHS * ((b < 5) ? 16 : 7) - (receiver.place_void.exists(key) ? receiver.place_void[key] : 0);
           bytes += good;
           if (good != want || bad != 0) begin
             short_blocks++;
@@ -2274,6 +2296,51 @@ module tb_mudbanker_sar;
     $display("cells that still carried the old connection tag after its write: %0d", late_tags);
   endtask
 
+  // Underflows with a fabric delay that varies from cell to cell, counted after the paths have settled.
+  // low_fill gives the lowest reading of each frame, and the lowest value read over the run is reported.
+  task automatic test_fabric_delay();
+    int settle;
+    int underflows;
+    int overflows;
+    int lowest;
+    int lowest_path;
+    int lowest_frame;
+    logic [31:0] status;
+    logic [31:0] data;
+    settle = 8;
+    void'($value$plusargs("settle_frames=%d", settle));
+    wait_frame(settle);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_STATUS, 32'h1C00);
+    underflow_baseline = 0;
+    lowest = 64;
+    lowest_path = -1;
+    lowest_frame = -1;
+    while (frames_started <= frames_to_run) begin
+      for (int e = 0; e < PATHS && frames_started <= frames_to_run; e++) begin
+        pg_state_t s;
+        ahb_read(12'h800 + 12'(4 * e), data);
+        s = pg_state_t'(data);
+        if (s.run && s.aligned && int'(s.low_fill) < lowest) begin
+          lowest = int'(s.low_fill);
+          lowest_path = e;
+          lowest_frame = frames_started - 1;
+        end
+      end
+    end
+    repeat (1500) @(posedge fab_clk);
+    read_register(REG_EGR_UNDERFLOW, underflows);
+    read_register(REG_EGR_OVERFLOW, overflows);
+    ahb_read(REG_STATUS, status);
+    $display("fabric delay %0d to %0d cycles, seed %0d, frames %0d to %0d: %0d underflows, %0d overflows, lowest fill read %0d (egress path %0d, frame %0d), STATUS bits 12:10 %03b",
+             loop_delay, loop_delay + delay_spread, delay_seed, settle, frames_to_run, underflows, overflows, lowest,
+             lowest_path, lowest_frame, status[12:10]);
+    if (underflows != 0 || overflows != 0 || status[12:10] != 3'b000)
+      fail($sformatf("fabric delay %0d to %0d cycles: %0d underflows and %0d overflows on fault-free traffic", loop_delay,
+                     loop_delay + delay_spread, underflows, overflows));
+  endtask
+
   task automatic test_collision();
     int waits;
 
@@ -2301,8 +2368,12 @@ module tb_mudbanker_sar;
 
   // New read offsets, set in frame 0 after cell 16 and while the paths still look for J1
   task automatic move_read_offsets();
-    logic [31:0] data;
     wait_block(0, 22);
+    write_read_offsets();
+  endtask
+
+  task automatic write_read_offsets();
+    logic [31:0] data;
     for (int first = 0; first < moved_paths.size(); first += 3) begin
       longint start;
       wait_generator_idle();
@@ -2590,6 +2661,7 @@ module tb_mudbanker_sar;
     int raising[$];
     int lowering[$];
     int lowered;
+    int lowest;
     for (int rank = 0; rank < 4; rank++) begin
       for (int e = 0; e < PATHS; e++) begin
         bit high16;
@@ -2597,26 +2669,41 @@ module tb_mudbanker_sar;
             level_unsure[e] != rank % 2)
           continue;
         high16 = level_block16[e] == level_high[e];
-        if (START_FILL + 16 * level_low[e] == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
-        if (START_FILL + 16 * level_low[e] == START_FILL && rank < 2) lowering.push_back(e);
+        lowest = START_FILL + fill_shift[e] + 16 * level_low[e];
+        if (fill_shift[e] == 0 && lowest == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
+        if (lowest + 1 > JUSTIFY_ABOVE && lowest <= JUSTIFY_ABOVE + 1 && rank < 2) lowering.push_back(e);
       end
     end
     for (int e = 0; e < PATHS; e++) begin
       if (!scripted_source[receiver.source_path[e]] && level_blocks[e] >= CELLS && level_unsure[e] == 0 &&
-          level_low[e] == 0 && level_high[e] == 0)
+          level_low[e] == 0 && level_high[e] == 0 && START_FILL + fill_shift[e] + 1 > JUSTIFY_ABOVE)
         lowering.push_back(e);
     end
-    $display("paths whose lowest fill is 24 with readings a cell apart: %0d, paths at 40: %0d", raising.size(),
-             lowering.size());
+    $display("paths whose lowest fill is %0d with readings a cell apart: %0d, paths at %0d or %0d: %0d", START_FILL - 16,
+             raising.size(), JUSTIFY_ABOVE, JUSTIFY_ABOVE + 1, lowering.size());
     if (raising.size() == 0) begin
       fail("no path at this frame phase reads a fill that differs by a cell within a frame");
       return;
     end
-    for (int i = 0; i < 3 && i < raising.size(); i++) begin
+    for (int i = 0; i < 2 && i < raising.size(); i++) begin
       fill_targets.push_back(raising[i]);
       fill_event[raising[i]] = source.frames_built;
       source.add_event(receiver.source_path[raising[i]], source.frames_built, EV_INC);
     end
+
+    // A path whose lowest fill lies below the band but above 24 must be justified too, because its readings
+    // can all be taken just after a cell has landed, and one late cell then reads 16 less
+    for (int e = 0; e < PATHS; e++) begin
+      int low;
+      low = START_FILL + fill_shift[e] + 16 * level_low[e];
+      if (fill_shift[e] > 0 && level_blocks[e] >= CELLS && level_unsure[e] == 0 && low > 24 && low < JUSTIFY_BELOW) begin
+        fill_targets.push_back(e);
+        fill_event[e] = source.frames_built;
+        source.add_event(receiver.source_path[e], source.frames_built, EV_INC);
+        break;
+      end
+    end
+    if (fill_targets.size() < 3) fail("no path with a lowest fill between 24 and the band");
     lowered = 4 - fill_targets.size();
     for (int i = 0; i < lowered && i < lowering.size(); i++) begin
       fill_targets.push_back(lowering[i]);
@@ -2624,15 +2711,16 @@ module tb_mudbanker_sar;
       source.add_event(receiver.source_path[lowering[i]], source.frames_built, EV_DEC);
     end
     // The paths left are kept for justifications with J1 found ahead of H3
-    for (int i = 3; i < raising.size(); i++) ahead_raising.push_back(raising[i]);
+    for (int i = 2; i < raising.size(); i++) ahead_raising.push_back(raising[i]);
     for (int i = lowered; i < lowering.size(); i++) ahead_lowering.push_back(lowering[i]);
 
     foreach (fill_targets[i]) begin
       int e;
       e = fill_targets[i];
       $display("egress path %0d (from %0d, visit %0d of the block): lowest fill %0d, highest %0d, ingress %s in frame %0d",
-               e, receiver.source_path[e], order_of[e], START_FILL + 16 * level_low[e], START_FILL + 16 * level_high[e],
-               (i < 3 && i < raising.size()) ? "increment" : "decrement", fill_event[e]);
+               e, receiver.source_path[e], order_of[e], START_FILL + fill_shift[e] + 16 * level_low[e],
+               START_FILL + fill_shift[e] + 16 * level_high[e],
+               (i < 3) ? "increment" : "decrement", fill_event[e]);
     end
   endtask
 
@@ -2714,8 +2802,10 @@ module tb_mudbanker_sar;
     bit chosen;
     bit ahead_planned;
     bit baseline_taken;
+    bit offsets_moved;
     previous = -1;
     index = 0;
+    offsets_moved = 1'b0;
     chosen = 1'b0;
     ahead_planned = 1'b0;
     baseline_taken = 1'b0;
@@ -2729,7 +2819,11 @@ module tb_mudbanker_sar;
       held = (previous >= 0 && (block - previous + CELLS) % CELLS != 1);
       read_followed(block, production_end, held);
       previous = block;
-      if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
+      if (!offsets_moved && frames_started == 1 && word_index >= 22 * BLOCK_WORDS) begin
+        write_read_offsets();
+        offsets_moved = 1'b1;
+      end
+      if (!chosen && frames_started >= 2 && word_index >= 16 * BLOCK_WORDS) begin
         choose_fill_targets();
         chosen = 1'b1;
       end
@@ -2761,6 +2855,18 @@ module tb_mudbanker_sar;
         fp_word += 100;
         for (int p = 0; p < 43; p++) scripted_source[p] = 1'b1;
         for (int p = 0; p < 10; p++) source.add_event(p, event_frame, (p % 2 == 0) ? EV_INC : EV_DEC);
+
+        // A path starts three cells past its read position at offset 8, which puts its lowest fill at 24 or
+        // 40. Read offset 3, set in frame 0 while the paths look for J1, puts it at 29 or 45 on sixteen
+        // paths, so that some justify negatively.
+        for (int k = 0; k < 16; k++) begin
+          int e;
+          e = egress_of[48 + 3 * k];
+          moved_paths.push_back(e);
+          moved_offset[e] = 3;
+          fill_shift[e] = 5;
+          start_ptr[48 + 3 * k] = 430 + 2 * k;
+        end
         start_ptr[41] = 0;
         start_ptr[42] = 782;
         source.add_event(10, event_frame, EV_INC);
@@ -2881,6 +2987,13 @@ module tb_mudbanker_sar;
           start_ptr[receiver.source_path[e]] = 430 + 2 * k;
         end
       end
+      "fabric_delay": begin
+        // Every ingress path makes a positive justification every fourth frame, in four phases
+        frames_to_run = 80;
+        void'($value$plusargs("frames=%d", frames_to_run));
+        for (int p = 0; p < PATHS; p++)
+          for (int n = 1; n < frames_to_run + 2; n++) if ((n + p) % 4 == 0) source.add_event(p, n, EV_INC);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2972,6 +3085,12 @@ module tb_mudbanker_sar;
     redirected_cells = 0;
     fi_state = 0;
     loop_delay = 2;
+    delay_spread = 0;
+    void'($value$plusargs("fabric_delay=%d", loop_delay));
+    void'($value$plusargs("fabric_spread=%d", delay_spread));
+    delay_seed = 1;
+    void'($value$plusargs("seed=%d", delay_seed));
+    delay_state = 32'h9E3779B9 ^ 32'(delay_seed);
     inject_every = 0;
     injected = 0;
     repeat_egress = -1;
@@ -3005,6 +3124,8 @@ module tb_mudbanker_sar;
       hold_from_frame[p] = 0;
       held_count[p] = 0;
       cells_to[p] = 0;
+      fill_shift[p] = 0;
+      path_ready[p] = 0;
       cell15_index[p] = -1;
       trailer_armed[p] = 1'b0;
       burst_first[p] = 0;
@@ -3058,6 +3179,7 @@ module tb_mudbanker_sar;
       "ahb_inflight": test_ahb_inflight();
       "collision": test_collision();
       "offset15": test_offset15();
+      "fabric_delay": test_fabric_delay();
       default: ;
     endcase
 

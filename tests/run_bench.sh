@@ -73,10 +73,16 @@ verilator --binary --timing -j 4 "${warnings[@]}" --timescale 1ns/1ps \
 
 failed=0
 total_start=$(date +%s%N)
+# A test may carry plusargs after commas, for example fabric_delay,seed=3
 for test in "${tests[@]}"; do
-  log="$logs/$test.log"
+  IFS=, read -r -a words <<< "$test"
+  plusargs=("+test=${words[0]}")
+  for word in "${words[@]:1}"; do
+    plusargs+=("+$word")
+  done
+  log="$logs/${test//[,=]/_}.log"
   start=$(date +%s%N)
-  timeout 120 "$build/obj/tb_mudbanker_sar" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  timeout 300 "$build/obj/tb_mudbanker_sar" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   last="$(last_line "$log")"
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
