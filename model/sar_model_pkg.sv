@@ -51,8 +51,8 @@ package sar_model_pkg;
 
   // Generator fill rules, in stored positions
   localparam int UNDERFLOW_FILL = 18;
-  localparam int JUSTIFY_BELOW = 24;
-  localparam int JUSTIFY_ABOVE = 40;
+  localparam int JUSTIFY_BELOW = 36;
+  localparam int JUSTIFY_ABOVE = 44;
   localparam int START_FILL = 40;
   localparam logic [5:0] LOW_FILL_START = 6'd63;
 
@@ -716,6 +716,9 @@ package sar_model_pkg;
     int place_good[int];
     int place_bad[int];
 
+    // Stuff bytes that a positive justification left void, by place
+    int place_void[int];
+
     // Frame capture
     logic [31:0] words[2][FRAME_WORDS];
     logic [7:0] frame_bytes[PATHS][POSITIONS];
@@ -972,6 +975,8 @@ package sar_model_pkg;
           fault(e, $sformatf("increment %0d frames after the last pointer change", frame_number - last_change[e]));
         increment = 1'b1;
         justifications[e]++;
+        if (place_void.exists(place_of(STUFF_POSITION))) place_void[place_of(STUFF_POSITION)]++;
+        else place_void[place_of(STUFF_POSITION)] = 1;
         ptr[e] = (ptr[e] == 782) ? 0 : ptr[e] + 1;
         last_change[e] = frame_number;
       end else if (nibble == 4'b0110 && locked[e] && value == (10'(ptr[e]) ^ D_BITS)) begin
@@ -1025,6 +1030,7 @@ package sar_model_pkg;
     logic [63:0] first_data;
     logic [31:0] first_tag;
     int lone_beats;
+    int lone_seconds;
     int discards;
     int overflows;
 
@@ -1055,10 +1061,10 @@ package sar_model_pkg;
         return;
       end
 
-      // A second beat on its own completes a cell whose first half is unknown
+      // A second beat with no first beat before it is dropped
       if (!first_waiting) begin
-        first_data = 'x;
-        first_tag = tag;
+        lone_seconds++;
+        return;
       end
       first_waiting = 1'b0;
       path = int'(first_tag[22:16]);

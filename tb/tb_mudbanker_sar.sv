@@ -252,6 +252,45 @@ module tb_mudbanker_sar;
     end
   endfunction
 
+  // Lone second beats: a cell's second beat followed by a beat with fi_last high and no first beat. The
+  // cell must reach its path whole, and the lone beat's bytes must appear nowhere.
+  int trailer_paths[$];
+  int trailer_other[$];
+  int trailer_whole[PATHS];
+  int trailer_stray[PATHS];
+  int trailer_scan_frames;
+
+  // Payload bytes of an egress path in order, H3 left out
+  function automatic void payload_of(int e, ref logic [7:0] bytes[$]);
+    bytes = {};
+    for (int position = 0; position < POSITIONS; position++)
+      if (position != H3_POSITION) bytes.push_back(receiver.frame_bytes[e][position]);
+  endfunction
+
+  function automatic void scan_trailers();
+    foreach (trailer_paths[i]) begin
+      int e;
+      logic [7:0] bytes[$];
+      e = trailer_paths[i];
+      if (trailer_cycle[e] < 0) continue;
+      payload_of(e, bytes);
+      for (int at = 0; at + 16 <= bytes.size(); at++) begin
+        logic [127:0] window;
+        for (int k = 0; k < 16; k++) window[127 - 8 * k -: 8] = bytes[at + k];
+        if (window == trailer_cell[e]) trailer_whole[e]++;
+      end
+      foreach (trailer_paths[j]) begin
+        if (trailer_other[j] != e && trailer_paths[j] != e) continue;
+        for (int at = 0; at + 8 <= bytes.size(); at++) begin
+          logic [63:0] window;
+          for (int k = 0; k < 8; k++) window[63 - 8 * k -: 8] = bytes[at + k];
+          if (window == trailer_data[trailer_paths[j]]) trailer_stray[trailer_paths[j]]++;
+        end
+      end
+    end
+    trailer_scan_frames--;
+  endfunction
+
   // Paths that justify in block 16 and find a new J1 ahead of H3 in the same visit
   int ahead_paths[$];
   int ahead_frame[PATHS];
@@ -377,6 +416,7 @@ module tb_mudbanker_sar;
         receiver.process_frame();
         watch_ahead_of_h3();
         if (repeat_egress >= 0) find_repeats();
+        if (trailer_scan_frames > 0) scan_trailers();
         egress_frames++;
       end
     end
@@ -670,6 +710,19 @@ module tb_mudbanker_sar;
   fabric_cell_t fi_cell;
   int fi_state;
   int loop_delay;
+  int delay_spread;
+  longint path_ready[PATHS];
+
+  // The bench's own generator for the fabric delay, so that a seed gives the same delays in any simulator
+  logic [31:0] delay_state;
+  int delay_seed;
+
+  function automatic int next_delay_step();
+    delay_state ^= delay_state << 13;
+    delay_state ^= delay_state >> 17;
+    delay_state ^= delay_state << 5;
+    return int'(delay_state % 32'(delay_spread + 1));
+  endfunction
   int hold_cells[PATHS];
   int sweep_base[PATHS];
   int hold_from_frame[PATHS];
@@ -681,8 +734,25 @@ module tb_mudbanker_sar;
   int offset_paths[$];
   int moved_paths[$];
   int moved_offset[PATHS];
+  int fill_shift[PATHS];
   int cells_to[PATHS];
   int cell15_index[PATHS];
+
+  // Lone second beat sent after the second beat of a path's next cell, with trailer_gap idle cycles between
+  bit trailer_armed[PATHS];
+  int trailer_gap[PATHS];
+  logic [63:0] trailer_data[PATHS];
+  logic [31:0] trailer_tag[PATHS];
+  logic [127:0] trailer_cell[PATHS];
+  longint trailer_cycle[PATHS];
+  int trailer_wait;
+  logic [63:0] trailer_beat;
+  logic [31:0] trailer_beat_tag;
+
+  // Extra cells of an overflow burst carry cell number 63, which the design ignores
+  localparam logic [5:0] BURST_MARK = 6'h3F;
+  longint burst_first[PATHS];
+  longint burst_last[PATHS];
 
   // Cells taken at fi_ for each egress path since the fabric reset, with the cycle of each second beat
   int delivered[PATHS];
@@ -715,6 +785,13 @@ module tb_mudbanker_sar;
     c.beat1 = beat1;
     c.tag = {tag[31:23] ^ 9'h155, 7'(egress), tag[15:0]};
     c.ready_cycle = fab_cycle + loop_delay;
+
+    // A varying fabric delay keeps the cells of a path in order
+    if (delay_spread > 0) c.ready_cycle += next_delay_step();
+    if (egress < PATHS) begin
+      if (c.ready_cycle < path_ready[egress]) c.ready_cycle = path_ready[egress];
+      path_ready[egress] = c.ready_cycle;
+    end
     c.lone = 1'b0;
     if (collision_sweep && egress < PATHS && sweep_base[egress] >= 0 && last_cell_frame >= 1) begin
       int step;
@@ -843,10 +920,30 @@ module tb_mudbanker_sar;
     if (fi_valid === 1'b1 && fi_ready === 1'b1) begin
       if (fi_state == 2 && fi_cell.tag[22:16] >= 7'(PATHS)) discards_taken++;
       if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS)) begin
+        if (fi_cell.tag[15:10] == BURST_MARK) begin
+          if (burst_first[fi_cell.tag[22:16]] < 0) burst_first[fi_cell.tag[22:16]] = fab_cycle - 1;
+          burst_last[fi_cell.tag[22:16]] = fab_cycle;
+        end
         delivered_cycle[fi_cell.tag[22:16]][delivered[fi_cell.tag[22:16]] % 16] = fab_cycle;
         delivered[fi_cell.tag[22:16]]++;
       end
-      fi_state = (fi_state == 1 && !fi_cell.lone) ? 2 : 0;
+      if (fi_state == 2 && fi_cell.tag[22:16] < 7'(PATHS) && trailer_armed[fi_cell.tag[22:16]]) begin
+        int e;
+        e = int'(fi_cell.tag[22:16]);
+        trailer_armed[e] = 1'b0;
+        trailer_cell[e] = {fi_cell.beat0, fi_cell.beat1};
+        trailer_cycle[e] = fab_cycle;
+        trailer_wait = trailer_gap[e];
+        trailer_beat = trailer_data[e];
+        trailer_beat_tag = trailer_tag[e];
+        fi_state = 3;
+      end else begin
+        fi_state = (fi_state == 1 && !fi_cell.lone) ? 2 : 0;
+      end
+    end
+    if (fi_state == 3) begin
+      if (trailer_wait == 0) fi_state = 4;
+      else trailer_wait--;
     end
     // The first cell that is due goes next, so a delayed path holds up no other
     if (fi_state == 0) begin
@@ -874,6 +971,11 @@ module tb_mudbanker_sar;
       fi_valid <= 1'b1;
       fi_data <= fi_cell.beat1;
       fi_tag <= fi_cell.tag;
+      fi_last <= 1'b1;
+    end else if (fi_state == 4) begin
+      fi_valid <= 1'b1;
+      fi_data <= trailer_beat;
+      fi_tag <= trailer_beat_tag;
       fi_last <= 1'b1;
     end else begin
       fi_valid <= 1'b0;
@@ -1214,8 +1316,9 @@ module tb_mudbanker_sar;
   endtask
 
   // Every payload byte of every row reaches egress intact: each 16-column block of a row carries
-  // 16 bytes of every path and the last 7 columns 7 bytes. A row buffer port cycle taken for
-  // anything else would cost one byte of eight paths in some block.
+  // 16 bytes of every path and the last 7 columns 7 bytes, less the stuff bytes of egress positive
+  // justifications. A row buffer port cycle taken for anything else would cost one byte of eight
+  // paths in some block.
   function automatic void check_row_blocks(int first_frame, int last_frame, string what);
     int short_blocks;
     longint bytes;
@@ -1231,7 +1334,7 @@ module tb_mudbanker_sar;
           key = f * 100 + row * 10 + b;
           good = receiver.place_good.exists(key) ? receiver.place_good[key] : 0;
           bad = receiver.place_bad.exists(key) ? receiver.place_bad[key] : 0;
-          want = PATHS * ((b < 5) ? 16 : 7);
+          want = PATHS * ((b < 5) ? 16 : 7) - (receiver.place_void.exists(key) ? receiver.place_void[key] : 0);
           bytes += good;
           if (good != want || bad != 0) begin
             short_blocks++;
@@ -1291,11 +1394,22 @@ module tb_mudbanker_sar;
   task automatic test_alarms();
     for (int n = 0; n < frames_to_run; n++) begin
       wait_block(n, 30);
-      for (int p = 20; p < 33; p++) begin
+      for (int p = 20; p < 34; p++) begin
         logic [63:0] mask;
         mask = 64'hFFFF_FFFF_FFFF_FFE0;
         if (ingress.state[p].state == LOP) mask[23:20] = 4'h0;
         check_pi_state(p, mask, $sformatf("alarms, frame %0d", n));
+      end
+
+      // All-ones pointers in frames 1, 3 and 4 with an invalid one in frame 2 leave path 33 in LOP
+      if (n == 4 || n == 5) begin
+        logic [31:0] high;
+        logic [1:0] expected;
+        expected = (n == 4) ? LOP : AIS;
+        ahb_read(12'h404 + 12'(8 * 33), high);
+        if (high[5:4] !== expected)
+          fail($sformatf("alarms: PI_STATE[33] state %0d after frame %0d, expected %0d (all-ones in frames 1, 3 to %0d)",
+                         high[5:4], n, expected, n));
       end
     end
     if (ingress.state[22].state != NORM || ingress.state[23].state != NORM || ingress.state[24].state != NORM ||
@@ -1309,6 +1423,63 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "alarms, other paths");
     check_egress_recovered(20, receiver.frame_number - 2, "NDF path");
     check_egress_recovered(25, receiver.frame_number - 2, "NDF path with one flag bit wrong");
+  endtask
+
+  // A reset of the other domain reaches a port through a synchronizer on the port's clock. The resets fall
+  // 1 ns after the bench's input delay, between two edges.
+  localparam int LINE_RESET_READY_EDGES = 3;
+  localparam int FABRIC_RESET_ONES_EDGES = 5;
+
+  task automatic count_edges_to_ready_low();
+    int edges;
+    #1.5;
+    edges = 0;
+    while (fi_ready === 1'b1 && edges < 12) begin
+      @(posedge fab_clk);
+      #0.1;
+      edges++;
+    end
+    $display("fi_ready fell at fab_clk edge %0d after line_rst_n", edges);
+    if (edges != LINE_RESET_READY_EDGES)
+      fail($sformatf("fi_ready fell at fab_clk edge %0d after line_rst_n fell between edges, expected %0d", edges,
+                     LINE_RESET_READY_EDGES));
+  endtask
+
+  task automatic count_edges_to_all_ones();
+    int edges;
+    #1.5;
+    edges = 0;
+    while (!(tbo_data0 === '1 && tbo_data1 === '1) && edges < 12) begin
+      @(posedge line_clk);
+      #0.1;
+      edges++;
+    end
+    $display("egress ports all-ones at line_clk edge %0d after fab_rst_n", edges);
+    if (edges != FABRIC_RESET_ONES_EDGES)
+      fail($sformatf("egress ports all-ones at line_clk edge %0d after fab_rst_n fell between edges, expected %0d",
+                     edges, FABRIC_RESET_ONES_EDGES));
+    for (int k = 1; k <= 8; k++) begin
+      @(posedge line_clk);
+      #0.1;
+      if (tbo_data0 !== '1 || tbo_data1 !== '1) begin
+        fail($sformatf("egress ports left all-ones %0d line_clk edges into the fabric reset", edges + k));
+        break;
+      end
+    end
+  endtask
+
+  logic [31:0] kept_pg[2][PATHS];
+  logic [63:0] kept_pi[2][PATHS];
+
+  task automatic read_path_states(int index);
+    for (int p = 0; p < PATHS; p++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      ahb_read(12'h800 + 12'(4 * p), kept_pg[index][p]);
+      ahb_read(12'h400 + 12'(8 * p), low);
+      ahb_read(12'h404 + 12'(8 * p), high);
+      kept_pi[index][p] = {high, low};
+    end
   endtask
 
   task automatic test_resets();
@@ -1332,6 +1503,10 @@ module tb_mudbanker_sar;
     #3.3;
     line_rst_n = 1'b0;
     fi_high_expected = 1'b0;
+
+    fork
+      count_edges_to_ready_low();
+    join_none
     repeat (12) @(posedge fab_clk);
     fi_low_cycles = 100;
     egress_timing_checked = 1'b0;
@@ -1342,6 +1517,23 @@ module tb_mudbanker_sar;
     repeat (4) @(posedge fab_clk);
     if (fo_in_cell) fail("the cell cut by the line reset never finished");
     repeat (200) @(posedge line_clk);
+
+    // Path state is kept through a line reset alone
+    read_path_states(0);
+    read_path_states(1);
+    for (int p = 0; p < PATHS; p++) begin
+      pg_state_t s;
+      s = pg_state_t'(kept_pg[0][p]);
+      if (kept_pg[1][p] !== kept_pg[0][p] || kept_pi[1][p] !== kept_pi[0][p])
+        fail($sformatf("path %0d state changed in the line reset: PG_STATE %08h then %08h, PI_STATE %016h then %016h", p,
+                       kept_pg[0][p], kept_pg[1][p], kept_pi[0][p], kept_pi[1][p]));
+      if ((kept_pi[0][p] & 64'hFFFFFFFF_FFFFFFE0) !== (64'(ingress.state[p]) & 64'hFFFFFFFF_FFFFFFE0))
+        fail($sformatf("line reset: PI_STATE[%0d] reads %016h, model %016h", p, kept_pi[0][p], ingress.state[p]));
+      if (!s.run || s.force_ais || stores.unread(p, s.rd_count) < 1 || stores.unread(p, s.rd_count) > 4 ||
+          16 * stores.unread(p, s.rd_count) - int'(s.rd_offset) < 2)
+        fail($sformatf("line reset: PG_STATE[%0d] reads %08h with write count %0d", p, kept_pg[0][p],
+                       stores.write_count[p]));
+    end
     release_line_at_frame = 1'b1;
     while (frames_started < 3) @(block_event);
     @(posedge fab_clk);
@@ -1350,10 +1542,14 @@ module tb_mudbanker_sar;
     repeat (20) @(posedge fab_clk);
     fi_high_expected = 1'b1;
 
-    // Fabric reset in mid-frame
+    // Fabric reset in mid-frame, with the egress ports in the payload columns of a row
     wait_block(3, 10);
+    while ((egress_word % ROW_WORDS) / 12 < 3 || (egress_word % ROW_WORDS) / 12 > 80) @(posedge line_clk);
     #2.7;
     fab_rst_n = 1'b0;
+    fork
+      count_edges_to_all_ones();
+    join_none
     fi_high_expected = 1'b0;
     sb_resync_old = 1'b0;
     sb_resync_frame = 4;
@@ -1572,10 +1768,65 @@ module tb_mudbanker_sar;
     if (status[8] !== 1'b0) fail("STATUS ING_DROP set by a stall of 89 cycles in block 16");
   endtask
 
+  // Four egress paths each get a lone second beat after their next cell. Its tag names the same path, another
+  // path, path 100, and another path after an idle cycle.
+  localparam int TRAILER_SOURCES[4] = '{1, 2, 3, 4};
+  localparam int TRAILER_TARGETS[4] = '{1, 5, -1, 6};
+  localparam int TRAILER_GAPS[4] = '{0, 0, 0, 1};
+  int trailer_discards;
+  int trailer_lone_before;
+
+  task automatic arm_lone_second_beats();
+    wait_block(1, 30);
+    trailer_discards = discards_taken;
+    trailer_lone_before = stores.lone_seconds;
+    for (int i = 0; i < 4; i++) begin
+      int e;
+      int q;
+      e = egress_of[TRAILER_SOURCES[i]];
+      q = (TRAILER_TARGETS[i] < 0) ? 100 : egress_of[TRAILER_TARGETS[i]];
+      trailer_paths.push_back(e);
+      trailer_other.push_back(q);
+      trailer_gap[e] = TRAILER_GAPS[i];
+      trailer_data[e] = {8'hD0 + 8'(i), 56'h5A_A5_3C_C3_69_96_0F};
+      trailer_tag[e] = {9'h0, 7'(q), 6'd9, 8'h00, 2'b00};
+      trailer_armed[e] = 1'b1;
+    end
+    trailer_scan_frames = 3;
+  endtask
+
+  task automatic check_lone_second_beats();
+    while (trailer_scan_frames > 0) @(block_event);
+    foreach (trailer_paths[i]) begin
+      int e;
+      string when;
+      e = trailer_paths[i];
+      when = (TRAILER_GAPS[i] == 0) ? "right after" : "one idle cycle after";
+      $display("lone second beat for path %0d %s a cell of egress path %0d: cell sent whole %0d times, lone beat bytes sent %0d times",
+               trailer_other[i], when, e, trailer_whole[e], trailer_stray[e]);
+      if (trailer_cycle[e] < 0) begin
+        fail($sformatf("no lone second beat sent after a cell of egress path %0d", e));
+        continue;
+      end
+      if (trailer_whole[e] != 1)
+        fail($sformatf("egress path %0d sent the cell before a lone second beat for path %0d whole %0d times", e,
+                       trailer_other[i], trailer_whole[e]));
+      if (trailer_stray[e] != 0)
+        fail($sformatf("the bytes of a lone second beat for path %0d %s a cell of path %0d were sent %0d times",
+                       trailer_other[i], when, e, trailer_stray[e]));
+      check_generator_state(e, "after a lone second beat");
+      if (trailer_other[i] != e && trailer_other[i] < PATHS)
+        check_generator_state(trailer_other[i], "after a lone second beat for this path");
+    end
+    if (stores.lone_seconds - trailer_lone_before != 4)
+      fail($sformatf("%0d lone second beats taken, expected 4", stores.lone_seconds - trailer_lone_before));
+  endtask
+
   task automatic test_store();
     int underflow;
     int overflow;
     logic [31:0] status;
+    arm_lone_second_beats();
     repeat_egress = egress_of[40];
     for (int i = 0; i < 3; i++) begin
       int path;
@@ -1606,6 +1857,7 @@ module tb_mudbanker_sar;
     repeat (1500) @(posedge fab_clk);
     check_counters(0, 0, 0, 0);
     check_status(32'h3, "STATUS after recovery");
+    check_lone_second_beats();
 
     // Path 40 is the only one that underflows, and each underflow sends the last cell read once more
     $display("store: %0d output blocks repeat cell %0d of egress path %0d", repeat_blocks, repeat_cell, repeat_egress);
@@ -1615,6 +1867,7 @@ module tb_mudbanker_sar;
     for (int i = 0; i < 3; i++) check_egress_recovered(40 + i, receiver.frame_number - 2, "store recovery");
     overload_store();
     lone_first_beats();
+    check_overflow_recovery();
   endtask
 
   // Ingress path 61 set to the egress path of path 60 for ten blocks, as when software moves a
@@ -1658,6 +1911,14 @@ module tb_mudbanker_sar;
     ahb_write(REG_EGR_UNDERFLOW, 32'h0);
     underflow_baseline = 0;
 
+    // Sixteen cells a block for one path, then bursts of extra cells between two visits
+    sixteen_to_one();
+    overflow_bursts();
+    wait_frame(event_frame + 6);
+    ahb_write(REG_STATUS, 32'h0C00);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+
     // Both paths come back once the tag is set back, and no other path notices
     wait_frame(frames_to_run);
     repeat (1500) @(posedge fab_clk);
@@ -1665,6 +1926,118 @@ module tb_mudbanker_sar;
     check_egress_intact(receiver.frame_number - 2, "overload, other paths");
     check_egress_recovered(kept, receiver.frame_number - 2, "overloaded egress path");
     check_egress_recovered(moved, receiver.frame_number - 2, "egress path left without cells");
+  endtask
+
+  // Sixteen ingress paths tagged to one egress path. Every visit then finds sixteen cells more than the
+  // last, which must count as an overflow each time, however the write count wraps.
+  localparam int CROWD_SOURCES[16] = '{50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 62, 63, 64, 65, 66, 67};
+  localparam int CROWD_VISITS = 8;
+
+  task automatic sixteen_to_one();
+    int target;
+    int overflow;
+    int recentred;
+    int frame;
+    logic [31:0] data;
+    pg_state_t s;
+    target = egress_of[CROWD_SOURCES[0]];
+    frame = event_frame + 4;
+    foreach (CROWD_SOURCES[i]) excuse(CROWD_SOURCES[i], frames_to_run + 8);
+    wait_block(frame, 2);
+    for (int i = 1; i < 16; i++) begin
+      int path;
+      path = CROWD_SOURCES[i];
+      old_conn_tag[path] = conn_tag_of(path, 1'b0);
+      old_conn_until[path] = frame * 64 + 8;
+      ahb_write(12'h406 + 12'(8 * path), {conn_tag_of(CROWD_SOURCES[0], 1'b0), 16'h0}, 3'd1);
+    end
+
+    // Visits counted from the end of one block's production to the end of another's
+    wait_block(frame, 8);
+    wait_generator_idle();
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    recentred = 0;
+    for (int v = 0; v < CROWD_VISITS; v++) begin
+      wait_generator_idle();
+      ahb_read(12'h800 + 12'(4 * target), data);
+      s = pg_state_t'(data);
+      if (s.run && s.rd_offset == 4'd8) recentred++;
+    end
+    read_register(REG_EGR_OVERFLOW, overflow);
+    $display("sixteen ingress paths to egress path %0d: %0d overflows in %0d visits, read offset 8 after %0d of them",
+             target, overflow, CROWD_VISITS, recentred);
+    if (overflow != CROWD_VISITS)
+      fail($sformatf("sixteen cells a block for egress path %0d: EGR_OVERFLOW_COUNT %0d after %0d visits", target,
+                     overflow, CROWD_VISITS));
+    if (recentred != CROWD_VISITS)
+      fail($sformatf("sixteen cells a block for egress path %0d: recentred at %0d of %0d visits", target, recentred,
+                     CROWD_VISITS));
+
+    for (int i = 1; i < 16; i++) begin
+      int path;
+      path = CROWD_SOURCES[i];
+      old_conn_tag[path] = conn_tag_of(CROWD_SOURCES[0], 1'b0);
+      old_conn_until[path] = frame * 64 + 64;
+      ahb_write(12'h406 + 12'(8 * path), {conn_tag_of(path, 1'b0), 16'h0}, 3'd1);
+    end
+  endtask
+
+  // Extra cells for one path, sent back to back once the fabric has gone quiet after a block's production.
+  // The paths come last in the generator's order, so each burst ends before the path's next visit.
+  localparam int BURST_PATHS[4] = '{95, 94, 93, 92};
+  localparam int BURST_CELLS[4] = '{32, 5, 16, 17};
+
+  task automatic overflow_bursts();
+    for (int i = 0; i < 4; i++) excuse_egress(BURST_PATHS[i], frames_to_run + 8);
+    wait_block(event_frame + 5, 4);
+    for (int i = 0; i < 4; i++) begin
+      int e;
+      int overflow;
+      int quiet;
+      logic [31:0] data;
+      pg_state_t s;
+      e = BURST_PATHS[i];
+      wait_generator_idle();
+      if (produced_block(egress_word) >= 14 && produced_block(egress_word) <= 16) wait_generator_idle();
+      ahb_write(REG_EGR_OVERFLOW, 32'h0);
+      quiet = 0;
+      for (int guard = 0; guard < 150 && quiet < 8; guard++) begin
+        @(posedge fab_clk);
+        quiet = (fo_valid !== 1'b1 && fi_state == 0 && loop_queue.size() == 0) ? quiet + 1 : 0;
+      end
+      burst_first[e] = -1;
+      for (int c = 0; c < BURST_CELLS[i]; c++) begin
+        fabric_cell_t x;
+        x = lone_cell(e, {$urandom, $urandom}, {$urandom, $urandom}, 1'b0);
+        x.tag[15:10] = BURST_MARK;
+        extra_queue.push_back(x);
+      end
+      wait_generator_idle();
+      read_register(REG_EGR_OVERFLOW, overflow);
+      ahb_read(12'h800 + 12'(4 * e), data);
+      s = pg_state_t'(data);
+      $display("%0d extra cells for egress path %0d in %0d cycles: %0d overflows, PG_STATE %08h, %0d cells unread by the model",
+               BURST_CELLS[i], e, burst_last[e] - burst_first[e] + 1, overflow, data, stores.unread(e, s.rd_count));
+      if (overflow != 1)
+        fail($sformatf("%0d extra cells for egress path %0d between two visits: EGR_OVERFLOW_COUNT %0d, expected 1",
+                       BURST_CELLS[i], e, overflow));
+      if (!s.run || s.aligned || s.rd_offset != 4'd8 || stores.unread(e, s.rd_count) < 2 || stores.unread(e, s.rd_count) > 3)
+        fail($sformatf("%0d extra cells for egress path %0d between two visits: PG_STATE %08h with write count %0d, not recentred",
+                       BURST_CELLS[i], e, data, stores.write_count[e]));
+    end
+  endtask
+
+  // Every path of these runs finds J1 again and comes back
+  task automatic check_overflow_recovery();
+    logic [31:0] data;
+    foreach (CROWD_SOURCES[i]) check_egress_recovered(CROWD_SOURCES[i], receiver.frame_number - 2, "after sixteen paths to one");
+    foreach (BURST_PATHS[i]) begin
+      pg_state_t s;
+      check_egress_recovered(receiver.source_path[BURST_PATHS[i]], receiver.frame_number - 2, "after a burst of extra cells");
+      ahb_read(12'h800 + 12'(4 * BURST_PATHS[i]), data);
+      s = pg_state_t'(data);
+      if (!s.run || !s.aligned || s.ais) fail($sformatf("PG_STATE[%0d] reads %08h after a burst of extra cells", BURST_PATHS[i], data));
+    end
   endtask
 
   // Lone first beats (design review DR-28). Two paths have their read position
@@ -1923,6 +2296,51 @@ module tb_mudbanker_sar;
     $display("cells that still carried the old connection tag after its write: %0d", late_tags);
   endtask
 
+  // Underflows with a fabric delay that varies from cell to cell, counted after the paths have settled.
+  // low_fill gives the lowest reading of each frame, and the lowest value read over the run is reported.
+  task automatic test_fabric_delay();
+    int settle;
+    int underflows;
+    int overflows;
+    int lowest;
+    int lowest_path;
+    int lowest_frame;
+    logic [31:0] status;
+    logic [31:0] data;
+    settle = 8;
+    void'($value$plusargs("settle_frames=%d", settle));
+    wait_frame(settle);
+    ahb_write(REG_EGR_UNDERFLOW, 32'h0);
+    ahb_write(REG_EGR_OVERFLOW, 32'h0);
+    ahb_write(REG_STATUS, 32'h1C00);
+    underflow_baseline = 0;
+    lowest = 64;
+    lowest_path = -1;
+    lowest_frame = -1;
+    while (frames_started <= frames_to_run) begin
+      for (int e = 0; e < PATHS && frames_started <= frames_to_run; e++) begin
+        pg_state_t s;
+        ahb_read(12'h800 + 12'(4 * e), data);
+        s = pg_state_t'(data);
+        if (s.run && s.aligned && int'(s.low_fill) < lowest) begin
+          lowest = int'(s.low_fill);
+          lowest_path = e;
+          lowest_frame = frames_started - 1;
+        end
+      end
+    end
+    repeat (1500) @(posedge fab_clk);
+    read_register(REG_EGR_UNDERFLOW, underflows);
+    read_register(REG_EGR_OVERFLOW, overflows);
+    ahb_read(REG_STATUS, status);
+    $display("fabric delay %0d to %0d cycles, seed %0d, frames %0d to %0d: %0d underflows, %0d overflows, lowest fill read %0d (egress path %0d, frame %0d), STATUS bits 12:10 %03b",
+             loop_delay, loop_delay + delay_spread, delay_seed, settle, frames_to_run, underflows, overflows, lowest,
+             lowest_path, lowest_frame, status[12:10]);
+    if (underflows != 0 || overflows != 0 || status[12:10] != 3'b000)
+      fail($sformatf("fabric delay %0d to %0d cycles: %0d underflows and %0d overflows on fault-free traffic", loop_delay,
+                     loop_delay + delay_spread, underflows, overflows));
+  endtask
+
   task automatic test_collision();
     int waits;
 
@@ -1950,8 +2368,12 @@ module tb_mudbanker_sar;
 
   // New read offsets, set in frame 0 after cell 16 and while the paths still look for J1
   task automatic move_read_offsets();
-    logic [31:0] data;
     wait_block(0, 22);
+    write_read_offsets();
+  endtask
+
+  task automatic write_read_offsets();
+    logic [31:0] data;
     for (int first = 0; first < moved_paths.size(); first += 3) begin
       longint start;
       wait_generator_idle();
@@ -2239,6 +2661,7 @@ module tb_mudbanker_sar;
     int raising[$];
     int lowering[$];
     int lowered;
+    int lowest;
     for (int rank = 0; rank < 4; rank++) begin
       for (int e = 0; e < PATHS; e++) begin
         bit high16;
@@ -2246,26 +2669,41 @@ module tb_mudbanker_sar;
             level_unsure[e] != rank % 2)
           continue;
         high16 = level_block16[e] == level_high[e];
-        if (START_FILL + 16 * level_low[e] == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
-        if (START_FILL + 16 * level_low[e] == START_FILL && rank < 2) lowering.push_back(e);
+        lowest = START_FILL + fill_shift[e] + 16 * level_low[e];
+        if (fill_shift[e] == 0 && lowest == START_FILL - 16 && high16 == (rank < 2)) raising.push_back(e);
+        if (lowest + 1 > JUSTIFY_ABOVE && lowest <= JUSTIFY_ABOVE + 1 && rank < 2) lowering.push_back(e);
       end
     end
     for (int e = 0; e < PATHS; e++) begin
       if (!scripted_source[receiver.source_path[e]] && level_blocks[e] >= CELLS && level_unsure[e] == 0 &&
-          level_low[e] == 0 && level_high[e] == 0)
+          level_low[e] == 0 && level_high[e] == 0 && START_FILL + fill_shift[e] + 1 > JUSTIFY_ABOVE)
         lowering.push_back(e);
     end
-    $display("paths whose lowest fill is 24 with readings a cell apart: %0d, paths at 40: %0d", raising.size(),
-             lowering.size());
+    $display("paths whose lowest fill is %0d with readings a cell apart: %0d, paths at %0d or %0d: %0d", START_FILL - 16,
+             raising.size(), JUSTIFY_ABOVE, JUSTIFY_ABOVE + 1, lowering.size());
     if (raising.size() == 0) begin
       fail("no path at this frame phase reads a fill that differs by a cell within a frame");
       return;
     end
-    for (int i = 0; i < 3 && i < raising.size(); i++) begin
+    for (int i = 0; i < 2 && i < raising.size(); i++) begin
       fill_targets.push_back(raising[i]);
       fill_event[raising[i]] = source.frames_built;
       source.add_event(receiver.source_path[raising[i]], source.frames_built, EV_INC);
     end
+
+    // A path whose lowest fill lies below the band but above 24 must be justified too, because its readings
+    // can all be taken just after a cell has landed, and one late cell then reads 16 less
+    for (int e = 0; e < PATHS; e++) begin
+      int low;
+      low = START_FILL + fill_shift[e] + 16 * level_low[e];
+      if (fill_shift[e] > 0 && level_blocks[e] >= CELLS && level_unsure[e] == 0 && low > 24 && low < JUSTIFY_BELOW) begin
+        fill_targets.push_back(e);
+        fill_event[e] = source.frames_built;
+        source.add_event(receiver.source_path[e], source.frames_built, EV_INC);
+        break;
+      end
+    end
+    if (fill_targets.size() < 3) fail("no path with a lowest fill between 24 and the band");
     lowered = 4 - fill_targets.size();
     for (int i = 0; i < lowered && i < lowering.size(); i++) begin
       fill_targets.push_back(lowering[i]);
@@ -2273,15 +2711,16 @@ module tb_mudbanker_sar;
       source.add_event(receiver.source_path[lowering[i]], source.frames_built, EV_DEC);
     end
     // The paths left are kept for justifications with J1 found ahead of H3
-    for (int i = 3; i < raising.size(); i++) ahead_raising.push_back(raising[i]);
+    for (int i = 2; i < raising.size(); i++) ahead_raising.push_back(raising[i]);
     for (int i = lowered; i < lowering.size(); i++) ahead_lowering.push_back(lowering[i]);
 
     foreach (fill_targets[i]) begin
       int e;
       e = fill_targets[i];
       $display("egress path %0d (from %0d, visit %0d of the block): lowest fill %0d, highest %0d, ingress %s in frame %0d",
-               e, receiver.source_path[e], order_of[e], START_FILL + 16 * level_low[e], START_FILL + 16 * level_high[e],
-               (i < 3 && i < raising.size()) ? "increment" : "decrement", fill_event[e]);
+               e, receiver.source_path[e], order_of[e], START_FILL + fill_shift[e] + 16 * level_low[e],
+               START_FILL + fill_shift[e] + 16 * level_high[e],
+               (i < 3) ? "increment" : "decrement", fill_event[e]);
     end
   endtask
 
@@ -2363,8 +2802,10 @@ module tb_mudbanker_sar;
     bit chosen;
     bit ahead_planned;
     bit baseline_taken;
+    bit offsets_moved;
     previous = -1;
     index = 0;
+    offsets_moved = 1'b0;
     chosen = 1'b0;
     ahead_planned = 1'b0;
     baseline_taken = 1'b0;
@@ -2378,7 +2819,11 @@ module tb_mudbanker_sar;
       held = (previous >= 0 && (block - previous + CELLS) % CELLS != 1);
       read_followed(block, production_end, held);
       previous = block;
-      if (!chosen && frames_started >= 2 && word_index >= 8 * BLOCK_WORDS) begin
+      if (!offsets_moved && frames_started == 1 && word_index >= 22 * BLOCK_WORDS) begin
+        write_read_offsets();
+        offsets_moved = 1'b1;
+      end
+      if (!chosen && frames_started >= 2 && word_index >= 16 * BLOCK_WORDS) begin
         choose_fill_targets();
         chosen = 1'b1;
       end
@@ -2410,6 +2855,18 @@ module tb_mudbanker_sar;
         fp_word += 100;
         for (int p = 0; p < 43; p++) scripted_source[p] = 1'b1;
         for (int p = 0; p < 10; p++) source.add_event(p, event_frame, (p % 2 == 0) ? EV_INC : EV_DEC);
+
+        // A path starts three cells past its read position at offset 8, which puts its lowest fill at 24 or
+        // 40. Read offset 3, set in frame 0 while the paths look for J1, puts it at 29 or 45 on sixteen
+        // paths, so that some justify negatively.
+        for (int k = 0; k < 16; k++) begin
+          int e;
+          e = egress_of[48 + 3 * k];
+          moved_paths.push_back(e);
+          moved_offset[e] = 3;
+          fill_shift[e] = 5;
+          start_ptr[48 + 3 * k] = 430 + 2 * k;
+        end
         start_ptr[41] = 0;
         start_ptr[42] = 782;
         source.add_event(10, event_frame, EV_INC);
@@ -2456,6 +2913,9 @@ module tb_mudbanker_sar;
         for (int n = 1; n <= 4; n++) source.add_event(30, n, EV_RAW, invalid_for(30), 10'd0, 4'b0110);
         for (int n = 0; n <= 1; n++) source.add_event(31, n, EV_RAW, invalid_for(31), 10'd0, 4'b0110);
         for (int n = 0; n <= 2; n++) source.add_event(32, n, EV_NDF, 400);
+        source.add_event(33, 1, EV_AIS);
+        source.add_event(33, 2, EV_RAW, 1000, 10'd0, 4'b0110);
+        for (int n = 3; n <= 5; n++) source.add_event(33, n, EV_AIS);
 
         // Counts preloaded so that the limits are reached within a few frames
         state = configured_state(22);
@@ -2474,7 +2934,12 @@ module tb_mudbanker_sar;
         state = configured_state(32);
         state.state = LOP;
         preload[32] = state;
-        for (int p = 20; p < 33; p++) excuse(p, frames_to_run + 2);
+
+        // Path 33 as a fabric reset leaves it, with its connection set
+        state = pi_default();
+        state.conn_tag = conn_tag_of(33, 1'b0);
+        preload[33] = state;
+        for (int p = 20; p < 34; p++) excuse(p, frames_to_run + 2);
         excuse(20, 3);
         excuse(25, 3);
       end
@@ -2521,6 +2986,13 @@ module tb_mudbanker_sar;
           if (moved_offset[e] == 0) offset_paths.push_back(e);
           start_ptr[receiver.source_path[e]] = 430 + 2 * k;
         end
+      end
+      "fabric_delay": begin
+        // Every ingress path makes a positive justification every fourth frame, in four phases
+        frames_to_run = 80;
+        void'($value$plusargs("frames=%d", frames_to_run));
+        for (int p = 0; p < PATHS; p++)
+          for (int n = 1; n < frames_to_run + 2; n++) if ((n + p) % 4 == 0) source.add_event(p, n, EV_INC);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2613,11 +3085,18 @@ module tb_mudbanker_sar;
     redirected_cells = 0;
     fi_state = 0;
     loop_delay = 2;
+    delay_spread = 0;
+    void'($value$plusargs("fabric_delay=%d", loop_delay));
+    void'($value$plusargs("fabric_spread=%d", delay_spread));
+    delay_seed = 1;
+    void'($value$plusargs("seed=%d", delay_seed));
+    delay_state = 32'h9E3779B9 ^ 32'(delay_seed);
     inject_every = 0;
     injected = 0;
     repeat_egress = -1;
     repeat_blocks = 0;
     repeat_cell = -1;
+    trailer_scan_frames = 0;
     forwarded = 0;
     collision_sweep = 1'b0;
     fo_in_cell = 1'b0;
@@ -2645,7 +3124,14 @@ module tb_mudbanker_sar;
       hold_from_frame[p] = 0;
       held_count[p] = 0;
       cells_to[p] = 0;
+      fill_shift[p] = 0;
+      path_ready[p] = 0;
       cell15_index[p] = -1;
+      trailer_armed[p] = 1'b0;
+      burst_first[p] = 0;
+      trailer_cycle[p] = -1;
+      trailer_whole[p] = 0;
+      trailer_stray[p] = 0;
       delivered[p] = 0;
       order_of[order_path(p)] = p;
       scripted_source[p] = 1'b0;
@@ -2693,6 +3179,7 @@ module tb_mudbanker_sar;
       "ahb_inflight": test_ahb_inflight();
       "collision": test_collision();
       "offset15": test_offset15();
+      "fabric_delay": test_fabric_delay();
       default: ;
     endcase
 
