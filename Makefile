@@ -246,6 +246,7 @@ ci:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
 	$(MAKE) eco-bench-more
+	$(MAKE) fabric-delay
 	$(MAKE) unit-benches
 	$(MAKE) flow-ci
 
@@ -455,6 +456,16 @@ ECO_MORE_RUNS := justify resets paths96 collision eco_block16 eco_phase
 .PHONY: eco-bench-more
 eco-bench-more: $(ECO)/sources.done
 	cd $(ECO) && $(PIN) tests/run_bench.sh $(ECO_MORE_RUNS)
+
+# No underflow with a fabric delay that varies from 30 to 50 cycles per cell
+# (Mudbanker-SAR plan, section Pointer generation), one run of 80 frames per
+# seed in each revision. CI takes one seed; tests/fabric_delay.sh takes more.
+FABRIC_DELAY_SEEDS ?= 1
+
+.PHONY: fabric-delay
+fabric-delay: $(ECO)/sources.done
+	SEEDS="$(FABRIC_DELAY_SEEDS)" $(PIN) tests/fabric_delay.sh
+	SEEDS="$(FABRIC_DELAY_SEEDS)" $(PIN) tests/fabric_delay.sh $(ECO)
 
 # The ECO revision to GDS with its views, the own checks on it, and its
 # sign-off run. It rewires spares only, so its clock leaves are the base's.
