@@ -196,6 +196,7 @@ module tb_mudbanker_sar;
   int word_index;
   int frames_started;
   longint line_cycle;
+  realtime line_edge_time;
   sar_frame_record line_frame;
   int move_frame;
   int move_word;
@@ -378,6 +379,7 @@ module tb_mudbanker_sar;
 
   always @(posedge line_clk) begin
     line_cycle++;
+    line_edge_time = $realtime;
 
     // Egress capture and frame timing
     if (tbo_fp === 1'b1) begin
@@ -1445,6 +1447,40 @@ module tb_mudbanker_sar;
                      LINE_RESET_READY_EDGES));
   endtask
 
+  // The line reset clears the egress ports at once, not at the next line_clk edge
+  function automatic bit egress_ports_zero();
+    return tbo_data0 === '0 && tbo_data1 === '0 && tbo_j0 === 1'b0;
+  endfunction
+
+  task automatic check_egress_zero_in_line_reset();
+    realtime next_edge;
+    int edges;
+
+    next_edge = line_edge_time + line_period;
+    if (egress_ports_zero()) fail("egress ports already zero when line_rst_n fell");
+    if (next_edge - $realtime < 2.5)
+      fail($sformatf("line_rst_n fell %0.2f ns before a line_clk edge, too late to see the ports clear first",
+                     next_edge - $realtime));
+    #(next_edge - $realtime - 0.3);
+    if (!egress_ports_zero())
+      fail($sformatf("egress ports %08h %08h, tbo_j0 %b, 0.3 ns before the first line_clk edge after line_rst_n fell",
+                     tbo_data0, tbo_data1, tbo_j0));
+
+    edges = 0;
+    forever begin
+      @(posedge line_clk);
+      #0.1;
+      if (line_rst_n_in !== 1'b0) break;
+      edges++;
+      if (!egress_ports_zero()) begin
+        fail($sformatf("egress ports %08h %08h, tbo_j0 %b, at line_clk edge %0d of the line reset", tbo_data0,
+                       tbo_data1, tbo_j0, edges));
+        break;
+      end
+    end
+    $display("egress ports zero from the fall of line_rst_n through %0d line_clk edges", edges);
+  endtask
+
   task automatic count_edges_to_all_ones();
     int edges;
     #1.5;
@@ -1499,13 +1535,22 @@ module tb_mudbanker_sar;
       end
       @(posedge fab_clk);
     end
-    $display("line reset with the second beat of a cell for path %0d waiting on fo_", fo_first_tag[22:16]);
+
+    // The fall also lands between line_clk edges, with payload on the egress ports
     #3.3;
+    while (line_edge_time + line_period - $realtime < 4.0 || (tbo_data0 === '0 && tbo_data1 === '0)) begin
+      if (hold_ready_cycles < 20) break;
+      @(posedge fab_clk);
+      #3.3;
+    end
+    $display("line reset with the second beat of a cell for path %0d waiting on fo_, %0.2f ns after a line_clk edge",
+             fo_first_tag[22:16], $realtime - line_edge_time);
     line_rst_n = 1'b0;
     fi_high_expected = 1'b0;
 
     fork
       count_edges_to_ready_low();
+      check_egress_zero_in_line_reset();
     join_none
     repeat (12) @(posedge fab_clk);
     fi_low_cycles = 100;
