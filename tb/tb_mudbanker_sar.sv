@@ -193,6 +193,7 @@ module tb_mudbanker_sar;
   bit source_armed;
   bit fp_running;
   bit release_line_at_frame;
+  bit tbi_j0_at_second_edge;
   int word_index;
   int frames_started;
   longint line_cycle;
@@ -460,9 +461,10 @@ module tb_mudbanker_sar;
       if (word_index % BLOCK_WORDS == 0) ->block_event;
 
       // The third edge after the reset rises is the first that samples, and it sees tbi_j0
-      if (release_line_at_frame && word_index == FRAME_WORDS - 2) begin
+      if (release_line_at_frame && word_index == FRAME_WORDS - (tbi_j0_at_second_edge ? 1 : 2)) begin
         line_rst_n <= 1'b1;
         release_line_at_frame = 1'b0;
+        tbi_j0_at_second_edge = 1'b0;
       end
       tbi_j0 <= (word_index == 0);
       tbi_data0 <= line_frame.words[0][word_index];
@@ -1661,6 +1663,58 @@ module tb_mudbanker_sar;
       if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
         fail($sformatf("egress path %0d fails after recovery", e));
     end
+
+    release_line_in_test_mode();
+  endtask
+
+  // In test mode the reset synchronizer passes line_rst_n straight through, so the line logic leaves reset as
+  // it rises. The hold synchronizer is still cleared by line_rst_n and releases at the second line_clk edge,
+  // so a tbi_j0 at that edge is refused and the line side waits for the next one.
+  task automatic release_line_in_test_mode();
+    int frame;
+    int refused;
+    int checked;
+
+    // Line reset late in a frame, between edges, with payload on the egress ports
+    frame = frames_started - 1;
+    if (word_index > 40 * BLOCK_WORDS) frame++;
+    wait_block(frame, 44);
+    do @(negedge line_clk); while (tbo_data0 === '0 && tbo_data1 === '0);
+    line_rst_n = 1'b0;
+    fi_high_expected = 1'b0;
+    egress_timing_checked = 1'b0;
+    receiver.tolerant = 1'b1;
+    fork
+      check_egress_zero_in_line_reset();
+    join_none
+    refused = frames_started;
+    sb_resync_old = 1'b1;
+    sb_resync_frame = refused + 1;
+    repeat (4) @(posedge line_clk);
+    test_mode = 1'b1;
+
+    // Released so that tbi_j0 of the next frame comes at the second edge
+    tbi_j0_at_second_edge = 1'b1;
+    release_line_at_frame = 1'b1;
+    while (line_rst_n !== 1'b1) @(posedge line_clk);
+    checked = sb_checked;
+    repeat (3) @(posedge line_clk);
+    test_mode = 1'b0;
+    $display("line reset released in test mode, tbi_j0 of frame %0d at the second line_clk edge", refused);
+
+    // Nothing of the refused frame reaches fo_, and the next frame is read from block 0
+    for (int cycle = 1; cycle <= 900; cycle++) begin
+      @(posedge fab_clk);
+      if (fo_valid === 1'b1) begin
+        fail($sformatf("fo_valid high %0d fab_clk cycles after a test mode line reset whose tbi_j0 came at the second line_clk edge",
+                       cycle));
+        break;
+      end
+    end
+    wait_block(refused + 1, 4);
+    if (sb_checked == checked || sb_resync_frame >= 0)
+      fail($sformatf("no cells of frame %0d after the line reset released in test mode", refused + 1));
+    $display("%0d cells of frame %0d checked after the test mode release", sb_checked - checked, refused + 1);
   endtask
 
   // The pulse at the old place is left out, and the first pulse at the new
