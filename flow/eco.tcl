@@ -44,7 +44,19 @@ for {set round 1} {$round <= $eco_design_rounds} {incr round} {
     size_eco_reads $eco_read_nets 1
   }
   repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+  # A cell that ends at the east end of the rows has its pins reached
+  # through a via at the row end, and the router's patch beside that via
+  # broke Metal1 spacing at sign-off (run closure-1-2, the port flop
+  # u_ing_cell_port.fo_tag[3]). A strip at the row ends keeps cells off it.
+  if {$round == 1} {
+    set block [ord::get_db_block]
+    set row_end [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] xMax}]]
+    set strip [odb::dbBlockage_create $block [expr {$row_end - $east_edge_strip}] [[$block getCoreArea] yMin] $row_end [[$block getCoreArea] yMax]]
+  }
   detailed_placement
+  if {$round == 1} {
+    odb::dbBlockage_destroy $strip
+  }
   global_route -end_incremental
   detailed_route -output_drc $report_dir/11_eco_design_drc.rpt
   extracted_timing 11_eco_design_$round

@@ -37,3 +37,7 @@ set eco_rounds 4
 set eco_cap_margin 12
 set eco_slew_margin 12
 set eco_design_rounds 2
+
+# Width kept free at the east end of the rows on the routed design, in
+# database units (four sites)
+set east_edge_strip 1920
