@@ -116,3 +116,18 @@ closure-1-1d-eco,66d6a1a,sign-off (ECO),0.101,0.00,0.080,,0,834190,same make sig
 citest-1-1d,66d6a1a,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci) passed in 14.9 minutes on seven processors while closure-1-1d was built on the others
 release-1-1-base,cb18e07,release (base),0.626,0.00,0.080,,0,834190,signoff run signoff/mudbanker_sar.toml --release on the release commit in the clone of closure-1-1d with its layouts: SIGNOFF PASS with 30 checks; record 18 of 18; 28 minutes (runs/release_1_1.rst)
 release-1-1-eco,cb18e07,release (ECO),0.101,0.00,0.080,,0,834190,signoff run signoff/mudbanker_sar_eco.toml --release on the same commit and clone: SIGNOFF PASS with 31 checks; record 19 of 19; 28 minutes (runs/release_1_1.rst)
+route-tally-gen,99fc5a8,detailed routing (stopped),,,,9586,21650,,make eco-revision THREADS=8 on the mended RTL with the tally of new cells in the generator: global placement HPWL 3.96 M um; global route left 16281 tracks over on 9586 gcell edges; detailed routing stopped at 21650 violations after 13 passes (runs/cell_tally.rst)
+route-tally-gen-band,d2fad25,routed repair,0.69,0.00,0.02,,0,,the same RTL with the justification band of 24 to 40: HPWL 3.02 M um; detailed routing 0 violations in 98 s; ECO opening 47.6% at detailed placement (runs/cell_tally.rst)
+place-no-tally,99fc5a8,global placement,,,,,,,the overflow term of the tally taken out for a trial (not kept): HPWL 2.93 M um (runs/cell_tally.rst)
+route-tally-port,e26784f,global routing,0.24,0.00,-0.05,,0,,the tally in the cell port beside the write counts: HPWL 2.96 M um; detailed routing 0 violations; slack before the routed repair (runs/cell_tally.rst)
+eco-reads-1-2,865dd1d,ECO revision (flow),-0.332,-0.88,0.091,,0,,make eco-revision on the mended base with release 1.1's spare regions and read nets (whose names no longer match the synthesis): 123 spare logic cells and 130 spares in all; 281 nets routed again; ECO opening 50.9% after routing; make eco-spare-sites and make eco-reads then wrote the settings in the tree
+mutants-1-2,865dd1d,sign-off (function),,,,,,,signoff run --only lock,design,bench,coverage,mutants: PASS; bench 38 s; coverage 98.2% of lines and 96.8% of branches; survivors 12 14 16 and 95
+mutants-1-2b,cfc5b82,sign-off (function),,,,,,,the same after the resets run's new cases: PASS; survivors 12 and 95; 14 and 16 caught by resets (5 min 33 s)
+fabric-delay,865dd1d,simulation,,,,,,,tests/fabric_delay.sh seeds 1 to 8 in each revision (30 to 50 fabric cycles per cell; 72 frames counted): 0 underflows and 0 overflows on every seed; release 1.1 gave 2 to 3 underflows a seed (runs/fabric_delay.rst)
+closure-1-2,3f5f562,sign-off (base),0.533,0.00,0.044,1,1,871066,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF FAIL with 28 passed and routing failed (1 Metal1 spacing fault at the port flop u_ing_cell_port.fo_tag[3] at the east row end); crossings 8 of 8 with the narrowed reset entries; own layout check FAIL (ECO opening 52.2%); IR 0.194% / 0.100%; 72.90 mW; stopped during the ECO revision's routing rounds once the fix below had passed
+pad4-1-2,3f5f562,routed repair,0.78,0.00,0.09,,0,,cells in the ECO opening padded by four sites in place of three (not kept): opening 47.6% after detailed placement and 50.9% after routing; clock check FAIL (u_rbo1's clock 0.707 ns ahead of its line_clk registers against 0.5 +- 0.2 ns)
+reroute-net87451,3f5f562,routed repair,,,,,,,net87451 of closure-1-2's routed design taken up and routed again alone: the same patch shapes at the row end
+edge-strip,07ab400,routed repair,0.67,0.00,0.09,,0,,closure-1-2's base through the routed repair again with a strip of four sites at the east row end: the port flop moved four sites west; signoff run --only routing: 6 of 6 items passed
+closure-1-2b,07ab400,sign-off (base),0.525,0.00,0.044,1,0,871073,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks (routing 6 of 6 with the east row-end strip; crossings 8 of 8); IR 0.194% / 0.100%; 72.91 mW; mutants 29 of 30 and 19 of 20; own layout check FAIL (ECO opening 52.2%); other own checks pass (runs/closure_1_2b.rst)
+closure-1-2b-eco,07ab400,ECO revision (flow),-0.258,,0.086,,1,,same make signoff: the metal-only ECO step kept 1 Metal1 spacing fault (a spare buffer's new wire at the pin of rebuffer102068) through ten routing rounds and failed; 130 spares; the ECO revision's checks and sign-off not reached; make exit 2 after 96 minutes
+citest-1-2b,07ab400,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci with the fabric-delay runs) passed in 13.6 minutes on seven processors while closure-1-2b was built on the others

@@ -2,19 +2,19 @@ name,figure,value
 mudbanker_sar,bench_egress_fabric_pct,62.73
 mudbanker_sar,bench_ingress_fabric_pct,62.73
 mudbanker_sar,bench_paths_at_rate,96
-mudbanker_sar,cell_area_um2,834190
+mudbanker_sar,cell_area_um2,871073
 mudbanker_sar,core_area_um2,4.04828e+06
 mudbanker_sar,die_area_um2,4.13778e+06
-mudbanker_sar,excepted_endpoints,2888
+mudbanker_sar,excepted_endpoints,3022
 mudbanker_sar,exceptions,14
-mudbanker_sar,hold_slack_ns,0.080423
+mudbanker_sar,hold_slack_ns,0.04379
 mudbanker_sar,max_delays_ns,48.333
 mudbanker_sar,period_ns,8.333
-mudbanker_sar,power_mw,70.8435
-mudbanker_sar,setup_slack_ns,0.625943
-mudbanker_sar,synth_cells,27916
-mudbanker_sar,timed_endpoints,36730
-mudbanker_sar,wire_length_um,4.00985e+06
+mudbanker_sar,power_mw,72.9053
+mudbanker_sar,setup_slack_ns,0.524635
+mudbanker_sar,synth_cells,29677
+mudbanker_sar,timed_endpoints,38540
+mudbanker_sar,wire_length_um,4.12821e+06
 mudbanker_sar_eco,bench_egress_fabric_pct,62.73
 mudbanker_sar_eco,bench_ingress_fabric_pct,62.73
 mudbanker_sar_eco,bench_paths_at_rate,96
