@@ -764,4 +764,16 @@ it by metal alone.
        clock. The reset crossing entries of the sign-off configuration name
        only the clear pins of the synchronizers, and the hold synchronizers
        have an entry of their own.
-     - ``resets`` (edge counts at the ports) and sign-off's crossing check
+     - ``resets`` (edge counts at the ports) and sign-off's crossing check.
+       The reset domain's own counts still clear at once, which the README
+       lists under Open items
+   * - DR-70
+     - On the layout of the mended RTL, sign-off's routing check found a
+       Metal1 spacing fault at the port flop ``u_ing_cell_port.fo_tag[3]``,
+       whose right side was the east end of the rows: the router reached its
+       Q pin through a via at the row end and patched the notch beside it.
+       The router's own check reported nothing, and routing the net again
+       gave the same patches.
+     - The routed repair keeps a strip of four sites at the east row end free
+       during its first detailed placement, which moves such cells west.
+     - sign-off's routing check (runs ``edge-strip`` and ``closure-1-2b``)

@@ -52,8 +52,8 @@ since its logic lands in the store channel.
 Spare cells
 -----------
 
-From release 1.1 the base layout carries 939 spare cells and 241 tie cells
-in its base layers, so that a change can be made by metal and via masks
+From release 1.1 the base layout carries spare cells and tie cells in its
+base layers (939 and 238 in run ``closure-1-2b``), so that a change can be made by metal and via masks
 alone. The layout picture in the README shows them highlighted. A group is
 two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
 each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
@@ -253,8 +253,12 @@ project's clock check), and the SRAM clock pins are taken earlier on
 purpose. In scan shift both clock ports run at 25 MHz. The resets are active low and asserted asynchronously, each
 released through a synchronizer on its own clock. Either reset may be applied
 alone: the other side holds its counts and ports until both are out of reset.
-The ports accept a transfer from the third edge of their clock after the reset
-input rises.
+It learns of the other reset through a two-stage synchronizer, so
+``fi_ready`` falls at the third ``fab_clk`` edge after ``line_rst_n`` falls,
+and the egress ports turn to all-ones at the fifth ``line_clk`` edge after
+``fab_rst_n`` falls. The ports sample inputs from the third edge of their
+clock after the reset input rises, and a registered ready rises at that edge
+(Mudbanker-SAR interface, section Reset release).
 
 Timing budgets
 --------------
@@ -501,11 +505,12 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts repeated path blocks
      - counts refills
    * - cells
-     - the base layout's, with 939 spares and 241 ties
-     - the same cells in the same places; 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie
-   * - setup and hold slack (sign-off, run ``closure-1-1d``)
-     - +0.626 ns and +0.080 ns
-     - +0.101 ns and +0.080 ns
+     - the base layout's, with 939 spares and 241 ties (release 1.1)
+     - the same cells in the same places; in release 1.1, 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie
+   * - setup and hold slack (sign-off, run ``closure-1-1d`` of release 1.1,
+       and ``closure-1-2b`` for the mended base)
+     - +0.626 ns and +0.080 ns (release 1.1); +0.525 ns and +0.044 ns
+     - +0.101 ns and +0.080 ns (release 1.1); not built on the mended base
 
 .. list-table:: What stays
    :header-rows: 1
