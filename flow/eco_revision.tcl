@@ -451,8 +451,10 @@ foreach entry $edit {
 }
 
 set groups {}
+set moved_pins {}
 foreach {name pin old new} $moves {
   dict lappend groups $old $name $pin $new
+  dict set moved_pins $name/$pin 1
 }
 set redrives {}
 set taken_over {}
@@ -477,6 +479,21 @@ dict for {old group} $groups {
   if {$take && [dict exists $taken_over $new]} {
     puts "eco: $new already takes over another net, so the loads of $old move one by one"
     set take 0
+  }
+  # A base buffer whose every load moves to one new signal is driven by that
+  # signal instead. Its loads keep their routed net, so the new wires end at
+  # the buffer's input. Moving the loads leaves the buffer's output pin
+  # floating beside them, and a load that abuts it (an o21ai_1 against the
+  # output of an sg13g2_buf_1, run closure-1-2b) has no access that keeps
+  # Metal1 spacing to it.
+  set buffer [driver_cell $old]
+  if {!$take && [llength $news] == 1 && $buffer ne "" && [string match */X $old]
+      && [regexp {^sg13g2_(buf|dlygate)} [[[find_inst $buffer] getMaster] getName]]
+      && [dict exists $frozen_loads $old] && [llength [dict get $frozen_loads $old]] == [llength $group] / 3
+      && ![dict exists $moved_pins $buffer/A]} {
+    lappend kept_moves $buffer A $new
+    puts "eco: $new drives the input of buffer $buffer, whose [expr {[llength $group] / 3}] loads keep their net"
+    continue
   }
   if {$take} {
     dict set taken_over $new 1
