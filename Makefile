@@ -413,7 +413,8 @@ eco-spare-sites: $(ECO_FLOW)/eco_mapped.txt
 # an ECO revision and the base rebuilt from detailed placement.
 .PHONY: eco-reads
 eco-reads:
-	@python3 flow/eco_reads.py $(ECO_FLOW)/reports/eco_assign_problem.txt $(BASE_FLOW)/1_synth.v "$(SPARE_SITES_RUN)" >flow/settings/eco_reads.tcl
+	@python3 flow/eco_reads.py $(ECO_FLOW)/reports/eco_assign_problem.txt $(BASE_FLOW)/1_synth.v "$(SPARE_SITES_RUN)" flow/settings/eco_reads.tcl >$(ECO_FLOW)/eco_reads.tcl
+	@mv $(ECO_FLOW)/eco_reads.tcl flow/settings/eco_reads.tcl
 	@sed -n 4p flow/settings/eco_reads.tcl
 
 # The ECO flow's own make decides whether its GDS and views are due. Marked
