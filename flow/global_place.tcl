@@ -97,9 +97,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
-# ECO opening. A partial blockage there empties it, so the cells that the
-# first pass put there get empty sites beside them instead, and placement
-# goes on from where they stand.
+# ECO opening. The cells that the first pass put there get empty sites
+# beside them, and placement goes on from where they stand, so that some of
+# them leave it.
 set opening [list [[[wrapped_macro $block [dict get $eco_opening west]] getBBox] xMax] \
   [[[wrapped_macro $block [dict get $eco_opening south]] getBBox] yMax] \
   [[[wrapped_macro $block [dict get $eco_opening east]] getBBox] xMin] \

@@ -43,15 +43,13 @@ set side_vote_fanout 30
 set south_row_west u_es2
 set south_row_east u_es3
 
-# Empty sites on each side of a cell in the ECO opening. Cells there are 7 um
-# wide on average, so three sites take bins at the target density down to
-# about 45% cell area. The tree, hold repair and antenna diodes then add
-# about four points: two sites gave 53.9% after routing, three 49.1%. With
-# three groups of spares in the opening three sites gave 50.1%, four a
-# line_clk tree too shallow for the SRAMs' clock lead (0.25 ns), and three
-# and four 48.5% with the generator's worst path at +0.02 ns, so it stays at
-# three and the opening holds one group of spares.
-set eco_padding {3 3}
+# Empty sites on each side of a cell in the ECO opening. Global placement
+# leaves the opening at the cell area that the padding allows, and the
+# repairs, the tree and its hold buffers add about 6.5 points after it. With
+# three sites the opening stood at 45.6% after global placement and 52.2% when
+# routed (run closure-1-2b), with four 50.9% (run pad4-1-2), and five sites
+# give 44.8% at detailed placement and 47.2% routed (run pad5-1-3).
+set eco_padding {5 5}
 
 # Drive of the base cells that the ECO revision reads from (flow/settings/
 # eco_reads.tcl): the family's size nearest this, inverters and buffers
