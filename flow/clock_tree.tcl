@@ -165,6 +165,42 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
   detailed_placement -max_displacement $max_displacement
 }
 
+# A tree too shallow for the lead even from the port, as line_clk's 295
+# registers can give (0.76 ns mean arrival and a 0.21 ns lead at u_rbi0 in run
+# spares-1-3), is made later at its root. The port's other loads move behind
+# a small buffer, one a round, and the feeds stay on the port.
+set root_count 0
+for {set round 0} {$round < $sram_delay_rounds} {incr round} {
+  estimate_parasitics -placement
+  set figures [clock_figures $report_dir/9_clock_tree_root_$round.txt]
+  set deepened {}
+  foreach feed $feeds {
+    lassign $feed buffer chain level clock iterm
+    if {$level != [llength $chain] - 1 || [dict exists $deepened $clock]} continue
+    set mean [lindex [dict get $figures $clock slow registers] 1]
+    set lead [expr {$mean - [tcl::mathop::+ {*}[clock_arrival [get_pins [$iterm getName /]] slow $clock]] / 2}]
+    if {$lead >= $sram_clock_lead - $sram_lead_tolerance} continue
+    set port_net [lindex $chain $level 0]
+    if {![llength [$port_net getBTerms]]} continue
+    set stage_name ${clock}_root_[incr root_count]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_buffer] $stage_name]
+    set stage_net [odb::dbNet_create $block ${stage_name}_clk]
+    $stage_net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+      if {![$load isInputSignal] || [string match "${clock}_sram_*" [[$load getInst] getName]]} continue
+      $load disconnect
+      $load connect $stage_net
+    }
+    [$stage findITerm A] connect $port_net
+    [$stage findITerm X] connect $stage_net
+    place_at_tap $stage $port_net
+    dict set deepened $clock 1
+  }
+  if {![dict size $deepened]} break
+  detailed_placement -max_displacement $max_displacement
+}
+puts "clock root stages: $root_count"
+
 # A feed that is early by more than the tolerance gets small buffers in
 # series ahead of it, one a round
 set delay_count 0
