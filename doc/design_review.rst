@@ -777,3 +777,21 @@ it by metal alone.
      - The routed repair keeps a strip of four sites at the east row end free
        during its first detailed placement, which moves such cells west.
      - sign-off's routing check (runs ``edge-strip`` and ``closure-1-2b``)
+   * - DR-71
+     - On the mended base the ECO step moved every load of the base buffer
+       ``rebuffer102068`` to a new signal and left the buffer's output pin
+       floating. An abutting load's input pin, now on another net, had no
+       access that kept Metal1 spacing to it, and the fault stayed through
+       ten routing rounds because avoiding spares does not move a base pin.
+     - A base buffer whose every load moves to one new signal is driven by
+       that signal instead, and its loads keep their routed net.
+     - runs ``closure-1-2b`` (the fault) and ``eco-buffer-1-2b`` (routed
+       clean in three rounds on the same base)
+   * - DR-72
+     - With the ECO opening padded by five sites, line_clk's 295 registers
+       came out of the tree at 0.76 ns mean arrival, and ``u_rbi0`` led them
+       by only 0.21 ns even with its feed on the clock port, which stopped
+       the flow.
+     - A tree too shallow for the lead from the port gets a small buffer at
+       its root, below the port, a round at a time.
+     - run ``spares-1-3`` and the project's clock check

@@ -830,7 +830,10 @@ gaps narrower than a halo get placement blockages.
 
 Every SRAM clock pin is taken from the tree about 0.5 ns ahead of the register
 leaves at the slow corner (about 0.2 ns at fast). The read data gain that
-time, and the data, mask and address hold (1.0 ns at slow) shrinks. About 600
+time, and the data, mask and address hold (1.0 ns at slow) shrinks. A tree
+that is too shallow for that lead even when the macro taps the clock port, as
+line_clk's 295 registers can give, is made later by a small buffer at its
+root, below the port. About 600
 delay cells on SRAM inputs are budgeted, placed outside the halos. Clock leaves
 carry at most 6 sinks against the fanout limit of 8, so flops added later can
 join an existing leaf.
