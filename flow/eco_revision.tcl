@@ -941,6 +941,27 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
+# A mapped net that only passes an input of the new logic on is read as that
+# input, so that the spare choice sees its loads on the input's net. Left
+# apart, the eight loads of such a net joined u_ptr_generator.carry_valid
+# only after the choice, unsplit, and sign-off found fanout 14 on it (run
+# closure-1-3).
+set alias_of {}
+foreach {out in} $aliases {
+  dict set alias_of $out $in
+}
+set mapped [lmap cell $mapped {
+  lassign $cell name master pins
+  set renamed {}
+  foreach {pin net} $pins {
+    if {[dict exists $alias_of $net]} {
+      set net [dict get $alias_of $net]
+    }
+    lappend renamed $pin $net
+  }
+  list $name $master $renamed
+}]
+
 # The edit's own cells of new logic go; their boundary nets stay
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -1181,6 +1202,7 @@ foreach entry $buffer_moves {
 
 # A boundary net that the mapping drives straight from another
 foreach {out in} $aliases {
+  if {![dict exists $flop_outputs $out] && [$block findNet $out] eq "NULL" && [$block findNet "eco_$out"] eq "NULL"} continue
   set from [mapped_net $out]
   set to [mapped_net $in]
   if {[llength [$from getBTerms]]} {
