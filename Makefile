@@ -9,6 +9,12 @@ include tools/tools.mk
 include flow/kit.mk
 include flow/settings/synth.mk
 
+# Python's string hashing is seeded at random in every process, and the
+# ECO step's spare choice followed the order of such sets: two builds of the
+# same base chose other spares (runs spares-1-3 and closure-1-3). A fixed
+# seed makes every build repeat.
+export PYTHONHASHSEED := 0
+
 BASE_FLOW := build/flow
 FLOW := $(BASE_FLOW)
 FINAL_STAGE := 11_eco
