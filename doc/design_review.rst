@@ -795,3 +795,13 @@ it by metal alone.
      - A tree too shallow for the lead from the port gets a small buffer at
        its root, below the port, a round at a time.
      - run ``spares-1-3`` and the project's clock check
+   * - DR-73
+     - The mapping of the ECO's logic put a buffer on the generator's
+       ``carry_valid`` to drive eight new loads, and the ECO step took such a
+       buffer of an input as a straight net. Its loads joined the flop's net
+       only after the spare choice, which had not seen them, so no spare
+       buffer split them and sign-off found fanout 14 against 8.
+     - The step reads such a net as the input itself before the spare choice,
+       which then splits it like any other net over the limit.
+     - sign-off's electrical check (runs ``closure-1-3`` and
+       ``closure-1-3-eco``)

@@ -53,7 +53,7 @@ Spare cells
 -----------
 
 From release 1.1 the base layout carries spare cells and tie cells in its
-base layers (939 and 238 in run ``closure-1-2b``), so that a change can be made by metal and via masks
+base layers (991 and 255 in run ``closure-1-3``), so that a change can be made by metal and via masks
 alone. The layout picture in the README shows them highlighted. A group is
 two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
 each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
@@ -88,18 +88,18 @@ sites apart.
      - 56
      - 56
      - 56
-   * - 29 measured regions in the store channel (x 1000 to 1870 um, y 610
-       to 780 um), south of ``u_es3`` (x 1730 to 2040 um, y 320 to 530 um)
-       and north of the upper store row (x 1020 to 1840 um, y 1080 to 1480
-       um)
-     - 45
-     - 39
-     - 25
-     - 57
-     - 32
+   * - 33 measured regions in the store channel (x 1080 to 1650 um, y 620
+       to 800 um), by the east end of the lower store row (x 1700 to 2070 um,
+       y 300 to 530 um) and north of the upper store row (x 790 to 1470 um,
+       y 950 to 1430 um)
+     - 70
+     - 54
+     - 36
+     - 53
+     - 34
      - 0
-     - 7
-     - 0
+     - 4
+     - 6
      - 0
      - 2
    * - beside the line writer and the line reader (``line_clk``)
@@ -119,10 +119,10 @@ The spare stage lists each spare with its master and place in
 in the chains, on ungated leaves of ``fab_clk`` (four on ``line_clk``) and on
 their clock's synchronized reset, so a change that uses one needs only its
 data input and its loads. The ECO revision uses the spares listed in its
-step's ``reports/eco_spares.txt``. The base's drivers of the 49 nets that the
-release 1.1 change reads are sized for it and held ``dont_touch`` in the
-flow (Mudbanker-SAR plan, section Spare cells), which a later change that
-reads other nets does not get.
+step's ``reports/eco_spares.txt``. The base's drivers of the 80 nets that the
+change reads in one choice of spares or another are sized for it and held
+``dont_touch`` in the flow (Mudbanker-SAR plan, section Spare cells), which a
+later change that reads other nets does not get.
 
 A later metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,12 +505,14 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts repeated path blocks
      - counts refills
    * - cells
-     - the base layout's, with 939 spares and 241 ties (release 1.1)
-     - the same cells in the same places; in release 1.1, 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie
+     - the base layout's, with 939 spares and 241 ties (release 1.1), 991
+       and 255 on the mended base
+     - the same cells in the same places; in release 1.1, 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie; on the mended base 135 (132 logic cells with 17 ``buf_4``, the new flop, a diode)
    * - setup and hold slack (sign-off, run ``closure-1-1d`` of release 1.1,
-       and ``closure-1-2b`` for the mended base)
-     - +0.626 ns and +0.080 ns (release 1.1); +0.525 ns and +0.044 ns
-     - +0.101 ns and +0.080 ns (release 1.1); not built on the mended base
+       and ``closure-1-3`` and ``closure-1-3-eco`` for the mended base)
+     - +0.626 ns and +0.080 ns (release 1.1); +0.563 ns and +0.071 ns
+     - +0.101 ns and +0.080 ns (release 1.1); -1.320 ns and +0.071 ns, not
+       signed off
 
 .. list-table:: What stays
    :header-rows: 1

@@ -824,7 +824,10 @@ along it, and ``egr_transposer`` and the generator fill the opening at x 457 to
 900, y 640 to 1035, which also carries the 128-bit aligned bus west. That
 opening is sized for four lanes at no more than 60% of its tracks, and it is
 where the ECO lands, so placement density there is held below 50% and its clock
-leaves keep spare fanout. The line reader sits at the west end of the output
+leaves keep spare fanout. Global placement gives each cell there five empty
+sites on either side, because the repairs, the clock tree and its hold
+buffers add about 6.5 points of density after it (46.2% routed in run
+``closure-1-3``). The line reader sits at the west end of the output
 row buffer channel. Macros keep a 40 um halo where their pins face logic, and
 gaps narrower than a halo get placement blockages.
 
@@ -949,9 +952,9 @@ simple type besides where the cluster has three cells or more. The result is
 committed as ``flow/settings/spare_sites.tcl``. A region that falls on a
 macro or its halo grows until its free rows have room.
 
-The measurement behind the committed regions (run ``eco-metal-timed``, on the
-base of run ``eco-metal-sites``) mapped the new logic onto 105 cells and one
-flop. The regions hold:
+The committed regions were measured on the base whose ECO opening is padded
+by five sites (run ``pad5-1-3``), where the new logic mapped onto 133 cells and
+one flop. The regions hold:
 
 .. list-table::
    :header-rows: 1
@@ -961,59 +964,52 @@ flop. The regions hold:
      - Measured regions hold
      - Grid holds
    * - ``sg13g2_a21oi_1``
-     - 32
-     - 57
+     - 28
+     - 53
      - 56
    * - ``sg13g2_inv_2``
-     - 24
-     - 45
+     - 39
+     - 70
      - 112
    * - ``sg13g2_nand2_2``
-     - 21
-     - 39
+     - 29
+     - 54
      - 112
    * - ``sg13g2_o21ai_1``
-     - 16
-     - 32
+     - 14
+     - 34
      - 56
    * - ``sg13g2_nor2_2``
-     - 8
-     - 25
+     - 17
+     - 36
      - 112
    * - ``sg13g2_xor2_1``
+     - 2
      - 4
-     - 7
+     - 56
+   * - ``sg13g2_buf_4``
+     - 4
+     - 6
      - 56
    * - ``sg13g2_sdfrbp_1``
      - 1
      - 2
      - 56, and 4 on ``line_clk``
 
-The ECO step now maps the new logic for speed (ECO flow, step 3), and on
-the base of run ``closure-1-1c`` that gave 116 cells: 19 ``a21oi_1``, 12
-``buf_4``, 29 ``inv_2``, 22 ``nand2_2``, 16 ``nor2_2``, 13 ``o21ai_1``, 3
-``xor2_1`` and the two ties (run ``eco-speed-map``). The regions still hold
-1.5 times that by type in all (``nor2_2`` 25 for 16, ``inv_2`` 45 for 29),
-but not everywhere where the cells now want to stand: measured again on that
-base (``make eco-spare-sites`` in the working tree of that run, not
-committed), the 115 places fall into 30 clusters, and in 37 of the 84 needs
-by cluster and type the cluster's box holds fewer spares of the type than
-the region rule asks (1.5 times, rounded up, at least one more), so the step
-reaches further out for them. The base placement has moved
-since the measurement, and a base rebuilt from regions measured again parted
-the cells that the change joins anew (run ``eco-reads-4``), so the regions
-stay as measured.
-
-The 29 measured regions lie along the store channel (x 1000 to 1870 um, y
-610 to 780 um), south of the lower store row's east end (x 1730 to 2040 um,
-y 320 to 530 um), and north of the upper store row, where the AHB registers
-sit (x 1020 to 1840 um, y 1080 to 1480 um). The ECO opening holds one group
-of the grid, since three took it to 50.1% density, and the change needs
-nothing there. In all there are 939 spares and 241 ties, 1,180 cells or 4.2%
-of the synthesized count. That is more
-than the architecture's estimate of some 800 cells under 3%, by the measured
-regions (207 spares with their 71 ties) and by the ties, which it did not
-count.
+The 33 measured regions lie along the store channel (x 1080 to 1650 um, y
+620 to 800 um), by the lower store row's east end (x 1700 to 2070 um, y 300 to
+530 um), and north of the upper store row, where the AHB registers sit (x 790
+to 1470 um, y 950 to 1430 um). The places that the ECO's cells want move with
+the base: on the base padded by three sites, a choice from regions measured
+there put spares up to 1100 um from their cells on the base padded by five
+(run ``pad5-1-3``). The regions are therefore measured again when the
+placement settings change, on a base built with the new settings, and the
+base is then rebuilt from the spare stage.
+The ECO opening holds one group of the grid, and the change needs nothing
+there. In all there are 991 spares and 255 ties, 1,246 cells or 4.2% of the
+synthesized count (run ``closure-1-3``). That is more than the architecture's
+estimate of some 800 cells under 3%, by the measured regions (259 spares) and
+by the ties, which it did not count.
 
 Spares in a row of a group or cluster stand two sites apart. Abutted, the
 router could not reach the pins of two neighbouring spares past the wires of
@@ -1041,8 +1037,10 @@ that drive what it reads, and a metal-only change can't resize them. In run
 149 fF and an ``sg13g2_nand2_1`` 0.97 ns on 88 fF there. The nets that the
 new logic reads, and those that the edit moves a load onto, are listed by
 their synthesized names in ``flow/settings/eco_reads.tcl``, which ``make
-eco-reads`` writes from the spare choice of an ECO revision. Nets that a
-flop drives, or that the repairs made, are left out. After the repairs at
+eco-reads`` writes from the spare choice of an ECO revision. The list keeps
+the nets of the list before it, because each choice reads some other nets:
+that of run ``eco-buffer-1-2b`` kept 37 of the 56 nets that its base had been
+built for. Nets that a flop drives, or that the repairs made, are left out. After the repairs at
 detailed placement each driver of a listed net takes the size of its family
 nearest drive 2 (drive 4 for inverters and buffers) and becomes
 ``dont_touch``, since the later repairs would size it down to its own loads
@@ -1138,7 +1136,9 @@ contacts) stay as ordered. The steps are these.
    inputs that get another driver are carried out.
 2. Our script carries the edit out on the netlist. Where every load of a
    signal moves to one new cell, that cell takes over the routed net (one
-   net per new driver). The new cells, the remade cells of a new function
+   net per new driver). Where every load of a base buffer moves to one new
+   signal, that signal drives the buffer's input, and its loads keep their
+   net. The new cells, the remade cells of a new function
    and the inverters that the edit needs form the new logic, which is
    written out with the pins where it meets the rest of the design.
 3. Synthesis maps the new logic onto the spare types alone, against the
@@ -1152,8 +1152,10 @@ contacts) stay as ordered. The steps are these.
    goes on shortening paths past its own estimate of the ends: mapped for
    balance it stopped there and left the late input of the worst ECO path
    six gates from its end, four when mapped for speed, with 116 cells for
-   105 (run ``eco-speed-map``). Buffers that only repeat a
-   net are dropped, and constants come from spares: a one from a spare
+   105 (run ``eco-speed-map``). A buffer that only repeats an input of the
+   new logic is dropped, and its loads read that input itself from the spare
+   choice on, so the choice splits the net where it has too many loads.
+   Constants come from spares: a one from a spare
    inverter whose input stays tied low, a zero from a spare tie with room for
    more loads.
 4. The new flop (``STATUS`` bit 12) takes the nearest free spare flop on a

@@ -131,3 +131,14 @@ edge-strip,07ab400,routed repair,0.67,0.00,0.09,,0,,closure-1-2's base through t
 closure-1-2b,07ab400,sign-off (base),0.525,0.00,0.044,1,0,871073,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks (routing 6 of 6 with the east row-end strip; crossings 8 of 8); IR 0.194% / 0.100%; 72.91 mW; mutants 29 of 30 and 19 of 20; own layout check FAIL (ECO opening 52.2%); other own checks pass (runs/closure_1_2b.rst)
 closure-1-2b-eco,07ab400,ECO revision (flow),-0.258,,0.086,,1,,same make signoff: the metal-only ECO step kept 1 Metal1 spacing fault (a spare buffer's new wire at the pin of rebuffer102068) through ten routing rounds and failed; 130 spares; the ECO revision's checks and sign-off not reached; make exit 2 after 96 minutes
 citest-1-2b,07ab400,CI,,,,,,,fresh clone with an empty HOME: .ci/run (make ci with the fabric-delay runs) passed in 13.6 minutes on seven processors while closure-1-2b was built on the others
+eco-buffer-1-2b,e2f2d50,ECO revision (flow),-0.404,,0.089,,0,,the ECO step alone on closure-1-2b's base with a base buffer whose loads all move driven by the new signal instead (rebuffer102068 and load_slew90756): routed clean in three rounds (2 then 1 then 0 violations); 126 spares; worst path u_ptr_generator.fetch_first to u_es0 B_MEN through the base's a22oi_1 _21989_ at 0.81 ns on the ECO's extra loads
+reads-1-3,3ef6fc7,routed repair,0.657,0.00,0.091,,0,,closure-1-2b's placement rebuilt from detailed placement with the ECO read list of eco-buffer-1-2b and the list before it (80 nets; 43 drivers sized up) at four threads: ECO opening 52.0% routed; not kept alone
+pad5-1-3,3ef6fc7,ECO revision (flow),-3.510,,0.090,,0,,reads-1-3 with five sites of padding in the ECO opening at four threads: base setup +0.612 ns and hold +0.091 ns on the flow's extraction; opening 44.8% after detailed placement and 47.2% routed; clock check passes. The ECO step on it with the spare regions measured on the padding before: estimate -1.07 ns; routed clean in five rounds (128; 116; 44; 2; 0 violations); -3.510 ns through spares up to 1100 um from their cells' places
+pad6-1-3,3ef6fc7,clock tree,,,,,,,reads-1-3 with six sites of padding at three threads: the flow stopped at the clock tree (u_rbi0 A_CLK 0.133 ns ahead of the line_clk registers against 0.5 +- 0.2 ns); not kept
+spares-1-3,9eccc7a,ECO revision (flow),-0.848,,0.091,,0,,five sites of padding and the spare regions measured on pad5-1-3 at eight threads: the clock tree first stopped the flow (line_clk mean arrival 0.76 ns and u_rbi0's lead 0.21 ns even from the port); with a root stage on line_clk the leads are 0.48 to 0.56 ns; base setup +0.539 ns and hold +0.091 ns on the flow's extraction; opening 44.8% after detailed placement and 46.3% routed; ECO step routed clean in two rounds (5 then 0 violations) with 134 spares; worst ECO path fetch_first to u_es2 B_MEN through the base's a22oi_1 _22005_ at 0.82 ns on the ECO's extra loads
+closure-1-3,67bd832,sign-off (base),0.563,0.00,0.071,4,0,867127,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME: base SIGNOFF PASS with 29 checks; IR 0.205% / 0.106%; 73.09 mW; mutants 29 of 30 and 19 of 20 (survivors 12 and 95); coverage 98.2% / 96.9%; every own check passes (ECO opening 46.2% routed); 991 spares and 255 ties; routed DEF byte for byte that of spares-1-3; the overflow column is make global-route on the same base (4 gcell edges one track over) (runs/closure_1_3.rst)
+closure-1-3-eco1,67bd832,sign-off (ECO),-1.553,-95.89,0.071,,0,867127,same make signoff: the metal-only ECO step routed clean in three rounds (11; 3; 0 violations); 135 spares; flow's extraction -1.154 ns; every own check passes; SIGNOFF FAIL with 28 passed: setup -1.553 ns on 89 endpoints (fetch_first to carry_from_second[4]) and fanout 14 on u_ptr_generator.carry_valid; frozen table, equivalence (8654 and 8653 registers), LVS and DRC pass; make exit 2 after 79 minutes
+alias-1-3,21ce7fc,ECO revision (flow),-0.916,,0.091,,0,,the ECO step alone on the base of closure-1-3 with a straight net of the mapping read as its input before the spare choice: carry_valid split by a spare buffer (fanout 14 to 8); routed clean in two rounds (10 then 0 violations)
+hash-seed,21ce7fc,ECO spare choice,,,,,,,eco_assign.py on one problem of alias-1-3 under PYTHONHASHSEED 1 and 2 chose other spares (seed 3 and seed 4 won; scores 72.689 and 71.720); under seed 0 twice the same choice byte for byte
+citest-1-3,67bd832,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.0 minutes on seven processors while closure-1-3 was built on the others
+closure-1-3-eco,8fe5bc0,sign-off (ECO),-1.320,-75.14,0.071,,0,867127,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-3 pulled to 8fe5bc0 (the ECO step alone): routed clean in two rounds (10 then 0 violations); 135 spares (132 logic with 17 buf_4; the new flop; a diode); 322 nets routed again; flow's extraction -0.916 ns; every own check passes; SIGNOFF FAIL with 29 passed: setup -1.320 ns on 87 endpoints (fetch_first to carry_from_second[4]); electrical, frozen table, equivalence, LVS, DRC, IR, mutants 27 of 30 and 19 of 20 pass; make handoff: mask list passes (nothing below Metal1; Metal5 197.2 um2 in 10 polygons; Via4 20 polygons; TopVia1 and TopMetal1 equal); 49 minutes
