@@ -142,3 +142,4 @@ alias-1-3,21ce7fc,ECO revision (flow),-0.916,,0.091,,0,,the ECO step alone on th
 hash-seed,21ce7fc,ECO spare choice,,,,,,,eco_assign.py on one problem of alias-1-3 under PYTHONHASHSEED 1 and 2 chose other spares (seed 3 and seed 4 won; scores 72.689 and 71.720); under seed 0 twice the same choice byte for byte
 citest-1-3,67bd832,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.0 minutes on seven processors while closure-1-3 was built on the others
 closure-1-3-eco,8fe5bc0,sign-off (ECO),-1.320,-75.14,0.071,,0,867127,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-3 pulled to 8fe5bc0 (the ECO step alone): routed clean in two rounds (10 then 0 violations); 135 spares (132 logic with 17 buf_4; the new flop; a diode); 322 nets routed again; flow's extraction -0.916 ns; every own check passes; SIGNOFF FAIL with 29 passed: setup -1.320 ns on 87 endpoints (fetch_first to carry_from_second[4]); electrical, frozen table, equivalence, LVS, DRC, IR, mutants 27 of 30 and 19 of 20 pass; make handoff: mask list passes (nothing below Metal1; Metal5 197.2 um2 in 10 polygons; Via4 20 polygons; TopVia1 and TopMetal1 equal); 49 minutes
+citest-1-3b,80eb3c3,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.3 minutes on seven processors, with the seeded string hashing and the ECO step of closure-1-3-eco
