@@ -201,10 +201,16 @@ its spares sit in the paths from the fetch stage to the carry registers and
 the stores' read enables. Two spares stand between ``_33505_`` and
 ``_21906_``, and ``_21989_``, an ``sg13g2_a22oi_1`` whose family has no
 stronger cell, drives the change's new loads with 83 fF. The read list sizes
-such drivers only where the family has a larger cell. Next would be a base
-that gives these drivers a buffer of their own or a stronger cell of another
-family, and more margin on the generator's fetch-to-carry paths; each needs a
-new base and a whole run.
+such drivers only where the family has a larger cell. On that net the change
+adds two spare gates and moves three base inputs (``_32980_/A2``,
+``_32976_/A2``, ``remap88002/A1``), but the spare choice's problem file lists
+only the net's driver and its one base load (``_21996_/A``), so the estimate
+did not see the three moved inputs or their wire on the weak driver, and did
+not give the net a spare buffer. Next would be to list the inputs that the
+edit moves in the choice's problem, and a base that gives such drivers a
+buffer of their own or a stronger cell of another family, with more margin
+on the generator's fetch-to-carry paths. The base changes need a new base and
+a whole run.
 
 .. list-table:: ECO revision before and after
    :header-rows: 1
