@@ -206,11 +206,14 @@ adds two spare gates and moves three base inputs (``_32980_/A2``,
 ``_32976_/A2``, ``remap88002/A1``), but the spare choice's problem file lists
 only the net's driver and its one base load (``_21996_/A``), so the estimate
 did not see the three moved inputs or their wire on the weak driver, and did
-not give the net a spare buffer. Next would be to list the inputs that the
-edit moves in the choice's problem, and a base that gives such drivers a
-buffer of their own or a stronger cell of another family, with more margin
-on the generator's fetch-to-carry paths. The base changes need a new base and
-a whole run.
+not give the net a spare buffer. The mapping drives those inputs' net
+(``_01518_``) straight from ``_01049_``, and the step joined the two only
+after the choice. Joined before it (run ``alias-out-1-3``, on the same base),
+the choice saw them and the step routed clean in four rounds, but read
+-1.166 ns on the flow's extraction against -0.916 ns, so that was not kept.
+Next would be a base that gives such drivers a buffer of their own or a
+stronger cell of another family, with more margin on the generator's
+fetch-to-carry paths, which needs a new base and a whole run.
 
 .. list-table:: ECO revision before and after
    :header-rows: 1

@@ -143,3 +143,4 @@ hash-seed,21ce7fc,ECO spare choice,,,,,,,eco_assign.py on one problem of alias-1
 citest-1-3,67bd832,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.0 minutes on seven processors while closure-1-3 was built on the others
 closure-1-3-eco,8fe5bc0,sign-off (ECO),-1.320,-75.14,0.071,,0,867127,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-3 pulled to 8fe5bc0 (the ECO step alone): routed clean in two rounds (10 then 0 violations); 135 spares (132 logic with 17 buf_4; the new flop; a diode); 322 nets routed again; flow's extraction -0.916 ns; every own check passes; SIGNOFF FAIL with 29 passed: setup -1.320 ns on 87 endpoints (fetch_first to carry_from_second[4]); electrical, frozen table, equivalence, LVS, DRC, IR, mutants 27 of 30 and 19 of 20 pass; make handoff: mask list passes (nothing below Metal1; Metal5 197.2 um2 in 10 polygons; Via4 20 polygons; TopVia1 and TopMetal1 equal); 49 minutes
 citest-1-3b,80eb3c3,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.3 minutes on seven processors, with the seeded string hashing and the ECO step of closure-1-3-eco
+alias-out-1-3,64838ab,ECO revision (flow),-1.166,,0.091,,0,,the ECO step alone on the base of closure-1-3 with a mapped output driven straight from an input (_01518_ from _01049_) joined to that input before the spare choice in place of after it: the choice saw the three base inputs on the a22oi_1; routed clean in four rounds (1; 1; 1; 0 violations); -1.166 ns against -0.916 ns on the flow extraction; not kept
