@@ -1,7 +1,7 @@
 # Crossings and asynchronous resets, in both modes
 
 # The clocks meet only in the two-port row buffers, the Gray counts of
-# completed blocks, the held header registers and the hold synchronizers.
+# completed blocks, the held header registers and the reset catches.
 # The row buffers need nothing here, because the macro times each port
 # against its own clock.
 
@@ -29,17 +29,18 @@ set_false_path -hold -from [get_clocks fab_clk] -to $sync_first_stage
 # then held for a block period. The ingress headers are written a block period
 # before their count steps. hdr_need is written in the same line cycle as
 # rd_gray steps. The generator sees the step only once both synchronizer
-# stages have taken it and samples hdr_need at the edge after, more than two
-# fabric periods after the write, so within the one-period bound it has
-# settled a period before.
+# stages and the register behind them have taken it, more than two fabric
+# periods after the write, so within the one-period bound it has settled a
+# period before.
 set_max_delay $fabric_period -ignore_clock_latency -from $line_headers -to [get_clocks fab_clk]
 # The reader samples a header only while it is held, so hold is not at risk.
 set_false_path -hold -from $line_headers -to [get_clocks fab_clk]
 
-# Each reset reaches its own domain's registers only at clear pins, through
-# reset_sync and the hold synchronizer (in test mode straight from the port).
-# It enters the other domain as the data of that domain's hold synchronizer,
-# a synchronizer crossing like the Gray counts. One fabric period bounds both.
+# Each reset reaches registers only at clear pins: its own domain's
+# reset_sync and hold synchronizer, and the other domain's catch, a reset_sync
+# on that clock (in test mode straight from the port). The catch enters the
+# hold synchronizer as data on its own clock. One fabric period bounds the
+# paths from the ports.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {fab_rst_n line_rst_n}]
 # Release is synchronized (or held by the tester in test mode), and a first
 # stage takes a changing input by design, so neither removal nor hold against

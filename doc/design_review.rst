@@ -805,3 +805,19 @@ it by metal alone.
        which then splits it like any other net over the limit.
      - sign-off's electrical check (runs ``closure-1-3`` and
        ``closure-1-3-eco``)
+   * - DR-74
+     - A reset of one domain shorter than a period of the other clock, placed
+       between two of its edges, was never sampled by the hold synchronizer,
+       while it cleared its own Gray count and headers at once. The other side
+       then took the step back as blocks written: the ingress reader dropped a
+       block, skipped one and sent a block of stale row-buffer bytes tagged
+       block 0, and the line reader sent a stale slot as block 17 during the
+       fabric side's initialization.
+     - The other reset clears a ``reset_sync`` on the receiving clock (the
+       catch), which a pulse of any width holds low for a cycle, and the catch
+       enters the hold through the ``sync_bit``. Each side takes the other's
+       count through a third stage that reads zero in hold, so the hold always
+       comes first. Headers have no reset, and the first block after a hold
+       is block 0 on both sides, as a cleared header said.
+     - ``resets`` (a line reset of 5.8 ns and a fabric reset of 7.9 ns, each
+       between two edges of the other clock, in mid-traffic)

@@ -178,10 +178,11 @@ every frame. A ``tbo_fp`` at any other place restarts the count.
 
 Both egress ports send all-ones payload while the fabric domain is in reset
 or initializing, and zero on every byte while ``line_rst_n`` is low and until
-the frame count restarts. A fabric reset reaches the line side through a
-two-stage synchronizer, so after ``fab_rst_n`` falls the ports still send
-data up to the fifth ``line_clk`` edge, and all-ones from there on (one edge
-later in silicon if the synchronizer resolves late). ``tbo_j0`` keeps its timing from ``tbo_fp`` while the
+the frame count restarts. A fabric reset of any width is caught on the line
+side at once and reaches the line logic through a two-stage synchronizer, so
+after ``fab_rst_n`` falls the ports still send data up to the fifth
+``line_clk`` edge, and all-ones from there on (one edge later in silicon if
+the synchronizer resolves late). ``tbo_j0`` keeps its timing from ``tbo_fp`` while the
 line domain is out of reset.
 
 Reset release
@@ -192,9 +193,11 @@ reset on the second rising edge of the clock after the input rises. The third
 rising edge is the first at which the ports of that domain sample an input
 (for example, ``tbi_j0`` must be high at the third ``line_clk`` edge after
 ``line_rst_n`` rises to be taken). A ready output is registered, so it rises
-at that third edge and the first transfer is taken at the fourth: after a
-line reset alone, the first cell beat on ``fi_`` is taken at the fourth
-``fab_clk`` edge after ``line_rst_n`` rises. After a fabric reset,
+at that third edge and the first transfer is taken at the fourth. The other
+domain lets go of its hold two edges later, because the reset passes a
+two-flop catch and a two-stage synchronizer there: after a line reset alone,
+``fi_ready`` rises at the fifth ``fab_clk`` edge after ``line_rst_n`` rises,
+and the first cell beat on ``fi_`` is taken at the sixth. After a fabric reset,
 ``fi_ready`` and ``fo_valid`` wait for the initialization as well (about 258
 ``fab_clk`` cycles). Register accesses are served at once. Window accesses
 wait until the state SRAMs are initialized.
@@ -271,9 +274,9 @@ Egress cells (``fi_``)
 
 ``fi_ready`` is low while the fabric domain is in reset or initializing, and
 while the line domain is in reset, and high otherwise, so the fabric never
-waits at full load. A line reset reaches the cell port through a two-stage
-synchronizer, so ``fi_ready`` falls at the third ``fab_clk`` edge after
-``line_rst_n`` falls (one edge later in silicon if the synchronizer resolves
+waits at full load. A line reset of any width is caught on the fabric side
+at once and reaches the cell port through a two-stage synchronizer, so
+``fi_ready`` falls at the third ``fab_clk`` edge after ``line_rst_n`` falls (one edge later in silicon if the synchronizer resolves
 late). A beat taken up to that edge is stored as usual, because the cell port
 is not in reset. A cell whose tag bits 22:16 name a path of 96 or above is
 accepted, discarded and counted in ``EGR_DISCARD_COUNT``. A first beat must be

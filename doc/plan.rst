@@ -210,7 +210,7 @@ that block. When it finds the writer two blocks ahead, the writer has begun to
 overwrite the slot, so the reader drops the group block it is reading and the
 rest of the block, counts the dropped cells, and goes on with the next block.
 Only the first words of column 0 can have been overwritten by then (the count
-takes at most 4 fabric cycles to cross, the writer takes 1.5 fabric cycles a
+takes at most 5 fabric cycles to cross, the writer takes 1.5 fabric cycles a
 word), and every group block finished earlier read its column 0 at least 16
 cycles before.
 
@@ -230,7 +230,12 @@ other, so the 2-bit Gray counts cannot alias.
 
 Headers are 6-bit registers in the line domain, two for the ingress slots and
 one for the egress reader. They are held data, read only after a synchronized
-count step. The architecture first placed them in the row buffers, but the
+count step. They have no reset and are never cleared, so a reset cannot change
+one while the other side reads it. The fabric side reads one only after a
+count step since its last hold, so it always finds a header written since
+then. The generator takes block 0 for its first block after a hold until the
+reader has started one, and the reader expects block 0 until then, which is
+what a cleared header would have said. The architecture first placed them in the row buffers, but the
 line side has no free write or read cycle for them: a row has 87 payload
 columns with a port access in every cycle, and row 3 has none at all.
 
@@ -269,16 +274,33 @@ Clocks, resets and modes
        buffers
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a ``reset_sync`` on its own clock. Each reset also reaches the other
-clock domain as the data input of a two-stage ``sync_bit``, whose output is
-that domain's hold. The hold keeps the other side's block counts at zero and
-its ports idle until both sides are out of reset. It asserts and releases on
-edges of its own clock, two edges after the other reset falls or rises, so
-the logic that it feeds (issue, enables and SRAM addresses) sees it in one
-cycle everywhere. Only the clear pins take a reset asynchronously: the
-domain's own ``reset_sync`` and hold synchronizer. In test mode the
-``reset_sync`` passes the reset port straight through, and the hold
-synchronizers are scan flops like any other.
+through a ``reset_sync`` on its own clock. Each reset also clears a second
+``reset_sync`` in the other clock domain, the catch, whose output goes low at
+once and stays low at least until the second edge of that clock after the
+reset ends, so a pulse shorter than a clock period is caught too. The catch
+enters a two-stage ``sync_bit``, whose output is that domain's hold. The hold
+keeps the other side's block counts at zero and its ports idle until both
+sides are out of reset. It asserts on the second edge after the other reset
+falls and releases on the fourth after it rises, always on an edge of its own
+clock, so the logic that it feeds (issue, enables and SRAM addresses) sees it
+in one cycle everywhere. Only clear pins take a reset asynchronously: the
+domain's own ``reset_sync`` and hold synchronizer, and the other domain's
+catch. In test mode each ``reset_sync`` passes its reset port straight
+through, and the hold synchronizers are scan flops like any other.
+
+A reset clears its own Gray counts at once, and the other side must be held
+before it sees them step back. Each side therefore takes the other's count
+through three stages, the two of a ``sync_bit`` and one register that reads
+zero in hold. In the worst case the hold is first seen at the fourth edge
+after the reset falls, when the hold stage's first flop resolves late, and a
+cleared count at the fourth edge at the earliest, when the count's first flop
+resolves early. Hold wins wherever both meet. On release, the third stage
+has read zero through the hold and its input has settled an edge before the
+hold lets go, so both sides start level at zero. A side that was itself
+reset acts on the other's count only after its own start-up, the fabric side
+after its initialization of 256 cycles and the line reader after a frame
+pulse and three columns, by which time the other side has cleared that count
+under its hold.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -295,7 +317,7 @@ synchronizers are scan flops like any other.
        waits for the next ``tbi_j0``, and the egress ports send all-ones from
        the fifth edge, with ``tbo_j0`` still timed from ``tbo_fp``
    * - ``line_rst_n``
-     - every line register is reset, so both egress ports send zero until the
+     - every line register but the headers is reset, so both egress ports send zero until the
        frame count restarts, and the writer waits for ``tbi_j0``. From the
        second ``fab_clk`` edge after ``line_rst_n`` falls, the fabric side
        holds its block counts at zero, ``fi_ready`` goes low at the next edge,

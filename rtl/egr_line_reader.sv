@@ -124,7 +124,21 @@ module egr_line_reader (
     .q     (fab_sync[1])
   );
 
-  assign completed = {fab_sync[1], fab_sync[1] ^ fab_sync[0]};
+  // One stage more than the hold's synchronizer, so a count that a fabric
+  // reset clears arrives no earlier than the hold. It reads zero in hold.
+  logic [1:0] fab_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_seen <= 2'b00;
+    end else if (hold) begin
+      fab_seen <= 2'b00;
+    end else begin
+      fab_seen <= fab_sync;
+    end
+  end
+
+  assign completed = {fab_seen[1], fab_seen[1] ^ fab_seen[0]};
   assign started   = {rd_gray[1], rd_gray[1] ^ rd_gray[0]};
 
   // Block start. A block is taken only when the fabric side has completed it
@@ -137,9 +151,11 @@ module egr_line_reader (
   logic block_slot;
   logic ready;
   logic slot;
+  logic need_named;
+  logic [5:0] need_number;
 
   assign block_start   = counting & payload & (word == 4'd0) & (block_column == 4'd0);
-  assign block_written = (completed - started == 2'd1) & (block_number == hdr_need) & ~hold;
+  assign block_written = (completed - started == 2'd1) & (block_number == need_number) & ~hold;
   assign ready         = block_start ? block_written : block_ready & ~hold;
   assign slot          = block_start ? started[0] : block_slot;
 
@@ -148,19 +164,31 @@ module egr_line_reader (
       block_ready <= 1'b0;
       block_slot  <= 1'b0;
       rd_gray     <= 2'b00;
-      hdr_need    <= 6'd0;
+      need_named  <= 1'b0;
     end else if (hold) begin
       block_ready <= 1'b0;
       block_slot  <= 1'b0;
       rd_gray     <= 2'b00;
-      hdr_need    <= 6'd0;
+      need_named  <= 1'b0;
     end else if (block_start) begin
       block_ready <= block_written;
       block_slot  <= started[0];
       rd_gray     <= {rd_gray[0], ~rd_gray[1]};
-      hdr_need    <= (block_number == 6'd48) ? 6'd0 : block_number + 6'd1;
+      need_named  <= 1'b1;
     end
   end
+
+  // hdr_need has no reset and no hold, so that a reset never changes it
+  // while the generator may read it. Until the first block start after a
+  // reset or hold names a block, block 0 is the one needed, as the
+  // generator also assumes.
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      hdr_need <= (block_number == 6'd48) ? 6'd0 : block_number + 6'd1;
+    end
+  end
+
+  assign need_number = need_named ? hdr_need : 6'd0;
 
   // Row buffer read
   logic       buffer_word;

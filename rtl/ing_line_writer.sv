@@ -136,33 +136,34 @@ module ing_line_writer (
     end
   end
 
-  // Headers and the completed-block count. The count steps one cycle after
-  // the block's last write, so the word is in the macro before it is seen.
-
+  // Completed-block count. It steps one cycle after the block's last write,
+  // so the word is in the macro before it is seen.
   logic block_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hdr_block0 <= 6'd0;
-      hdr_block1 <= 6'd0;
       block_done <= 1'b0;
       wr_gray    <= 2'b00;
     end else if (hold) begin
-      hdr_block0 <= 6'd0;
-      hdr_block1 <= 6'd0;
       block_done <= 1'b0;
       wr_gray    <= 2'b00;
     end else begin
       block_done <= block_end;
-      if (payload_write && here_address == 9'd0) begin
-        hdr_block0 <= here_block;
-      end
-      if (payload_write && here_address == 9'd192) begin
-        hdr_block1 <= here_block;
-      end
       if (block_done) begin
         wr_gray <= {wr_gray[0], ~wr_gray[1]};
       end
+    end
+  end
+
+  // Headers have no reset and no hold. The fabric side reads one only after
+  // a count step since its last hold, so it always finds a block written
+  // since then, and a reset never changes a header under that read.
+  always_ff @(posedge clk) begin
+    if (payload_write && here_address == 9'd0) begin
+      hdr_block0 <= here_block;
+    end
+    if (payload_write && here_address == 9'd192) begin
+      hdr_block1 <= here_block;
     end
   end
 

@@ -71,7 +71,21 @@ module ing_transposer (
     .q (gray_sync[1])
   );
 
-  assign written   = {gray_sync[1], gray_sync[1] ^ gray_sync[0]};
+  // One stage more than the hold's synchronizer, so a count that a line
+  // reset clears arrives no earlier than the hold. It reads zero in hold.
+  logic [1:0] gray_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gray_seen <= 2'b00;
+    end else if (hold) begin
+      gray_seen <= 2'b00;
+    end else begin
+      gray_seen <= gray_sync;
+    end
+  end
+
+  assign written   = {gray_seen[1], gray_seen[1] ^ gray_seen[0]};
   assign available = written - consumed;
   assign overrun   = available[1];
 

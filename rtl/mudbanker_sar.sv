@@ -70,20 +70,39 @@ module mudbanker_sar #(
     .rst_out_n (fab_rst_sync_n)
   );
 
-  // The other domain's reset enters each hold through a synchronizer, so a
-  // hold asserts and releases on an edge of its own clock. The domain's own
-  // reset clears it into the held state, as it clears a reset_sync.
+  // The other domain's reset is caught at the clear pins of a reset_sync on
+  // the receiving clock, so a pulse shorter than that clock's period still
+  // holds the catch low for a whole cycle. The catch then enters the hold
+  // through a synchronizer, so a hold asserts and releases on an edge of its
+  // own clock. The domain's own reset clears the hold into the held state.
+  logic fab_rst_caught_n;
+  logic line_rst_caught_n;
+
+  reset_sync u_fab_reset_catch (
+    .clk       (line_clk),
+    .rst_in_n  (fab_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fab_rst_caught_n)
+  );
+
+  reset_sync u_line_reset_catch (
+    .clk       (fab_clk),
+    .rst_in_n  (line_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (line_rst_caught_n)
+  );
+
   sync_bit u_fab_reset_in_line (
     .clk   (line_clk),
     .rst_n (line_rst_n),
-    .d     (fab_rst_n),
+    .d     (fab_rst_caught_n),
     .q     (fab_rst_in_line_n)
   );
 
   sync_bit u_line_reset_in_fab (
     .clk   (fab_clk),
     .rst_n (fab_rst_n),
-    .d     (line_rst_n),
+    .d     (line_rst_caught_n),
     .q     (line_rst_in_fab_n)
   );
 

@@ -150,7 +150,21 @@ module ptr_generator #(
     );
   end
 
-  assign reader_count = {reader_gray[1], reader_gray[1] ^ reader_gray[0]};
+  // One stage more than the hold's synchronizer, so a count that a line
+  // reset clears arrives no earlier than the hold. It reads zero in hold.
+  logic [1:0] reader_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_seen <= 2'b00;
+    end else if (hold) begin
+      reader_seen <= 2'b00;
+    end else begin
+      reader_seen <= reader_gray;
+    end
+  end
+
+  assign reader_count = {reader_seen[1], reader_seen[1] ^ reader_seen[0]};
 
   step_t      step_state;
   logic [1:0] issued_count;
@@ -239,15 +253,37 @@ module ptr_generator #(
     end
   end
 
+  // The reader names a block in hdr_need at each block start. Until it has
+  // started one since this side's reset or hold, hdr_need may predate them,
+  // so block 0 is taken instead. The reader's count leaves zero with its
+  // first start, and blocks start only after initialization, by which time
+  // a count that a fabric reset left has been cleared.
+  logic       need_named;
+  logic       need_now;
+  logic [5:0] need_number;
+
+  assign need_now    = need_named || (reader_count != 2'd0);
+  assign need_number = need_now ? hdr_need : 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      need_named <= 1'b0;
+    end else if (hold) begin
+      need_named <= 1'b0;
+    end else if (block_start || skip_now) begin
+      need_named <= need_now;
+    end
+  end
+
   // Block parameters, sampled from the held header once the counts are level
   always_ff @(posedge clk) begin
     if (block_start) begin
-      block_number     <= hdr_need;
+      block_number     <= need_number;
       block_slot       <= issued_count[0];
-      block16          <= (hdr_need == 6'd16);
-      block_late       <= (hdr_need > 6'd16);
-      block_base_late  <= {hdr_need, 4'd0} - 10'd262;
-      block_base_early <= {hdr_need, 4'd0} + 10'd522;
+      block16          <= (need_number == 6'd16);
+      block_late       <= (need_number > 6'd16);
+      block_base_late  <= {need_number, 4'd0} - 10'd262;
+      block_base_early <= {need_number, 4'd0} + 10'd522;
     end else if (skip_now) begin
       block_slot <= issued_count[0];
     end
