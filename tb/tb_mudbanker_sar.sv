@@ -1432,6 +1432,7 @@ module tb_mudbanker_sar;
   // A reset of the other domain reaches a port through a synchronizer on the port's clock. The resets fall
   // 1 ns after the bench's input delay, between two edges.
   localparam int LINE_RESET_READY_EDGES = 3;
+  localparam int LINE_RESET_RELEASE_EDGES = 5;
   localparam int FABRIC_RESET_ONES_EDGES = 5;
 
   task automatic count_edges_to_ready_low();
@@ -1520,6 +1521,252 @@ module tb_mudbanker_sar;
     end
   endtask
 
+  // Path state is read twice while the fabric side holds or waits for a frame-start block
+  task automatic check_kept_path_states(string what);
+    read_path_states(0);
+    read_path_states(1);
+    for (int p = 0; p < PATHS; p++) begin
+      pg_state_t s;
+      s = pg_state_t'(kept_pg[0][p]);
+      if (kept_pg[1][p] !== kept_pg[0][p] || kept_pi[1][p] !== kept_pi[0][p])
+        fail($sformatf("%s: path %0d state changed, PG_STATE %08h then %08h, PI_STATE %016h then %016h", what, p,
+                       kept_pg[0][p], kept_pg[1][p], kept_pi[0][p], kept_pi[1][p]));
+      if ((kept_pi[0][p] & 64'hFFFFFFFF_FFFFFFE0) !== (64'(ingress.state[p]) & 64'hFFFFFFFF_FFFFFFE0))
+        fail($sformatf("%s: PI_STATE[%0d] reads %016h, model %016h", what, p, kept_pi[0][p], ingress.state[p]));
+      if (!s.run || s.force_ais || stores.unread(p, s.rd_count) < 1 || stores.unread(p, s.rd_count) > 4 ||
+          16 * stores.unread(p, s.rd_count) - int'(s.rd_offset) < 2)
+        fail($sformatf("%s: PG_STATE[%0d] reads %08h with write count %0d", what, p, kept_pg[0][p],
+                       stores.write_count[p]));
+    end
+  endtask
+
+  // Bench state that a fabric reset clears
+  function automatic void forget_fabric_state(int resync_frame);
+    fi_high_expected = 1'b0;
+    sb_resync_old = 1'b0;
+    sb_resync_frame = resync_frame;
+    ingress.reset();
+    for (int p = 0; p < PATHS; p++) begin
+      decided_frame[p] = -1;
+      delivered[p] = 0;
+    end
+    loop_queue = {};
+    fi_state = 0;
+    fo_in_cell = 1'b0;
+    stores.clear();
+  endfunction
+
+  function automatic int cells_delivered();
+    int total;
+    total = 0;
+    for (int e = 0; e < PATHS; e++) total += delivered[e];
+    return total;
+  endfunction
+
+  // Every path is in AIS after a fabric reset until its store fills, so from the fifth line_clk edge
+  // every byte but the unused overhead must be all-ones until a cell reaches a path again. A beat
+  // taken before the design sees the reset is not counted.
+  task automatic check_all_ones_until_cells(string what);
+    int cells;
+    int edges;
+    int words;
+    int wrong;
+    int wrong_blocks;
+    int last_block;
+    #1.5;
+    cells = cells_delivered();
+    edges = 0;
+    words = 0;
+    wrong = 0;
+    wrong_blocks = 0;
+    last_block = -1;
+    forever begin
+      int row;
+      int column;
+      int position;
+      int block;
+      @(posedge line_clk);
+      #0.1;
+      if (cells_delivered() != cells) break;
+      edges++;
+      if (edges < FABRIC_RESET_ONES_EDGES || egress_word < 0 || egress_word >= FRAME_WORDS) continue;
+      row = egress_word / ROW_WORDS;
+      column = (egress_word % ROW_WORDS) / 12;
+      position = position_of(row, column);
+      if (position < 0 && !(row == 3 && column < 2)) continue;
+      words++;
+      if (tbo_data0 === '1 && tbo_data1 === '1) continue;
+
+      // The first wrong word of each egress block is reported
+      wrong++;
+      block = (position < 0) ? 16 : position / 16;
+      if (block != last_block) begin
+        wrong_blocks++;
+        if (wrong_blocks <= 4)
+          fail($sformatf("%s: egress word %0d (row %0d column %0d, block %0d) is %08h %08h at line_clk edge %0d, before any cell reached a path",
+                         what, egress_word, row, column, block, tbo_data0, tbo_data1, edges));
+      end
+      last_block = block;
+    end
+    $display("%s: %0d egress words checked over %0d line_clk edges, %0d not all-ones in %0d blocks", what, words, edges,
+             wrong, wrong_blocks);
+  endtask
+
+  // Recovery of both sides, with STATUS and the counts
+  task automatic check_resets_recovered(string what);
+    repeat (1500) @(posedge fab_clk);
+    check_counters(0, 0, -1, -1);
+    check_read(REG_STATUS, 32'h3, 32'h00000303, $sformatf("STATUS %s", what));
+    for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, what);
+    for (int e = 0; e < PATHS; e++) begin
+      if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
+        fail($sformatf("%s: egress path %0d fails after recovery", what, e));
+    end
+  endtask
+
+  // fi_ready falls and rises again after a line reset that no fab_clk edge sees
+  task automatic count_ready_edges_in_short_line_reset();
+    int low_from;
+    int high_from;
+    low_from = 0;
+    high_from = 0;
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge fab_clk);
+      #0.1;
+      if (low_from == 0 && fi_ready !== 1'b1) low_from = edge_number;
+      else if (low_from > 0 && high_from == 0 && fi_ready === 1'b1) high_from = edge_number;
+    end
+    if (low_from == 0) begin
+      fail("fi_ready stayed high through 12 fab_clk edges after a line reset between two of them");
+    end else begin
+      $display("fi_ready low from fab_clk edge %0d to edge %0d after the short line reset", low_from, high_from);
+      if (low_from != LINE_RESET_READY_EDGES || high_from != LINE_RESET_RELEASE_EDGES)
+        fail($sformatf("fi_ready fell at fab_clk edge %0d and rose at edge %0d after a short line reset, expected %0d and %0d",
+                       low_from, high_from, LINE_RESET_READY_EDGES, LINE_RESET_RELEASE_EDGES));
+    end
+  endtask
+
+  // Cells of the block being read may still drain. Any other cell must wait for block 0 of the next
+  // frame, which the line side writes after its tbi_j0.
+  task automatic watch_fo_after_short_line_reset(int next_frame, int block);
+    forever begin
+      @(posedge fab_clk);
+      if (fo_valid === 1'b1 && fo_ready === 1'b1 && fo_last === 1'b0 && fo_tag[15:10] != 6'(block)) begin
+        if (frames_started < next_frame + 1 ||
+            (frames_started == next_frame + 1 && blocks_complete_before(word_index) < 1))
+          fail($sformatf("cell for path %0d tagged block %0d left fo_ after the short line reset, before block 0 of frame %0d was written",
+                         fo_tag[22:16], fo_tag[15:10], next_frame));
+        break;
+      end
+    end
+  endtask
+
+  // Fabric reset of 7.9 ns between two line_clk edges, with payload on the egress ports. No fo_ cell
+  // is half taken, so that the port assertions see no cell cut by a reset they cannot sample.
+  task automatic short_fabric_reset(int frame);
+    logic [31:0] data;
+    int discards;
+    int value;
+
+    wait_block(frame, 13);
+    forever begin
+      int column;
+      @(posedge line_clk);
+      #1.5;
+      column = (egress_word % ROW_WORDS) / 12;
+      if (column >= 3 && column <= 80 && !fo_in_cell) break;
+    end
+    $display("short fabric reset %0.2f ns after a line_clk edge, egress word %0d", $realtime - line_edge_time + 1.0,
+             egress_word);
+    discards = discards_taken;
+    fab_rst_n = 1'b0;
+    fork
+      count_edges_to_all_ones();
+      check_all_ones_until_cells("short fabric reset");
+    join_none
+    forget_fabric_state(frame + 1);
+    receiver.tolerant = 1'b1;
+    fi_low_cycles = 250;
+    #7.9;
+    fab_rst_n = 1'b1;
+
+    wait_init();
+    repeat (4) @(posedge fab_clk);
+    fi_high_expected = 1'b1;
+    ahb_access(REG_ID, 1'b0, 3'd2, 32'd0, data);
+    if (data !== CHIP_ID) fail($sformatf("ID read after the short fabric reset reads %08h", data));
+    check_read(REG_STATUS, 32'h1, 32'h00001F03, "STATUS after the short fabric reset");
+    check_pi_state(6, 64'hFFFFFFFF_FFFFFFE0, "interpreter state after the short fabric reset");
+    check_read(12'h800 + 12'(4 * 7), 32'd0, 32'hFFFFFFC0, "generator state after the short fabric reset");
+
+    // Paths set up again, with the cells already tagged by default sent to egress path 127
+    wait_block(frame + 1, 6);
+    for (int p = 0; p < PATHS; p++) begin
+      pre_write_state[p] = ingress.state[p];
+      pre_write_until[p] = (frame + 1) * 64 + 20;
+    end
+    configure_paths();
+    if (frames_started != frame + 2) fail("reconfiguration after the short fabric reset ran into the next frame");
+    wait_block(frame + 1, 24);
+    read_register(REG_EGR_DISCARD, value);
+    if (value == 0 || value != discards_taken - discards)
+      fail($sformatf("EGR_DISCARD_COUNT %0d after the short fabric reset, %0d cells taken for path 127", value,
+                     discards_taken - discards));
+    ahb_write(REG_EGR_DISCARD, 32'h0);
+    ahb_write(REG_STATUS, 32'h200);
+
+    wait_frame(frame + 2);
+    receiver.tolerant = 1'b0;
+    for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 1);
+    wait_frame(frame + 5);
+    check_resets_recovered("after the short fabric reset");
+  endtask
+
+  // Line reset of 5.8 ns between two fab_clk edges, with the ingress reader inside block 20. It ends
+  // before tbi_j0 of the next frame, which the line side then waits for.
+  task automatic short_line_reset(int frame);
+    int drops;
+    int value;
+    int checked;
+
+    read_register(REG_ING_DROP, drops);
+    while (!(sb_index < frames.size() && frames[sb_index].number == frame && sb_block == 20 && sb_order >= 40))
+      @(posedge fab_clk);
+    @(posedge fab_clk);
+    #0.5;
+    $display("short line reset with the ingress reader at cell %0d of block 20 of frame %0d", sb_order, frame);
+    line_rst_n = 1'b0;
+    fi_high_expected = 1'b0;
+    receiver.tolerant = 1'b1;
+    sb_resync_old = 1'b1;
+    sb_resync_frame = frame + 1;
+    checked = sb_checked;
+    fork
+      count_ready_edges_in_short_line_reset();
+      watch_fo_after_short_line_reset(frame + 1, 20);
+    join_none
+    #5.8;
+    line_rst_n = 1'b1;
+    repeat (12) @(posedge fab_clk);
+    fi_high_expected = 1'b1;
+
+    // The generator may produce one block after the hold, so path state is read once that is done
+    repeat (600) @(posedge fab_clk);
+    check_kept_path_states("short line reset");
+
+    wait_block(frame + 1, 4);
+    if (sb_checked == checked || sb_resync_frame >= 0)
+      fail($sformatf("no cells of frame %0d after the short line reset", frame + 1));
+    read_register(REG_ING_DROP, value);
+    if (value != drops) fail($sformatf("ING_DROP_COUNT %0d after the short line reset, %0d before", value, drops));
+
+    wait_frame(frame + 2);
+    receiver.tolerant = 1'b0;
+    for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 1);
+    wait_frame(frame + 5);
+    check_resets_recovered("after the short line reset");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int tag_path;
@@ -1566,21 +1813,7 @@ module tb_mudbanker_sar;
     repeat (200) @(posedge line_clk);
 
     // Path state is kept through a line reset alone
-    read_path_states(0);
-    read_path_states(1);
-    for (int p = 0; p < PATHS; p++) begin
-      pg_state_t s;
-      s = pg_state_t'(kept_pg[0][p]);
-      if (kept_pg[1][p] !== kept_pg[0][p] || kept_pi[1][p] !== kept_pi[0][p])
-        fail($sformatf("path %0d state changed in the line reset: PG_STATE %08h then %08h, PI_STATE %016h then %016h", p,
-                       kept_pg[0][p], kept_pg[1][p], kept_pi[0][p], kept_pi[1][p]));
-      if ((kept_pi[0][p] & 64'hFFFFFFFF_FFFFFFE0) !== (64'(ingress.state[p]) & 64'hFFFFFFFF_FFFFFFE0))
-        fail($sformatf("line reset: PI_STATE[%0d] reads %016h, model %016h", p, kept_pi[0][p], ingress.state[p]));
-      if (!s.run || s.force_ais || stores.unread(p, s.rd_count) < 1 || stores.unread(p, s.rd_count) > 4 ||
-          16 * stores.unread(p, s.rd_count) - int'(s.rd_offset) < 2)
-        fail($sformatf("line reset: PG_STATE[%0d] reads %08h with write count %0d", p, kept_pg[0][p],
-                       stores.write_count[p]));
-    end
+    check_kept_path_states("line reset");
     release_line_at_frame = 1'b1;
     while (frames_started < 3) @(block_event);
     @(posedge fab_clk);
@@ -1596,17 +1829,9 @@ module tb_mudbanker_sar;
     fab_rst_n = 1'b0;
     fork
       count_edges_to_all_ones();
+      check_all_ones_until_cells("fabric reset");
     join_none
-    fi_high_expected = 1'b0;
-    sb_resync_old = 1'b0;
-    sb_resync_frame = 4;
-    ingress.reset();
-    for (int p = 0; p < PATHS; p++) begin
-      decided_frame[p] = -1;
-      delivered[p] = 0;
-    end
-    loop_queue = {};
-    fi_state = 0;
+    forget_fabric_state(4);
     fi_low_cycles = 20;
     repeat (20) @(posedge fab_clk);
 
@@ -1654,15 +1879,16 @@ module tb_mudbanker_sar;
     egress_timing_checked = 1'b1;
     receiver.tolerant = 1'b0;
     for (int p = 0; p < PATHS; p++) excuse(p, receiver.frame_number + 2);
-    wait_frame(frames_to_run);
-    repeat (1500) @(posedge fab_clk);
-    check_counters(0, 0, -1, -1);
-    check_read(REG_STATUS, 32'h3, 32'h00000303, "STATUS after both resets");
-    for (int p = 0; p < PATHS; p++) check_egress_recovered(p, receiver.frame_number - 2, "after resets");
-    for (int e = 0; e < PATHS; e++) begin
-      if (receiver.bad[e] + receiver.protocol[e] + receiver.seq_skips[e] != 0)
-        fail($sformatf("egress path %0d fails after recovery", e));
-    end
+    wait_frame(9);
+    check_resets_recovered("after both resets");
+
+    // Resets that no edge of the other clock sees. In block 20 of frame 9 the writer's count of
+    // written blocks stands at 2 and the reader's at 1, both counted from frame 4 after the fabric
+    // reset. At a written count of 0 a hold that misses the reset would show nothing. In block 13 of
+    // frame 14 the line reader has started 3 blocks modulo 4 since the short line reset, so a cleared
+    // completed count without a hold would read as a written block at its next block start.
+    short_line_reset(9);
+    short_fabric_reset(14);
 
     release_line_in_test_mode();
   endtask
@@ -3042,7 +3268,7 @@ module tb_mudbanker_sar;
         excuse(20, 3);
         excuse(25, 3);
       end
-      "resets": frames_to_run = 9;
+      "resets": frames_to_run = 20;
       "j0move": begin
         // tbo_fp starts later than in the other runs and is moved back to 200 words late, then across a row
         fp_word += 392 - J0MOVE_LEAD;
