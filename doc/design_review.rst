@@ -821,3 +821,17 @@ it by metal alone.
        is block 0 on both sides, as a cleared header said.
      - ``resets`` (a line reset of 5.8 ns and a fabric reset of 7.9 ns, each
        between two edges of the other clock, in mid-traffic)
+   * - DR-75
+     - The ECO revision of run ``closure-1-3-eco`` missed setup by 1.320 ns
+       on 87 endpoints, 75 of them registers of the generator's carry stage.
+       Every one of them loaded on the read stage's fire, the stage's latest
+       signal, and the spare cells of the change added about 2 ns to it
+       (``carry_pointer[0]`` +1.70 ns in the base, -0.87 ns in the ECO
+       revision, although its data is a register bit).
+     - The carry stage loads in every read cycle and only ``carry_valid``
+       follows the fire, since nothing reads the stage outside the cycle
+       after a fire. The endpoints that still depend on the fire (the store
+       read ports and the generator's valid and event flags) take 1.2 ns of
+       setup margin in the routed repair, against 0.3 ns for the rest of the
+       generator.
+     - the ECO revision's sign-off run

@@ -76,10 +76,14 @@ set without [get_property [lindex [find_timing_paths -to $probe_data] 0] slack]
 set generator_uncertainty [expr {$without - $with_clock + $generator_setup_margin}]
 puts [format "generator registers: %d, setup uncertainty %.3f ns in the repair" [llength $generator_clocks] $generator_uncertainty]
 set_clock_uncertainty -setup $generator_uncertainty $generator_clocks
+set fire_clocks [concat [get_pins -of_objects [get_cells $fire_registers] -filter "lib_pin_name == CLK"] [get_pins $fire_read_clocks]]
+set fire_uncertainty [expr {$without - $with_clock + $fire_setup_margin}]
+puts [format "fire endpoints: %d, setup uncertainty %.3f ns in the repair" [llength $fire_clocks] $fire_uncertainty]
+set_clock_uncertainty -setup $fire_uncertainty $fire_clocks
 
 source [setting ROUTER_ROUTED_REPAIR]
 
-unset_clock_uncertainty -setup $generator_clocks
+unset_clock_uncertainty -setup [concat $generator_clocks $fire_clocks]
 
 filler_placement $fill_cells
 global_connect

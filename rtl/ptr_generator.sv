@@ -767,10 +767,13 @@ module ptr_generator #(
     end
   end
 
-  // Second read cycle and pointer candidates
+  // Second read cycle and pointer candidates. The stage loads in every read
+  // cycle, a waiting one too, and only carry_valid follows the fire, because
+  // nothing reads these registers outside the cycle after a fire. The fire
+  // is the read stage's latest signal, and the ECO revision lengthens it.
 
   always_ff @(posedge clk) begin
-    if (fetch_fire) begin
+    if (fetch_valid) begin
       carry_group       <= fetch_group;
       carry_index       <= fetch_index;
       carry_path        <= fetch_path;

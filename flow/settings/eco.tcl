@@ -25,6 +25,14 @@ set generator_registers u_ptr_generator.*
 set generator_read_clocks {u_es*.u_mem/B_CLK}
 set generator_setup_margin 0.3
 
+# The read stage's fire is its latest signal. It enables the store reads and
+# sets the pipeline's valid and event flags, and the ECO revision of run
+# closure-1-3-eco added about 2 ns to it through spare cells (u_es2 B_MEN
+# +0.93 ns in the base, -1.03 ns there). These endpoints take more margin.
+set fire_registers {u_ptr_generator.carry_valid* u_ptr_generator.take_valid* u_ptr_generator.underflow_inc* u_ptr_generator.overflow_inc* u_ptr_generator.side_wait_inc* u_ptr_generator.rest_wait* u_ptr_generator.fetch_valid*}
+set fire_read_clocks {u_es*.u_mem/B_CLK}
+set fire_setup_margin 1.2
+
 # Rounds of repair, each followed by routing and extraction
 set eco_rounds 4
 
