@@ -9,8 +9,8 @@ new wire meets a held one, mostly at a spare's pins: every spare taken within
 a few um of it goes on the AVOID list, or else the spares on its nets. A
 violation between a new wire and a held one at a pin of the base's own cells,
 with no spare on either net, against a held shape, or at a place where other
-spares did not clear it in the round before, puts the held nets there on the
-RELEASE list, to be routed again with the edit. NETS lists the nets that the round routed, BLOCKERS the
+spares did not clear it in the two rounds before, puts the held nets there on
+the RELEASE list, to be routed again with the edit. NETS lists the nets that the round routed, BLOCKERS the
 held nets whose wires stand at a violation, which the router's report leaves
 unnamed. A gate whose new wire breaks the
 antenna rule goes on the DIODES list with its net. Exits 1 when the reports
@@ -77,13 +77,17 @@ def main(drc_path, antenna_path, spares_path, avoid_path, diodes_path, release_p
 
     for vx, vy, sources in violations:
         near = [name for name, x, y in taken if abs(x - vx) <= NEAR_UM and abs(y - vy) <= NEAR_UM]
-        if any(abs(sx - vx) < 1.0 and abs(sy - vy) < 1.0 for sx, sy in seen) or "" in sources:
+        rounds_seen = sum(1 for sx, sy in seen if abs(sx - vx) < 1.0 and abs(sy - vy) < 1.0)
+        if rounds_seen or "" in sources:
             # Other spares did not clear it last round, or it stands against
             # a held shape, which other spares do not move
             near = []
-        if not near:
+        if not near and rounds_seen < 2:
             # Away from any spare taken: the spares on its nets give those
-            # nets another shape from another place
+            # nets another shape from another place. Once two rounds of other
+            # spares have left it standing, the fault is the base's (a moved
+            # pin beside its old net, run catch-1-4), and the held
+            # nets there are routed again instead.
             near = [spare for net in sources for spare in on_net.get(net, [])]
         if not near:
             # Neither: a held wire blocks a new one at a pin of the base's
