@@ -64,7 +64,7 @@
       "+test=eco_wait16",
       "+test=eco_overflow",
       "+test=eco_offset15",
-      "+test=offset15",
+      "+test=offset15 +then=resets",
       "+test=stall_under",
       "+test=stall_over"
     ]
