@@ -835,3 +835,18 @@ it by metal alone.
        setup margin in the routed repair, against 0.3 ns for the rest of the
        generator.
      - the ECO revision's sign-off run
+   * - DR-76
+     - On the base of run ``catch-1-4`` the ECO revision still missed setup by
+       1.869 ns at the stores' read enables. Its patch had dropped the base
+       revision's repeat of the last cell from the read plan, so the mapping
+       rebuilt the read enables, cells and slots of all four store SRAMs and
+       the read stage's wait logic from spares: seven spare cells in series
+       on the fire, 125 new cells in all.
+     - The ECO revision keeps the base revision's read plan for an
+       underflowed visit. The repeated cell is read but goes out under path
+       AIS, and such a read never meets a write (its slot is three past the
+       read count, with at most two cells stored), so no visit waits where
+       it did not. The change now gates only the underflow and the read
+       decision: 92 new cells.
+     - ``eco_recentre``, ``eco_offset15``, ``eco_block16`` and the ECO
+       revision's sign-off run

@@ -1099,7 +1099,8 @@ first as before, and also clears ``refill``.
      - nothing is read, and the read position stays
    * - ``run``, not ``refill``, and ``f < 18``
      - underflow: count it in ``EGR_UNDERFLOW_COUNT`` and ``STATUS`` bit 10,
-       set ``refill`` and ``STATUS`` bit 12. Nothing is read, and the read
+       set ``refill`` and ``STATUS`` bit 12. The last cell is read again as
+       in the base revision, but it goes out under path AIS, and the read
        position moves to the write count (``rd_count = wc``, ``rd_offset =
        0``), so the refill counts only cells written after the underflow
 
@@ -1110,8 +1111,10 @@ AIS until the lane finds J1 again, and then sends the new pointer with NDF,
 as after an overflow. Visits that end with ``refill`` set (the underflowed
 visit and the waiting ones) keep ``ais``, ``ndf``, ``ptr`` and ``age`` as
 they are, make no justification, and leave ``low_fill`` alone. The
-recentring visit restarts ``low_fill`` at 63, as an overflow does. No path
-block is ever repeated in this revision.
+recentring visit restarts ``low_fill`` at 63, as an overflow does. No
+stored byte is ever sent twice in this revision. The underflowed visit keeps
+the base revision's read plan, so that the change leaves the read enables
+and the read stage's wait logic as they are (design review DR-76).
 
 Moving the read position to the write count matters at high read offsets.
 A path at ``rd_offset`` 15 that loses cell c+2 reads 17 at its next visit,

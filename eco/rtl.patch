@@ -6,7 +6,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
 
 --- a/rtl/ptr_generator.sv
 +++ b/rtl/ptr_generator.sv
-@@ -520,7 +520,7 @@
+@@ -556,7 +556,7 @@
    assign state_ais       = fetch_state[6];
    assign state_low_fill  = fetch_state[5:0];
  
@@ -15,7 +15,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic [3:0] stored_cells;
    logic       many_cells;
    logic       overflow;
-@@ -534,15 +534,29 @@
+@@ -570,15 +570,29 @@
    logic centre;
    assign stored_cells = fetch_write_count - state_count;
    assign overflow     = many_cells || (stored_cells > 4'd4);
@@ -48,22 +48,17 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
  
    // Read plan, with one word of every cell in each store SRAM
    logic [1:0]      first_word;
-@@ -579,13 +593,7 @@
- 
+@@ -616,7 +630,8 @@
    always_comb begin
      for (int i = 0; i < 4; i++) begin
--      if (underflow) begin
+       if (underflow) begin
 -        // Repeat the last cell read, whole, in the first cycle
--        read_a_en[i]   = 1'b1;
--        read_a_cell[i] = 2'd3;
--        read_b_en[i]   = 1'b0;
--        read_b_cell[i] = 2'd0;
--      end else if (2'(i) == side_store) begin
-+      if (2'(i) == side_store) begin
-         read_a_en[i]   = 1'b0;
-         read_a_cell[i] = 2'd0;
-         read_b_en[i]   = read_now;
-@@ -747,11 +755,11 @@
++        // Read the last cell again, whole, in the first cycle. Its data goes
++        // out under path AIS, since the visit starts a refill.
+         read_a_en[i]   = 1'b1;
+         read_a_cell[i] = 2'd3;
+         read_b_en[i]   = 1'b0;
+@@ -786,11 +801,11 @@
        carry_read        <= read_now;
        carry_repeat      <= underflow;
        carry_run         <= run_next;
@@ -77,7 +72,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        carry_pointer     <= state_pointer;
        carry_age         <= state_age;
        carry_aligned     <= state_aligned;
-@@ -764,7 +772,8 @@
+@@ -803,7 +818,8 @@
  
    // Fill in stored positions, -15 to 64, and the lowest of the frame. A
    // restart or an overflow drops the readings taken before it, and block 16
@@ -87,7 +82,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic signed [7:0] fill;
    logic [5:0]        fill_limited;
    logic [5:0]        low_fill_before;
-@@ -786,7 +795,8 @@
+@@ -825,7 +841,8 @@
  
    assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
    assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
@@ -97,7 +92,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
  
    // Pointer after a justification, and where J1 belongs for each candidate
-@@ -820,8 +830,11 @@
+@@ -859,8 +876,11 @@
        align_index          <= carry_index;
        align_path           <= carry_path;
        align_lane           <= carry_lane;
@@ -111,7 +106,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        align_read           <= carry_read;
        align_repeat         <= carry_repeat;
        align_run            <= carry_run;
-@@ -894,7 +907,7 @@
+@@ -933,7 +953,7 @@
    // again and sends NDF once the force is cleared.
    assign ais_next     = align_read ? side_byte[0][0] : align_ais;
    assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
