@@ -818,7 +818,10 @@ it by metal alone.
        enters the hold through the ``sync_bit``. Each side takes the other's
        count through a third stage that reads zero in hold, so the hold always
        comes first. Headers have no reset, and the first block after a hold
-       is block 0 on both sides, as a cleared header said.
+       is block 0 on both sides, as a cleared header said. The reset
+       entries of the sign-off configuration name the catches' clear pins,
+       and the hold synchronizers need no entry, since each catch runs on
+       its synchronizer's clock.
      - ``resets`` (a line reset of 5.8 ns and a fabric reset of 7.9 ns, each
        between two edges of the other clock, in mid-traffic)
    * - DR-75

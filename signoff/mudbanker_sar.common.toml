@@ -52,8 +52,9 @@ modes = ["shift"]
 reason = "in test mode the resets bypass reset_sync and the tester holds them steady while shifting"
 
 # Each reset clears the two synchronizers on its own clock and the catch on
-# the other clock at their clear pins. The other domain takes it into its hold
-# only as synchronized data.
+# the other clock at their clear pins. The catch is a reset_sync clocked by
+# the receiving clock, so its way into that domain's hold synchronizer is no
+# crossing.
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
@@ -67,12 +68,6 @@ from = ["line_rst_n"]
 to = ["u_line_reset_sync.*", "u_fab_reset_in_line.*", "u_line_reset_catch.*"]
 modes = ["func"]
 reason = "line_rst_n asserts asynchronously at the clear pins of its reset_sync, of the line_clk hold synchronizer and of the fab_clk catch, which release on their own clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["fab_rst_n", "line_rst_n"]
-to = ["u_fab_reset_in_line.meta", "u_line_reset_in_fab.meta"]
-reason = "each reset reaches the other clock domain's logic only through its catch and then the data of a two-stage synchronizer, whose output is that domain's hold"
 
 [[crossing]]
 scheme = "synchroniser"
