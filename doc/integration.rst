@@ -252,13 +252,15 @@ Over all 8,059 ``fab_clk`` register clock pins the arrival spreads from
 project's clock check), and the SRAM clock pins are taken earlier on
 purpose. In scan shift both clock ports run at 25 MHz. The resets are active low and asserted asynchronously, each
 released through a synchronizer on its own clock. Either reset may be applied
-alone: the other side holds its counts and ports until both are out of reset.
-It learns of the other reset through a two-stage synchronizer, so
-``fi_ready`` falls at the third ``fab_clk`` edge after ``line_rst_n`` falls,
-and the egress ports turn to all-ones at the fifth ``line_clk`` edge after
-``fab_rst_n`` falls. The ports sample inputs from the third edge of their
-clock after the reset input rises, and a registered ready rises at that edge
-(Mudbanker-SAR interface, section Reset release).
+alone, and a pulse of any width counts: the other side catches it at once
+and holds its counts and ports until both are out of reset. The catch reaches
+the held logic through a two-stage synchronizer, so ``fi_ready`` falls at the
+third ``fab_clk`` edge after ``line_rst_n`` falls, and the egress ports turn
+to all-ones at the fifth ``line_clk`` edge after ``fab_rst_n`` falls. The
+ports sample inputs from the third edge of their clock after the reset input
+rises, and a registered ready rises at that edge. The other side lets go two
+edges later, so after a line reset alone ``fi_ready`` rises at the fifth
+``fab_clk`` edge (Mudbanker-SAR interface, section Reset release).
 
 Timing budgets
 --------------
@@ -297,7 +299,9 @@ Test
 There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, each within 10%
 of the others in length. ``scan_en`` and ``test_mode`` are 1 in shift.
 ``test_mode`` passes the reset ports straight to the flops, so the tester
-controls the resets. Chain 0 holds the line-clock flops and continues into
+controls the resets. It also passes each reset straight to the other
+domain's hold synchronizer, so there a reset pulse shorter than a clock
+period is not caught, and the resets must be held for whole clock periods. Chain 0 holds the line-clock flops and continues into
 fabric flops through one lockup latch. The SRAMs are disabled while
 ``scan_en`` is 1 and their BIST ports are tied off inside the block. In
 functional mode ``scan_en`` and ``test_mode`` must be held at 0.
