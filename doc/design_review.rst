@@ -840,16 +840,19 @@ it by metal alone.
      - the ECO revision's sign-off run
    * - DR-76
      - On the base of run ``catch-1-4`` the ECO revision still missed setup by
-       1.869 ns at the stores' read enables. Its patch had dropped the base
-       revision's repeat of the last cell from the read plan, so the mapping
-       rebuilt the read enables, cells and slots of all four store SRAMs and
-       the read stage's wait logic from spares: seven spare cells in series
-       on the fire, 125 new cells in all.
-     - The ECO revision keeps the base revision's read plan for an
-       underflowed visit. The repeated cell is read but goes out under path
-       AIS, and such a read never meets a write (its slot is three past the
-       read count, with at most two cells stored), so no visit waits where
-       it did not. The change now gates only the underflow and the read
-       decision: 92 new cells.
+       1.869 ns at the stores' read enables (flow extraction). Its patch had
+       dropped the base revision's repeat of the last cell from the read
+       plan, so the mapping rebuilt the read enables, slots and wait logic of
+       all four store SRAMs from spares, seven in series on the fire, and it
+       gated the underflow, the read decision and the AIS decision behind
+       late base signals.
+     - The ECO patch keeps the base revision's read plan: the repeated cell
+       is read but goes out under path AIS, and such a read never meets a
+       write (its slot is three past the read count, with at most two cells
+       stored), so no visit waits where it did not. A path in refill takes
+       ``run`` as cleared in the read stage, which gives the same underflow
+       and read decision from early state bits, and the align stage's AIS
+       decision reads a new flop, ``align_live``, in place of ``align_run``.
+       85 new cells and two spare flops, against 125 cells and one flop.
      - ``eco_recentre``, ``eco_offset15``, ``eco_block16`` and the ECO
-       revision's sign-off run
+       revision's sign-off run (runs ``catch-1-4b`` to ``catch-1-4e``)

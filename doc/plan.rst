@@ -1112,9 +1112,14 @@ as after an overflow. Visits that end with ``refill`` set (the underflowed
 visit and the waiting ones) keep ``ais``, ``ndf``, ``ptr`` and ``age`` as
 they are, make no justification, and leave ``low_fill`` alone. The
 recentring visit restarts ``low_fill`` at 63, as an overflow does. No
-stored byte is ever sent twice in this revision. The underflowed visit keeps
-the base revision's read plan, so that the change leaves the read enables
-and the read stage's wait logic as they are (design review DR-76).
+stored byte is ever sent twice in this revision.
+
+The change is written so that its gates stay off the generator's latest
+signals (design review DR-76). The underflowed visit keeps the base
+revision's read plan. A path in refill reads and underflows only once it is
+centred, which the read stage learns from the state bits alone, by taking
+``run`` as cleared while ``refill`` is set. The AIS decision of the align
+stage reads ``align_live``, a flop of its own, in place of ``align_run``.
 
 Moving the read position to the write count matters at high read offsets.
 A path at ``rd_offset`` 15 that loses cell c+2 reads 17 at its next visit,
@@ -1135,8 +1140,9 @@ overflow row, which counts it and clears ``refill``. Only the generator
 writes ``refill``: AHB writes to ``PG_STATE`` leave bit 30 as it is, so a
 read-modify-write of ``force_ais``, in the same byte, cannot end a refill.
 
-The change is about 90 gates and one flop (``STATUS`` bit 12), since the
-flag itself lives in the state SRAM. It stays within the 300 cells that may
+The change is about 90 gates and two flops (``STATUS`` bit 12, and
+``align_live``, which tells the generator's AIS decision that the path runs
+and is not in refill), since the flag itself lives in the state SRAM. It stays within the 300 cells that may
 be added or moved with macros, pins, clock tree and grid frozen. Its test is the directed run ``eco_recentre``, which drops one
 cell of a path running at 24 positions and checks the sequence above against
 the reference model: path AIS from the underflowed visit, the recentre, NDF
@@ -1183,9 +1189,9 @@ contacts) stay as ordered. The steps are these.
    Constants come from spares: a one from a spare
    inverter whose input stays tied low, a zero from a spare tie with room for
    more loads.
-4. The new flop (``STATUS`` bit 12) takes the nearest free spare flop on a
-   leaf of its clock and on its reset as synthesized, so only its data input
-   and its loads change. The mapped cells take their spares by a timing
+4. Each new flop (``STATUS`` bit 12 and ``align_live``) takes the nearest
+   free spare flop on a leaf of its clock and on its reset as synthesized,
+   so only its data input and its loads change. The mapped cells take their spares by a timing
    estimate (``flow/eco_assign.py``), since the nearest free spare of each
    type left six to seven weak gates strung over hundreds of microns on the
    generator's paths. The estimate times the new logic with the slow

@@ -6,7 +6,15 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
 
 --- a/rtl/ptr_generator.sv
 +++ b/rtl/ptr_generator.sv
-@@ -556,7 +556,7 @@
+@@ -358,6 +358,7 @@
+   logic [5:0]           align_from_second;
+   logic                 align_force_ais;
+   logic                 align_spare;
++  logic                 align_live;
+   logic [9:0]           align_pointer;
+   logic [1:0]           align_age;
+   logic                 align_aligned;
+@@ -556,7 +557,7 @@
    assign state_ais       = fetch_state[6];
    assign state_low_fill  = fetch_state[5:0];
  
@@ -15,7 +23,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic [3:0] stored_cells;
    logic       many_cells;
    logic       overflow;
-@@ -570,15 +570,29 @@
+@@ -570,11 +571,28 @@
    logic centre;
    assign stored_cells = fetch_write_count - state_count;
    assign overflow     = many_cells || (stored_cells > 4'd4);
@@ -24,14 +32,18 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    assign read_count   = centre ? fetch_write_count - 4'd3 : state_count;
    assign read_offset  = centre ? 4'd8 : state_offset;
    assign cells        = centre ? 3'd3 : stored_cells[2:0];
-   assign run_next     = state_run || (cells >= 3'd3);
- 
+-  assign run_next     = state_run || (cells >= 3'd3);
++  assign run_next     = (state_run && !state_spare) || (cells >= 3'd3);
++
 +  // Refill after an underflow, in PG_STATE bit 30. The underflowed visit
 +  // moves the read position to the write count, and the path recentres once
 +  // three new cells are stored. That recentre goes down the pipeline as
 +  // carry_overflow, so it clears aligned and low_fill as an overflow does, but
 +  // only a true overflow is counted. The spare bits carry the flag as it
-+  // stands after the visit.
++  // stands after the visit. A path in refill reads and underflows only once
++  // it is centred. run_next says so from the early state bits alone, so the
++  // read decision keeps the base revision's logic, and the run bit written
++  // back is the one the base revision writes.
 +  logic refill_wait;
 +  logic refill_next;
 +  logic recentre;
@@ -39,16 +51,10 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
 +  assign refill_wait = state_spare && !centre;
 +  assign refill_next = underflow || refill_wait;
 +  assign recentre    = overflow || (state_spare && centre);
-+
-   // Fewer than 18 stored positions
--  assign underflow = run_next && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
--  assign read_now  = run_next && !underflow;
-+  assign underflow = run_next && !state_spare && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
-+  assign read_now  = run_next && !underflow && !refill_wait;
  
-   // Read plan, with one word of every cell in each store SRAM
-   logic [1:0]      first_word;
-@@ -616,7 +630,8 @@
+   // Fewer than 18 stored positions
+   assign underflow = run_next && ((cells < 3'd2) || ((cells == 3'd2) && (read_offset == 4'd15)));
+@@ -616,7 +634,8 @@
    always_comb begin
      for (int i = 0; i < 4; i++) begin
        if (underflow) begin
@@ -58,11 +64,13 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
          read_a_en[i]   = 1'b1;
          read_a_cell[i] = 2'd3;
          read_b_en[i]   = 1'b0;
-@@ -786,11 +801,11 @@
+@@ -785,12 +804,12 @@
+       carry_cells       <= cells;
        carry_read        <= read_now;
        carry_repeat      <= underflow;
-       carry_run         <= run_next;
+-      carry_run         <= run_next;
 -      carry_overflow    <= overflow;
++      carry_run         <= state_run || (cells >= 3'd3);
 +      carry_overflow    <= recentre;
        carry_side_store  <= side_store;
        carry_from_second <= underflow ? 6'd0 : from_second;
@@ -72,7 +80,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        carry_pointer     <= state_pointer;
        carry_age         <= state_age;
        carry_aligned     <= state_aligned;
-@@ -803,7 +818,8 @@
+@@ -803,7 +822,8 @@
  
    // Fill in stored positions, -15 to 64, and the lowest of the frame. A
    // restart or an overflow drops the readings taken before it, and block 16
@@ -82,7 +90,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    logic signed [7:0] fill;
    logic [5:0]        fill_limited;
    logic [5:0]        low_fill_before;
-@@ -825,7 +841,8 @@
+@@ -825,7 +845,8 @@
  
    assign low_fill_before = (carry_idle || carry_overflow) ? LOW_FILL_START : carry_low_fill;
    assign lowest_fill     = (fill_limited < low_fill_before) ? fill_limited : low_fill_before;
@@ -92,7 +100,7 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
    assign justify_ready   = block16 && !carry_ndf && (carry_age == 2'd3);
  
    // Pointer after a justification, and where J1 belongs for each candidate
-@@ -859,8 +876,11 @@
+@@ -859,8 +880,11 @@
        align_index          <= carry_index;
        align_path           <= carry_path;
        align_lane           <= carry_lane;
@@ -106,12 +114,24 @@ underflow, and AHB writes to PG_STATE leave bit 30 (refill) as it is.
        align_read           <= carry_read;
        align_repeat         <= carry_repeat;
        align_run            <= carry_run;
-@@ -933,7 +953,7 @@
+@@ -933,7 +957,19 @@
    // again and sends NDF once the force is cleared.
    assign ais_next     = align_read ? side_byte[0][0] : align_ais;
    assign aligned_kept = align_aligned && !align_overflow && !(ais_next && !align_ais) && !align_force_ais;
 -  assign path_ais     = align_force_ais || ais_next || !align_run || !aligned_kept;
-+  assign path_ais     = align_force_ais || ais_next || !align_run || !aligned_kept || align_spare;
++  // A refill sends path AIS through align_live, a register of its own in
++  // place of align_run, so that the change adds no gate behind the side
++  // bytes. It loads in every cycle on the ungated clock, as a spare flop
++  // must, and is read only in the cycle after a carry.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      align_live <= 1'b0;
++    end else begin
++      align_live <= carry_run && !carry_spare;
++    end
++  end
++
++  assign path_ais     = align_force_ais || ais_next || !align_live || !aligned_kept;
  
    // Pointer word of block 16
    logic       pointer_turn;
