@@ -53,7 +53,7 @@ Spare cells
 -----------
 
 From release 1.1 the base layout carries spare cells and tie cells in its
-base layers (991 and 255 in run ``closure-1-3``), so that a change can be made by metal and via masks
+base layers (985 and 253 in run ``closure-1-4``), so that a change can be made by metal and via masks
 alone. The layout picture in the README shows them highlighted. A group is
 two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
 each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
@@ -509,14 +509,13 @@ the abstract and the pins are the same. Its GDS and views are in
      - counts repeated path blocks
      - counts refills
    * - cells
-     - the base layout's, with 939 spares and 241 ties (release 1.1), 991
-       and 255 on the mended base
-     - the same cells in the same places; in release 1.1, 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie; on the mended base 135 (132 logic cells with 17 ``buf_4``, the new flop, a diode)
+     - the base layout's, with 939 spares and 241 ties (release 1.1), 985
+       and 253 on the mended base
+     - the same cells in the same places; in release 1.1, 132 spares rewired (124 logic cells with 22 ``buf_4``, the new flop, a constant, 6 diodes) and a spare tie; on the mended base 98 (94 logic cells with 8 ``buf_4``, the two new flops, 2 diodes)
    * - setup and hold slack (sign-off, run ``closure-1-1d`` of release 1.1,
-       and ``closure-1-3`` and ``closure-1-3-eco`` for the mended base)
-     - +0.626 ns and +0.080 ns (release 1.1); +0.563 ns and +0.071 ns
-     - +0.101 ns and +0.080 ns (release 1.1); -1.320 ns and +0.071 ns, not
-       signed off
+       and ``closure-1-4`` for the mended base)
+     - +0.626 ns and +0.080 ns (release 1.1); +0.164 ns and +0.059 ns
+     - +0.101 ns and +0.080 ns (release 1.1); +0.092 ns and +0.059 ns
 
 .. list-table:: What stays
    :header-rows: 1
@@ -528,7 +527,7 @@ the abstract and the pins are the same. Its GDS and views are in
    * - base layers (wells, active, poly, implants, contacts), the same cells
        in the same places, fill too
      - sign-off's frozen table, and the mask list of ``make handoff``
-   * - clock tree (the new flop is a spare flop already on a leaf of
+   * - clock tree (each new flop is a spare flop already on a leaf of
        ``fab_clk``)
      - sign-off's frozen table, and the ECO step's clock-leaf check
    * - TopMetal1 straps

@@ -848,8 +848,8 @@ opening is sized for four lanes at no more than 60% of its tracks, and it is
 where the ECO lands, so placement density there is held below 50% and its clock
 leaves keep spare fanout. Global placement gives each cell there five empty
 sites on either side, because the repairs, the clock tree and its hold
-buffers add about 6.5 points of density after it (46.2% routed in run
-``closure-1-3``). The line reader sits at the west end of the output
+buffers add about 6.5 points of density after it (46.0% routed in run
+``closure-1-4``). The line reader sits at the west end of the output
 row buffer channel. Macros keep a 40 um halo where their pins face logic, and
 gaps narrower than a halo get placement blockages.
 
@@ -1028,9 +1028,9 @@ there put spares up to 1100 um from their cells on the base padded by five
 placement settings change, on a base built with the new settings, and the
 base is then rebuilt from the spare stage.
 The ECO opening holds one group of the grid, and the change needs nothing
-there. In all there are 991 spares and 255 ties, 1,246 cells or 4.2% of the
-synthesized count (run ``closure-1-3``). That is more than the architecture's
-estimate of some 800 cells under 3%, by the measured regions (259 spares) and
+there. In all there are 985 spares and 253 ties, 1,238 cells or 4.2% of the
+synthesized count (run ``closure-1-4``). That is more than the architecture's
+estimate of some 800 cells under 3%, by the measured regions (253 spares) and
 by the ties, which it did not count.
 
 Spares in a row of a group or cluster stand two sites apart. Abutted, the

@@ -144,3 +144,12 @@ citest-1-3,67bd832,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13
 closure-1-3-eco,8fe5bc0,sign-off (ECO),-1.320,-75.14,0.071,,0,867127,make eco-signoff SIGNOFF_FLAGS=--record in the clone of closure-1-3 pulled to 8fe5bc0 (the ECO step alone): routed clean in two rounds (10 then 0 violations); 135 spares (132 logic with 17 buf_4; the new flop; a diode); 322 nets routed again; flow's extraction -0.916 ns; every own check passes; SIGNOFF FAIL with 29 passed: setup -1.320 ns on 87 endpoints (fetch_first to carry_from_second[4]); electrical, frozen table, equivalence, LVS, DRC, IR, mutants 27 of 30 and 19 of 20 pass; make handoff: mask list passes (nothing below Metal1; Metal5 197.2 um2 in 10 polygons; Via4 20 polygons; TopVia1 and TopMetal1 equal); 49 minutes
 citest-1-3b,80eb3c3,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 13.3 minutes on seven processors, with the seeded string hashing and the ECO step of closure-1-3-eco
 alias-out-1-3,64838ab,ECO revision (flow),-1.166,,0.091,,0,,the ECO step alone on the base of closure-1-3 with a mapped output driven straight from an input (_01518_ from _01049_) joined to that input before the spare choice in place of after it: the choice saw the three base inputs on the a22oi_1; routed clean in four rounds (1; 1; 1; 0 violations); -1.166 ns against -0.916 ns on the flow extraction; not kept
+catch-1-4,78f9d03,ECO revision (flow),-1.869,-21.02,0.090,,0,,"base of the reset-catch sources with the carry stage loading in every read cycle and 1.2 ns setup margin on the fire's endpoints (the repair ended 0.129 ns short of it; base +0.59 ns on the flow's extraction before the spare regions were measured again); spare regions measured again (133 cells in 34 clusters); ECO with the patch of closure-1-3 and a stale read list: 125 new cells and one flop; one Metal1 fault at _22507_ B beside rebuffer100443 stood six rounds until two held nets were released; routed clean; 16 endpoints fail, every one on the read stage's fire (u_es0 B_MEN worst), no carry register"
+catch-1-4b,6c8d73e,ECO revision (flow),0.249,,0.090,,0,,same base; the ECO patch keeps the read plan of an underflowed visit: 92 new cells; sign-off slack alone: -0.055 ns on 2 endpoints (align_side_store[0] to write_count[2])
+catch-1-4c,48bfdae,ECO revision (flow),0.088,,0.091,,0,,base from detailed placement with the 35 read nets of catch-1-4b (base +0.46 ns on the flow's extraction); ECO routed clean in two rounds; sign-off slack alone: -0.128 ns on 8 endpoints (fetch_first to u_es3 B_MEN; three spares behind _22238_)
+catch-1-4d,48bfdae,ECO revision (flow),-0.121,,0.091,,0,,patch with the refill's read decision from the state bits (run taken as cleared): the fire's endpoints at +0.3 ns or more; write_count[1] from u_es2.rd_data[8] with three spares behind _32432_ on the AIS decision; not kept alone
+catch-1-4e,1d9d004,ECO revision (flow),0.403,,0.091,,0,,"the AIS decision reads a spare flop of its own (align_live): 85 new cells and two spare flops; routed clean in two rounds; sign-off slack and electrical alone: setup +0.092 ns, hold +0.059 ns, 19 of 19 electrical items"
+global-route-1-4,48bfdae,global route,,,,2,,,make global-route at seven threads on the base of catch-1-4c: 2 gcell edges over capacity (x 1577 to 1591 um; y 634 to 641 um; 22 of 20 and 24 of 23 tracks)
+citest-1-4,dcaf2a3,CI,,,,,,,fresh clone with an empty HOME: .ci/run passed in 15.0 minutes on seven processors while closure-1-4 was built beside it; base mutants 29 of 30 and 19 of 20
+closure-1-4,1d9d004,sign-off (base),0.164,0.00,0.059,,0,868424,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty HOME (77 minutes for both revisions): SIGNOFF PASS with 29 checks; every own check passes; ECO opening 46.0%; 985 spares and 253 ties; mutants 29 of 30 and 19 of 20 (survivors 12 and 95); coverage 98.8% and 97.5%; IR 0.189% and 0.122%; 72.79 mW; routed DEF byte for byte that of catch-1-4c
+closure-1-4-eco,1d9d004,sign-off (ECO),0.092,0.00,0.059,,0,868424,the same run: metal-only ECO on 94 spare logic cells with two spare flops and 2 diodes; 242 nets routed again; flow's extraction +0.403 ns; every own check passes (frozen and wiring included); SIGNOFF PASS with 30 checks; mutants 29 of 30 and 19 of 20 (survivors 12 and 95); equivalence 8667 registers with its synthesis and 8666 with the RTL; make handoff: mask list passes (nothing below Metal1; Metal5 161.7 um2 in 14 polygons; Via4 28 polygons; TopVia1 and TopMetal1 equal)
