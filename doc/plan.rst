@@ -1114,7 +1114,7 @@ they are, make no justification, and leave ``low_fill`` alone. The
 recentring visit restarts ``low_fill`` at 63, as an overflow does. No
 stored byte is ever sent twice in this revision.
 
-The change is written so that its gates stay off the generator's latest
+The change is written to keep its gates off the generator's latest
 signals (design review DR-76). The underflowed visit keeps the base
 revision's read plan. A path in refill reads and underflows only once it is
 centred, which the read stage learns from the state bits alone, by taking
